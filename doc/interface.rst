@@ -1,0 +1,645 @@
+================================
+Vetluga-CMUX ports and registers
+================================
+
+The block has six lane inputs, one option 10 output toward the uplink PHY, a radio-frame strobe, a
+four-phase register port and six lane alarms. This page gives everything that can be seen at those ports
+and in the registers, in enough detail to verify from. The schedule and the rules behind it are in the
+specification.
+
+Ports
+=====
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF. The budgets below are for func
+mode. In shift mode every port is timed to scan_clk with 2.0 ns of input or output delay. No port is on a
+divided or generated clock: each lane brings its own forwarded clock to its own pins.
+
+.. list-table:: Ports of cmux
+   :header-rows: 1
+   :widths: 18 6 6 18 26 26
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget (func)
+     - Meaning
+   * - rx_clk[5:0]
+     - in
+     - 6
+     - rx_clk0 to rx_clk5
+     - 4.069 ns period
+     - Forwarded lane clocks
+   * - rx_data[95:0]
+     - in
+     - 96
+     - rx_clk[i], both edges
+     - Input delay 0.45 ns min, 1.5845 ns max against each edge, at the pin
+     - Lane i on bits 16i+15:16i
+   * - rx_start[5:0]
+     - in
+     - 6
+     - rx_clk[i], both edges
+     - As rx_data
+     - Hyperframe start flag, one per edge
+   * - rx_rst_n[5:0]
+     - in
+     - 6
+     - asynchronous
+     - Max delay 1.860 ns
+     - Lane reset, active low
+   * - tx_clk
+     - in
+     - 1
+     - tx_clk
+     - 2.712 ns period
+     - Uplink PHY clock
+   * - tx_rst_n
+     - in
+     - 1
+     - asynchronous
+     - Max delay 1.860 ns
+     - tx reset, active low
+   * - tx_data[63:0]
+     - out
+     - 64
+     - tx_clk
+     - Output delay 0 ns min, 1.22 ns max
+     - Output stream, one word per cycle
+   * - tx_start
+     - out
+     - 1
+     - tx_clk
+     - As tx_data
+     - First word of each output hyperframe
+   * - tx_frame_strobe
+     - in
+     - 1
+     - tx_clk
+     - Input delay 0 ns min, 1.09 ns max
+     - Radio-frame strobe
+   * - reg_req
+     - in
+     - 1
+     - asynchronous
+     - Max delay 1.860 ns
+     - Request
+   * - reg_write
+     - in
+     - 1
+     - asynchronous
+     - Max delay 1.860 ns
+     - 1 for a write
+   * - reg_addr[11:0]
+     - in
+     - 12
+     - asynchronous
+     - Max delay 1.860 ns
+     - Word address
+   * - reg_wdata[31:0]
+     - in
+     - 32
+     - asynchronous
+     - Max delay 1.860 ns
+     - Write data
+   * - reg_ack
+     - out
+     - 1
+     - core_clk flop
+     - Max delay 1.860 ns
+     - Acknowledge
+   * - reg_rdata[31:0]
+     - out
+     - 32
+     - core_clk flops
+     - Max delay 1.860 ns
+     - Read data
+   * - lane_alarm[5:0]
+     - out
+     - 6
+     - core_clk flops
+     - Max delay 1.860 ns
+     - Lane alarms
+   * - core_clk
+     - in
+     - 1
+     - core_clk
+     - 0.930 ns period
+     - Core clock
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - Max delay 1.860 ns
+     - Core reset, active low
+   * - scan_clk
+     - in
+     - 1
+     - scan_clk
+     - 5.0 ns period, shift only
+     - Scan clock
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 0 in func, 1 in shift
+     - Selects scan_clk at every clock mux and holds the resets inactive
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - 0 in func, 2.0 ns in shift
+     - Scan enable, also on every clock gate's test pin
+   * - scan_in[15:0]
+     - in
+     - 16
+     - scan_clk
+     - 2.0 ns in shift
+     - Chain inputs
+   * - scan_out[15:0]
+     - out
+     - 16
+     - scan_clk
+     - 2.0 ns in shift
+     - Chain outputs, tied low in the RTL and connected by scan insertion
+
+The top has one parameter, LANE_FIFO_DEPTH (a power of two from 4 to 16), which synthesis sets.
+
+The register port, lane_alarm and the reset inputs have no clock. Their two-period bound holds because the
+core synchronises reg_req through two flops before it reads reg_write, reg_addr and reg_wdata, and because a
+requester synchronises reg_ack before it reads reg_rdata.
+
+Lanes
+-----
+
+Each lane carries 32 bits per rx_clk cycle: 16 bits on the rising edge, then 16 on the falling edge. Within
+a basic frame the control word comes first (32, 64 or 128 bits for options 3, 5 and 7/7A), then the IQ bits
+(480, 960 or 1,920). Stream bit k of a frame is in half word k/16, at bit k mod 16 of rx_data for that lane.
+rx_start is 1 on exactly the edge that carries the first half word of a frame with X = 0, and 0 on every
+other edge. Either edge may carry it. The lane counts X from that edge and restarts its count at every
+rx_start.
+
+The lane writes nothing until the first rx_start after its rx side leaves reset, and nothing while it is
+disabled. LANE_CONFIG.option must match the rate of rx_clk.
+
+Output
+------
+
+tx_data carries one 64-bit word per tx_clk cycle, 96 words per output basic frame, without gaps once reads
+have started. Bit 0 of tx_data is the earliest stream bit of the word. A frame is sent as control-word
+words 0 to 5 (bits 63:0 first) and then IQ words 0 to 89, where IQ word w holds output IQ bits 64w to
+64w+63. tx_start is 1 with control-word word 0 of every frame with X = 0, and 0 otherwise.
+
+The delay from the tx_clk edge that samples a rising edge of tx_frame_strobe to the first tx_start after it
+is fixed. It is READ_START plus the fixed tx stages, as derived in the specification, and it is the same
+after every restart and every realignment.
+
+tx_frame_strobe is sampled by tx_clk. Only its rising edge counts, and it must stay high and low for at least
+one tx_clk cycle each. A strobe is ignored while the core or the tx side is in reset, and one that is already
+high when the tx side leaves reset is not a rising edge.
+
+Register port
+-------------
+
+The port is a four-phase handshake:
+
+#. The requester sets reg_write, reg_addr and reg_wdata, then raises reg_req. It may set them in the same
+   cycle as reg_req, and it holds them while reg_req is high.
+#. The core performs the access once and raises reg_ack. reg_rdata is valid when reg_ack rises and holds
+   until the next access. After a write it is zero.
+#. The requester drops reg_req.
+#. The core drops reg_ack. The requester raises reg_req again only after reg_ack has fallen.
+
+reg_ack rises within 16 core cycles of reg_req, except for a shadow write that is held behind a pending
+swap, and except while core reset is asserted. reg_ack falls within 4 core cycles of reg_req falling.
+
+Reset behaviour of the outputs
+------------------------------
+
+Each output takes the value below at the first edge of its domain's clock after the reset pin is
+asserted, and keeps it while the reset is asserted.
+
+.. list-table:: Outputs in reset
+   :header-rows: 1
+
+   * - Output
+     - During reset
+     - After reset
+   * - tx_data
+     - All zeros while core_rst_n or tx_rst_n is asserted
+     - All zeros until reads restart at a hyperframe start of the tx frame counter
+   * - tx_start
+     - 0 while core_rst_n or tx_rst_n is asserted
+     - 0 until reads restart, then 1 on control-word word 0 of each frame with X = 0
+   * - reg_ack
+     - 0 while core_rst_n is asserted
+     - Rises for a request that is still high when reset ends
+   * - reg_rdata
+     - 0 while core_rst_n is asserted
+     - Read data of the latest access
+   * - lane_alarm
+     - 0 while core_rst_n is asserted. A lane reset alone sets bit i only if lane i is enabled.
+     - 0, because every lane is disabled and every alarm cleared after core reset
+   * - scan_out
+     - 0 in the RTL. After scan insertion, the last flop of each chain.
+     - As before
+
+Registers
+=========
+
+Addresses are word addresses and data is 32 bits. Bits not listed are reserved: they read 0 and ignore
+writes. Unmapped addresses (0x007 to 0x00F, 0x016, 0x017, 0x01E to 0x0FF and 0x200 to 0xFFF) read 0 and
+ignore writes. Every access is acknowledged, writes to read-only registers included, which are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+   * - 0x000
+     - ID
+     - RO
+   * - 0x001
+     - CONTROL
+     - RW
+   * - 0x002
+     - STATUS
+     - RO
+   * - 0x003
+     - SWAP
+     - RW
+   * - 0x004
+     - ALARM
+     - RW1C
+   * - 0x005
+     - ENTRY_HIGH
+     - RW
+   * - 0x006
+     - FRAME
+     - RO
+   * - 0x010 + i (i = 0 to 5)
+     - LANE_CONFIG i
+     - RW
+   * - 0x018 + i (i = 0 to 5)
+     - LANE_STATUS i
+     - RO
+   * - 0x100 + k (k = 0 to 255)
+     - MAP_ENTRY k
+     - RW
+
+ID (0x000)
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 31:0
+     - id
+     - RO
+     - 0x434D0001
+     - Block identifier and version
+
+CONTROL (0x001)
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 2:0
+     - master_lane
+     - RW
+     - 0
+     - Lane whose control words fill bits 127:0 of the output control word. 6 and 7 select no lane, and
+       those bits are zero.
+   * - 8
+     - realign
+     - W1, R
+     - 0
+     - Writing 1 requests a realignment to the next strobe. Reads 1 while the request is pending.
+       Writing 0 does not cancel it.
+
+Every write to CONTROL sets master_lane, so write it back with the current value when you request a
+realignment.
+
+STATUS (0x002)
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - timer_running
+     - RO
+     - 0
+     - The frame timer has started
+   * - 1
+     - page_valid
+     - RO
+     - 0
+     - A swap has completed since core reset
+   * - 2
+     - swap_pending
+     - RO
+     - 0
+     - A swap is waiting for the next hyperframe boundary
+   * - 3
+     - realign_pending
+     - RO
+     - 0
+     - A realignment is waiting for the next strobe
+   * - 4
+     - tx_running
+     - RO
+     - 0
+     - The tx side is reading the output FIFO
+
+SWAP (0x003)
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - swap
+     - W1, R
+     - 0
+     - Writing 1 requests a swap of the mapping pages. Reads 1 while the swap is pending.
+
+While the timer is not running the swap completes within two core cycles of the write and sets
+STATUS.page_valid. While it runs, the swap takes effect at the next output hyperframe boundary.
+
+ALARM (0x004)
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Set by
+   * - 5:0
+     - lane
+     - RW1C
+     - 0
+     - Bit i: lane i's FIFO overflowed, a frame of lane i completed with a lead below its D or above 14, or
+       an entry read a frame of lane i that was not ready. Also held set while lane i is enabled and dead
+       or in reset.
+   * - 8
+     - table_late
+     - RW1C
+     - 0
+     - An entry was dropped as late
+   * - 9
+     - strobe_moved
+     - RW1C
+     - 0
+     - A strobe was not in place
+   * - 10
+     - tx_fifo_error
+     - RW1C
+     - 0
+     - The output FIFO overflowed or underflowed
+
+Every bit is sticky until you write 1 to it. lane_alarm[i] follows bit i. The lead alarm counts only while
+the timer runs. The table-late alarm and the alarm for a frame that was not ready are masked while
+STATUS.page_valid is 0. Apart from the held lane bits, a reset never sets an alarm.
+
+ENTRY_HIGH (0x005)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 1:0
+     - entry_high
+     - RW
+     - 0
+     - Bits 33:32 (last, and bit 2 of the source lane) of the entry that the next MAP_ENTRY write stores
+
+FRAME (0x006)
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 7:0
+     - x
+     - RO
+     - 0
+     - Output basic frame X
+   * - 15:8
+     - z
+     - RO
+     - 0
+     - Output hyperframe Z
+   * - 27:16
+     - bfn
+     - RO
+     - 0
+     - Radio frame number
+
+All three fields come from the same core cycle. They stay 0 until the first strobe starts the timer.
+
+LANE_CONFIG i (0x010 + i)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 1:0
+     - option
+     - RW
+     - 0
+     - 0 option 3, 1 option 5, 2 or 3 option 7/7A
+   * - 4
+     - enable
+     - RW
+     - 0
+     - Lane enabled. A disabled lane writes nothing, its slots read as not ready, and its alarm is not held.
+   * - 11:8
+     - delay
+     - RW
+     - 2
+     - D, the expected lead in basic frames (1 to 14). The lead check compares with the value as written,
+       so 0 checks only the upper limit and 15 fails every frame.
+
+Change option only while the lane is disabled. A new D applies to the next frame that completes.
+
+LANE_STATUS i (0x018 + i)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - up
+     - RO
+     - 0
+     - Enabled, both FIFO sides out of reset and the clock running
+   * - 1
+     - dead
+     - RO
+     - 1
+     - No rx_clk activity. A lane counts as dead after core reset until four toggles of its clock are seen.
+   * - 2
+     - in_reset
+     - RO
+     - 1
+     - The lane's read side is held in reset
+   * - 15:8
+     - lead
+     - RO
+     - 0
+     - Lead of the last completed frame, (X_source − X_output) mod 256
+   * - 23:16
+     - last_x
+     - RO
+     - 0
+     - X of the last completed source frame
+
+MAP_ENTRY k (0x100 + k)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 31:0
+     - entry
+     - RW
+     - none (SRAM)
+     - Write: shadow entry k = {ENTRY_HIGH[1:0], reg_wdata}, held while a swap is pending. Read: bits 31:0
+       of shadow entry k.
+
+The entry format is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - 33
+     - last
+   * - 32:30
+     - source lane, 0 to 5
+   * - 29:19
+     - source bit offset, 0 to 1919
+   * - 18:13
+     - length minus one
+   * - 12:0
+     - output offset, 0 to 5759
+
+The pages are not cleared by reset. Entries 240 to 255 can be written but no valid table reaches them.
+Bits 33:32 cannot be read back.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Shadow write while a swap is pending
+     - Held without reg_ack until the swap takes effect. The write then goes into the new shadow page (the
+       page that was active), and reg_ack follows.
+   * - Shadow read while a swap is pending
+     - Not held. It returns the entry of the page that is shadow in the cycle of the read: the page waiting
+       to become active before the swap takes effect, the old active page from then on.
+   * - Swap requested at the hyperframe boundary
+     - The remapper restarts the lookahead at entry 0 in the cycle in which it issues or drops the last
+       entry of the frame with X = 255, and holds it there until cycle 279 of that frame (only in cycle 279
+       when the page is not valid or entries are left over). The swap takes effect at the end of the first
+       of these cycles in which STATUS.swap_pending is 1, so entry 0 of frame X = 0 comes from the new page.
+       The last chance is therefore swap_pending = 1 in cycle 279 of the frame with X = 255. A request that
+       sets swap_pending later takes effect at the next boundary, 256 frames later.
+   * - SWAP written while a swap is pending
+     - No further effect. One swap takes place.
+   * - SWAP written while the timer is not running
+     - Completes within two core cycles of the write, before the next access can start, and page_valid is
+       set. A shadow write is therefore never held before the first strobe.
+   * - Two realignment requests before a strobe
+     - One realignment
+   * - Strobe in the cycle of a realignment request
+     - Whether this strobe or the next realigns is free. The timer and the tx frame counter always
+       realign on the same strobe.
+   * - Register access while core_rst_n is asserted
+     - No reg_ack. If reg_req is still high when the reset ends, the access is performed once after the
+       reset, on the reset state. If reg_req fell before, nothing happens.
+   * - Access whose reg_ack was cut by core reset
+     - Performed again after the reset if reg_req is still high. Note that this repeats a SWAP, a realign
+       request or an ALARM clear.
+   * - Access in the first cycle after core reset ends
+     - Performed on the reset values. A MAP_ENTRY write is not held, and a SWAP write completes at once.
+   * - Access in the first cycle after tx reset ends
+     - Performed normally. STATUS.tx_running is 0 until the tx side reads again.
+   * - Access in the first cycle after a lane reset ends
+     - Performed normally. LANE_STATUS shows in_reset until the read side is released.
+   * - Lane read while its frame is being written
+     - frame_ready is 0. The entry's bits are stuffing and the lane's alarm bit is set.
+   * - Lane read in the cycle its frame completes
+     - Free: either the frame's data without an alarm, or stuffing with the alarm
+   * - Entry that names a disabled lane
+     - Stuffing, and the lane's alarm bit is set as for a frame that was not ready
+   * - Entry that names lane 6 or 7
+     - Stuffing, with no alarm
+   * - Two alarms in one cycle
+     - Each sets its own bit. Several events of one lane set that lane's one bit.
+   * - Alarm event in the cycle of a write 1 to clear the same bit
+     - The bit stays set
+   * - Write to ID, STATUS, FRAME or LANE_STATUS
+     - Ignored and acknowledged, reg_rdata zero
+   * - CONTROL.master_lane written while frames run
+     - The C&M buffer takes the new lane's control words from its next write. Output frames whose entry is
+       not yet rewritten still carry the previous lane's word.
+   * - Bank write and bank read, page write and lookahead, two FIFO writes
+     - Never meet. The schedule keeps bank reads off write edges, the register port and the lookahead use
+       different pages, and the framer writes at most one word per cycle.

@@ -1,0 +1,744 @@
+==========================
+Vetluga-CMUX specification
+==========================
+
+The design
+==========
+
+Vetluga-CMUX packs the antenna-carrier containers of six radio-side CPRI links into one option 10 link
+toward baseband. The radio hub carries four of these blocks, one for each 24.33 Gb/s uplink. Each lane
+arrives already decoded by its PCS, at option 3, 5, 7 or 7A, on its own forwarded clock. The lane front
+end captures it, finds the hyperframe from the PCS start flag and writes every basic frame into a buffer
+that holds the last 16 frames of that lane. A remapper then builds each output basic frame from a mapping
+table. It issues one table entry per core cycle, fetches the entry's bits from the lane buffers, shifts
+them into place and merges them into the output frame. Positions that no entry covers carry stuffing
+(zeros). A framer puts the control word in front, and the frame leaves toward the uplink PHY at 64 bits per
+tx_clk cycle. Software writes the table through a register port into a shadow page and swaps it in at an
+output hyperframe boundary.
+
+The block is built flat in ASAP7 at a core clock of 1.0752 GHz (0.930 ns at the slow corner, 0.63 V and
+100 C), with about 48,000 placed cell instances and 15 SRAM macros. What is seen at the ports and registers
+is given in full in the interface specification. This document gives the schedule, the rules behind it and
+the physical plan, and derives the main sizes and margins.
+
+Rates and frames
+================
+
+A basic frame lasts 260.417 ns at every option, which is 280 core cycles. The lanes deliver 32 bits per
+rx_clk cycle, 16 on each edge, so their clock follows the option. The output is one option 10 basic frame
+of 6,144 bits (a 384-bit control word and 5,760 IQ bits), sent as 96 words of 64 bits at 368.64 MHz. The
+rates and word lengths are those of the CPRI overview article (the magazine article on the CPRI
+specification and fronthaul dimensioning, section Transmission of User Plane Data) and, for option 10, of
+the post "IEEE 802.1CM: the TSN profile for mobile fronthaul", section CPRI and eCPRI in brief.
+
+.. list-table:: Rates per basic frame
+   :header-rows: 1
+
+   * - Link
+     - Clock
+     - Cycles per frame
+     - Control word
+     - IQ bits
+     - Words per frame
+   * - Lane, option 3
+     - rx_clk 61.44 MHz
+     - 16
+     - 32 bits
+     - 480
+     - 1 control and 8 IQ FIFO entries
+   * - Lane, option 5
+     - rx_clk 122.88 MHz
+     - 32
+     - 64 bits
+     - 960
+     - 1 control and 15 IQ FIFO entries
+   * - Lane, option 7 or 7A
+     - rx_clk 245.76 MHz
+     - 64
+     - 128 bits
+     - 1,920
+     - 2 control and 30 IQ FIFO entries
+   * - Output, option 10
+     - tx_clk 368.64 MHz
+     - 96
+     - 384 bits
+     - 5,760
+     - 6 control and 90 IQ words
+   * - Core
+     - core_clk 1.0752 GHz
+     - 280
+     -
+     -
+     -
+
+The clocks are asynchronous in phase but locked in frequency through the hub reference, so the ratios are
+exact: core to tx is 35:12 and core to a 245.76 MHz lane is 35:8. FIFO levels therefore do not drift.
+
+Frames are numbered as in the CPRI overview article, section Transmission of User Plane Data. X is the
+basic frame within a hyperframe (0 to 255), Z the hyperframe within a 10 ms radio frame (0 to 149) and BFN
+the radio frame (0 to 4095). A radio frame is 38,400 basic frames, or 10,752,000 core cycles. Each lane
+counts its own X from its start flag. The output X, Z and BFN come from the frame timer, which the
+radio-frame strobe aligns.
+
+Lanes
+=====
+
+A lane brings 16 data bits and one start flag per clock edge, rising edge first in time. Within a frame the
+control word comes first and the IQ bits follow. Stream bit k of a frame is half word k/16, bit k mod 16,
+so bit 0 of a half word is its earliest bit. rx_start is 1 on the edge that carries the first 16 bits of a
+hyperframe (X = 0), which may be either edge.
+
+The capture flops sit right behind the pins (16 data bits and the flag on each edge, 34 flops). The
+gearbox aligns to the edge that carried rx_start, so a frame that begins on the falling edge is handled
+like one that begins on the rising edge. The control word leaves as its own tagged FIFO entry. Option 7
+sends two entries with bits 63:0 first, and options 3 and 5 send one with the upper bits zero. IQ is packed from IQ bit 0,
+so IQ word w (0 to 29) holds IQ bits 64w to 64w+63, bit j of the word being IQ bit 64w+j. At option 3 the
+last word is half full and its upper 32 bits are zero. Every entry carries a tag with its source X, its
+word index, a control-word flag and a last-word flag.
+
+Each rx_start restarts the lane's count at X = 0. A frame cut short by it is never complete, so it is never
+read. The lane FIFO has LANE_FIFO_DEPTH entries of 79 bits (64 data bits and a 15-bit tag) with Gray
+pointers. Synthesis sets the depth, a power of two from 4 to 16, to come nearest the planned cell count.
+
+Frame buffers
+=============
+
+Each lane has an even and an odd bank (fakeram_256x64). Source frame X goes to slot f = X mod 16, and IQ
+word w is stored in bank w mod 2 at address 15f + w/2 (integer division). Addresses 240 to 255 are unused.
+Because consecutive words alternate between the banks, any field of up to 64 bits at any bit offset lies in
+one even and one odd word, and both are read in the same cycle.
+
+The master lane's control words go to the C&M buffer (fakeram_256x128) at address X. The framer reads that
+buffer once per frame, outside the write cycles.
+
+Frame timer and schedule
+========================
+
+The frame timer counts the frame cycle c from 0 to 279, then X, Z and BFN. The core's work is scheduled
+against c in a pattern that repeats every seven cycles:
+
+.. list-table:: Seven-cycle pattern
+   :header-rows: 1
+
+   * - c mod 7
+     - Work
+   * - 4
+     - Each ingest may pop its lane FIFO (write_issue). No entry issues.
+   * - 5
+     - The bank and C&M buffer pins carry the write registers (write_phase). The edge at the end of this
+       cycle, which starts a cycle with c mod 7 = 6, is a write edge.
+   * - 0, 1, 2, 3, 5, 6
+     - One entry may issue.
+
+There are 40 write slots a frame, one per seven cycles. A lane needs at most 32 of them (option 7). An
+entry that issues in cycle c reads its banks at the edge that starts cycle c + 2. That edge is a write edge
+when c mod 7 = 4, so those cycles cannot issue and the other 240 can. Before the timer starts, a free-running phase counter
+keeps the same seven-cycle pattern from the end of core reset on, so the lanes are written and their frames
+are ready when the timer starts. The start, and a realignment, can shorten or lengthen one seven-cycle
+period once, and the ingest holds its write registers across that step. They are the issue slots, numbered
+n = 0 to 239 in cycle order. Slot n is the cycle::
+
+    cyc(n) = 7 floor(n / 6) + (0, 1, 2, 3, 5, 6)[n mod 6]
+
+and its window is output IQ bits 24n to 24n + 23. Because 240 slots of 24 bits cover the 5,760 IQ bits
+exactly, an entry that issues in its own window keeps pace with the output.
+
+Mapping table
+=============
+
+An entry is 34 bits:
+
+.. list-table:: Mapping entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33
+     - last (the last entry of the table; the next entry read is entry 0 of the next frame)
+   * - 32:30
+     - source lane, 0 to 5
+   * - 29:19
+     - source bit offset, 0 to 1919, in IQ bits of the source frame
+   * - 18:13
+     - length minus one (lengths 1 to 64 bits)
+   * - 12:0
+     - output offset, 0 to 5759, in IQ bits of the output frame
+
+A table holds entries 0 to last, at most 240 of them, and is applied to every output frame. Output IQ bit k
+of frame N is IQ bit src_offset + (k − out_offset) of lane s in source frame N (the same X), for the entry
+that covers k. It is stuffing (zero) where no entry covers it, where the entry was dropped as late, and
+where the source frame was not ready.
+
+Entry i issues in the first free issue slot at or after its window w_i = floor(out_offset_i / 24), that is
+in slot s_i = max(w_i, s_(i−1) + 1). Its lateness is s_i − w_i. A table is valid when:
+
+* the output offsets ascend and the entries do not overlap,
+* every entry lies inside the IQ bits of its source lane's option and inside the 5,760 output bits,
+* no entry is more than 15 slots late, and
+* no entry issues after slot 239.
+
+The register port does not check a table. The reference model applies these rules. Every table whose
+containers are 24 bits or longer is valid, because its windows then rise by at least one per entry, so
+every entry issues in its own window. Shorter containers are valid only while their accumulated lateness
+stays within 15 slots. For example, 240 entries of 16 bits at offsets 16k fail at entry 46, which is
+16 slots late, and two 12-bit entries at offsets 5736 and 5748 fail because both have window 239. This is
+an open limitation of the design (see Open limitations).
+
+At run time an entry that would issue more than 15 slots late is dropped in the slot where it would have
+issued. That slot is used up, the next entry is considered in the next issue slot, and the table-late
+alarm is set. When slot 239 has passed, the entries still left in the frame are dropped with the same
+alarm, and the remapper starts at entry 0 for the next frame. Entries are never carried into the next
+frame, so a swap never meets a leftover entry. The output of a table that breaks the first two rules is not
+specified.
+
+Remapper pipeline
+=================
+
+The lookahead is the active page's output. Its address is held, with the macro enabled, until that entry
+issues, so one entry can issue in every issue slot. From the issuing cycle c to the merge window the
+latency is exactly 5 cycles:
+
+.. list-table:: Remapper pipeline (budgets against 900 ps, the period less the setup uncertainty, before derates)
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Loads at the end of the cycle
+     - Budget
+   * - c
+     - Page clock-to-output (240 ps with derate), window compare and issue, lane base select, two 8-bit adds
+     - Bank address registers
+     - 620 ps
+   * - c + 1
+     - Wire of up to 200 um to the banks, 55 ps setup, early bank clock (up to 100 ps)
+     - Bank address and enable pins (read edge)
+     - 450 ps
+   * - c + 2
+     - Bank clock-to-output, wire back, 12-to-2 bank select
+     - Fetch register, 128 bits
+     - 750 ps
+   * - c + 3
+     - Funnel shift by the source offset mod 64, length mask
+     - Field register, 64 bits
+     - 600 ps
+   * - c + 4
+     - Align to the output offset mod 64, OR into the window
+     - Merge window, 10 words
+     - 600 ps
+
+The bank address registers sit in the north-west part of the remapper, facing the banks. The ingest uses
+the same pattern for writes: it pops in a cycle with c mod 7 = 4, its write registers load at the next edge
+and drive the pins during the write_phase cycle, and the macro writes at the edge after that.
+
+Emission schedule
+=================
+
+Because entries issue by output position, each output word is complete at a fixed cycle whatever the
+table. Word w (0 to 89) holds output IQ bits 64w to 64w + 63. Every entry that touches it has an output
+offset of at most 64w + 63, so its window is at most floor((64w + 63) / 24). By the table rule it issues at
+most 15 slots later and never after slot 239, and its bits are in the merge window 5 cycles after it
+issues. The framer writes one word per cycle, so each word also comes at least one cycle after the one
+before. IQ word w of frame N is therefore complete at the start of cycle::
+
+    E(w) = max(cyc(min(floor((64w + 63) / 24) + 15, 239)) + 5, E(w − 1) + 1)
+
+of frame N. Cycles of 280 and above fall in frame N + 1. In cycle E(w) the remapper hands word w to the
+framer (iq_valid = 1), and the framer writes it to the output FIFO in the same cycle.
+
+.. table:: Emission cycle E(w) of IQ word w
+
+   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   Words     +0   +1   +2   +3   +4   +5   +6   +7   +8   +9
+   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   0 to 9    25   28   31   34   38   40   43   47   49   53
+   10 to 19  56   59   62   66   68   71   75   77   81   84
+   20 to 29  87   90   94   96   99   103  105  109  112  115
+   30 to 39  118  122  124  127  131  133  137  140  143  146
+   40 to 49  150  152  155  159  161  165  168  171  174  178
+   50 to 59  180  183  187  189  193  196  199  202  206  208
+   60 to 69  211  215  217  221  224  227  230  234  236  239
+   70 to 79  243  245  249  252  255  258  262  264  267  271
+   80 to 89  273  277  280  283  284  285  286  287  288  289
+   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Words 84 to 89 all reach slot 239 (cycle 279), so the one-per-cycle term spreads them over cycles 284 to
+289. IQ words 82 to 89 of frame N are written in cycles 0 to 9 of frame N + 1. The framer writes the six
+control-word words of frame N + 1 in cycles 10 to 15, so the stream is always CW(N), IQ(N) words 0 to 89,
+CW(N + 1), with at most one FIFO write per cycle. In the first frame after the timer starts there is no
+previous frame, and cycles 0 to 9 write nothing.
+
+Merge window
+------------
+
+A word is live from the first cycle in which an entry can write into it until its emission cycle. An entry
+that touches word w has an output offset of at least 64w − 63, and it cannot issue before its window, so
+the first write into word w comes at cycle cyc(floor((64w − 63) / 24)) + 5 at the earliest. Both this bound
+and E(w) rise with w, so the live words always form a run of consecutive indices. Counting them over every
+cycle, across the frame boundary included, gives at most 8 live words. The largest count is at cycle 24,
+when words 0 to 7 are live.
+
+The window is indexed by w mod 10. The size must divide 90 so that the index stays local to the frame
+(with 8 slots, word 88 of one frame and word 0 of the next would share a slot while both are live). Of the
+sizes 9 and 10 that hold 8 live words, 10 leaves at least 7 cycles between the emission of word w, after
+which its slot is cleared, and the first possible write into word w + 10. Size 9 would leave 4.
+
+Output control word
+===================
+
+The 384-bit control word is sent as six words, word 0 (bits 63:0) first.
+
+.. list-table:: Output control word
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 127:0
+     - The master lane's control word of source frame X, from the C&M buffer (options 3 and 5
+       zero-extended)
+   * - 383:128
+     - Zero
+   * - 7:0 when X = 0
+     - 0xBC, the hyperframe sync byte (K28.5), in place of the master's byte
+   * - 7:0 when X = 64
+     - Z
+   * - 7:0 when X = 128
+     - BFN bits 7:0
+   * - 7:0 when X = 192
+     - BFN bits 11:8 in bits 3:0, bits 7:4 zero
+
+The positions of the sync byte and of the numbers follow the CPRI overview article, section Control and
+Management, and Synchronization. The master bits (127:0, apart from the byte above) are zero while the
+master lane is not up, when CONTROL.master_lane is 6 or 7, and where the C&M buffer entry for this X has
+not been written since core reset. After the master lane changes or comes back up, entries that the new
+stream has not yet rewritten still hold the words written before, for at most one hyperframe.
+
+Output FIFO and transit delay
+=============================
+
+The output FIFO has 16 words of 65 bits (a hyperframe-start flag and 64 data bits) with Gray pointers. The
+flag is set on control-word word 0 of every frame with X = 0, and becomes tx_start.
+
+The tx side keeps a tx frame counter (tx cycle 0 to 95, and X). It is loaded at a strobe while the core has
+armed alignment (the timer is waiting for its first strobe, or a realignment is pending) and otherwise runs
+freely. No reset clears it. The tx side reads one word per tx cycle. Word k of a frame (k = 0 to 5 for the
+control word, k = 6 + w for IQ word w) is read when the counter shows tx cycle READ_START + k of that frame,
+where counts of 96 and above fall in the next frame. The delay from the strobe to tx_start is therefore a
+fixed number of tx cycles, the same after every restart and every realignment.
+
+READ_START comes from the margin between each write and its read:
+
+* Word k is written by the framer in core cycle W(k), where W(k) = 10 + k for the control word and
+  W(k) = E(k − 6) for the IQ words.
+* The timer's cycle 0 of a frame starts Δ core cycles after the tx edge at which the counter shows tx
+  cycle 0 of the same frame. Δ is fixed by the strobe path (the tx capture, the toggle synchroniser and
+  the timer's load offset) and spreads over one core cycle, because the synchroniser can catch the toggle
+  at either of two core edges. Δmax is its largest value.
+* One tx cycle is 35/12 core cycles. The margin of word k, from the start of its write cycle to the tx
+  edge that reads it, is m(k) = (READ_START + k) · 35/12 − Δ − W(k) core cycles.
+* W(k) − 35k/12 is largest for k = 89 (IQ word 83, written in cycle 283), where it is 23.42 cycles.
+
+A margin of 12 core cycles covers the write edge (1 cycle) and the crossing of the write pointer through
+two tx flops (at most 3 tx cycles, 8.75 core cycles), with 2.25 cycles to spare. So::
+
+    READ_START = ceil((12 + 23.42 + Δmax) · 12 / 35) = ceil(12.14 + 0.343 Δmax)
+
+which is 13 for any Δmax up to 2.5 core cycles. The RTL takes Δmax from its own strobe path and sets
+READ_START by this formula. The transit delay, from the tx edge that samples the strobe's rising edge to
+the edge that sends tx_start, is READ_START tx cycles plus the fixed tx stages between the strobe flop and
+the counter's cycle 0 and the tx output register.
+
+With the margin at exactly 12 cycles, the FIFO level peaks at 12 words at the end of cycle 15, when the six
+control-word words of frame N and IQ words 84 to 89 of frame N − 1 are in the FIFO. The one-cycle spread of
+Δ and the rounding of READ_START to whole tx cycles can raise the peak by one word, to 13 of the 16. The
+core sees the read pointer up to 3 core cycles late, which hides at most two reads, so the FIFO never looks
+full.
+
+While the core or the tx side is in reset, or before reads have started, tx_data is all zeros and tx_start
+is 0. After a reset of either side the core resumes with control word 0 of the next frame with X = 0, and
+the tx side resumes at the next hyperframe start of its counter, so the level comes back to the planned
+one. An overflow or underflow seen by the FIFO sets the tx FIFO error alarm.
+
+Lane lead and delay register
+============================
+
+Output frame X reads source frame X of every lane, from slot X mod 16. The lane's lead is the number of
+basic frames by which source frame X is completely written before output frame X begins. When a frame
+completes (its last IQ word is written to the bank), the ingest measures::
+
+    lead = (X_source − X_output) mod 256
+
+where X_output is the timer's X in that cycle. The lead must lie in 1 to 14. A lead of 0 means the frame
+is still being written while it is read. Above 14, source frame X + 16 starts to overwrite the slot while
+output frame X still reads it.
+
+Register LANE_CONFIG.delay (D, 1 to 14, reset 2) is the lead that software expects. While the timer runs,
+a frame that completes with a lead below D or above 14 sets the lane's alarm. LANE_STATUS shows the last
+measured lead and the last completed source X, so you can read the arrival phase of a lane and choose D. A
+lane whose lead falls below 1 also reads frames that are not ready. Those bits are stuffing, and the alarm
+is set again by the read.
+
+A slot is ready for output frame X when it holds source frame X completely written and is not being
+overwritten. While a lane is not up (disabled, in reset or dead) all its slots are marked empty, so a frame
+written before a reset is never read after it.
+
+Radio-frame strobe
+==================
+
+tx_frame_strobe is sampled by a tx_clk flop. Its rising edge toggles a flop that crosses to the core
+through a synchroniser, and the core's edge detector turns each toggle into one strobe pulse. Only the
+rising edge counts, and the strobe must stay high and low for at least one tx cycle each.
+
+After core reset the timer is idle. The first strobe sets c = 0, X = 0, Z = 0 and BFN = 0 at a fixed
+offset and starts the timer. Every later strobe is checked: it is in place when the timer, at that same
+offset, is at c = 0, X = 0 and Z = 0, which is exactly one or more radio frames after the first strobe. A
+strobe that is not in place sets the strobe-moved alarm and leaves the timer alone. To realign, you set
+CONTROL.realign. The next strobe is then checked like any other and, in place or not, reloads the timer as
+the first strobe did (BFN included) and clears the request. The tx frame counter is armed at the same time
+and takes the same strobe. When the timer realigns, the output FIFO is flushed and restarted as after a
+reset, so the transit delay stays the same.
+
+A reset of one side never makes a strobe. The core's edge detector is loaded from the synchronised toggle
+while core reset is asserted, while the tx side is in reset as seen in the core, and until the synchroniser
+has settled after either reset. A strobe that is already high when the tx side leaves reset is not a rising
+edge. A strobe that arrives while the tx side is in reset is ignored.
+
+Page swap and page-valid flag
+=============================
+
+The mapping table has an active page and a shadow page (two fakeram7_256x34). The register port writes and
+reads the shadow page only, and the lookahead reads the active page only. A swap request is pending until
+the next output hyperframe boundary. It takes effect after the last entry of the frame with X = 255 and
+before the lookahead reads entry 0 of the frame with X = 0, so no sample is lost or repeated. The old
+active page becomes the shadow page, and it still holds the old table.
+
+While the timer is not running no entry issues, and a swap request completes at once. Shadow writes are held
+(no acknowledge) while a swap is pending, and they complete when it takes effect. Shadow writes are therefore
+held only while the timer runs, and never longer than one hyperframe (66.7 us).
+
+Core reset clears the page-valid flag, and the first completed swap sets it. While it is clear no entry
+issues, every IQ word is stuffing, and the table-late and lane-late alarms are masked. Words are still
+emitted on schedule. A page that is random or half written after power-up or a core reset therefore does
+nothing.
+
+Resets
+======
+
+Each domain has its own reset pin, active low. A reset synchroniser in the domain asserts it at once and
+releases it after two rising edges of the domain's clock, so a stopped clock still resets its flops when it
+restarts. Flops use synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. Each
+clock-crossing FIFO is reset when either of its sides is. Both resets are synchronised into both domains,
+and neither side transfers until both are out of reset. No port accepts a transfer while the logic behind it
+is in reset. The register port gives no acknowledge during core reset, a lane ignores its inputs while its
+rx side is in reset, and the strobe is ignored while the tx side is.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - What happens when it ends
+   * - core_rst_n
+     - Resets the whole core: the timer stops, page-valid is cleared, every register and alarm returns
+       to its reset value (every lane disabled). Both sides of every lane FIFO and of the output FIFO are
+       reset. The register port does not acknowledge. tx_data is zero.
+     - The timer waits for the first strobe. The port serves a request that is still high. Lanes write
+       again once software enables them, from their next rx_start.
+   * - tx_rst_n
+     - Resets the tx side of the output FIFO (tx_data zero, tx_start 0, strobe capture) and, through a
+       synchroniser on core_clk, its core side, so the framer stops writing. The timer, the lanes and the
+       register port run on. The tx frame counter is not cleared.
+     - The core resumes with control word 0 of the next frame with X = 0, and the tx side reads from the
+       next hyperframe start of its counter. The transit delay is unchanged.
+   * - rx_rst_n[i]
+     - Resets both sides of lane i's FIFO, its gearbox and frame count. The ingest pops nothing and marks
+       all the lane's slots empty. Entries that read the lane give stuffing and set its alarm, and the
+       lane's alarm is held set while it is enabled.
+     - The rx side is released after two rx_clk edges, then the read side. Nothing is written before the
+       first rx_start, and frames are read again once they are completely written.
+   * - rx_clk[i] stops
+     - After 48 core cycles without a toggle from the lane, the activity monitor declares the lane dead.
+       That asserts the lane's rx-side reset and holds both FIFO sides in reset, as above.
+     - The lane is up again after four toggles in a row, then as for rx_rst_n[i].
+
+The activity monitor sees a toggle flop that the lane clock inverts every cycle. The slowest lane (option 3)
+changes it every 17.5 core cycles, so a running lane never goes 48 cycles without a change, even with the
+synchroniser's extra cycle. A stopped lane is declared dead within about 70 core cycles.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Setup and hold uncertainty
+     - Mode
+   * - core_clk
+     - core_clk pin
+     - 0.930 ns
+     - 30 and 10 ps
+     - func
+   * - rx_clk0 to rx_clk5
+     - rx_clk[0] to rx_clk[5]
+     - 4.069 ns
+     - 80 and 10 ps
+     - func
+   * - tx_clk
+     - tx_clk pin
+     - 2.712 ns
+     - 80 and 10 ps
+     - func
+   * - scan_clk
+     - scan_clk pin
+     - 5.000 ns
+     - 80 and 10 ps
+     - shift
+   * - scan_clk_core, scan_clk_rx0 to scan_clk_rx5, scan_clk_tx
+     - Generated from scan_clk at each clock mux output
+     - 5.000 ns
+     - 80 and 10 ps
+     - shift
+
+The lane clocks are declared at the option 7 period, which covers the slower options. There are no
+generated or divided clocks in func mode.
+
+In func mode scan_mode and scan_en are 0 by case analysis. In shift mode scan_mode is 1, every clock mux
+selects scan_clk, the resets are held inactive, and scan_en is timed as an input. A clock mux sits at each
+clock root, next to its pin (u_core_clock_mux, u_tx_fifo/u_tx_clock_mux and u_lane<i>/u_rx_clock_mux), and
+its output pin u_and_or/Y carries the generated scan clock of its domain.
+
+Crossings are asynchronous. The Gray pointers of the lane FIFOs and of the output FIFO are bounded by a max
+delay of one core period (0.930 ns). The register port, lane_alarm and the reset inputs are bounded by two
+core periods (1.860 ns), because the port's request is synchronised through two flops while its address and
+data are held. In shift mode the paths between the generated scan clocks keep these bounds and drop their
+hold checks, because no scan chain crosses a domain.
+
+Floorplan
+=========
+
+The block is an L: a 200 x 200 um square with the northeast notch (x 120 to 200, y 110 to 200, 40% of the
+width and 45% of the height) removed for the hub's timing unit. The notch holds no cell, wire, via or supply
+strap on any layer, and the LEF abstract shows the L.
+
+.. code-block:: text
+
+    y=200 +-------------------------------+- - - - - - - +
+          |L0     | M0  M1  M2    |       | notch (hub    |
+          |L1     |               |       |  timing unit) |
+          |L2     |               |       |alarms         |
+    y=110 |       +---------------+--+----+-reg port-regs-+
+          |L3     | M3  M4  M5    |pg| remapper  framer TX |
+          |L4     |               |pg|  C&M buffer  FIFO   |
+          |L5     |               |  |                    |
+    y=0   +--------------------core_clk, scan------------+
+         x=0     x=30            x=105  x=120          x=200
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - Lane front ends
+     - West strip, x 0 to 30, lane 0 at the north, each lane in its own band of 33.3 um. Capture flops
+       within 5 um of their pins.
+   * - Frame buffers, lanes 0 to 2 (M0 to M2)
+     - Columns at x 36, 62 and 88, y 112 to 198, even bank above odd, pins facing east
+   * - Frame buffers, lanes 3 to 5 (M3 to M5)
+     - The same columns, y 2 to 88
+   * - Map pages (pg)
+     - Stacked at x 110 to 119, y 20 to 106, pins facing the remapper
+   * - Remapper
+     - x 122 to 160, y 30 to 95, bank address and fetch registers in its north-west part
+   * - Control (cmux_regs)
+     - Under the register-port pins on the notch's south edge, y 95 to 110
+   * - C&M buffer, framer, output FIFO
+     - Lower leg east of x 160, C&M buffer on the south edge
+   * - TX stage
+     - Within 10 um of the east pins
+
+Main sizes
+----------
+
+.. list-table:: Area
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area
+   * - Outline
+     - 200 x 200 um less the 80 x 90 um notch
+     - 32,800 um2
+   * - 12 fakeram_256x64
+     - 16.72 x 42.00 um each
+     - 8,427 um2
+   * - 2 fakeram7_256x34
+     - 8.93 x 42.00 um each
+     - 750 um2
+   * - 1 fakeram_256x128
+     - 16.72 x 84.00 um
+     - 1,404 um2
+   * - All macros
+     -
+     - 10,582 um2 (32% of the outline)
+   * - Standard cells and taps at 52% utilisation
+     - 0.52 x 32,800 − 10,582
+     - 6,474 um2
+
+Utilisation here is the area of the cells and macros over the outline. At 48,000 placed instances the
+standard cells then average 0.135 um2 each. The first synthesis measures the real area S, and the outline is
+fixed at RTL freeze to A = (S + 10,582) / 0.52, keeping the L's proportions, so the bounding square's side is
+the square root of A / 0.82.
+
+Each bank column is 16.72 um wide, so the columns at x 36, 62 and 88 end at 52.7, 78.7 and 104.7 um and
+leave channels of 9.3 um for the bank pins, with 2 um halos. Soft blockages keep logic out of the channel
+mouths. A column holds two banks and a 2 um gap in 86 um (y 112 to 198 and 2 to 88). The macro LEFs have
+their pins on the west edge (M4), so the banks are mirrored to face east and the pages to face the
+remapper. The farthest bank pin (lane 0's even bank, x 52.7, y 198) is 69 + 103 = 172 um (Manhattan) from
+the remapper's bank-facing registers near x 122, y 95, inside the 200 um that cycles c + 1 and c + 2 assume.
+The pages at x 110 to 119 sit 3 um from the remapper.
+
+A lane band is 30 x 33.3 = 1,000 um2. At LANE_FIFO_DEPTH 16 a lane has about 1,400 flops (16 entries of
+79 bits, plus capture, gearbox and pointers). As SDFHx1 scan flops (0.36 um2) they take about 510 um2, and
+with the read multiplexer, clock gates and gearbox logic a lane comes to about 650 um2, which is 65% of its
+band. At depth 8 it is about 40%. These are estimates from cell sizes. The placement run reports the
+density of each band.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Mean pitch
+   * - West, lower and upper leg
+     - rx_clk, rx_data, rx_start, rx_rst_n, 19 per lane in the lane's band, lane 0 at the north
+     - 114
+     - 1.75 um
+   * - East of the lower leg
+     - tx_clk, tx_rst_n, tx_data, tx_start, tx_frame_strobe
+     - 68
+     - 1.6 um
+   * - South edge of the notch
+     - Register port
+     - 79
+     - 1.0 um
+   * - West edge of the notch
+     - lane_alarm
+     - 6
+     -
+   * - South
+     - core_clk, core_rst_n, scan_clk, scan_mode, scan_en, scan_in, scan_out
+     - 37
+     - 5.4 um
+
+Signals route on M1 to M7. M8 and M9 carry only the supply.
+
+Clock trees
+===========
+
+.. list-table:: Clock tree targets (slow and fast corners)
+   :header-rows: 1
+
+   * - Tree
+     - Target
+   * - Lane capture (34 flops per lane)
+     - One driver at the lane's pins, apart from the rest of the lane's tree. Insertion within 150 ps from
+       the rx_clk pin, clock mux included, and spread within 20 ps. Data pin to D minus clock pin to CK
+       within a 50 ps band over the 34 flops.
+   * - core_clk, tx_clk
+     - Insertion within 350 ps, skew within 80 ps over their flops
+   * - SRAM clock branch
+     - The 15 macro clock pins within 30 ps of each other, and ahead of the registers that drive their
+       inputs by at least 45 ps at the fast corner after derates
+
+The lane window follows from the pins. Data is valid 0.45 ns before and after each edge, so the input delay
+is 0.45 ns minimum and 2.0345 − 0.45 = 1.5845 ns maximum against the launching edge. With d the data pin to
+D delay minus the clock pin to CK delay of a capture flop, the setup check leaves 0.45 − 0.08 = 0.37 ns
+less the flop's setup time for d, and the hold check leaves 0.45 − 0.01 = 0.44 ns less its hold time for
+−d. The 50 ps band keeps all 34 flops of a lane at the same place in that window.
+
+The macros have only a typical timing view and need 50 ps of hold on every input. An early macro clock turns
+that into setup time, so that no buffer chain is needed on the 1,114 address, data and enable inputs of the
+macros. Buffer delays shrink to about
+0.55 of their slow-corner value at the fast corner, so a lead of 45 ps at the fast corner is about 85 ps at
+the slow corner. Up to 100 ps is carried in the setup budget of cycle c + 1 and of the bank and page write
+paths. The project's own script reports insertion, skew and the lane windows.
+
+Power
+=====
+
+The supply grid uses M1 and M2 rails, M5 and M6 stripes, and an M8 and M9 mesh whose M9 straps are the
+block's supply pins. M7 carries signals, with supply via stacks through it. The macros' supply pins are on
+M4 and connect to the M5 and M6 stripes above them.
+
+Static IR drop stays within 3% per rail at the workload's power (21 mV at the typical corner's 0.70 V).
+This 3% is the block's share. The hub's grid above the feed points has its own share, because the drops
+add. The block is fed where the hub's straps cross it, not along whole straps. This specification sets
+those crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100, 140 and 180 um inside the
+L, which gives 21 feed points per net, each on the net's nearest M9 strap.
+
+.. list-table:: Macro power for the drop
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - fakeram_256x64
+     - 1.2 mW
+     - 12
+     - 14.4 mW
+   * - fakeram7_256x34
+     - 0.6 mW
+     - 2
+     - 1.2 mW
+   * - fakeram_256x128
+     - 2.0 mW
+     - 1
+     - 2.0 mW
+   * - All macros
+     -
+     -
+     - 17.6 mW
+
+The standard-cell power will be measured on the routed netlist with the activity of the sustained workload.
+
+Scan and cell mix
+=================
+
+Every flop but those of the reset synchronisers is a scan flop. Synthesis maps flops to DFFHQNx1 and
+DFFLQNx1, which the scan step swaps for SDFHx1 and SDFLx1 with the same output polarity. There are 16
+chains (scan_in[k] to scan_out[k]), and no chain crosses a clock domain:
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - 0 to 5
+     - Lane 0 to lane 5, rx_clk side, falling-edge capture flops first
+   * - 6
+     - tx_clk
+   * - 7 to 15
+     - core_clk, balanced by flop count
+
+A lane's falling-edge flops come first in its chain, so that a bit moves exactly one flop per scan_clk cycle.
+Clock gates take scan_en on their test pin. The RTL ties scan_out low, and the chains are stitched by
+location after global placement. The chain lengths will be measured there.
+
+SLVT cells stay within 35% of all cells. The flow reports the share after synthesis and after each repair
+step.
+
+Open limitations
+================
+
+The table rule rejects some tables that the requirements allow, namely short containers whose accumulated
+lateness passes 15 slots or that crowd the last windows of a frame (see Mapping table). The hardware drops
+the late entries of such a table with an alarm. A general fix would issue entries in table order into two
+full output-frame buffers. That needs two buffers of 5,760 bits, about 11,500 flops, which the block's area
+does not allow, so the limitation stays in this specification.
