@@ -30,7 +30,7 @@ module cmux_ingest (
 
     localparam [7:0] LEAD_LIMIT = 8'd14;
 
-    // Register the head tag a cycle ahead of the pop
+    // Pop only an entry that was at the head a cycle earlier, so the tag decode starts from a flop
     reg [14:0] head_tag_q;
     reg        head_ready_q;
     reg        wr_en_q;
@@ -118,7 +118,7 @@ module cmux_ingest (
         end
     end
 
-    // Hold the data for either write, it carries the upper control word half too
+    // Hold the data for either write, because it also carries the upper control word half
     always @(posedge clk) begin
         if (!write_pending) begin
             wr_data_q <= fifo_data;
