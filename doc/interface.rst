@@ -190,9 +190,10 @@ have started. Bit 0 of tx_data is the earliest stream bit of the word. A frame i
 words 0 to 5 (bits 63:0 first) and then IQ words 0 to 89, where IQ word w holds output IQ bits 64w to
 64w+63. tx_start is 1 with control-word word 0 of every frame with X = 0, and 0 otherwise.
 
-The delay from the tx_clk edge that samples a rising edge of tx_frame_strobe to the first tx_start after it
-is fixed. It is READ_START plus the fixed tx stages, as derived in the specification, and it is the same
-after every restart and every realignment.
+tx_start is launched by the tx_clk edge 16 cycles after the edge that first samples the aligning strobe
+high, plus whole hyperframes of 24,576 tx cycles (READ_START = 14 plus two tx stages). The first tx_start
+after the timer starts comes one hyperframe after that strobe. The delay is the same after every restart
+and every realignment.
 
 tx_frame_strobe is sampled by tx_clk. Only its rising edge counts, and it must stay high and low for at least
 one tx_clk cycle each. A strobe is ignored while the core or the tx side is in reset, and one that is already
@@ -416,12 +417,13 @@ ALARM (0x004)
      - strobe_moved
      - RW1C
      - 0
-     - A strobe was not in place
+     - A strobe came more than one core cycle away from the end of a radio frame while no realignment was
+       pending
    * - 10
      - tx_fifo_error
      - RW1C
      - 0
-     - The output FIFO overflowed or underflowed
+     - The output FIFO overflowed or underflowed. A realignment that reloads the timer sets it once.
 
 Every bit is sticky until you write 1 to it. lane_alarm[i] follows bit i. The lead alarm counts only while
 the timer runs. The table-late alarm and the alarm for a frame that was not ready are masked while
@@ -609,8 +611,10 @@ Where requests meet
    * - Two realignment requests before a strobe
      - One realignment
    * - Strobe in the cycle of a realignment request
-     - Whether this strobe or the next realigns is free. The timer and the tx frame counter always
-       realign on the same strobe.
+     - The request is registered first. This strobe is checked as usual (it can set strobe_moved), and the
+       next strobe realigns. The timer and the tx frame counter always align to the same strobe.
+   * - Strobe while a realignment is pending
+     - Clears the request without an alarm. The timer is reloaded only if the strobe is not in place.
    * - Register access while core_rst_n is asserted
      - No reg_ack. If reg_req is still high when the reset ends, the access is performed once after the
        reset, on the reset state. If reg_req fell before, nothing happens.

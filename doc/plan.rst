@@ -264,8 +264,8 @@ framer (iq_valid = 1), and the framer writes it to the output FIFO in the same c
 Words 84 to 89 all reach slot 239 (cycle 279), so the one-per-cycle term spreads them over cycles 284 to
 289. IQ words 82 to 89 of frame N are written in cycles 0 to 9 of frame N + 1. The framer writes the six
 control-word words of frame N + 1 in cycles 10 to 15, so the stream is always CW(N), IQ(N) words 0 to 89,
-CW(N + 1), with at most one FIFO write per cycle. In the first frame after the timer starts there is no
-previous frame, and cycles 0 to 9 write nothing.
+CW(N + 1), with at most one FIFO write per cycle. A stream always starts with the control word of a frame
+with X = 0, so IQ words 82 to 89 of the frame before it are never written.
 
 Merge window
 ------------
@@ -309,8 +309,9 @@ The 384-bit control word is sent as six words, word 0 (bits 63:0) first.
 The positions of the sync byte and of the numbers follow the CPRI overview article, section Control and
 Management, and Synchronization. The master bits (127:0, apart from the byte above) are zero while the
 master lane is not up, when CONTROL.master_lane is 6 or 7, and where the C&M buffer entry for this X has
-not been written since core reset. After the master lane changes or comes back up, entries that the new
-stream has not yet rewritten still hold the words written before, for at most one hyperframe.
+not been written since core reset or since the master lane last came up. After CONTROL.master_lane changes
+from one lane that is up to another, entries that the new lane has not yet rewritten still hold the previous
+lane's words, for at most one hyperframe.
 
 Output FIFO and transit delay
 =============================
@@ -318,12 +319,14 @@ Output FIFO and transit delay
 The output FIFO has 16 words of 65 bits (a hyperframe-start flag and 64 data bits) with Gray pointers. The
 flag is set on control-word word 0 of every frame with X = 0, and becomes tx_start.
 
-The tx side keeps a tx frame counter (tx cycle 0 to 95, and X). It is loaded at a strobe while the core has
-armed alignment (the timer is waiting for its first strobe, or a realignment is pending) and otherwise runs
-freely. No reset clears it. The tx side reads one word per tx cycle. Word k of a frame (k = 0 to 5 for the
-control word, k = 6 + w for IQ word w) is read when the counter shows tx cycle READ_START + k of that frame,
-where counts of 96 and above fall in the next frame. The delay from the strobe to tx_start is therefore a
-fixed number of tx cycles, the same after every restart and every realignment.
+The tx side counts tx cycles (0 to 95) and basic frames from the latest strobe edge. Its tx frame counter
+takes that count when the core takes a strobe for alignment (the first strobe after core reset, or a
+realignment), so the timer and the counter always align to the same strobe. Otherwise the counter runs
+freely. A tx reset alone does not clear it, and a core reset clears it with the tx side. The tx side reads
+one word per tx cycle. Word k of a frame (k = 0 to 5 for the control word, k = 6 + w for IQ word w) is read
+in the tx cycle in which the counter shows READ_START + k of that frame, where counts of 96 and above fall
+in the next frame. The delay from the strobe to tx_start is therefore a fixed number of tx cycles, the same
+after every restart and every realignment.
 
 READ_START comes from the margin between each write and its read:
 
@@ -342,21 +345,28 @@ two tx flops (at most 3 tx cycles, 8.75 core cycles), with 2.25 cycles to spare.
 
     READ_START = ceil((12 + 23.42 + Δmax) · 12 / 35) = ceil(12.14 + 0.343 Δmax)
 
-which is 13 for any Δmax up to 2.5 core cycles. The RTL takes Δmax from its own strobe path and sets
-READ_START by this formula. The transit delay, from the tx edge that samples the strobe's rising edge to
-the edge that sends tx_start, is READ_START tx cycles plus the fixed tx stages between the strobe flop and
-the counter's cycle 0 and the tx output register.
+which is 13 for Δmax up to 2.5 core cycles and 14 from there up to 5.4.
 
-With the margin at exactly 12 cycles, the FIFO level peaks at 12 words at the end of cycle 15, when the six
-control-word words of frame N and IQ words 84 to 89 of frame N − 1 are in the FIFO. The one-cycle spread of
-Δ and the rounding of READ_START to whole tx cycles can raise the peak by one word, to 13 of the 16. The
-core sees the read pointer up to 3 core cycles late, which hides at most two reads, so the FIFO never looks
-full.
+The RTL sets READ_START to 14. In its strobe path the counter shows cycle 0 from the tx edge after the one
+that samples the strobe high, and the timer's cycle 0 begins at the third core edge after the toggle is
+caught. Δ is therefore 3 to 4 core cycles, or 5 when the synchroniser resolves late, and the smallest
+margin is 17.42 − Δ, which is 12.4 to 14.4 core cycles. tx_start is launched by the tx edge
+READ_START + 2 = 16 cycles after the edge that first samples the strobe high, plus whole hyperframes of
+24,576 tx cycles. The transit delay is therefore 43.4 ns plus whole hyperframes.
 
-While the core or the tx side is in reset, or before reads have started, tx_data is all zeros and tx_start
-is 0. After a reset of either side the core resumes with control word 0 of the next frame with X = 0, and
-the tx side resumes at the next hyperframe start of its counter, so the level comes back to the planned
-one. An overflow or underflow seen by the FIFO sets the tx FIFO error alarm.
+With the margin at exactly 12 cycles, the FIFO level would peak at 12 words at the end of cycle 15, when the
+six control-word words of frame N and IQ words 84 to 89 of frame N − 1 are in the FIFO. Every further
+35/12 cycles of margin holds one more word. At READ_START = 14 the level peaks at 13 words (12 when Δ is
+above 4.4 cycles), 3 below the FIFO's 16. The core sees the read pointer up to 3 core cycles late, which
+hides at most two reads, so the FIFO never looks full.
+
+The framer starts a stream only with control word 0 of a frame with X = 0, after the timer has run one
+complete hyperframe and after 280 cycles without a FIFO write, so the tx side always finds the FIFO drained.
+After the first strobe the first tx_start therefore comes one hyperframe later. While the core or the tx
+side is in reset, or before reads have started, tx_data is all zeros and tx_start is 0. After a reset of
+either side the stream restarts in the same way at a later hyperframe start, with the same transit delay.
+An overflow or an underflow sets the tx FIFO error alarm, and the stream then restarts at a later
+hyperframe. A reset alone never sets it.
 
 Lane lead and delay register
 ============================
@@ -389,13 +399,16 @@ through a synchroniser, and the core's edge detector turns each toggle into one 
 rising edge counts, and the strobe must stay high and low for at least one tx cycle each.
 
 After core reset the timer is idle. The first strobe sets c = 0, X = 0, Z = 0 and BFN = 0 at a fixed
-offset and starts the timer. Every later strobe is checked: it is in place when the timer, at that same
-offset, is at c = 0, X = 0 and Z = 0, which is exactly one or more radio frames after the first strobe. A
-strobe that is not in place sets the strobe-moved alarm and leaves the timer alone. To realign, you set
-CONTROL.realign. The next strobe is then checked like any other and, in place or not, reloads the timer as
-the first strobe did (BFN included) and clears the request. The tx frame counter is armed at the same time
-and takes the same strobe. When the timer realigns, the output FIFO is flushed and restarted as after a
-reset, so the transit delay stays the same.
+offset and starts the timer. A later strobe is in place when it comes within one core cycle of the cycle in
+which it would load the same values, that is at the end of a radio frame (Z = 149, X = 255, c = 279). The
+tolerance covers the synchroniser, which can catch the same tx edge in either of two core cycles. A strobe
+that is not in place sets the strobe-moved alarm and leaves the timer alone.
+
+To realign, you set CONTROL.realign. The next strobe then clears the request and raises no alarm. If it is
+in place the timer runs on. If not, the timer is reloaded as by the first strobe (BFN included), and the tx
+frame counter takes the same strobe. The framer then stops the stream and starts it again after one complete
+hyperframe of the new alignment, as after the first strobe. The tx side sees the end of the stream as an
+underflow, so the tx FIFO error alarm is set once, and the transit delay afterwards is the same as before.
 
 A reset of one side never makes a strobe. The core's edge detector is loaded from the synchronised toggle
 while core reset is asserted, while the tx side is in reset as seen in the core, and until the synchroniser
