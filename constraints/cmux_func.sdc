@@ -86,12 +86,16 @@ set_max_delay 1860 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Scan ports
-#
-# Cut scan_in and scan_out in this mode. With scan_en held low no flop selects its scan
-# input, and scan_out carries nothing that the hub reads, so neither has a functional
-# path. They are timed in shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Bound the scan ports like the register port, without hold. With scan_en held low no
+# flop selects its scan input, and scan_out carries nothing that the hub reads in this
+# mode, so neither has a clock here. Shift mode times them to scan_clk.
+set_max_delay 1860 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 1860 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
 
 # Crossings
 #
