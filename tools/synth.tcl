@@ -50,6 +50,7 @@ set_dont_touch $kept_cells
 
 synthesize -effort high -stages $setting(out)/stages
 report_results
+report_checks -path_count 3
 
 write_netlist -flat $setting(out)/cmux.v
 

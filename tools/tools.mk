@@ -12,8 +12,9 @@ PNR_THREADS ?= 4
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 
-# Design parameter passed to synthesis and the reference
-LANE_FIFO_DEPTH ?= 8
+# Lane FIFO depth passed to synthesis and the reference. 16 brings the placed
+# design nearest its planned 48,000 cells (about 42,400, against 34,000 at 8).
+LANE_FIFO_DEPTH ?= 16
 
 # Source list from design.json, or every file in rtl/
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -66,6 +67,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	    $(addprefix lib=,$(SYNTH_LIBS)) $(addprefix lef=,$(SYNTH_LEFS)) \
 	    $(SYNTH_RTL) > $(SYNTH_LOG) 2>&1 \
 	    || { tail -n 30 $(SYNTH_LOG); echo "synthesis failed"; exit 1; }
+	@grep -h "FLOW-04[0-4]" $(SYNTH_LOG) | cut -c 1-240 >> $(SYNTH_REPORT) || true
 	@cat $(SYNTH_REPORT)
 
 .PHONY: synth
