@@ -13,7 +13,7 @@ SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 
 # Lane FIFO depth passed to synthesis and the reference. 16 brings the placed
-# design nearest its planned 48,000 cells (about 42,400, against 34,000 at 8).
+# design nearest its planned 48,000 cells (about 44,000, against 35,000 at 8).
 LANE_FIFO_DEPTH ?= 16
 
 # Source list from design.json, or every file in rtl/
