@@ -1,0 +1,478 @@
+# Floorplan and scan check
+
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/6_place.def"}]
+source $settings
+puts "checking $def_file against $settings"
+
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
+    read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set scale [$block getDbUnitsPerMicron]
+set failures 0
+
+proc report_check {name ok detail} {
+    if {$ok} {
+        puts [format "ok    %-28s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-28s %s" $name $detail]
+        incr ::failures
+    }
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / $::scale}]
+}
+
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
+proc in_notch {x1 y1 x2 y2} {
+    return [expr {$x2 > $::NOTCH_X + 1e-6 && $y2 > $::NOTCH_Y + 1e-6}]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Routing layers in the settings
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set high {}
+foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PIN_LAYER_VERTICAL_EDGE PIN_LAYER_HORIZONTAL_EDGE} {
+    if {![info exists $name] || [[$tech findLayer [set $name]] getRoutingLevel] > $top_level} {
+        lappend high "$name=[expr {[info exists $name] ? [set $name] : {unset}}]"
+    }
+}
+report_check "signal layers M1 to M7" [expr {[llength $high] == 0}] [expr {[llength $high] ? $high : "top $MAX_ROUTING_LAYER"}]
+
+# Outline
+set die_points {}
+set die_area [$block getDieArea]
+lassign [box_um $die_area] die_x1 die_y1 die_x2 die_y2
+report_check "outline bounding box" [expr {abs($die_x2 - $DIE_WIDTH) < 1e-3 && abs($die_y2 - $DIE_HEIGHT) < 1e-3}] \
+    [format "%.1f x %.1f um" $die_x2 $die_y2]
+set notch_rows 0
+foreach row [$block getRows] {
+    if {[in_notch {*}[box_um [$row getBBox]]]} {
+        incr notch_rows
+    }
+}
+report_check "no rows in the notch" [expr {$notch_rows == 0}] "$notch_rows rows"
+
+# Nothing of the block in the notch
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [in_notch {*}[box_um [$inst getBBox]]]} {
+        lappend intruders [plain_name $inst]
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[in_notch {*}[box_um $wire]]} {
+                lappend intruders "[$net getName] supply shape"
+                break
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[in_notch {*}[box_um $box]]} {
+                lappend intruders "pin [$bterm getName]"
+            }
+        }
+    }
+}
+report_check "notch free" [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "[llength $intruders]: [lrange $intruders 0 4]" : "no cell, pin or strap"}]
+
+# Obstructions over the notch on every routing layer keep the router's wires out
+set covered {}
+foreach obstruction [$block getObstructions] {
+    lassign [box_um [$obstruction getBBox]] x1 y1 x2 y2
+    if {$x1 <= $NOTCH_X + 1e-6 && $y1 <= $NOTCH_Y + 1e-6 && $x2 >= $DIE_WIDTH - 1e-6 && $y2 >= $DIE_HEIGHT - 1e-6} {
+        lappend covered [[[$obstruction getBBox] getTechLayer] getName]
+    }
+}
+set open_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [lsearch -exact $covered [$layer getName]] < 0} {
+        lappend open_layers [$layer getName]
+    }
+}
+report_check "notch obstructed" [expr {[llength $open_layers] == 0}] \
+    [expr {[llength $open_layers] ? "open on $open_layers" : "[llength $covered] routing layers"}]
+
+# Utilisation of the L
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set outline_area [expr {$DIE_WIDTH * $DIE_HEIGHT - ($DIE_WIDTH - $NOTCH_X) * ($DIE_HEIGHT - $NOTCH_Y)}]
+set utilisation [expr {100.0 * $cell_area / $outline_area}]
+report_check "utilisation of the L" [expr {$utilisation <= $CHECK_MAX_UTILIZATION}] \
+    [format "%.1f%% of %.0f um2 (limit %.0f%%, outline sized for %.0f%%)" $utilisation $outline_area \
+        $CHECK_MAX_UTILIZATION $CORE_UTILIZATION_TARGET]
+
+# Macros: count, orientation, placement and halos
+set expected [dict create]
+for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+    dict set expected u_frame_buffer$lane/u_bank_even/u_macro MY
+    dict set expected u_frame_buffer$lane/u_bank_odd/u_macro MY
+}
+dict set expected u_map_pages/u_page0/u_macro MY
+dict set expected u_map_pages/u_page1/u_macro MY
+dict set expected u_framer/u_cm_buffer/u_macro MY
+set found [dict create]
+foreach inst $macros {
+    dict set found [plain_name $inst] $inst
+}
+set wrong {}
+dict for {name orient} $expected {
+    if {![dict exists $found $name]} {
+        lappend wrong "$name missing"
+    } elseif {[[dict get $found $name] getOrient] ne $orient || ![[dict get $found $name] isFixed]} {
+        lappend wrong "$name [[dict get $found $name] getOrient] [[dict get $found $name] getPlacementStatus]"
+    }
+}
+report_check "macros fixed, pins east" [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [lrange $wrong 0 3] : "[dict size $expected] macros"}]
+
+set stacking {}
+for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+    set even u_frame_buffer$lane/u_bank_even/u_macro
+    set odd u_frame_buffer$lane/u_bank_odd/u_macro
+    if {[dict exists $found $even] && [dict exists $found $odd]} {
+        if {[[[dict get $found $even] getBBox] yMin] < [[[dict get $found $odd] getBBox] yMax]} {
+            lappend stacking "lane $lane"
+        }
+    }
+}
+report_check "even bank above odd" [expr {[llength $stacking] == 0}] [expr {[llength $stacking] ? $stacking : "6 lanes"}]
+
+# Halos: no standard cell within the halo of a macro
+proc dbu_of {microns} {
+    return [expr {round($microns * $::scale)}]
+}
+set halo_x [dbu_of $MACRO_ROWS_HALO_X]
+set halo_y [dbu_of $MACRO_ROWS_HALO_Y]
+set tolerance [dbu_of 0.01]
+set crowding {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set halo [$macro getBBox]
+        if {[$box xMax] > [$halo xMin] - $halo_x + $tolerance && [$box xMin] < [$halo xMax] + $halo_x - $tolerance
+                && [$box yMax] > [$halo yMin] - $halo_y + $tolerance && [$box yMin] < [$halo yMax] + $halo_y - $tolerance} {
+            lappend crowding "[plain_name $inst] at [plain_name $macro]"
+        }
+    }
+}
+report_check "macro halos clear" [expr {[llength $crowding] == 0}] \
+    [expr {[llength $crowding] ? "[llength $crowding]: [lrange $crowding 0 2]" : "$MACRO_ROWS_HALO_X um around each"}]
+
+# Soft blockages over the channel mouths
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+report_check "channel mouths blocked" [expr {$soft >= 2 * [llength $BANK_COLUMN_X]}] "$soft soft blockages"
+
+# Pin sides
+proc pin_side {bterm} {
+    lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x1 y1 x2 y2
+    set edge 0.2
+    if {$x1 < $edge} {
+        return [list west [expr {($y1 + $y2) / 2}]]
+    }
+    if {$y1 < $edge} {
+        return [list south [expr {($x1 + $x2) / 2}]]
+    }
+    if {$x2 > $::DIE_WIDTH - $edge && $y2 <= $::NOTCH_Y} {
+        return [list east [expr {($y1 + $y2) / 2}]]
+    }
+    if {abs($y2 - $::NOTCH_Y) < $edge && $x1 >= $::NOTCH_X} {
+        return [list notch_south [expr {($x1 + $x2) / 2}]]
+    }
+    if {abs($x2 - $::NOTCH_X) < $edge && $y1 >= $::NOTCH_Y} {
+        return [list notch_west [expr {($y1 + $y2) / 2}]]
+    }
+    return [list inside 0]
+}
+
+proc lane_band {lane} {
+    set bottom [expr {$::LANE_BAND_BOTTOM + ($::LANE_COUNT - 1 - $lane) * $::LANE_BAND_HEIGHT}]
+    return [list $bottom [expr {$bottom + $::LANE_BAND_HEIGHT}]]
+}
+
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0} {
+        if {[$bterm getSigType] eq "SIGNAL"} {
+            lappend misplaced "$name unplaced"
+        }
+        continue
+    }
+    incr counted
+    lassign [pin_side $bterm] side position
+    set lane ""
+    if {[regexp {^rx_data\[(\d+)\]$} $name -> bit]} {
+        set lane [expr {$bit / 16}]
+    } elseif {[regexp {^rx_(clk|start|rst_n)\[(\d+)\]$} $name -> kind index]} {
+        set lane $index
+    }
+    if {$lane ne ""} {
+        lassign [lane_band $lane] bottom top
+        set want west
+        if {$side eq "west" && ($position < $bottom || $position > $top)} {
+            lappend misplaced "$name outside lane $lane band"
+        }
+    } elseif {[string match tx_* $name]} {
+        set want east
+    } elseif {[string match reg_* $name]} {
+        set want notch_south
+    } elseif {[string match lane_alarm* $name]} {
+        set want notch_west
+    } else {
+        set want south
+    }
+    if {$side ne $want} {
+        lappend misplaced "$name on $side, not $want"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend misplaced "$name on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+report_check "pin sides" [expr {[llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced]: [lrange $misplaced 0 3]" : "$counted signal pins"}]
+
+# Capture flops beside their pins, tx stage beside the east edge
+set far {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![regexp {^u_lane\d+/rx_(data|start)_(rise|fall)_q} $name]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL" || [llength [[$data getNet] getBTerms]] == 0} {
+        lappend far "$name not on its pin"
+        continue
+    }
+    lassign [box_um [[lindex [[lindex [[$data getNet] getBTerms] 0] getBPins] 0] getBBox]] px1 py1 px2 py2
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    set distance [expr {abs(($x1 + $x2) / 2 - ($px1 + $px2) / 2) + abs(($y1 + $y2) / 2 - ($py1 + $py2) / 2)}]
+    if {$distance > $CAPTURE_MAX_DISTANCE} {
+        lappend far [format "%s %.1f um" $name $distance]
+    }
+}
+report_check "capture flops at pins" [expr {[llength $far] == 0}] \
+    [expr {[llength $far] ? "[llength $far]: [lrange $far 0 2]" : "within $CAPTURE_MAX_DISTANCE um"}]
+
+# Lane band density
+set band_area [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    if {$x1 >= $LANE_STRIP_WIDTH} {
+        continue
+    }
+    for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+        lassign [lane_band $lane] bottom top
+        if {($y1 + $y2) / 2 >= $bottom && ($y1 + $y2) / 2 < $top} {
+            set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+            dict set band_area $lane [expr {[dict exists $band_area $lane] ? [dict get $band_area $lane] + $area : $area}]
+        }
+    }
+}
+for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+    set area [expr {[dict exists $band_area $lane] ? [dict get $band_area $lane] : 0.0}]
+    set density [expr {100.0 * $area / ($LANE_STRIP_WIDTH * $LANE_BAND_HEIGHT)}]
+    report_check "lane $lane band density" [expr {$density <= $LANE_BAND_MAX_DENSITY && $density > 0}] \
+        [format "%.1f%% (limit %.0f%%)" $density $LANE_BAND_MAX_DENSITY]
+}
+
+# Scan chains: one domain each, falling-edge capture first in lane chains, no synchroniser at the end
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_domain {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {incr depth} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} {
+            return "[[$iterm getNet] getName] port"
+        }
+        set source [$driver getInst]
+        if {[string match *clock_mux/u_and_or [plain_name $source]]} {
+            return [string range [plain_name $source] 0 end-9]
+        }
+        set next [$source findITerm CLK]
+        if {$next eq "NULL"} {
+            set inputs {}
+            foreach candidate [$source getITerms] {
+                if {[$candidate isInputSignal]} {
+                    lappend inputs $candidate
+                }
+            }
+            set next [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+        }
+        set iterm $next
+    }
+    return unknown
+}
+
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+        dict set scan_flops $inst 0
+    }
+}
+# Follow a net through buffers and inverters to the scan input or scan output that it feeds
+# Repairs may put any cell of one input and one output there, clock inverters among them.
+proc passes_through {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        incr inputs [$iterm isInputSignal]
+        incr outputs [$iterm isOutputSignal]
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
+}
+
+proc scan_loads {net chain} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            lappend found end
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[passes_through $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$output getNet] $chain]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set chain_faults {}
+set chain_lines {}
+for {set chain 0} {$chain < $SCAN_CHAIN_COUNT} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "chain $chain has no scan_in"
+        continue
+    }
+    set net [$port getNet]
+    set members {}
+    set ended 0
+    while {[llength $members] <= [dict size $scan_flops]} {
+        set loads [scan_loads $net $chain]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $chain branches or stops after [llength $members] flops"
+            break
+        }
+        if {$loads eq "end"} {
+            set ended 1
+            break
+        }
+        lappend members $loads
+        dict incr scan_flops $loads
+        set net [[$loads findITerm QN] getNet]
+    }
+    if {!$ended} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
+    set domains [lsort -unique [lmap inst $members {clock_domain $inst}]]
+    if {[llength $domains] != 1} {
+        lappend chain_faults "chain $chain crosses domains [lrange $domains 0 3]"
+    }
+    if {[llength $members] > 0 && [string match *sync_meta_q* [plain_name [lindex $members end]]]} {
+        lappend chain_faults "chain $chain ends on [plain_name [lindex $members end]]"
+    }
+    if {[regexp {^u_lane(\d+)/u_rx_clock_mux$} [lindex $domains 0] -> lane]} {
+        set rising_seen 0
+        set capture 0
+        foreach inst $members {
+            set falling [string match SDFL* [[$inst getMaster] getName]]
+            if {$falling && $rising_seen} {
+                lappend chain_faults "chain $chain has [plain_name $inst] behind a rising-edge flop"
+                break
+            }
+            if {!$falling} {
+                set rising_seen 1
+            }
+            if {[regexp {/rx_(data|start)_fall_q} [plain_name $inst]]} {
+                incr capture
+            }
+        }
+        if {$capture != 17} {
+            lappend chain_faults "chain $chain holds $capture falling-edge capture flops, not 17"
+        }
+    }
+    lappend chain_lines [format "%d:%s:%d" $chain [lindex $domains 0] [llength $members]]
+}
+set unchained 0
+set twice 0
+dict for {inst count} $scan_flops {
+    if {$count == 0} {
+        incr unchained
+    } elseif {$count > 1} {
+        incr twice
+    }
+}
+if {$unchained > 0} {
+    lappend chain_faults "$unchained scan flops on no chain"
+}
+if {$twice > 0} {
+    lappend chain_faults "$twice scan flops on several chains"
+}
+report_check "scan chains" [expr {[llength $chain_faults] == 0}] \
+    [expr {[llength $chain_faults] ? "[llength $chain_faults]: [lrange $chain_faults 0 3]" : "[dict size $scan_flops] flops"}]
+puts "chains (index:domain:flops): [join $chain_lines { }]"
+
+if {$failures > 0} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"
