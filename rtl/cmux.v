@@ -1,7 +1,7 @@
 // CPRI line-rate multiplexer top level
 
 module cmux #(
-    parameter LANE_FIFO_DEPTH = 8
+    parameter LANE_FIFO_DEPTH = 16
 ) (
     input  wire [5:0]  rx_clk,
     input  wire [95:0] rx_data,
