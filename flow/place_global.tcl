@@ -22,6 +22,9 @@ if {$GPL_ROUTABILITY_DRIVEN} {
     lappend options -routability_driven
 }
 global_placement {*}$options
+
+# Legalise, so the checks below and in CI see cells on rows
+detailed_placement
 global_connect
 
 # Report timing per clock
@@ -32,11 +35,32 @@ report_clock_slack
 set failures {}
 
 # Endpoints without a constraint, and constraints that match nothing
-utl::teeStringBegin
+# check_setup also lists endpoints that only a set_max_delay from an unclocked port bounds.
+# Those have a timed path, so only endpoints where report_checks finds none count here.
+utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
-set log [utl::teeStringEnd]
-if {[regexp {There are (\d+) unconstrained endpoints} $log -> count] && $count > 0} {
-    lappend failures "$count unconstrained endpoints"
+set log [utl::redirectStringEnd]
+set unconstrained {}
+foreach line [split $log "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Warning* $pin]} {
+        continue
+    }
+    if {[llength $unconstrained] < $UNCONSTRAINED_LISTED} {
+        set endpoint [get_pins -quiet $pin]
+        if {$endpoint eq ""} {
+            set endpoint [get_ports -quiet $pin]
+        }
+        utl::redirectStringBegin
+        report_checks -to $endpoint -format end
+        if {[regexp {\((MET|VIOLATED)\)} [utl::redirectStringEnd]]} {
+            continue
+        }
+    }
+    lappend unconstrained $pin
+}
+if {[llength $unconstrained] > 0} {
+    lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
 }
 if {$sdc_unmatched > 0} {
     lappend failures "$sdc_unmatched constraints in $FLOW_SDC match nothing"
@@ -94,7 +118,6 @@ foreach inst $macros {
 }
 
 # Every supply pin on its net, and both grids whole
-# Cells are not yet on rows here, so only the grid's own shapes are traced.
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
@@ -104,7 +127,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -floorplanning -error_file $BUILD_DIR/reports/grid_$net.rpt} message]} {
+    if {[catch {check_power_grid -net $net -error_file $BUILD_DIR/reports/grid_$net.rpt} message]} {
         lappend failures "supply net $net is broken: $message"
     }
 }
