@@ -97,3 +97,12 @@ check-floorplan-bad:
 	fi
 
 FORCE:
+
+# Continuous integration
+.PHONY: ci run-script
+ci:
+	bash scripts/ci.sh
+
+# Run one router script on a saved stage: make run-script SCRIPT=path
+run-script:
+	$(PNR) $(SCRIPT)

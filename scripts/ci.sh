@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${CI_JOBS:-8}"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name="$1"
+    shift
+    local started=$SECONDS
+    echo "ci: ${name} ..."
+    if "$@" > "build/ci/${name}.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: ${name} passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: ${name} FAILED in $((SECONDS - started)) s; last lines:"
+        tail -n 25 "build/ci/${name}.log"
+    fi
+}
+
+# Pass only on the verdicts that leave nothing failing
+signoff_step() {
+    local out="$1"
+    shift
+    signoff run signoff/cmux.toml -j "$jobs" --out "$out" "$@"
+}
+
+mkdir -p build/ci
+
+# Function checks on the RTL
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+
+# Flow through global placement, with its own constraint and supply checks
+step place_global make place-global
+step floorplan_check make check-floorplan CHECK_STAGE=5_gplace
+step floorplan_check_bad make check-floorplan-bad
+
+# Equivalence of the placed netlist with the RTL
+step placed_netlist env NETLIST_DB=build/flow/5_gplace.odb NETLIST_OUT=build/flow/5_gplace.v \
+    make run-script SCRIPT=scripts/write_netlist.tcl
+step equivalence make equiv EQUIV_NETLIST=build/flow/5_gplace.v
+
+# Early sign-off on the placed layout
+step early signoff_step build/signoff/ci_early --early build/flow/5_gplace.def
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
