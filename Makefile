@@ -106,3 +106,50 @@ ci:
 # Run one router script on a saved stage: make run-script SCRIPT=path
 run-script:
 	$(PNR) $(SCRIPT)
+
+# Scan shift and four-state simulations
+CHECKS_DIR := build/checks
+SCAN_STAGE ?= 6_place
+SCAN_DB ?= $(FLOW_DIR)/$(SCAN_STAGE).odb
+
+# $(call scan_sim,FOLDER,EDIT): shift every chain of the netlist written from SCAN_DB
+define scan_sim
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(1) SCAN_EDIT=$(2) SCAN_LIB_DIR=$(ASAP7_LIB_DIR) SCAN_PNR="$(PNR)" \
+		SCAN_SIM="$(call SIM_RUN,$(1)/files.f,scan_shift_tb,+table=$(1)/chains.hex)" scripts/scan_sim.sh
+endef
+
+# $(call xprop_sim,FOLDER,EDIT,FILE): four-state run of the RTL, FILE edited in a copy
+define xprop_sim
+	XPROP_DIR=$(1) XPROP_EDIT=$(2) XPROP_EDIT_FILE=$(3) \
+		XPROP_SIM="$(call SIM_RUN,$(1)/files.f,xprop_tb,)" scripts/xprop_sim.sh
+endef
+
+# A bad case passes when the check fails with the closing line of expected.txt
+define expect_failure
+	@echo "$(1) on $(2), which must fail"
+	@$(3) | tee $(CHECKS_DIR)/$(notdir $(2)).log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(CHECKS_DIR)/$(notdir $(2)).log)" = "$$(cat $(2)/expected.txt)" ]; then \
+		echo "$(1) failed on $(2), as it must"; \
+	else \
+		echo "$(1) did not fail on $(2) as expected ($$(cat $(2)/expected.txt))"; exit 1; \
+	fi
+endef
+
+.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad
+
+scan-sim: $(SCAN_DB)
+	@$(call scan_sim,$(CHECKS_DIR)/scan,)
+
+scan-sim-bad: $(SCAN_DB)
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the scan shift simulation,tests/cases/scan_broken_link,\
+		$(call scan_sim,$(CHECKS_DIR)/scan_bad,tests/cases/scan_broken_link/edit.sed))
+
+xprop-sim:
+	@$(call xprop_sim,$(CHECKS_DIR)/xprop,,)
+
+xprop-sim-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the four-state simulation,tests/cases/xprop_page_valid,\
+		$(call xprop_sim,$(CHECKS_DIR)/xprop_bad,tests/cases/xprop_page_valid/edit.sed,rtl/cmux_map_pages.v))
