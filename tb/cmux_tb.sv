@@ -1,0 +1,2434 @@
+// Multiplexer testbench
+
+package cmux_tables_pkg;
+  import cmux_model_pkg::*;
+
+  // Random numbers that do not depend on the simulator
+  class cmux_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = mix64(seed) | 64'd1;
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int range(int lo, int hi);
+      bit [63:0] span;
+      span = 64'(hi - lo + 1);
+      return lo + int'(next() % span);
+    endfunction
+  endclass
+
+  // Containers of 24 bits in windows first to last, lanes in turn as long as they have bits left
+  function automatic void add_containers(cmux_table t, int first, int last, int option [LANES], cmux_random r);
+    int used [LANES];
+    int base [LANES];
+    int l;
+    int tries;
+    for (int i = 0; i < LANES; i++) begin
+      used[i] = 0;
+      base[i] = r.range(0, 23);
+    end
+    l = r.range(0, LANES - 1);
+    for (int w = first; w <= last; w++) begin
+      tries = 0;
+      while (base[l] + 24 * (used[l] + 1) > iq_bits(option[l]) && tries < LANES) begin
+        l = (l + 1) % LANES;
+        tries++;
+      end
+      if (tries >= LANES) begin
+        return;
+      end
+      t.add(l, base[l] + 24 * used[l], 24, 24 * w);
+      used[l]++;
+      l = (l + 1) % LANES;
+    end
+  endfunction
+
+  function automatic cmux_table dense_table(int option [LANES], cmux_random r);
+    cmux_table t;
+    t = new("dense_24");
+    add_containers(t, 0, ISSUE_SLOTS - 1, option, r);
+    t.check(option);
+    return t;
+  endfunction
+
+  // Mixed lengths from 1 to 64 bits, kept near one entry per slot pitch
+  function automatic cmux_table random_table(string name, int count, int option [LANES], bit [5:0] lanes,
+                                             cmux_random r);
+    cmux_table t;
+    int pitch;
+    int p;
+    int start;
+    int target;
+    int length;
+    int l;
+    int spare;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      t = new(name);
+      pitch = OUT_IQ_BITS / count;
+      p = 0;
+      for (int n = 0; n < count; n++) begin
+        target = pitch * (n + 1);
+        start = p;
+        if (pitch > 24 && target - p > 24) begin
+          start = p + r.range(0, (target - p) / 3);
+        end
+        case (r.range(0, 9))
+          0: length = r.range(1, 4);
+          1: length = r.range(56, 64);
+          default: length = target - start + r.range(-pitch / 2, pitch / 2);
+        endcase
+        if (start + length > target + 2 * pitch) begin
+          length = target + 2 * pitch - start;
+        end
+        spare = OUT_IQ_BITS - (count - 1 - n) - start;
+        if (length > spare) begin
+          length = spare;
+        end
+        if (length > 64) begin
+          length = 64;
+        end
+        if (length < 1) begin
+          length = 1;
+        end
+        do begin
+          l = r.range(0, LANES - 1);
+        end while (!lanes[l]);
+        t.add(l, r.range(0, iq_bits(option[l]) - length), length, start);
+        p = start + length;
+      end
+      t.check(option);
+      if (t.valid) begin
+        return t;
+      end
+    end
+    return t;
+  endfunction
+
+  // Entries given as lanes, sources and lengths, each starting in a fresh window
+  function automatic cmux_table window_table(string name, int lane [$], int source [$], int length [$],
+                                             int option [LANES], cmux_random r);
+    cmux_table t;
+    int p;
+    t = new(name);
+    p = 0;
+    for (int k = 0; k < lane.size(); k++) begin
+      p = ((p + 23) / 24) * 24 + 24 * r.range(0, 1) + r.range(0, 3);
+      if (p + length[k] > OUT_IQ_BITS) begin
+        break;
+      end
+      t.add(lane[k], source[k], length[k], p);
+      p = p + length[k];
+    end
+    t.check(option);
+    return t;
+  endfunction
+
+  // Late-tail table from the span case: blocks across the frame, then a 16-entry tail in window 224
+  function automatic cmux_table span_table(string path, int option [LANES]);
+    cmux_table t;
+    int fd;
+    string line;
+    int a;
+    int b;
+    int c;
+    int d;
+    int blocks;
+    int block_windows [2];
+    int block_lane [2][$];
+    int block_source [2][$];
+    int block_length [2][$];
+    int block_offset [2][$];
+    int w;
+    int l;
+    int s;
+    int limit;
+
+    t = new("late_tail");
+    blocks = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      t.problem = {"cannot read ", path};
+      return t;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line.substr(0, 0) == "\n") begin
+        continue;
+      end
+      if (line.substr(0, 4) == "block") begin
+        if (blocks < 2 && $sscanf(line, "block %d", a) == 1) begin
+          block_windows[blocks] = a;
+          blocks++;
+        end
+        continue;
+      end
+      if (blocks > 0 && $sscanf(line, "%d %d %d %d", a, b, c, d) == 4) begin
+        block_lane[blocks - 1].push_back(a);
+        block_source[blocks - 1].push_back(b);
+        block_length[blocks - 1].push_back(c);
+        block_offset[blocks - 1].push_back(d);
+      end
+    end
+    $fclose(fd);
+    if (blocks != 2) begin
+      t.problem = {"expected two blocks in ", path};
+      return t;
+    end
+
+    // Turn lanes and sources by block so that every lane and many offsets are used
+    w = 0;
+    for (int n = 0; n < 10; n++) begin
+      for (int k = 0; k < block_lane[n % 2].size(); k++) begin
+        l = (block_lane[n % 2][k] + n) % LANES;
+        limit = iq_bits(option[l]) - block_length[n % 2][k] + 1;
+        s = (block_source[n % 2][k] + 7 * n) % limit;
+        t.add(l, s, block_length[n % 2][k], 24 * w + block_offset[n % 2][k]);
+      end
+      w = w + block_windows[n % 2];
+    end
+
+    // Fill with on-time 64-bit entries, then 24-bit ones, up to window 223
+    while (w + 3 <= 222) begin
+      l = w % LANES;
+      t.add(l, (w * 5) % (iq_bits(option[l]) - 63), 64, 24 * w);
+      w = w + 3;
+    end
+    while (w < 224) begin
+      l = (w + 1) % LANES;
+      t.add(l, (w * 3) % (iq_bits(option[l]) - 23), 24, 24 * w);
+      w++;
+    end
+
+    // Tail: sixteen 1-bit entries in window 224, the last issuing in slot 239
+    for (int k = 0; k < 16; k++) begin
+      l = k % LANES;
+      t.add(l, (k * 29) % iq_bits(option[l]), 1, 24 * 224 + k);
+    end
+    t.check(option);
+    return t;
+  endfunction
+
+  // Table that breaks the rule: one entry 16 slots late mid-frame, another group that overruns slot 239
+  function automatic cmux_table late_table(int option [LANES], cmux_random r);
+    cmux_table t;
+    int l;
+    t = new("late_entries");
+
+    // Window 10: seventeen 1-bit entries, the last would be 16 slots late
+    for (int k = 0; k < 17; k++) begin
+      l = (k + 2) % LANES;
+      t.add(l, (k * 37) % iq_bits(option[l]), 1, 240 + k);
+    end
+
+    // On-time entries, the first in window 27 so that the lost slot does not matter
+    for (int w = 27; w < 200; w = w + 2) begin
+      l = w % LANES;
+      t.add(l, r.range(0, iq_bits(option[l]) - 40), 40, 24 * w + 3);
+    end
+
+    // Window 224: twenty 1-bit entries, the last four would come after slot 239
+    for (int k = 0; k < 20; k++) begin
+      l = k % LANES;
+      t.add(l, (k * 53) % iq_bits(option[l]), 1, 24 * 224 + k);
+    end
+    t.check(option);
+    return t;
+  endfunction
+
+  // Swap pair: A ends with entries up to slot 239, B starts with sixteen entries in window 0
+  function automatic cmux_table swap_table_a(int option [LANES], cmux_random r);
+    cmux_table t;
+    t = new("swap_a");
+    add_containers(t, 0, 223, option, r);
+    for (int k = 0; k < 16; k++) begin
+      t.add(k % LANES, (k * 31) % iq_bits(option[k % LANES]), 1, 24 * 224 + k);
+    end
+    t.check(option);
+    return t;
+  endfunction
+
+  function automatic cmux_table swap_table_b(int option [LANES], cmux_random r);
+    cmux_table t;
+    t = new("swap_b");
+    for (int k = 0; k < 16; k++) begin
+      t.add((k + 3) % LANES, (k * 43 + 5) % iq_bits(option[(k + 3) % LANES]), 1, k);
+    end
+    add_containers(t, 16, ISSUE_SLOTS - 1, option, r);
+    t.check(option);
+    return t;
+  endfunction
+
+endpackage
+
+module cmux_tb;
+  import cmux_model_pkg::*;
+  import cmux_tables_pkg::*;
+
+  // Register map
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CONTROL = 12'h001;
+  localparam bit [11:0] ADDR_STATUS = 12'h002;
+  localparam bit [11:0] ADDR_SWAP = 12'h003;
+  localparam bit [11:0] ADDR_ALARM = 12'h004;
+  localparam bit [11:0] ADDR_ENTRY_HIGH = 12'h005;
+  localparam bit [11:0] ADDR_FRAME = 12'h006;
+  localparam bit [11:0] ADDR_LANE_CONFIG = 12'h010;
+  localparam bit [11:0] ADDR_LANE_STATUS = 12'h018;
+  localparam bit [11:0] ADDR_MAP = 12'h100;
+
+  localparam int ALARM_TABLE_LATE = 8;
+  localparam int ALARM_STROBE_MOVED = 9;
+  localparam int ALARM_FIFO_ERROR = 10;
+  localparam bit [31:0] ALARM_BITS = 32'h0000_073F;
+
+  // Strobe to timer start, estimated: tx capture and toggle, synchroniser, load
+  localparam int STROBE_TO_TIMER = 10;
+
+  localparam longint OPEN = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  typedef enum int {FS_VALID, FS_NOT_READY, FS_UNKNOWN} frame_state_t;
+  typedef enum int {MON_OFF, MON_QUIET, MON_WAIT, MON_BLIND, MON_RUN} monitor_mode_t;
+
+  typedef struct {
+    longint k_switch;
+    longint k0;
+    int id;
+  } epoch_t;
+
+  typedef struct {
+    int lane;
+    longint a;
+    longint b;
+    bit core;
+    bit tight;
+  } disruption_t;
+
+  // Ports
+  wire [5:0] rx_clk;
+  wire [95:0] rx_data;
+  wire [5:0] rx_start;
+  wire [5:0] rx_rst_n;
+  logic tx_clk = 1'b0;
+  logic tx_rst_n = 1'b0;
+  wire [63:0] tx_data;
+  wire tx_start;
+  logic tx_frame_strobe = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = 12'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [5:0] lane_alarm;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  wire [15:0] scan_out;
+
+  logic lane_clock [LANES];
+  logic [15:0] lane_data [LANES];
+  logic lane_flag [LANES];
+  logic lane_reset_n [LANES];
+
+  for (genvar g = 0; g < LANES; g++) begin : g_lane_pins
+    assign rx_clk[g] = lane_clock[g];
+    assign rx_data[16 * g +: 16] = lane_data[g];
+    assign rx_start[g] = lane_flag[g];
+    assign rx_rst_n[g] = lane_reset_n[g];
+  end
+
+  cmux dut (
+    .rx_clk          (rx_clk),
+    .rx_data         (rx_data),
+    .rx_start        (rx_start),
+    .rx_rst_n        (rx_rst_n),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .tx_data         (tx_data),
+    .tx_start        (tx_start),
+    .tx_frame_strobe (tx_frame_strobe),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .lane_alarm      (lane_alarm),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.93;
+  cmux_random rng;
+  cmux_frame_model model;
+
+  // Clock periods in femtoseconds, from u = core period / 24
+  longint u_fs = 0;
+  longint core_fs = 0;
+  longint tx_fs = 0;
+  longint frame_fs = 0;
+  longint hyperframe_tx = 0;
+  longint tx_phase_fs = 0;
+
+  // Lane settings
+  int lane_option [LANES];
+  bit lane_fall [LANES];
+  int lane_lead [LANES];
+  int lane_delay [LANES];
+  longint lane_phase_fs [LANES];
+  longint lane_half_fs [LANES];
+  longint lane_phi_fs [LANES];
+  int lane_hpf [LANES];
+  bit lane_enabled [LANES];
+  bit lane_stopped [LANES];
+  longint lane_edge_now [LANES];
+  epoch_t lane_epochs [LANES][$];
+  int epoch_ids = 0;
+  int master_lane = 0;
+  int lead_shift = 0;
+  disruption_t disruptions [$];
+
+  // Timer, pages and strobe
+  bit timer_expected = 1'b0;
+  bit realign_pending = 1'b0;
+  bit core_in_reset = 1'b1;
+  bit tx_in_reset = 1'b1;
+  longint t0_fs = 0;
+  longint align_strobe_fs = 0;
+  longint align_strobe_count = 0;
+  int align_generation = 0;
+  longint last_core_reset_fs = 0;
+  cmux_table table_active;
+  cmux_table table_shadow;
+  bit page_valid = 1'b0;
+  bit swap_pending = 1'b0;
+  longint swap_frame = 0;
+  longint page_from [$];
+  cmux_table page_table [$];
+  bit page_ok [$];
+
+  // Alarm expectations
+  longint alarm_allow_until [11];
+  longint alarm_require_from [11];
+  longint alarm_last_clear [11];
+  bit lane_hold [LANES];
+
+  // Output monitor
+  monitor_mode_t monitor_mode = MON_OFF;
+  longint tx_count = 0;
+  longint monitor_grace = 0;
+  longint monitor_next_start = 0;
+  longint monitor_base = 0;
+  longint monitor_base_frame = 0;
+  longint monitor_restart_frame = 0;
+  bit transit_known = 1'b0;
+  int transit = 0;
+  bit [63:0] monitor_words [FRAME_WORDS];
+  longint frames_checked = 0;
+  longint frames_reported = 0;
+  longint first_frame_fs = -1;
+  longint first_frame_index = 0;
+  longint last_frame_fs = 0;
+  longint last_frame_index = 0;
+  bit tx_reading = 1'b0;
+
+  // Register port and pins
+  int error_count = 0;
+  int access_count = 0;
+  longint last_request_fs = 0;
+  longint last_ack_fs = 0;
+  bit judge_pins = 1'b0;
+  bit ack_seen = 1'b0;
+  int core_reset_edges = 0;
+  int core_release_edges = 100;
+
+  // Bench procedures
+  class cmux_bench;
+
+    // Reporting
+    function longint now_fs();
+        return longint'($realtime / 1fs);
+    endfunction
+
+    function string stamp();
+        return $sformatf("[%0.3f us]", real'(now_fs()) / 1.0e9);
+    endfunction
+
+    function void fail(string message);
+        error_count++;
+      if (error_count <= 20) begin
+        $display("%s ERROR %s", stamp(), message);
+      end
+      if (error_count == 20) begin
+        $display("%s too many errors, stopping", stamp());
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function void note(string message);
+        $display("%s %s: %s", stamp(), test_name, message);
+    endfunction
+
+    task wait_until(longint t);
+        if (t > now_fs()) begin
+        #((t - now_fs()) * 1fs);
+      end
+    endtask
+
+    task wait_cycles(int n);
+        wait_until(now_fs() + n * core_fs);
+    endtask
+
+    function longint floor_div(longint a, longint b);
+        longint q;
+      q = a / b;
+      if ((a % b != 0) && ((a < 0) != (b < 0))) begin
+        q = q - 1;
+      end
+      return q;
+    endfunction
+
+    function longint floor_mod(longint a, longint b);
+        return a - floor_div(a, b) * b;
+    endfunction
+
+    // Clocks
+    task run_core_clock();
+        forever begin
+        #((12 * u_fs) * 1fs);
+        core_clk = ~core_clk;
+      end
+    endtask
+
+    task run_tx_clock();
+        #(tx_phase_fs * 1fs);
+      forever begin
+        tx_clk = ~tx_clk;
+        #((35 * u_fs) * 1fs);
+      end
+    endtask
+
+
+    // Lane timing
+    function longint lane_edge_fs(int i, longint k);
+        return lane_phase_fs[i] + k * lane_half_fs[i];
+    endfunction
+
+    function longint lane_period_fs(int i);
+        return 2 * lane_half_fs[i];
+    endfunction
+
+    function longint edge_at_or_after(int i, longint t, int parity);
+        longint k;
+      k = floor_div(t - lane_phase_fs[i] + lane_half_fs[i] - 1, lane_half_fs[i]);
+      if (parity >= 0 && floor_mod(k, 2) != parity) begin
+        k++;
+      end
+      return k;
+    endfunction
+
+    function int epoch_at(int i, longint k);
+        for (int e = lane_epochs[i].size() - 1; e >= 0; e--) begin
+        if (lane_epochs[i][e].k_switch <= k) begin
+          return e;
+        end
+      end
+      return -1;
+    endfunction
+
+    function longint epoch_end_edge(int i, int e);
+        if (e + 1 < lane_epochs[i].size()) begin
+        return lane_epochs[i][e + 1].k_switch;
+      end
+      return OPEN;
+    endfunction
+
+    function longint frame_edge(int i, int e, longint q);
+        return lane_epochs[i][e].k0 + q * lane_hpf[i];
+    endfunction
+
+    function longint frame_id(int i, int e, longint q);
+        return longint'(lane_epochs[i][e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
+    endfunction
+
+    // Present the half word of edge k
+    function void drive_lane(int i, longint k);
+        int e;
+      longint hw;
+      longint q;
+      int h;
+      e = epoch_at(i, k);
+      if (e < 0) begin
+        lane_data[i] = 16'h0000;
+        lane_flag[i] = 1'b0;
+        return;
+      end
+      hw = k - lane_epochs[i][e].k0;
+      q = floor_div(hw, lane_hpf[i]);
+      h = int'(hw - q * lane_hpf[i]);
+      lane_data[i] = stream_halfword(i, frame_id(i, e, q), lane_option[i], h);
+      lane_flag[i] = (h == 0) && (floor_mod(q, HYPERFRAME) == 0);
+    endfunction
+
+    // Data changes 1 ns after each edge, half way or more from the next edge at every option
+    task run_lane(int i);
+        longint k;
+      k = 0;
+      lane_clock[i] = 1'b0;
+      forever begin
+        wait_until(lane_edge_fs(i, k));
+        lane_edge_now[i] = k;
+        if (lane_stopped[i]) begin
+          lane_clock[i] = 1'b0;
+        end else begin
+          lane_clock[i] = (k % 2 == 0);
+        end
+        wait_until(lane_edge_fs(i, k) + 1000000);
+        drive_lane(i, k + 1);
+        k++;
+      end
+    endtask
+
+    // Disruptions of the lanes
+    function void open_disruption(int i, bit core);
+        disruption_t d;
+      d.lane = i;
+      d.a = now_fs();
+      d.b = OPEN;
+      d.core = core;
+      d.tight = 1'b0;
+      disruptions.push_back(d);
+    endfunction
+
+    function void close_disruption(int i, longint b, bit tight);
+        for (int n = disruptions.size() - 1; n >= 0; n--) begin
+        if (disruptions[n].lane == i && disruptions[n].b == OPEN) begin
+          disruptions[n].b = b;
+          disruptions[n].tight = tight;
+        end
+      end
+    endfunction
+
+    function bit lane_down_at(int i, longint t);
+        foreach (disruptions[n]) begin
+        if (disruptions[n].lane == i && disruptions[n].a <= t && t <= disruptions[n].b) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit lane_down_near(int i, longint t, longint margin);
+        foreach (disruptions[n]) begin
+        if (disruptions[n].lane == i && disruptions[n].a - margin <= t && t <= disruptions[n].b + margin) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Whether a part of a lane frame reached the buffers
+    // The part runs from the frame start for part_fs. The lane must have taken the rx_start of the
+    // frame's hyperframe after its last disruption and kept it to the end of the part.
+    function frame_state_t written_state(int i, int e, longint q, longint part_fs);
+        longint k_sync;
+      longint s0;
+      longint s;
+      longint part_end;
+      longint done_hi;
+      longint margin;
+      k_sync = frame_edge(i, e, floor_div(q, HYPERFRAME) * HYPERFRAME);
+      if (k_sync < lane_epochs[i][e].k_switch) begin
+        return FS_NOT_READY;
+      end
+      if (frame_edge(i, e, q + 1) > epoch_end_edge(i, e)) begin
+        return FS_NOT_READY;
+      end
+      s0 = lane_edge_fs(i, k_sync);
+      s = lane_edge_fs(i, frame_edge(i, e, q));
+      part_end = s + part_fs;
+      done_hi = part_end + 60 * core_fs;
+      margin = 6 * lane_period_fs(i);
+      foreach (disruptions[n]) begin
+        if (disruptions[n].lane != i) begin
+          continue;
+        end
+        if (disruptions[n].a > done_hi) begin
+          continue;
+        end
+        if (disruptions[n].tight ? (disruptions[n].b < s0) : (disruptions[n].b < s0 - margin)) begin
+          continue;
+        end
+        if (disruptions[n].b < s0) begin
+          return FS_UNKNOWN;
+        end
+        if (disruptions[n].a < part_end - 20 * core_fs) begin
+          return FS_NOT_READY;
+        end
+        return FS_UNKNOWN;
+      end
+      return FS_VALID;
+    endfunction
+
+    // Source frame that output frame X starting at t_out reads from lane i
+    function frame_state_t read_state(int i, longint t_out, int x, output longint id);
+        longint q_hi;
+      longint q;
+      longint s;
+      longint wire_end;
+      frame_state_t st;
+      id = 0;
+      for (int e = lane_epochs[i].size() - 1; e >= 0; e--) begin
+        q_hi = floor_div(t_out - frame_fs / 10 - lane_edge_fs(i, lane_epochs[i][e].k0), frame_fs) - 1;
+        q = q_hi - floor_mod(q_hi - x, HYPERFRAME);
+        s = lane_edge_fs(i, frame_edge(i, e, q));
+        wire_end = s + frame_fs;
+        if (wire_end < t_out - 14 * frame_fs - 9 * frame_fs / 10) begin
+          continue;
+        end
+        if (frame_edge(i, e, q) < lane_epochs[i][e].k_switch || frame_edge(i, e, q + 1) > epoch_end_edge(i, e)) begin
+          continue;
+        end
+        st = written_state(i, e, q, frame_fs);
+        if (st == FS_NOT_READY) begin
+          return FS_NOT_READY;
+        end
+        id = frame_id(i, e, q);
+
+        // Slots are emptied while the lane is not up
+        foreach (disruptions[n]) begin
+          if (disruptions[n].lane == i && disruptions[n].a > wire_end && disruptions[n].a <= t_out + frame_fs + 10 * core_fs) begin
+            if (disruptions[n].a < t_out - 10 * core_fs) begin
+              return FS_NOT_READY;
+            end
+            st = FS_UNKNOWN;
+          end
+        end
+        return st;
+      end
+      return FS_NOT_READY;
+    endfunction
+
+    // Master control word candidates for output frame X
+    // The C&M entry holds the newest control word with this X that reached it since core reset, or
+    // zero. Around a disruption of the master lane, zero and older words are accepted too.
+    function void master_candidates(longint t_out, int x, ref bit [127:0] found [$]);
+        longint t_read;
+      longint cw_fs;
+      longint q;
+      longint s;
+      frame_state_t st;
+      bit done;
+      int m;
+      found.delete();
+      m = master_lane;
+      if (m >= LANES) begin
+        found.push_back(128'd0);
+        return;
+      end
+      t_read = t_out + 10 * core_fs;
+      if (lane_down_near(m, t_read, 60 * core_fs)) begin
+        found.push_back(128'd0);
+        if (lane_down_at(m, t_read - 60 * core_fs) && lane_down_at(m, t_read + 60 * core_fs)) begin
+          return;
+        end
+      end
+      cw_fs = (cw_bits(lane_option[m]) / 16) * lane_half_fs[m];
+      done = 1'b0;
+      for (int e = lane_epochs[m].size() - 1; e >= 0 && !done; e--) begin
+        q = floor_div(t_read - cw_fs - 40 * core_fs - lane_edge_fs(m, lane_epochs[m][e].k0), frame_fs);
+        q = q - floor_mod(q - x, HYPERFRAME);
+        for (int j = 0; j < 4 && !done; j++) begin
+          s = lane_edge_fs(m, frame_edge(m, e, q));
+          if (frame_edge(m, e, q) < lane_epochs[m][e].k_switch || s < last_core_reset_fs) begin
+            break;
+          end
+          if (frame_edge(m, e, q) + cw_bits(lane_option[m]) / 16 <= epoch_end_edge(m, e)) begin
+            st = written_state(m, e, q, cw_fs);
+            if (st != FS_NOT_READY) begin
+              found.push_back(source_cw(m, frame_id(m, e, q), lane_option[m]));
+            end
+            if (st == FS_VALID) begin
+              done = 1'b1;
+            end
+          end
+          q = q - HYPERFRAME;
+        end
+      end
+      if (!done) begin
+        found.push_back(128'd0);
+      end
+    endfunction
+
+    // Table and page state of output frame k of the current alignment
+    function void page_for(longint k, output cmux_table t, output bit valid);
+        t = null;
+      valid = 1'b0;
+      foreach (page_from[n]) begin
+        if (page_from[n] <= k) begin
+          t = page_table[n];
+          valid = page_ok[n];
+        end
+      end
+    endfunction
+
+    // Alarm bookkeeping
+    function void allow_alarm(int b, longint end_fs);
+        if (end_fs > alarm_allow_until[b]) begin
+        alarm_allow_until[b] = end_fs;
+      end
+    endfunction
+
+    function void require_alarm(int b, longint from);
+        allow_alarm(b, from + 100 * core_fs);
+      if (alarm_require_from[b] == 0 || from < alarm_require_from[b]) begin
+        alarm_require_from[b] = from;
+      end
+    endfunction
+
+    function bit alarm_may(int b);
+        if (b < LANES && lane_hold[b]) begin
+        return 1'b1;
+      end
+      return alarm_allow_until[b] > alarm_last_clear[b] || now_fs() < alarm_last_clear[b];
+    endfunction
+
+    function bit alarm_must(int b, longint t);
+        return alarm_require_from[b] != 0 && alarm_require_from[b] <= t;
+    endfunction
+
+    function void check_alarm_word(bit [31:0] v, longint t_sample, string where);
+        for (int b = 0; b < 11; b++) begin
+        if (!ALARM_BITS[b]) begin
+          continue;
+        end
+        if (v[b] && !alarm_may(b)) begin
+          fail($sformatf("%s: ALARM bit %0d set with no cause (read 0x%03h)", where, b, v));
+        end
+        if (!v[b] && alarm_must(b, t_sample)) begin
+          fail($sformatf("%s: ALARM bit %0d clear but expected set (read 0x%03h)", where, b, v));
+        end
+      end
+      if ((v & ~ALARM_BITS) != 0) begin
+        fail($sformatf("%s: ALARM unused bits set (read 0x%08h)", where, v));
+      end
+    endfunction
+
+    // Expected alarms of output frame k, judged before it starts
+    function void track_frame(longint k);
+        longint t_out;
+      longint end_fs;
+      longint id;
+      cmux_table t;
+      bit valid;
+      frame_state_t st;
+      t_out = t0_fs + k * frame_fs;
+      end_fs = t_out + frame_fs + 40 * core_fs;
+      page_for(k, t, valid);
+      if (!valid || t == null) begin
+        return;
+      end
+      if (t.dropped_count > 0) begin
+        require_alarm(ALARM_TABLE_LATE, t_out + frame_fs + 20 * core_fs);
+        allow_alarm(ALARM_TABLE_LATE, end_fs);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (t.entries_of_lane(i) == 0) begin
+          continue;
+        end
+        st = read_state(i, t_out, int'(k % HYPERFRAME), id);
+        if (st == FS_NOT_READY) begin
+          require_alarm(i, t_out + frame_fs + 20 * core_fs);
+          allow_alarm(i, end_fs);
+        end else if (st == FS_UNKNOWN) begin
+          allow_alarm(i, end_fs);
+        end
+      end
+    endfunction
+
+    task run_tracker(int generation);
+        longint k;
+      k = 0;
+      forever begin
+        wait_until(t0_fs + k * frame_fs - 20 * core_fs);
+        if (generation != align_generation || !timer_expected) begin
+          return;
+        end
+        track_frame(k);
+        k++;
+      end
+    endtask
+
+    // Output frame check
+    function void check_frame(longint k);
+        longint t_out;
+      int x;
+      int z;
+      int bfn;
+      cmux_table t;
+      bit valid;
+      frame_state_t state [LANES];
+      longint id;
+      bit [127:0] candidates [$];
+      bit [63:0] got [IQ_WORDS];
+      bit [63:0] mask;
+      bit [63:0] value;
+      bit [63:0] want;
+      bit cw_ok;
+      int shown;
+
+      t_out = t0_fs + k * frame_fs;
+      x = int'(k % HYPERFRAME);
+      z = int'((k / HYPERFRAME) % HYPERFRAMES);
+      bfn = int'((k / RADIO_FRAME) % 4096);
+      page_for(k, t, valid);
+      shown = 0;
+
+      // Lane frames that this frame reads
+      for (int i = 0; i < LANES; i++) begin
+        state[i] = FS_NOT_READY;
+        model.clear_lane(i);
+        if (valid && t != null && t.entries_of_lane(i) > 0) begin
+          state[i] = read_state(i, t_out, x, id);
+          if (state[i] != FS_NOT_READY) begin
+            model.load_lane(i, id, lane_option[i]);
+          end
+        end
+      end
+      model.build(t, valid);
+
+      // Control word against each candidate for the master bits
+      master_candidates(t_out, x, candidates);
+      cw_ok = 1'b0;
+      foreach (candidates[c]) begin
+        if (monitor_words[0] == cw_word(0, x, z, bfn, candidates[c]) && monitor_words[1] == cw_word(1, x, z, bfn, candidates[c])) begin
+          cw_ok = 1'b1;
+        end
+      end
+      if (!cw_ok) begin
+        fail($sformatf("frame %0d (X %0d Z %0d): control word 0x%016h_%016h, expected 0x%016h_%016h (%0d candidates)",
+                       k, x, z, monitor_words[1], monitor_words[0], cw_word(1, x, z, bfn, candidates[0]),
+                       cw_word(0, x, z, bfn, candidates[0]), candidates.size()));
+      end
+      for (int j = 2; j < CW_WORDS; j++) begin
+        if (monitor_words[j] != 64'd0) begin
+          fail($sformatf("frame %0d: control word %0d is 0x%016h, expected zero", k, j, monitor_words[j]));
+        end
+      end
+
+      // IQ words, lane by lane
+      for (int w = 0; w < IQ_WORDS; w++) begin
+        got[w] = monitor_words[CW_WORDS + w];
+        value = got[w] & ~model.covered[w];
+        if (value != 64'd0 && shown < 4) begin
+          fail($sformatf("frame %0d (X %0d): IQ word %0d has bits 0x%016h outside every entry (word 0x%016h)",
+                         k, x, w, value, got[w]));
+          shown++;
+        end
+        for (int i = 0; i < LANES; i++) begin
+          mask = model.lane_mask[i][w];
+          if (mask == 64'd0 || state[i] == FS_UNKNOWN) begin
+            continue;
+          end
+          want = (state[i] == FS_VALID) ? (model.iq[w] & mask) : 64'd0;
+          if ((got[w] & mask) != want && shown < 4) begin
+            fail($sformatf("frame %0d (X %0d): IQ word %0d lane %0d %s: got 0x%016h expected 0x%016h (mask 0x%016h)",
+                           k, x, w, i, state[i] == FS_VALID ? "data" : "stuffing", got[w] & mask, want, mask));
+            shown++;
+          end
+        end
+      end
+
+      // Lanes caught in a disruption: each entry carries its data or stuffing
+      for (int i = 0; i < LANES; i++) begin
+        if (state[i] != FS_UNKNOWN) begin
+          continue;
+        end
+        for (int e = 0; e < t.count; e++) begin
+          if (t.lane[e] != i || t.dropped[e]) begin
+            continue;
+          end
+          value = model.pick(got, t.offset[e], t.length[e]);
+          want = model.field(i, t.source[e], t.length[e]);
+          if (value != want && value != 64'd0 && shown < 4) begin
+            fail($sformatf("frame %0d (X %0d): entry %0d of lane %0d is 0x%016h, neither its data 0x%016h nor stuffing",
+                           k, x, e, i, value, want));
+            shown++;
+          end
+        end
+      end
+
+      frames_checked++;
+      if (first_frame_fs < 0) begin
+        first_frame_fs = now_fs();
+        first_frame_index = frames_checked;
+      end
+      last_frame_fs = now_fs();
+      last_frame_index = frames_checked;
+      if (frames_checked - frames_reported >= 64) begin
+        frames_reported = frames_checked;
+        note($sformatf("%0d output frames checked, now at frame %0d (X %0d Z %0d)", frames_checked, k, x, z));
+      end
+    endfunction
+
+    // Output monitor, one word per tx cycle
+    function void start_reading(longint n, longint frame);
+        monitor_mode = MON_RUN;
+      monitor_base = n;
+      monitor_base_frame = frame;
+      tx_reading = 1'b1;
+    endfunction
+
+    function void monitor_step();
+        longint n;
+      longint index;
+      longint k;
+      int j;
+      bit start_expected;
+      n = tx_count;
+      if (monitor_mode == MON_OFF) begin
+        return;
+      end
+      if ($isunknown(tx_start) || $isunknown(tx_data)) begin
+        if (n > monitor_grace) begin
+          fail("tx_data or tx_start unknown");
+        end
+        return;
+      end
+      if (n <= monitor_grace) begin
+        return;
+      end
+      case (monitor_mode)
+        MON_QUIET: begin
+          if (tx_start || tx_data != 64'd0) begin
+            fail($sformatf("tx output while idle (tx_start %0b, tx_data 0x%016h)", tx_start, tx_data));
+          end
+        end
+        MON_WAIT: begin
+          if (!transit_known) begin
+            if (tx_start) begin
+              transit = int'(n - align_strobe_count);
+              transit_known = 1'b1;
+              note($sformatf("first tx_start %0d tx cycles after the strobe edge", transit));
+              if (transit < 6 || transit > 48) begin
+                fail($sformatf("transit delay of %0d tx cycles is outside 6 to 48", transit));
+              end
+              start_reading(n, 0);
+            end else if (tx_data != 64'd0) begin
+              fail($sformatf("tx_data 0x%016h before the first tx_start", tx_data));
+            end else if (n - align_strobe_count > 64) begin
+              fail("no tx_start within 64 tx cycles of the strobe");
+              monitor_mode = MON_QUIET;
+            end
+          end else if (n < monitor_next_start) begin
+            if (tx_start || tx_data != 64'd0) begin
+              fail($sformatf("tx output %0d tx cycles before the expected restart (tx_start %0b, tx_data 0x%016h)",
+                             monitor_next_start - n, tx_start, tx_data));
+            end
+          end else begin
+            if (!tx_start) begin
+              fail($sformatf("tx_start missing at the expected tx cycle (transit %0d, frame %0d)", transit, monitor_restart_frame));
+              monitor_mode = MON_QUIET;
+            end else begin
+              start_reading(n, monitor_restart_frame);
+            end
+          end
+        end
+        MON_BLIND: begin
+          if (n >= monitor_next_start) begin
+            if (!tx_start) begin
+              fail($sformatf("tx_start missing %0d tx cycles after the realigning strobe", transit));
+              monitor_mode = MON_QUIET;
+            end else begin
+              start_reading(n, 0);
+            end
+          end
+        end
+        MON_RUN: begin
+          index = n - monitor_base;
+          j = int'(index % FRAME_WORDS);
+          k = monitor_base_frame + index / FRAME_WORDS;
+          start_expected = (j == 0) && (k % HYPERFRAME == 0);
+          if (tx_start != start_expected) begin
+            fail($sformatf("tx_start %0b at word %0d of frame %0d", tx_start, j, k));
+          end
+          monitor_words[j] = tx_data;
+          if (j == FRAME_WORDS - 1) begin
+            check_frame(k);
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void monitor_quiet(int grace);
+        monitor_mode = MON_QUIET;
+      monitor_grace = tx_count + grace;
+      tx_reading = 1'b0;
+    endfunction
+
+
+    // Register port, four-phase
+    task reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, input int timeout);
+        int n;
+      rdata = 32'd0;
+      wait_until(now_fs() + 1000 * longint'(rng.range(0, 900)));
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      wait_until(now_fs() + 300000);
+      reg_req = 1'b1;
+      last_request_fs = now_fs();
+      n = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge core_clk);
+        n++;
+        if (n > timeout) begin
+          fail($sformatf("no reg_ack within %0d cycles (%s 0x%03h)", timeout, write ? "write" : "read", addr));
+          reg_req = 1'b0;
+          return;
+        end
+      end
+      last_ack_fs = now_fs();
+      rdata = reg_rdata;
+      if ($isunknown(reg_rdata)) begin
+        fail($sformatf("reg_rdata unknown on access to 0x%03h", addr));
+      end
+      wait_until(now_fs() + 200000);
+      reg_req = 1'b0;
+      n = 0;
+      while (reg_ack !== 1'b0) begin
+        @(negedge core_clk);
+        n++;
+        if (n > timeout) begin
+          fail($sformatf("reg_ack stuck high after access to 0x%03h", addr));
+          return;
+        end
+      end
+      access_count++;
+    endtask
+
+    task reg_write_word(bit [11:0] addr, bit [31:0] data);
+        bit [31:0] unused;
+      reg_access(1'b1, addr, data, unused, 400);
+    endtask
+
+    task reg_read_word(bit [11:0] addr, output bit [31:0] data);
+        reg_access(1'b0, addr, 32'd0, data, 400);
+    endtask
+
+    task expect_read(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
+        bit [31:0] data;
+      reg_read_word(addr, data);
+      if ((data & mask) != (expected & mask)) begin
+        fail($sformatf("%s: register 0x%03h read 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, data, expected, mask));
+      end
+    endtask
+
+    function bit [31:0] expected_status();
+        return {27'd0, tx_reading, realign_pending, swap_pending, page_valid, timer_expected};
+    endfunction
+
+    task check_status(string what);
+        expect_read(ADDR_STATUS, expected_status(), 32'hFFFF_FFFF, what);
+    endtask
+
+    task read_alarms(string where);
+        bit [31:0] v;
+      longint t;
+      t = now_fs();
+      reg_read_word(ADDR_ALARM, v);
+      check_alarm_word(v, t, where);
+    endtask
+
+    task clear_alarms(bit [31:0] mask);
+        for (int b = 0; b < 11; b++) begin
+        if (mask[b]) begin
+          alarm_require_from[b] = 0;
+        end
+      end
+      reg_write_word(ADDR_ALARM, mask);
+      for (int b = 0; b < 11; b++) begin
+        if (mask[b]) begin
+          alarm_last_clear[b] = last_ack_fs;
+        end
+      end
+    endtask
+
+    // Lane configuration
+    task configure_lanes();
+        longint b;
+      for (int i = 0; i < LANES; i++) begin
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_option[i]) | 32'h10 | (32'(lane_delay[i]) << 8));
+        lane_enabled[i] = 1'b1;
+        b = last_ack_fs + 4 * lane_period_fs(i);
+        close_disruption(i, b, 1'b0);
+      end
+      reg_write_word(ADDR_CONTROL, 32'(master_lane));
+    endtask
+
+    // Table writes go to the shadow page
+    task program_table(cmux_table t);
+        bit [1:0] high;
+      bit [33:0] e;
+      if (!t.well_formed) begin
+        fail({"table ", t.name, " is not well formed: ", t.problem});
+      end
+      high = 2'b11;
+      for (int k = 0; k < t.count; k++) begin
+        e = t.word(k);
+        if (k == 0 || e[33:32] != high) begin
+          high = e[33:32];
+          reg_write_word(ADDR_ENTRY_HIGH, 32'(high));
+        end
+        reg_write_word(ADDR_MAP + 12'(k), e[31:0]);
+      end
+      table_shadow = t;
+    endtask
+
+    // Swap now, or at the next hyperframe boundary while the timer runs
+    task request_swap(string what);
+        longint k_now;
+      reg_write_word(ADDR_SWAP, 32'h1);
+      if (!timer_expected) begin
+        cmux_table old;
+        old = table_active;
+        table_active = table_shadow;
+        table_shadow = old;
+        page_valid = 1'b1;
+        expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, {what, ": SWAP after a swap with the timer stopped"});
+        return;
+      end
+      k_now = floor_div(last_ack_fs - t0_fs, frame_fs);
+      if (k_now % HYPERFRAME > 250) begin
+        fail("swap requested too near a hyperframe boundary for a sure prediction");
+      end
+      swap_pending = 1'b1;
+      swap_frame = (k_now / HYPERFRAME + 1) * HYPERFRAME;
+      page_from.push_back(swap_frame);
+      page_table.push_back(table_shadow);
+      page_ok.push_back(1'b1);
+      fork
+        swap_effect(align_generation, swap_frame);
+      join_none
+    endtask
+
+    task swap_effect(int generation, longint frame);
+        cmux_table old;
+      wait_until(t0_fs + frame * frame_fs);
+      if (generation != align_generation || !swap_pending) begin
+        return;
+      end
+      old = table_active;
+      table_active = table_shadow;
+      table_shadow = old;
+      page_valid = 1'b1;
+      swap_pending = 1'b0;
+    endtask
+
+    // Lane epochs for a strobe at strobe_fs
+    // Source frame X of lane i then ends lead frames plus phi before output frame X starts, so it
+    // completes in the middle of timer frame X minus the lead.
+    task plan_lanes(longint strobe_fs, bit from_start);
+        longint t0;
+      longint target;
+      epoch_t e;
+      t0 = strobe_fs + STROBE_TO_TIMER * core_fs;
+      for (int i = 0; i < LANES; i++) begin
+        target = t0 - longint'(lane_lead[i] + 1) * frame_fs + lane_phi_fs[i];
+        e.k0 = edge_at_or_after(i, target, lane_fall[i] ? 1 : 0);
+        e.k_switch = from_start ? 0 : lane_edge_now[i] + 3;
+        epoch_ids++;
+        e.id = epoch_ids;
+        if (lane_edge_fs(i, e.k0) < now_fs() + 300 * core_fs) begin
+          fail($sformatf("lane %0d: planned start is too close", i));
+        end
+        lane_epochs[i].push_back(e);
+      end
+    endtask
+
+    function longint strobe_time_after(longint t);
+        longint n;
+      n = floor_div(t - tx_phase_fs - 400000 + tx_fs - 1, tx_fs);
+      return tx_phase_fs + n * tx_fs + 400000;
+    endfunction
+
+    function void start_alignment(longint t_s, longint n_s, bit realign);
+        align_generation++;
+      t0_fs = t_s + STROBE_TO_TIMER * core_fs;
+      align_strobe_fs = t_s;
+      align_strobe_count = n_s;
+      timer_expected = 1'b1;
+      realign_pending = 1'b0;
+      if (swap_pending) begin
+        fail("bench plan: a swap is pending across an alignment");
+        swap_pending = 1'b0;
+      end
+      page_from.delete();
+      page_table.delete();
+      page_ok.delete();
+      page_from.push_back(0);
+      page_table.push_back(table_active);
+      page_ok.push_back(page_valid);
+      if (realign) begin
+        monitor_mode = MON_BLIND;
+        monitor_next_start = n_s + transit;
+        tx_reading = 1'b0;
+      end else begin
+        monitor_mode = MON_WAIT;
+        monitor_next_start = n_s + transit;
+        monitor_restart_frame = 0;
+      end
+    endfunction
+
+    // Strobe at a tx edge plus 400 ps, high for six tx cycles
+    task send_strobe(longint at, string what);
+        longint n_s;
+      bit armed;
+      wait_until(strobe_time_after(at));
+      n_s = tx_count;
+      armed = (!timer_expected && !core_in_reset) || realign_pending;
+      tx_frame_strobe = 1'b1;
+      if (armed) begin
+        if (timer_expected) begin
+          require_alarm(ALARM_STROBE_MOVED, now_fs() + 40 * core_fs);
+          start_alignment(now_fs(), n_s, 1'b1);
+        end else begin
+          start_alignment(now_fs(), n_s, 1'b0);
+        end
+        fork
+          run_tracker(align_generation);
+        join_none
+        note($sformatf("%s strobe aligns the timer", what));
+      end else begin
+        require_alarm(ALARM_STROBE_MOVED, now_fs() + 40 * core_fs);
+        note($sformatf("%s strobe, not in place", what));
+      end
+      wait_until(now_fs() + 6 * tx_fs);
+      tx_frame_strobe = 1'b0;
+    endtask
+
+    task wait_frame(longint k);
+        wait_until(t0_fs + k * frame_fs);
+    endtask
+
+    function longint frame_now();
+        return floor_div(now_fs() - t0_fs, frame_fs);
+    endfunction
+
+    // Resets
+    task power_on();
+        core_rst_n = 1'b0;
+      tx_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      tx_in_reset = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        lane_reset_n[i] = 1'b0;
+        open_disruption(i, 1'b1);
+      end
+      wait_until(8 * tx_fs);
+      monitor_quiet(0);
+      judge_pins = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        lane_reset_n[i] = 1'b1;
+        wait_until(now_fs() + 700000);
+      end
+      tx_rst_n = 1'b1;
+      tx_in_reset = 1'b0;
+      wait_cycles(3);
+      core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      wait_cycles(4);
+    endtask
+
+    task core_reset_begin();
+        core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      last_core_reset_fs = now_fs();
+      timer_expected = 1'b0;
+      realign_pending = 1'b0;
+      swap_pending = 1'b0;
+      page_valid = 1'b0;
+      table_active = null;
+      table_shadow = null;
+      align_generation++;
+      monitor_quiet(3);
+      for (int b = 0; b < 11; b++) begin
+        alarm_require_from[b] = 0;
+        alarm_last_clear[b] = now_fs() + 3 * core_fs;
+        if (alarm_allow_until[b] > now_fs()) begin
+          alarm_allow_until[b] = now_fs();
+        end
+      end
+      for (int i = 0; i < LANES; i++) begin
+        close_disruption(i, now_fs(), 1'b0);
+        lane_enabled[i] = 1'b0;
+        lane_hold[i] = 1'b0;
+        open_disruption(i, 1'b1);
+      end
+    endtask
+
+    task core_reset_end();
+        core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+    endtask
+
+    task core_reset(int length, string what);
+        note($sformatf("core reset for %0d cycles (%s)", length, what));
+      core_reset_begin();
+      wait_cycles(length);
+      core_reset_end();
+    endtask
+
+    // A lane reset alone; tight releases it so that rx_start comes in the first cycle after
+    task lane_reset(int i, longint length_fs, bit tight);
+        longint k_start;
+      longint k_release;
+      longint t_release;
+      longint b;
+      bit [31:0] status;
+      int e;
+      if (tight) begin
+        e = lane_epochs[i].size() - 1;
+        k_start = frame_edge(i, e, (floor_div(lane_edge_now[i] + 40 - lane_epochs[i][e].k0, HYPERFRAME * lane_hpf[i]) + 1)
+                                   * HYPERFRAME);
+        k_release = k_start - 6 + floor_mod(k_start, 2);
+        t_release = lane_edge_fs(i, k_release) + 300000;
+        wait_until(t_release - length_fs);
+      end
+      note($sformatf("lane %0d reset%s", i, tight ? ", released just before its rx_start" : ""));
+      lane_reset_n[i] = 1'b0;
+      open_disruption(i, 1'b0);
+      lane_hold[i] = 1'b1;
+      if (lane_enabled[i]) begin
+        require_alarm(i, now_fs() + 12 * core_fs);
+      end
+      if (tight) begin
+        wait_until(t_release);
+      end else begin
+        wait_until(now_fs() + length_fs);
+      end
+      lane_reset_n[i] = 1'b1;
+      t_release = now_fs();
+      k_release = edge_at_or_after(i, t_release, 0);
+      b = lane_edge_fs(i, k_release + 2) + 1;
+      close_disruption(i, b, tight);
+      lane_hold[i] = 1'b0;
+      allow_alarm(i, b + 200 * core_fs);
+
+      // Access the port in the first core cycle after the release
+      reg_read_word(ADDR_LANE_STATUS + 12'(i), status);
+    endtask
+
+    // Stop a lane clock for a number of its periods, low, and start it again on a rising edge
+    task stop_lane_clock(int i, int periods);
+        longint k;
+      k = edge_at_or_after(i, now_fs() + 1, 1);
+      wait_until(lane_edge_fs(i, k) - 100000);
+      note($sformatf("lane %0d clock stopped for %0d periods", i, periods));
+      lane_stopped[i] = 1'b1;
+      open_disruption(i, 1'b0);
+      lane_hold[i] = 1'b1;
+      if (lane_enabled[i]) begin
+        require_alarm(i, lane_edge_fs(i, k) + 90 * core_fs);
+      end
+      wait_until(lane_edge_fs(i, k + 2 * periods - 1) - 100000);
+      lane_stopped[i] = 1'b0;
+      close_disruption(i, lane_edge_fs(i, k + 2 * periods + 24), 1'b0);
+      lane_hold[i] = 1'b0;
+      allow_alarm(i, lane_edge_fs(i, k + 2 * periods + 24) + 200 * core_fs);
+    endtask
+
+    // tx reset alone; the strobe may be held high across the release, which is no rising edge
+    task tx_reset(int length, bit strobe_across);
+        longint n_release;
+      longint m;
+      note($sformatf("tx reset for %0d tx cycles%s", length, strobe_across ? ", strobe high across the release" : ""));
+      tx_rst_n = 1'b0;
+      tx_in_reset = 1'b1;
+      monitor_quiet(3);
+      if (strobe_across) begin
+        wait_until(now_fs() + 3 * tx_fs);
+        tx_frame_strobe = 1'b1;
+        wait_until(now_fs() + longint'(length - 3) * tx_fs);
+      end else begin
+        wait_until(now_fs() + longint'(length) * tx_fs);
+      end
+      tx_rst_n = 1'b1;
+      tx_in_reset = 1'b0;
+      n_release = tx_count;
+      if (timer_expected && transit_known) begin
+        m = floor_div(n_release + 2 * FRAME_WORDS - align_strobe_count - transit, hyperframe_tx) + 1;
+        monitor_mode = MON_WAIT;
+        monitor_next_start = align_strobe_count + transit + m * hyperframe_tx;
+        monitor_restart_frame = m * HYPERFRAME;
+        note($sformatf("tx output expected back at frame %0d", monitor_restart_frame));
+      end
+      if (strobe_across) begin
+        wait_until(now_fs() + 10 * tx_fs);
+        tx_frame_strobe = 1'b0;
+      end
+    endtask
+
+    // Bring-up: reset, plan the lanes, configure, program and swap, then align
+    task bring_up(cmux_table first);
+        longint strobe_at;
+      int accesses;
+      int max_lead;
+      power_on();
+      max_lead = 0;
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_lead[i] > max_lead) begin
+          max_lead = lane_lead[i];
+        end
+      end
+      accesses = 2 * first.count + 16;
+      strobe_at = now_fs() + longint'(max_lead + 1) * frame_fs + 600 * core_fs;
+      if (strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs) begin
+        strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs;
+      end
+      strobe_at = strobe_time_after(strobe_at);
+      plan_lanes(strobe_at, 1'b1);
+      configure_lanes();
+      check_lane_starts("bring-up");
+      program_table(first);
+      request_swap("bring-up");
+      check_status("bring-up, swapped with the timer stopped");
+      if (now_fs() > strobe_at - 50 * core_fs) begin
+        fail("bench plan: register programming took longer than planned");
+      end
+      send_strobe(strobe_at, "first");
+    endtask
+
+    // After a core reset: plan new lane hyperframes, configure, program, swap and align
+    task restart_after_core_reset(cmux_table t, bit do_swap);
+        longint strobe_at;
+      int accesses;
+      int max_lead;
+      max_lead = 0;
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_lead[i] > max_lead) begin
+          max_lead = lane_lead[i];
+        end
+      end
+      accesses = (t != null) ? 2 * t.count + 16 : 16;
+      strobe_at = now_fs() + longint'(max_lead + 1) * frame_fs + 600 * core_fs;
+      if (strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs) begin
+        strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs;
+      end
+      strobe_at = strobe_time_after(strobe_at);
+      plan_lanes(strobe_at, 1'b0);
+      configure_lanes();
+      check_lane_starts("restart");
+      if (t != null) begin
+        program_table(t);
+      end
+      if (do_swap) begin
+        request_swap("restart");
+      end
+      check_status("restart, before the strobe");
+      if (now_fs() > strobe_at - 50 * core_fs) begin
+        fail("bench plan: register programming took longer than planned");
+      end
+      send_strobe(strobe_at, "restart");
+    endtask
+
+    task check_lane_starts(string what);
+        int e;
+      longint first_start;
+      for (int i = 0; i < LANES; i++) begin
+        e = lane_epochs[i].size() - 1;
+        first_start = lane_edge_fs(i, lane_epochs[i][e].k0);
+        if (lane_down_at(i, first_start - 6 * lane_period_fs(i))) begin
+          fail($sformatf("bench plan (%s): lane %0d enabled too late for its first rx_start", what, i));
+        end
+      end
+    endtask
+
+    // Lane status and frame registers
+    task check_frame_register(string what);
+        bit [31:0] v;
+      longint k_lo;
+      longint k_hi;
+      longint k;
+      bit ok;
+      reg_read_word(ADDR_FRAME, v);
+      k_lo = floor_div(last_request_fs - t0_fs - 15 * core_fs, frame_fs);
+      k_hi = floor_div(last_ack_fs - t0_fs + 15 * core_fs, frame_fs);
+      ok = 1'b0;
+      for (k = k_lo; k <= k_hi; k++) begin
+        if (v[7:0] == 8'(k % HYPERFRAME) && v[15:8] == 8'((k / HYPERFRAME) % HYPERFRAMES)
+            && v[27:16] == 12'((k / RADIO_FRAME) % 4096) && v[31:28] == 4'd0) begin
+          ok = 1'b1;
+        end
+      end
+      if (!ok) begin
+        fail($sformatf("%s: FRAME read 0x%08h, expected X %0d..%0d of hyperframe %0d", what, v,
+                       k_lo % HYPERFRAME, k_hi % HYPERFRAME, k_lo / HYPERFRAME));
+      end
+    endtask
+
+    task check_lane_status(int i, string what);
+        bit [31:0] v;
+      longint k;
+      int lead;
+      bit [7:0] x_lo;
+      bit [7:0] x_hi;
+      reg_read_word(ADDR_LANE_STATUS + 12'(i), v);
+      lead = lane_lead[i] + lead_shift;
+      k = floor_div(last_request_fs - t0_fs, frame_fs);
+      x_lo = 8'(k + lead - 1);
+      x_hi = 8'(k + lead);
+      if (v[2:0] != 3'b001 || v[15:8] != 8'(lead) || (v[23:16] != x_lo && v[23:16] != x_hi) || v[31:24] != 8'd0
+          || v[7:3] != 5'd0) begin
+        fail($sformatf("%s: LANE_STATUS %0d read 0x%08h, expected up, lead %0d, last X %0d or %0d", what, i, v, lead,
+                       x_lo, x_hi));
+      end
+    endtask
+
+    // Settings of one run
+    task set_lanes(int option [LANES], bit fall [LANES], int lead [LANES], int master);
+        for (int i = 0; i < LANES; i++) begin
+        lane_option[i] = option[i];
+        lane_fall[i] = fall[i];
+        lane_lead[i] = lead[i];
+        lane_delay[i] = lead[i];
+        lane_hpf[i] = frame_halfwords(option[i]);
+        lane_half_fs[i] = (frame_fs / lane_hpf[i]);
+        lane_phase_fs[i] = longint'(rng.range(0, 4095)) * (2 * lane_half_fs[i] / 4096);
+        lane_phi_fs[i] = longint'(rng.range(70, 160)) * core_fs;
+      end
+      master_lane = master;
+    endtask
+
+    // Model figures, printed once per run
+    task model_report();
+        int at;
+      int live;
+      int read_start;
+      live = max_live_words(at);
+      read_start = read_start_for(12.0, 2.5);
+      if (emission_mismatches() != 0) begin
+        fail($sformatf("model: %0d emission cycles differ from the listed schedule", emission_mismatches()));
+      end
+      if (live > 8) begin
+        fail($sformatf("model: %0d live merge-window words, more than 8", live));
+      end
+      note($sformatf("model: emission schedule matches, at most %0d live words (cycle %0d), read start %0d tx cycles, peak FIFO level %0d",
+                     live, at, read_start, peak_fifo_level(read_start, 2.5)));
+    endtask
+
+    function void report_table(cmux_table t);
+      string verdict;
+      verdict = t.valid ? "valid" : "invalid";
+      note($sformatf("table %s: %0d entries, %s, latest entry %0d slots late, %0d dropped", t.name, t.count, verdict,
+                     t.max_lateness, t.dropped_count));
+    endfunction
+
+    // Runs
+    task test_workload();
+        int option [LANES] = '{2, 1, 0, 3, 1, 2};
+      bit fall [LANES] = '{0, 1, 0, 1, 0, 0};
+      int lead [LANES] = '{3, 6, 2, 9, 4, 12};
+      cmux_table a;
+      cmux_table b;
+      real mean;
+      set_lanes(option, fall, lead, 3);
+      a = random_table("workload_a", 240, option, 6'b111111, rng);
+      b = random_table("workload_b", 240, option, 6'b111111, rng);
+      report_table(a);
+      report_table(b);
+      if (!a.valid || !b.valid) begin
+        fail("workload tables are not valid");
+      end
+      bring_up(a);
+      wait_frame(14);
+      clear_alarms(ALARM_BITS);
+      program_table(b);
+      read_alarms("workload, before the swap");
+      request_swap("workload");
+      expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "workload: SWAP while pending");
+      check_status("workload, swap pending");
+      for (int k = 64; k <= 256; k = k + 64) begin
+        wait_frame(k + 1);
+        read_alarms($sformatf("workload, frame %0d", k));
+      end
+      check_status("workload, after the swap");
+      wait_frame(262);
+      read_alarms("workload, end");
+      wait_until(now_fs() + 2 * transit * tx_fs + frame_fs);
+      if (last_frame_index > first_frame_index) begin
+        mean = real'(last_frame_fs - first_frame_fs) / real'(last_frame_index - first_frame_index) / real'(core_fs);
+        note($sformatf("%0d frames in %0.1f core cycles each", last_frame_index - first_frame_index + 1, mean));
+        $display("FIGURE frame_cycles %0d", int'(mean + 0.5));
+        if (mean > 280.0) begin
+          fail($sformatf("mean frame of %0.1f core cycles is longer than 280", mean));
+        end
+      end else begin
+        fail("no output frames were checked");
+      end
+    endtask
+
+    task test_dense_24();
+        int option [LANES] = '{2, 2, 2, 1, 1, 3};
+      bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
+      int lead [LANES];
+      cmux_table t;
+      for (int i = 0; i < LANES; i++) begin
+        lead[i] = rng.range(1, 14);
+      end
+      set_lanes(option, fall, lead, 0);
+      t = dense_table(option, rng);
+      report_table(t);
+      if (!t.valid || t.count != ISSUE_SLOTS || t.max_lateness != 0) begin
+        fail("the 24-bit table is not 240 on-time entries");
+      end
+      bring_up(t);
+      wait_frame(15);
+      clear_alarms(ALARM_BITS);
+      wait_frame(24);
+      read_alarms("dense_24");
+    endtask
+
+    task test_late_tail();
+        int option [LANES] = '{2, 1, 2, 0, 2, 3};
+      bit fall [LANES] = '{1, 0, 0, 1, 0, 0};
+      int lead [LANES] = '{2, 5, 1, 3, 4, 2};
+      cmux_table valid_tail;
+      cmux_table late;
+      set_lanes(option, fall, lead, 4);
+      valid_tail = span_table("tests/cases/span_case.txt", option);
+      late = late_table(option, rng);
+      report_table(valid_tail);
+      report_table(late);
+      if (!valid_tail.valid || valid_tail.max_lateness != MAX_LATENESS) begin
+        fail({"late-tail table should be valid with entries 15 slots late: ", valid_tail.problem});
+      end
+      if (valid_tail.slot[valid_tail.count - 1] != ISSUE_SLOTS - 1) begin
+        fail("late-tail table should end in slot 239");
+      end
+      if (!late.well_formed || late.dropped_count != 5) begin
+        fail($sformatf("late table should drop 5 entries, drops %0d", late.dropped_count));
+      end
+      bring_up(valid_tail);
+      wait_frame(6);
+      clear_alarms(ALARM_BITS);
+      wait_frame(14);
+      read_alarms("late_tail, valid table");
+      wait_frame(14);
+      wait_cycles(120);
+      core_reset(24, "late_tail, table change");
+      restart_after_core_reset(late, 1'b1);
+      wait_frame(7);
+      clear_alarms(ALARM_BITS);
+      wait_frame(12);
+      read_alarms("late_tail, late entries dropped");
+    endtask
+
+    task test_swap();
+        int option [LANES] = '{2, 2, 1, 1, 0, 3};
+      bit fall [LANES] = '{0, 1, 0, 0, 1, 0};
+      int lead [LANES] = '{4, 2, 7, 1, 11, 3};
+      cmux_table a;
+      cmux_table b;
+      bit [31:0] unused;
+      bit [33:0] held;
+      longint boundary;
+      set_lanes(option, fall, lead, 2);
+      a = swap_table_a(option, rng);
+      b = swap_table_b(option, rng);
+      report_table(a);
+      report_table(b);
+      if (!a.valid || !b.valid || a.slot[a.count - 1] != ISSUE_SLOTS - 1 || b.slot[15] != 15) begin
+        fail("swap tables do not have their dense ends");
+      end
+      bring_up(a);
+      wait_frame(12);
+      clear_alarms(ALARM_BITS);
+      program_table(b);
+      request_swap("swap");
+      expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "swap: SWAP while pending");
+      check_status("swap, pending");
+      read_alarms("swap, before the boundary");
+
+      // A shadow write now is held end_fs the swap takes effect
+      held = entry_word(1'b0, 1, 17, 9, 100);
+      note("shadow write held while the swap is pending");
+      reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
+      reg_access(1'b1, ADDR_MAP + 12'd3, held[31:0], unused, 300 * FRAME_CYCLES);
+      boundary = t0_fs + swap_frame * frame_fs;
+      note($sformatf("held write acknowledged %0d core cycles after the hyperframe boundary",
+                     (last_ack_fs - boundary) / core_fs));
+      if (last_ack_fs < boundary - 30 * core_fs || last_ack_fs > boundary + 50 * core_fs) begin
+        fail($sformatf("held shadow write acknowledged %0d core cycles from the swap boundary",
+                       (last_ack_fs - boundary) / core_fs));
+      end
+      table_shadow = null;
+      expect_read(ADDR_MAP + 12'd3, held[31:0], 32'hFFFF_FFFF, "swap: held write reached the new shadow page");
+      expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, "swap: SWAP after the boundary");
+      check_status("swap, after the boundary");
+      wait_frame(262);
+      read_alarms("swap, end");
+    endtask
+
+    task test_resets();
+        int option [LANES] = '{2, 1, 2, 0, 2, 1};
+      bit fall [LANES] = '{0, 0, 1, 0, 0, 1};
+      int lead [LANES] = '{2, 3, 4, 5, 6, 7};
+      cmux_table t;
+      bit [31:0] id;
+      set_lanes(option, fall, lead, 1);
+      t = random_table("resets", 120, option, 6'b111111, rng);
+      report_table(t);
+      bring_up(t);
+      wait_frame(9);
+      clear_alarms(ALARM_BITS);
+      wait_frame(10);
+      read_alarms("resets, before the core reset");
+
+      // Core reset with a read pending across it
+      wait_cycles(97);
+      note("core reset with a register read pending");
+      core_reset_begin();
+      fork
+        begin
+          wait_cycles(30);
+          core_reset_end();
+        end
+      join_none
+      wait_cycles(3);
+      reg_access(1'b0, ADDR_ID, 32'd0, id, 200);
+      if (id != ID_VALUE) begin
+        fail($sformatf("resets: ID read 0x%08h across the core reset", id));
+      end
+      if (last_ack_fs < last_core_reset_fs + 32 * core_fs) begin
+        fail("resets: the read was acknowledged before the core reset ended");
+      end
+      restart_after_core_reset(t, 1'b1);
+      check_status("resets, after the restart");
+      wait_frame(9);
+      clear_alarms(ALARM_BITS);
+      wait_frame(12);
+      read_alarms("resets, after the core reset");
+      check_status("resets, running again");
+
+      // Lane 5 clock stopped, then each lane reset alone in mid-traffic
+      wait_frame(16);
+      stop_lane_clock(5, 40);
+      for (int i = 0; i < LANES; i++) begin
+        wait_frame(24 + 14 * i);
+        lane_reset(i, 120 * core_fs, 1'b0);
+      end
+      wait_frame(120);
+      read_alarms("resets, lanes down");
+      clear_alarms(ALARM_BITS);
+
+      // Each lane again, released just before its rx_start
+      for (int i = LANES - 1; i >= 0; i--) begin
+        lane_reset(i, 80 * core_fs, 1'b1);
+      end
+
+      // tx reset near the end of the hyperframe, back at the next one
+      wait_frame(240);
+      tx_reset(30, 1'b1);
+      wait_frame(258);
+      read_alarms("resets, lanes back");
+      clear_alarms(ALARM_BITS);
+      wait_frame(262);
+      read_alarms("resets, end");
+      for (int i = 0; i < LANES; i++) begin
+        check_lane_status(i, "resets, end");
+      end
+    endtask
+
+    task test_option3();
+        int option [LANES] = '{0, 0, 1, 0, 2, 0};
+      bit fall [LANES] = '{1, 0, 1, 1, 0, 0};
+      int lead [LANES] = '{5, 1, 14, 7, 3, 10};
+      int edge_source [8] = '{0, 0, 60, 416, 448, 470, 479, 127};
+      int edge_length [8] = '{24, 64, 8, 64, 32, 10, 1, 2};
+      int lanes [$];
+      int sources [$];
+      int lengths [$];
+      cmux_table t;
+      set_lanes(option, fall, lead, 0);
+
+      // Containers at the edges of option 3 frames and across word boundaries
+      for (int i = 0; i < LANES; i++) begin
+        if (option[i] != 0) begin
+          continue;
+        end
+        foreach (edge_source[n]) begin
+          lanes.push_back(i);
+          sources.push_back(edge_source[n]);
+          lengths.push_back(edge_length[n]);
+        end
+      end
+      for (int n = 0; n < 40; n++) begin
+        lanes.push_back(n % LANES);
+        lengths.push_back(rng.range(1, 40));
+        sources.push_back(rng.range(0, iq_bits(option[n % LANES]) - lengths[lengths.size() - 1]));
+      end
+      t = window_table("option3", lanes, sources, lengths, option, rng);
+      report_table(t);
+      if (!t.valid) begin
+        fail({"option 3 table is not valid: ", t.problem});
+      end
+      bring_up(t);
+      wait_frame(16);
+      clear_alarms(ALARM_BITS);
+      wait_frame(24);
+      read_alarms("option3");
+      for (int i = 0; i < LANES; i++) begin
+        check_lane_status(i, "option3");
+      end
+    endtask
+
+    task test_hyperframe();
+        int option [LANES] = '{2, 2, 1, 1, 0, 2};
+      bit fall [LANES] = '{0, 1, 0, 1, 0, 1};
+      int lead [LANES] = '{14, 1, 8, 3, 11, 6};
+      cmux_table t;
+      set_lanes(option, fall, lead, 5);
+      t = random_table("hyperframe", 160, option, 6'b111111, rng);
+      report_table(t);
+      bring_up(t);
+      wait_frame(16);
+      clear_alarms(ALARM_BITS);
+      for (int k = 64; k <= 512; k = k + 64) begin
+        wait_frame(k + 2);
+        read_alarms($sformatf("hyperframe, frame %0d", k));
+        check_frame_register($sformatf("hyperframe, frame %0d", k));
+      end
+      wait_frame(516);
+    endtask
+
+    task test_page_valid();
+        int option [LANES] = '{1, 2, 0, 2, 3, 1};
+      bit fall [LANES] = '{0, 0, 1, 1, 0, 0};
+      int lead [LANES] = '{6, 2, 4, 1, 3, 5};
+      cmux_table a;
+      cmux_table late;
+      cmux_table b;
+      bit [31:0] unused;
+      set_lanes(option, fall, lead, 1);
+      a = random_table("page_a", 96, option, 6'b111111, rng);
+      late = late_table(option, rng);
+      b = random_table("page_b", 96, option, 6'b111111, rng);
+      bring_up(a);
+      wait_frame(8);
+      clear_alarms(ALARM_BITS);
+      wait_frame(9);
+      read_alarms("page_valid, first table");
+
+      // Core reset in the middle of rewriting the shadow page with a table of late entries
+      note("rewriting the shadow page");
+      for (int k = 0; k < 60; k++) begin
+        if (k == 40) begin
+          fork
+            begin
+              wait_cycles(3);
+              core_reset(20, "page_valid, during a page rewrite");
+            end
+          join_none
+        end
+        reg_access(1'b1, ADDR_MAP + 12'(k), late.word(k), unused, 200);
+      end
+
+      // Run with no swap: stuffing only, no alarms
+      restart_after_core_reset(null, 1'b0);
+      check_status("page_valid, timer running without a valid page");
+      wait_frame(12);
+      read_alarms("page_valid, no page yet");
+      check_status("page_valid, still no valid page");
+
+      // Reset again, then a complete table and a swap with the timer stopped
+      core_reset(16, "page_valid, before the first swap");
+      restart_after_core_reset(b, 1'b1);
+      wait_frame(10);
+      clear_alarms(ALARM_BITS);
+      wait_frame(14);
+      read_alarms("page_valid, after the swap");
+    endtask
+
+    task test_strobe();
+        int option [LANES] = '{2, 1, 2, 0, 1, 2};
+      bit fall [LANES] = '{0, 1, 0, 0, 1, 1};
+      int lead [LANES] = '{1, 2, 1, 2, 2, 1};
+      cmux_table t;
+      set_lanes(option, fall, lead, 2);
+      t = random_table("strobe", 80, option, 6'b111111, rng);
+      bring_up(t);
+      wait_frame(4);
+      clear_alarms(ALARM_BITS);
+
+      // Strobe out of place: alarm, timer left alone
+      wait_until(t0_fs + 4 * frame_fs + frame_fs / 2);
+      send_strobe(now_fs(), "moved");
+      wait_cycles(60);
+      expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: moved strobe alarm");
+      clear_alarms(32'h1FF);
+      expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: RW1C of other bits leaves the strobe alarm");
+      clear_alarms(32'h200);
+      read_alarms("strobe, after clearing");
+
+      // Realign on request, eight frames on
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+      expect_read(ADDR_CONTROL, 32'(master_lane) | 32'h100, 32'hFFFF_FFFF, "strobe: realign pending in CONTROL");
+      check_status("strobe, realign pending");
+      lead_shift = 8;
+      send_strobe(align_strobe_fs + 8 * frame_fs, "realign");
+      wait_frame(3);
+      expect_read(ADDR_CONTROL, 32'(master_lane), 32'hFFFF_FFFF, "strobe: realign done in CONTROL");
+      check_status("strobe, after the realignment");
+      read_alarms("strobe, after the realignment");
+      clear_alarms(ALARM_BITS);
+      wait_frame(6);
+      read_alarms("strobe, realigned");
+      for (int i = 0; i < LANES; i++) begin
+        check_lane_status(i, "strobe, realigned");
+      end
+
+      // Core reset with the strobe toggle at 1: the timer must stay idle
+      core_reset(20, "strobe toggle at 1");
+      lead_shift = 0;
+      wait_cycles(600);
+      check_status("strobe, no false strobe after the core reset");
+      restart_after_core_reset(t, 1'b1);
+      wait_frame(4);
+      clear_alarms(ALARM_BITS);
+      wait_frame(5);
+      read_alarms("strobe, after the restart");
+
+      // Toggle back to 1, then tx reset with the strobe held across the release
+      send_strobe(t0_fs + 5 * frame_fs + 100 * core_fs, "moved");
+      wait_cycles(60);
+      expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: moved strobe alarm again");
+      clear_alarms(ALARM_BITS);
+      tx_reset(24, 1'b1);
+      wait_cycles(300);
+      read_alarms("strobe, no false strobe after the tx reset");
+
+      // A strobe after the tx reset is seen
+      send_strobe(now_fs() + 50 * core_fs, "moved");
+      wait_cycles(60);
+      expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: strobe seen after the tx reset");
+      check_frame_register("strobe, timer left alone");
+    endtask
+
+    task test_regs();
+        int option [LANES] = '{2, 1, 0, 2, 1, 2};
+      bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
+      int lead [LANES] = '{3, 1, 2, 4, 2, 5};
+      bit [11:0] unmapped [$] = '{12'h007, 12'h00F, 12'h016, 12'h017, 12'h01E, 12'h01F, 12'h020, 12'h0FF,
+                                 12'h200, 12'h201, 12'h203, 12'h204, 12'h211, 12'h301, 12'h403, 12'h801,
+                                 12'hFFF, 12'h083, 12'h044, 12'h0C0};
+      cmux_table t;
+      bit [31:0] v;
+      bit [31:0] previous;
+      bit [31:0] map_words [256];
+      bit [33:0] held;
+      longint reset_at;
+      set_lanes(option, fall, lead, 0);
+      t = random_table("regs", 100, option, 6'b100111, rng);
+
+      // Access held across the power-on reset
+      core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        lane_reset_n[i] = 1'b0;
+        open_disruption(i, 1'b1);
+      end
+      wait_until(8 * tx_fs);
+      monitor_quiet(0);
+      judge_pins = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        lane_reset_n[i] = 1'b1;
+      end
+      tx_rst_n = 1'b1;
+      tx_in_reset = 1'b0;
+      fork
+        begin
+          wait_cycles(40);
+          core_reset_end();
+        end
+      join_none
+      reg_access(1'b0, ADDR_ID, 32'd0, v, 200);
+      if (v != ID_VALUE) begin
+        fail($sformatf("regs: ID read 0x%08h, expected 0x%08h", v, ID_VALUE));
+      end
+
+      // Reset values
+      expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "regs: CONTROL after reset");
+      check_status("regs, after reset");
+      expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, "regs: SWAP after reset");
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after reset");
+      for (int i = 0; i < LANES; i++) begin
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'h200, 32'hFFFF_FFFC, "regs: LANE_CONFIG after reset");
+      end
+
+      // Read and write fields
+      reg_write_word(ADDR_CONTROL, 32'hFFFF_FEFF);
+      expect_read(ADDR_CONTROL, 32'h7, 32'hFFFF_FFFF, "regs: CONTROL all ones but realign");
+      reg_write_word(ADDR_CONTROL, 32'h5);
+      expect_read(ADDR_CONTROL, 32'h5, 32'hFFFF_FFFF, "regs: CONTROL master 5");
+      reg_write_word(ADDR_CONTROL, 32'h2);
+      expect_read(ADDR_CONTROL, 32'h2, 32'hFFFF_FFFF, "regs: CONTROL master 2");
+      reg_write_word(ADDR_ENTRY_HIGH, 32'hFFFF_FFFF);
+      expect_read(ADDR_ENTRY_HIGH, 32'h3, 32'hFFFF_FFFF, "regs: ENTRY_HIGH all ones");
+      reg_write_word(ADDR_ENTRY_HIGH, 32'h1);
+      expect_read(ADDR_ENTRY_HIGH, 32'h1, 32'hFFFF_FFFF, "regs: ENTRY_HIGH 1");
+      for (int i = 0; i < LANES; i++) begin
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'hFFFF_FFFF);
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'hF13, 32'hFFFF_FFFF, "regs: LANE_CONFIG all ones");
+      end
+      for (int i = 0; i < LANES; i++) begin
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i % 2) << 4) | (32'(i + 3) << 8));
+      end
+      for (int i = 0; i < LANES; i++) begin
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i % 2) << 4) | (32'(i + 3) << 8), 32'hFFFF_FFFF,
+                    "regs: LANE_CONFIG per lane");
+      end
+      for (int i = 0; i < LANES; i++) begin
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'h0);
+      end
+
+      // Every shadow entry
+      note("writing and reading all 256 shadow entries");
+      for (int k = 0; k < 256; k++) begin
+        map_words[k] = 32'(rng.next());
+        if (k % 64 == 0) begin
+          reg_write_word(ADDR_ENTRY_HIGH, 32'(k / 64));
+        end
+        reg_write_word(ADDR_MAP + 12'(k), map_words[k]);
+      end
+      for (int k = 0; k < 256; k++) begin
+        expect_read(ADDR_MAP + 12'(k), map_words[k], 32'hFFFF_FFFF, $sformatf("regs: MAP_ENTRY %0d", k));
+      end
+
+      // Writes to read-only and unmapped addresses change nothing
+      reg_write_word(ADDR_CONTROL, 32'h4);
+      reg_write_word(ADDR_ENTRY_HIGH, 32'h2);
+      reg_write_word(ADDR_ID, 32'hFFFF_FFFF);
+      reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_read_word(ADDR_FRAME, previous);
+      reg_write_word(ADDR_FRAME, 32'hFFFF_FFFF);
+      expect_read(ADDR_FRAME, previous, 32'hFFFF_FFFF, "regs: FRAME after a write");
+      reg_read_word(ADDR_LANE_STATUS + 12'd2, previous);
+      reg_write_word(ADDR_LANE_STATUS + 12'd2, 32'hFFFF_FFFF);
+      expect_read(ADDR_LANE_STATUS + 12'd2, previous, 32'hFFFF_FFFF, "regs: LANE_STATUS after a write");
+      expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "regs: ID after a write");
+      foreach (unmapped[n]) begin
+        reg_write_word(unmapped[n], 32'hFFFF_FFFF);
+        expect_read(unmapped[n], 32'h0, 32'hFFFF_FFFF, $sformatf("regs: unmapped 0x%03h", unmapped[n]));
+      end
+      expect_read(ADDR_CONTROL, 32'h4, 32'hFFFF_FFFF, "regs: CONTROL after unmapped writes");
+      expect_read(ADDR_ENTRY_HIGH, 32'h2, 32'hFFFF_FFFF, "regs: ENTRY_HIGH after unmapped writes");
+      check_status("regs, after unmapped writes");
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after unmapped writes");
+      for (int i = 0; i < LANES; i++) begin
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'h0, 32'hFFFF_FFFC, "regs: LANE_CONFIG after unmapped writes");
+      end
+      expect_read(ADDR_MAP + 12'd1, map_words[1], 32'hFFFF_FFFF, "regs: MAP_ENTRY 1 after unmapped writes");
+      expect_read(ADDR_MAP + 12'd3, map_words[3], 32'hFFFF_FFFF, "regs: MAP_ENTRY 3 after unmapped writes");
+      reg_write_word(ADDR_SWAP, 32'hFFFF_FFFE);
+      check_status("regs, SWAP written with bit 0 clear");
+
+      // Traffic with lanes 3 and 4 out of the table
+      begin
+        longint strobe_at;
+        strobe_at = strobe_time_after(now_fs() + 6 * frame_fs + 400 * core_fs);
+        plan_lanes(strobe_at, 1'b0);
+        configure_lanes();
+        check_lane_starts("regs");
+        program_table(t);
+        request_swap("regs");
+        check_status("regs, swapped");
+        send_strobe(strobe_at, "first");
+      end
+
+      // Realign request reads back end_fs a strobe takes it
+      wait_frame(1);
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+      expect_read(ADDR_CONTROL, 32'(master_lane) | 32'h100, 32'hFFFF_FFFF, "regs: realign pending");
+      check_status("regs, realign pending");
+      lead_shift = 5;
+      send_strobe(align_strobe_fs + 5 * frame_fs, "realign");
+      wait_frame(2);
+      expect_read(ADDR_CONTROL, 32'(master_lane), 32'hFFFF_FFFF, "regs: realign taken");
+      wait_frame(7);
+      check_status("regs, running");
+      check_frame_register("regs, frame 7");
+      clear_alarms(ALARM_BITS);
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM cleared");
+      for (int i = 0; i < LANES; i++) begin
+        check_lane_status(i, "regs");
+      end
+      wait_frame(9);
+      check_frame_register("regs, frame 9");
+
+      // RW1C with a moved strobe
+      send_strobe(now_fs() + 100 * core_fs, "moved");
+      wait_cycles(60);
+      expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "regs: strobe alarm");
+      clear_alarms(32'h0);
+      expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "regs: RW1C of zero");
+      clear_alarms(32'h200);
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: RW1C of the strobe bit");
+
+      // Lane alarm held while in reset, then sticky end_fs cleared
+      lane_reset_n[3] = 1'b0;
+      open_disruption(3, 1'b0);
+      lane_hold[3] = 1'b1;
+      require_alarm(3, now_fs() + 12 * core_fs);
+      wait_cycles(40);
+      clear_alarms(32'h8);
+      require_alarm(3, now_fs());
+      expect_read(ADDR_ALARM, 32'h8, 32'hFFFF_FFFF, "regs: lane alarm held during the lane reset");
+      expect_read(ADDR_LANE_STATUS + 12'd3, 32'h4, 32'h7, "regs: LANE_STATUS 3 in reset");
+      lane_reset_n[3] = 1'b1;
+      close_disruption(3, now_fs() + 2 * lane_period_fs(3), 1'b0);
+      lane_hold[3] = 1'b0;
+      allow_alarm(3, now_fs() + 300 * core_fs);
+      wait_cycles(200);
+      expect_read(ADDR_ALARM, 32'h8, 32'hFFFF_FFFF, "regs: lane alarm sticky after the lane reset");
+      clear_alarms(32'h8);
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: lane alarm cleared");
+
+      // Dead lane, read while its clock is stopped
+      fork
+        stop_lane_clock(4, 60);
+        begin
+          wait_cycles(300);
+          expect_read(ADDR_LANE_STATUS + 12'd4, 32'h2, 32'h3, "regs: LANE_STATUS 4 dead");
+        end
+      join
+      wait_cycles(300);
+      expect_read(ADDR_LANE_STATUS + 12'd4, 32'h1, 32'h7, "regs: LANE_STATUS 4 up again");
+      clear_alarms(32'h10);
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: dead-lane alarm cleared");
+
+      // Swap pending: the shadow write is held, and a core reset lets it through
+      reg_write_word(ADDR_SWAP, 32'h1);
+      swap_pending = 1'b1;
+      swap_frame = HYPERFRAME;
+      expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "regs: swap pending");
+      check_status("regs, swap pending");
+      held = entry_word(1'b1, 2, 300, 12, 4000);
+      reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
+      fork
+        begin
+          wait_cycles(400);
+          reset_at = now_fs();
+          core_reset(20, "regs, shadow write held");
+          lead_shift = 0;
+        end
+      join_none
+      reg_access(1'b1, ADDR_MAP + 12'd7, held[31:0], v, 1000);
+      if (last_ack_fs < reset_at + 20 * core_fs) begin
+        fail("regs: the held shadow write was acknowledged while the swap was pending");
+      end
+      expect_read(ADDR_MAP + 12'd7, held[31:0], 32'hFFFF_FFFF, "regs: held write done after the core reset");
+      check_status("regs, after the core reset");
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after the core reset");
+    endtask
+
+    // Watchdog
+    task watchdog(longint limit_fs);
+        wait_until(limit_fs);
+      fail($sformatf("watchdog: %s did not finish within %0d us", test_name, limit_fs / 1000000000));
+      $display("BENCH FAIL");
+      $finish;
+    endtask
+
+
+    // Pin checks on the core clock
+    function void check_pins();
+      if (core_rst_n === 1'b0) begin
+        core_reset_edges++;
+        core_release_edges = 0;
+      end else begin
+        core_reset_edges = 0;
+        core_release_edges++;
+      end
+      if (judge_pins) begin
+        if ($isunknown(reg_ack) || $isunknown(lane_alarm)) begin
+          fail("reg_ack or lane_alarm unknown");
+        end
+        if (core_reset_edges >= 2 && reg_ack !== 1'b0) begin
+          fail("reg_ack high during core reset");
+        end
+        if (reg_ack === 1'b1 && !ack_seen) begin
+          if (reg_req !== 1'b1) begin
+            fail("reg_ack rose without a request");
+          end
+          if (core_release_edges <= 2) begin
+            fail($sformatf("reg_ack rose %0d cycles after core reset release", core_release_edges));
+          end
+        end
+        if (reg_ack === 1'b0 && ack_seen && reg_req === 1'b1 && core_rst_n === 1'b1) begin
+          fail("reg_ack fell while the request was still high");
+        end
+        for (int i = 0; i < LANES; i++) begin
+          if (lane_alarm[i] === 1'b1 && !alarm_may(i)) begin
+            fail($sformatf("lane_alarm[%0d] set with no cause", i));
+          end
+          if (lane_alarm[i] === 1'b0 && alarm_must(i, now_fs() - 6 * core_fs)) begin
+            fail($sformatf("lane_alarm[%0d] clear but expected set", i));
+          end
+        end
+      end
+      ack_seen = (reg_ack === 1'b1);
+    endfunction
+
+
+    // Run one test
+    task main();
+      longint limit;
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 0.93;
+      end
+      rng = new(64'(seed) ^ 64'(test_name.len()) * 64'h1234_5677 ^ {test_name.getc(0), test_name.getc(1), 48'd0});
+      model = new();
+
+      // Exact clock ratios: core 24u, tx 70u, lanes 105u, 210u and 420u
+      u_fs = longint'(period_ns * 1.0e6 / 48.0) * 2;
+      core_fs = 24 * u_fs;
+      tx_fs = 70 * u_fs;
+      frame_fs = FRAME_CYCLES * core_fs;
+      hyperframe_tx = longint'(HYPERFRAME) * TX_PER_FRAME;
+      tx_phase_fs = longint'(rng.range(0, 69)) * u_fs + longint'(rng.range(0, 999)) * 10;
+      for (int b = 0; b < 11; b++) begin
+        alarm_allow_until[b] = 0;
+        alarm_require_from[b] = 0;
+        alarm_last_clear[b] = 0;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        lane_clock[i] = 1'b0;
+        lane_data[i] = 16'd0;
+        lane_flag[i] = 1'b0;
+        lane_reset_n[i] = 1'b0;
+        lane_enabled[i] = 1'b0;
+        lane_stopped[i] = 1'b0;
+        lane_hold[i] = 1'b0;
+        lane_edge_now[i] = 0;
+        lane_option[i] = 2;
+        lane_half_fs[i] = 105 * u_fs / 2;
+        lane_hpf[i] = 128;
+        lane_phase_fs[i] = 0;
+      end
+      $display("%s %s: seed %0d, core period %0d fs, tx period %0d fs", stamp(), test_name, seed, core_fs, tx_fs);
+
+      case (test_name)
+        "workload": limit = 340;
+        "swap": limit = 340;
+        "resets": limit = 320;
+        "hyperframe": limit = 560;
+        default: limit = 120;
+      endcase
+      fork
+        watchdog(limit * frame_fs);
+        run_core_clock();
+        run_tx_clock();
+      join_none
+
+      // Lanes need their settings before their clocks start
+      case (test_name)
+        "workload", "dense_24", "late_tail", "swap", "resets", "option3", "hyperframe", "page_valid", "strobe", "regs": ;
+        default: begin
+          fail({"unknown test ", test_name});
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+      case (test_name)
+        "workload": test_workload();
+        "dense_24": test_dense_24();
+        "late_tail": test_late_tail();
+        "swap": test_swap();
+        "resets": test_resets();
+        "option3": test_option3();
+        "hyperframe": test_hyperframe();
+        "page_valid": test_page_valid();
+        "strobe": test_strobe();
+        "regs": test_regs();
+        default: ;
+      endcase
+
+      // Let the last frames reach the output
+      wait_until(now_fs() + 2 * frame_fs);
+      model_report();
+      note($sformatf("%0d output frames checked, %0d register accesses", frames_checked, access_count));
+      if (frames_checked == 0) begin
+        fail("no output frame was checked");
+      end
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+  endclass
+
+  cmux_bench bench = new();
+
+  always @(posedge tx_clk) begin
+    tx_count <= tx_count + 1;
+  end
+
+  always @(negedge tx_clk) begin
+    bench.monitor_step();
+  end
+
+  always @(negedge core_clk) begin
+    bench.check_pins();
+  end
+
+  // Lanes take their settings at time zero and start a moment later
+  initial begin
+    #(1 * 1fs);
+    for (int i = 0; i < LANES; i++) begin
+      automatic int lane = i;
+      fork
+        bench.run_lane(lane);
+      join_none
+    end
+  end
+
+  initial begin
+    bench.main();
+  end
+
+endmodule
