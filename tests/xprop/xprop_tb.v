@@ -11,13 +11,13 @@ module xprop_tb;
     localparam LANES = 6;
     localparam PHASES = 4 + LANES;
     localparam HYPERFRAME_EDGES = 256 * 128;
+    localparam FRAME_CYCLES = 280;
     localparam ACK_TIMEOUT = 400;
-    localparam REPORT_LIMIT = 8;
+    localparam WAIT_TIMEOUT = 80000;
+    localparam REPORT_LIMIT = 4;
 
-    // Stretches longer than a hyperframe (66.7 us), so that every lane sees a hyperframe start
-    // and the tx side starts reading in each of them
     parameter RESET_CYCLES = 200;
-    parameter STRETCH_NS = 70000;
+    parameter STRETCH_NS = 10000;
 
     reg  [5:0]  rx_clk;
     reg  [95:0] rx_data;
@@ -114,7 +114,7 @@ module xprop_tb;
     integer      phase;
     integer      checks [0:PHASES-1];
     integer      misses [0:PHASES-1];
-    integer      reported;
+    integer      reported [0:PHASES-1];
     reg [8*24:1] phase_name [0:PHASES-1];
 
     task note_miss;
@@ -122,9 +122,9 @@ module xprop_tb;
         input [63:0] value;
         begin
             misses[phase] = misses[phase] + 1;
-            if (reported < REPORT_LIMIT) begin
+            if (reported[phase] < REPORT_LIMIT) begin
                 $display("xprop: %0s unknown at %t in %0s: %h", signal, $realtime, phase_name[phase], value);
-                reported = reported + 1;
+                reported[phase] = reported[phase] + 1;
             end
         end
     endtask
@@ -239,6 +239,62 @@ module xprop_tb;
         end
     endtask
 
+    // Wait for a lane's next hyperframe start, at most a little over a hyperframe
+    task wait_lane_start;
+        input integer index;
+        integer waited;
+        begin
+            waited = 0;
+            while (rx_start[index] !== 1'b1 && waited < WAIT_TIMEOUT) begin
+                @(negedge core_clk);
+                waited = waited + 1;
+            end
+            if (rx_start[index] !== 1'b1) begin
+                note_miss("no rx_start", index);
+            end
+            @(negedge core_clk);
+        end
+    endtask
+
+    // Wait for the first output frame, which follows the next hyperframe start of the timer
+    task wait_tx_start;
+        integer waited;
+        begin
+            waited = 0;
+            while (tx_start !== 1'b1 && waited < WAIT_TIMEOUT) begin
+                @(negedge core_clk);
+                waited = waited + 1;
+            end
+            if (tx_start !== 1'b1) begin
+                note_miss("no tx_start", 64'd0);
+            end
+        end
+    endtask
+
+    task wait_frames;
+        input integer count;
+        begin
+            repeat (count * FRAME_CYCLES) @(posedge core_clk);
+        end
+    endtask
+
+    // Start the timer five frames after the lanes' hyperframe start, a lead of about four
+    task start_timer;
+        begin
+            wait_lane_start(LANES - 1);
+            wait_frames(5);
+            strobe_pulse;
+        end
+    endtask
+
+    // Clear every sticky alarm, so that the lane_alarm pins show new events only
+    task clear_alarms;
+        begin
+            wait_frames(4);
+            register_access(1'b1, 12'h004, 32'h0000_073f);
+        end
+    endtask
+
     task start_phase;
         input integer index;
         begin
@@ -273,8 +329,8 @@ module xprop_tb;
             misses[index] = 0;
             frame_starts[index] = 0;
             busy_words[index] = 0;
+            reported[index] = 0;
         end
-        reported = 0;
         checking = 1'b0;
         $timeformat(-9, 1, " ns", 10);
         phase = 0;
@@ -307,7 +363,9 @@ module xprop_tb;
         rx_rst_n = 6'h3f;
         configure_lanes;
         read_status;
-        strobe_pulse;
+        start_timer;
+        clear_alarms;
+        wait_tx_start;
         run_ns(STRETCH_NS);
         read_status;
 
@@ -323,7 +381,9 @@ module xprop_tb;
         register_access(1'b1, 12'h101, {2'd1, 11'd64, 6'd63, 13'd64});
         register_access(1'b1, 12'h003, 32'h1);
         configure_lanes;
-        strobe_pulse;
+        start_timer;
+        clear_alarms;
+        wait_tx_start;
         run_ns(STRETCH_NS);
         read_status;
 
@@ -335,6 +395,8 @@ module xprop_tb;
         repeat (20) @(posedge tx_clk);
         #(0.4 * TX_HALF);
         tx_rst_n = 1'b1;
+        wait_tx_start;
+        clear_alarms;
         run_ns(STRETCH_NS);
         read_status;
 
@@ -344,6 +406,8 @@ module xprop_tb;
             rx_rst_n[index] = 1'b0;
             repeat (20) @(posedge core_clk);
             rx_rst_n[index] = 1'b1;
+            wait_lane_start(index);
+            clear_alarms;
             run_ns(STRETCH_NS);
             read_status;
         end
