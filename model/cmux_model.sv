@@ -351,13 +351,13 @@ package cmux_model_pkg;
       int s;
       well_formed = (count > 0) && (problem == "");
       for (int k = 0; k < count && well_formed; k++) begin
-        if (lane[k] < 0 || lane[k] >= LANES) begin
+        if (lane[k] < 0 || lane[k] > 7) begin
           problem = $sformatf("entry %0d names lane %0d", k, lane[k]);
           well_formed = 0;
         end else if (length[k] < 1 || length[k] > 64) begin
           problem = $sformatf("entry %0d has length %0d", k, length[k]);
           well_formed = 0;
-        end else if (source[k] < 0 || source[k] + length[k] > iq_bits(option[lane[k]])) begin
+        end else if (lane[k] < LANES && (source[k] < 0 || source[k] + length[k] > iq_bits(option[lane[k]]))) begin
           problem = $sformatf("entry %0d leaves the IQ bits of lane %0d", k, lane[k]);
           well_formed = 0;
         end else if (offset[k] < 0 || offset[k] + length[k] > OUT_IQ_BITS) begin
@@ -464,8 +464,9 @@ package cmux_model_pkg;
       if (!page_valid || t == null) begin
         return;
       end
+      // Entries that name lane 6 or 7 issue like any other but carry stuffing
       for (int k = 0; k < t.count; k++) begin
-        if (!t.dropped[k]) begin
+        if (!t.dropped[k] && t.lane[k] < LANES) begin
           place(t.lane[k], t.offset[k], t.length[k], field(t.lane[k], t.source[k], t.length[k]));
         end
       end

@@ -59,41 +59,45 @@ package cmux_tables_pkg;
     return t;
   endfunction
 
-  // Mixed lengths from 1 to 64 bits, kept near one entry per slot pitch
+  // Mixed lengths from 1 to 64 bits, entry n near output bit 5760 n / count
+  // An entry's window may not pass the last slot that the entries after it leave free, so with
+  // 240 entries entry n lies in window n or up to ten windows before it.
   function automatic cmux_table random_table(string name, int count, int option [LANES], bit [5:0] lanes,
                                              cmux_random r);
     cmux_table t;
-    int pitch;
     int p;
     int start;
-    int target;
+    int low;
+    int high;
+    int next_high;
+    int longest;
     int length;
     int l;
-    int spare;
     for (int attempt = 0; attempt < 40; attempt++) begin
       t = new(name);
-      pitch = OUT_IQ_BITS / count;
       p = 0;
       for (int n = 0; n < count; n++) begin
-        target = pitch * (n + 1);
-        start = p;
-        if (pitch > 24 && target - p > 24) begin
-          start = p + r.range(0, (target - p) / 3);
+        high = window_limit(n, count);
+        low = OUT_IQ_BITS * n / count - 240;
+        if (low < p) begin
+          low = p;
         end
-        case (r.range(0, 9))
+        if (low > high) begin
+          break;
+        end
+        start = low + r.range(0, (high - low) / 8);
+        next_high = (n + 1 < count) ? window_limit(n + 1, count) : OUT_IQ_BITS - 1;
+        longest = next_high + 1 - start;
+        if (longest > 64) begin
+          longest = 64;
+        end
+        case (r.range(0, 6))
           0: length = r.range(1, 4);
-          1: length = r.range(56, 64);
-          default: length = target - start + r.range(-pitch / 2, pitch / 2);
+          1: length = r.range(40, 64);
+          default: length = r.range(12, 36);
         endcase
-        if (start + length > target + 2 * pitch) begin
-          length = target + 2 * pitch - start;
-        end
-        spare = OUT_IQ_BITS - (count - 1 - n) - start;
-        if (length > spare) begin
-          length = spare;
-        end
-        if (length > 64) begin
-          length = 64;
+        if (length > longest) begin
+          length = longest;
         end
         if (length < 1) begin
           length = 1;
@@ -105,11 +109,20 @@ package cmux_tables_pkg;
         p = start + length;
       end
       t.check(option);
-      if (t.valid) begin
+      if (t.valid && t.count == count) begin
         return t;
       end
     end
     return t;
+  endfunction
+
+  // Last output bit at which entry n of count may start
+  function automatic int window_limit(int n, int count);
+    int by_pitch;
+    int by_slots;
+    by_pitch = OUT_IQ_BITS * n / count + 23;
+    by_slots = 24 * (ISSUE_SLOTS - count + n) + 23;
+    return (by_pitch < by_slots) ? by_pitch : by_slots;
   endfunction
 
   // Entries given as lanes, sources and lengths, each starting in a fresh window
@@ -235,6 +248,10 @@ package cmux_tables_pkg;
       t.add(l, r.range(0, iq_bits(option[l]) - 40), 40, 24 * w + 3);
     end
 
+    // Entries that name lane 7, each alone in its window: stuffing and no alarm
+    t.add(7, 100, 20, 24 * 203);
+    t.add(7, 5, 64, 24 * 206);
+
     // Window 224: twenty 1-bit entries, the last four would come after slot 239
     for (int k = 0; k < 20; k++) begin
       l = k % LANES;
@@ -293,6 +310,16 @@ module cmux_tb;
   // Strobe to timer start, estimated: tx capture and toggle, synchroniser, load
   localparam int STROBE_TO_TIMER = 10;
 
+  // tx_start is launched 16 tx edges after the edge that samples the strobe, and the first one after an
+  // alignment a hyperframe later. Counted here from the strobe's own tx cycle, that is 17 cycles.
+  localparam int TRANSIT_TX = 17;
+  localparam int FIRST_START_HYPERFRAMES = 1;
+  localparam int FIRST_VISIBLE = FIRST_START_HYPERFRAMES * HYPERFRAME;
+
+  // Register port bounds in core cycles
+  localparam int ACK_RISE_CYCLES = 16;
+  localparam int ACK_FALL_CYCLES = 4;
+
   localparam longint OPEN = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   typedef enum int {FS_VALID, FS_NOT_READY, FS_UNKNOWN} frame_state_t;
@@ -312,11 +339,22 @@ module cmux_tb;
     bit tight;
   } disruption_t;
 
+  typedef struct {
+    longint t;
+    int lane;
+  } master_change_t;
+
+  typedef struct {
+    longint t;
+    bit [127:0] value;
+    bit sure;
+  } cm_write_t;
+
   // Ports
-  wire [5:0] rx_clk;
-  wire [95:0] rx_data;
-  wire [5:0] rx_start;
-  wire [5:0] rx_rst_n;
+  logic [5:0] rx_clk = 6'd0;
+  logic [95:0] rx_data = 96'd0;
+  logic [5:0] rx_start = 6'd0;
+  logic [5:0] rx_rst_n = 6'd0;
   logic tx_clk = 1'b0;
   logic tx_rst_n = 1'b0;
   wire [63:0] tx_data;
@@ -336,18 +374,6 @@ module cmux_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = 16'd0;
   wire [15:0] scan_out;
-
-  logic lane_clock [LANES];
-  logic [15:0] lane_data [LANES];
-  logic lane_flag [LANES];
-  logic lane_reset_n [LANES];
-
-  for (genvar g = 0; g < LANES; g++) begin : g_lane_pins
-    assign rx_clk[g] = lane_clock[g];
-    assign rx_data[16 * g +: 16] = lane_data[g];
-    assign rx_start[g] = lane_flag[g];
-    assign rx_rst_n[g] = lane_reset_n[g];
-  end
 
   cmux dut (
     .rx_clk          (rx_clk),
@@ -405,6 +431,7 @@ module cmux_tb;
   epoch_t lane_epochs [LANES][$];
   int epoch_ids = 0;
   int master_lane = 0;
+  master_change_t master_changes [$];
   int lead_shift = 0;
   disruption_t disruptions [$];
 
@@ -462,20 +489,48 @@ module cmux_tb;
   int core_reset_edges = 0;
   int core_release_edges = 100;
 
+  // Pin changes that the bench asks for, applied at their times by a module process
+  localparam int PIN_CORE_RESET = 0;
+  localparam int PIN_TX_RESET = 1;
+  localparam int PIN_STROBE = 2;
+  localparam int PIN_LANE_RESET = 3;
+
+  typedef struct {
+    longint t;
+    int pin;
+    int index;
+    bit value;
+  } pin_write_t;
+
+  pin_write_t pin_queue [$];
+
+  // Register access handed to the port driver
+  bit port_go = 1'b0;
+  bit port_done = 1'b0;
+  bit port_write = 1'b0;
+  bit [11:0] port_addr = 12'd0;
+  bit [31:0] port_wdata = 32'd0;
+  int port_bound = 0;
+  longint port_delay_fs = 0;
+  bit [31:0] port_rdata = 32'd0;
+
   // Bench procedures
+  // The class computes and checks. Only module processes below drive the design's inputs, because
+  // the simulator does not always pass a design input written from a class method on to the logic
+  // behind it.
   class cmux_bench;
 
     // Reporting
     function longint now_fs();
-        return longint'($realtime / 1fs);
+      return longint'($realtime / 1fs);
     endfunction
 
     function string stamp();
-        return $sformatf("[%0.3f us]", real'(now_fs()) / 1.0e9);
+      return $sformatf("[%0.3f us]", real'(now_fs()) / 1.0e9);
     endfunction
 
     function void fail(string message);
-        error_count++;
+      error_count++;
       if (error_count <= 20) begin
         $display("%s ERROR %s", stamp(), message);
       end
@@ -487,21 +542,21 @@ module cmux_tb;
     endfunction
 
     function void note(string message);
-        $display("%s %s: %s", stamp(), test_name, message);
+      $display("%s %s: %s", stamp(), test_name, message);
     endfunction
 
     task wait_until(longint t);
-        if (t > now_fs()) begin
+      if (t > now_fs()) begin
         #((t - now_fs()) * 1fs);
       end
     endtask
 
     task wait_cycles(int n);
-        wait_until(now_fs() + n * core_fs);
+      wait_until(now_fs() + n * core_fs);
     endtask
 
     function longint floor_div(longint a, longint b);
-        longint q;
+      longint q;
       q = a / b;
       if ((a % b != 0) && ((a < 0) != (b < 0))) begin
         q = q - 1;
@@ -510,37 +565,23 @@ module cmux_tb;
     endfunction
 
     function longint floor_mod(longint a, longint b);
-        return a - floor_div(a, b) * b;
+      return a - floor_div(a, b) * b;
     endfunction
 
-    // Clocks
-    task run_core_clock();
-        forever begin
-        #((12 * u_fs) * 1fs);
-        core_clk = ~core_clk;
-      end
-    endtask
 
-    task run_tx_clock();
-        #(tx_phase_fs * 1fs);
-      forever begin
-        tx_clk = ~tx_clk;
-        #((35 * u_fs) * 1fs);
-      end
-    endtask
 
 
     // Lane timing
     function longint lane_edge_fs(int i, longint k);
-        return lane_phase_fs[i] + k * lane_half_fs[i];
+      return lane_phase_fs[i] + k * lane_half_fs[i];
     endfunction
 
     function longint lane_period_fs(int i);
-        return 2 * lane_half_fs[i];
+      return 2 * lane_half_fs[i];
     endfunction
 
     function longint edge_at_or_after(int i, longint t, int parity);
-        longint k;
+      longint k;
       k = floor_div(t - lane_phase_fs[i] + lane_half_fs[i] - 1, lane_half_fs[i]);
       if (parity >= 0 && floor_mod(k, 2) != parity) begin
         k++;
@@ -549,7 +590,7 @@ module cmux_tb;
     endfunction
 
     function int epoch_at(int i, longint k);
-        for (int e = lane_epochs[i].size() - 1; e >= 0; e--) begin
+      for (int e = lane_epochs[i].size() - 1; e >= 0; e--) begin
         if (lane_epochs[i][e].k_switch <= k) begin
           return e;
         end
@@ -558,61 +599,63 @@ module cmux_tb;
     endfunction
 
     function longint epoch_end_edge(int i, int e);
-        if (e + 1 < lane_epochs[i].size()) begin
+      if (e + 1 < lane_epochs[i].size()) begin
         return lane_epochs[i][e + 1].k_switch;
       end
       return OPEN;
     endfunction
 
     function longint frame_edge(int i, int e, longint q);
-        return lane_epochs[i][e].k0 + q * lane_hpf[i];
+      return lane_epochs[i][e].k0 + q * lane_hpf[i];
     endfunction
 
     function longint frame_id(int i, int e, longint q);
-        return longint'(lane_epochs[i][e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
+      return longint'(lane_epochs[i][e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
     endfunction
 
-    // Present the half word of edge k
-    function void drive_lane(int i, longint k);
-        int e;
+
+
+
+    // Half word and start flag of lane edge k
+    function bit [16:0] lane_word(int i, longint k);
+      int e;
       longint hw;
       longint q;
       int h;
       e = epoch_at(i, k);
       if (e < 0) begin
-        lane_data[i] = 16'h0000;
-        lane_flag[i] = 1'b0;
-        return;
+        return 17'd0;
       end
       hw = k - lane_epochs[i][e].k0;
       q = floor_div(hw, lane_hpf[i]);
       h = int'(hw - q * lane_hpf[i]);
-      lane_data[i] = stream_halfword(i, frame_id(i, e, q), lane_option[i], h);
-      lane_flag[i] = (h == 0) && (floor_mod(q, HYPERFRAME) == 0);
+      return {(h == 0) && (floor_mod(q, HYPERFRAME) == 0), stream_halfword(i, frame_id(i, e, q), lane_option[i], h)};
     endfunction
 
-    // Data changes 1 ns after each edge, half way or more from the next edge at every option
-    task run_lane(int i);
-        longint k;
-      k = 0;
-      lane_clock[i] = 1'b0;
-      forever begin
-        wait_until(lane_edge_fs(i, k));
-        lane_edge_now[i] = k;
-        if (lane_stopped[i]) begin
-          lane_clock[i] = 1'b0;
-        end else begin
-          lane_clock[i] = (k % 2 == 0);
-        end
-        wait_until(lane_edge_fs(i, k) + 1000000);
-        drive_lane(i, k + 1);
-        k++;
+    // Pin changes
+    function void pin_at(int pin, int index, bit value, longint t);
+      pin_write_t w;
+      if (t < now_fs() + 2 * core_fs) begin
+        fail("bench: pin change planned too late");
       end
+      w.t = t;
+      w.pin = pin;
+      w.index = index;
+      w.value = value;
+      pin_queue.push_back(w);
+    endfunction
+
+    task set_pin(int pin, int index, bit value);
+      longint t;
+      t = now_fs() + 2 * core_fs + 1000;
+      pin_at(pin, index, value, t);
+      wait_until(t + 1000);
     endtask
+
 
     // Disruptions of the lanes
     function void open_disruption(int i, bit core);
-        disruption_t d;
+      disruption_t d;
       d.lane = i;
       d.a = now_fs();
       d.b = OPEN;
@@ -622,7 +665,7 @@ module cmux_tb;
     endfunction
 
     function void close_disruption(int i, longint b, bit tight);
-        for (int n = disruptions.size() - 1; n >= 0; n--) begin
+      for (int n = disruptions.size() - 1; n >= 0; n--) begin
         if (disruptions[n].lane == i && disruptions[n].b == OPEN) begin
           disruptions[n].b = b;
           disruptions[n].tight = tight;
@@ -631,7 +674,7 @@ module cmux_tb;
     endfunction
 
     function bit lane_down_at(int i, longint t);
-        foreach (disruptions[n]) begin
+      foreach (disruptions[n]) begin
         if (disruptions[n].lane == i && disruptions[n].a <= t && t <= disruptions[n].b) begin
           return 1'b1;
         end
@@ -640,7 +683,7 @@ module cmux_tb;
     endfunction
 
     function bit lane_down_near(int i, longint t, longint margin);
-        foreach (disruptions[n]) begin
+      foreach (disruptions[n]) begin
         if (disruptions[n].lane == i && disruptions[n].a - margin <= t && t <= disruptions[n].b + margin) begin
           return 1'b1;
         end
@@ -652,7 +695,7 @@ module cmux_tb;
     // The part runs from the frame start for part_fs. The lane must have taken the rx_start of the
     // frame's hyperframe after its last disruption and kept it to the end of the part.
     function frame_state_t written_state(int i, int e, longint q, longint part_fs);
-        longint k_sync;
+      longint k_sync;
       longint s0;
       longint s;
       longint part_end;
@@ -693,7 +736,7 @@ module cmux_tb;
 
     // Source frame that output frame X starting at t_out reads from lane i
     function frame_state_t read_state(int i, longint t_out, int x, output longint id);
-        longint q_hi;
+      longint q_hi;
       longint q;
       longint s;
       longint wire_end;
@@ -730,60 +773,119 @@ module cmux_tb;
       return FS_NOT_READY;
     endfunction
 
+    // Master lane by time
+    function int master_at(longint t);
+      int m;
+      m = 0;
+      foreach (master_changes[n]) begin
+        if (master_changes[n].t <= t) begin
+          m = master_changes[n].lane;
+        end
+      end
+      return m;
+    endfunction
+
+    function bit master_change_near(longint t, longint margin);
+      foreach (master_changes[n]) begin
+        if (master_changes[n].t >= t - margin && master_changes[n].t <= t + margin) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void note_master(int m, longint t);
+      master_change_t c;
+      c.t = t;
+      c.lane = m;
+      master_changes.push_back(c);
+    endfunction
+
     // Master control word candidates for output frame X
-    // The C&M entry holds the newest control word with this X that reached it since core reset, or
-    // zero. Around a disruption of the master lane, zero and older words are accepted too.
+    // The C&M entry for X holds the newest control word with that X that the master of its time wrote
+    // since core reset, or zero. The output shows it unless the master at the read is lane 6 or 7 or
+    // not up. Near a change of master or a disruption every possible word is accepted.
     function void master_candidates(longint t_out, int x, ref bit [127:0] found [$]);
-        longint t_read;
+      longint t_read;
+      longint margin;
       longint cw_fs;
+      longint cw_done;
       longint q;
       longint s;
       frame_state_t st;
-      bit done;
-      int m;
+      cm_write_t writes [$];
+      cm_write_t w;
+      int sel [2];
+      bit zero;
+      bit shown;
+      bit sure;
       found.delete();
-      m = master_lane;
-      if (m >= LANES) begin
+      t_read = t_out + 10 * core_fs;
+      margin = 60 * core_fs;
+
+      // Zero when the master is no lane or is down at the read
+      sel[0] = master_at(t_read - margin);
+      sel[1] = master_at(t_read + margin);
+      zero = 1'b0;
+      shown = 1'b0;
+      for (int n = 0; n < 2; n++) begin
+        if (sel[n] >= LANES) begin
+          zero = 1'b1;
+        end else if (lane_down_near(sel[n], t_read, margin)) begin
+          zero = 1'b1;
+          if (!(lane_down_at(sel[n], t_read - margin) && lane_down_at(sel[n], t_read + margin))) begin
+            shown = 1'b1;
+          end
+        end else begin
+          shown = 1'b1;
+        end
+      end
+      if (zero) begin
         found.push_back(128'd0);
+      end
+      if (!shown) begin
         return;
       end
-      t_read = t_out + 10 * core_fs;
-      if (lane_down_near(m, t_read, 60 * core_fs)) begin
-        found.push_back(128'd0);
-        if (lane_down_at(m, t_read - 60 * core_fs) && lane_down_at(m, t_read + 60 * core_fs)) begin
+
+      // Writes into the entry, newest first
+      for (int l = 0; l < LANES; l++) begin
+        cw_fs = (cw_bits(lane_option[l]) / 16) * lane_half_fs[l];
+        for (int e = lane_epochs[l].size() - 1; e >= 0; e--) begin
+          q = floor_div(t_read - cw_fs - 40 * core_fs - lane_edge_fs(l, lane_epochs[l][e].k0), frame_fs);
+          q = q - floor_mod(q - x, HYPERFRAME);
+          for (int j = 0; j < 3; j++) begin
+            s = lane_edge_fs(l, frame_edge(l, e, q));
+            if (frame_edge(l, e, q) < lane_epochs[l][e].k_switch || s < last_core_reset_fs) begin
+              break;
+            end
+            cw_done = s + cw_fs + 20 * core_fs;
+            if (frame_edge(l, e, q) + cw_bits(lane_option[l]) / 16 <= epoch_end_edge(l, e)) begin
+              st = written_state(l, e, q, cw_fs);
+              sure = (st == FS_VALID) && !master_change_near(cw_done, margin);
+              if (st != FS_NOT_READY && (master_at(cw_done) == l || master_change_near(cw_done, margin))) begin
+                w.t = cw_done;
+                w.value = source_cw(l, frame_id(l, e, q), lane_option[l]);
+                w.sure = sure && master_at(cw_done) == l;
+                writes.push_back(w);
+              end
+            end
+            q = q - HYPERFRAME;
+          end
+        end
+      end
+      writes.sort() with (item.t);
+      for (int n = writes.size() - 1; n >= 0; n--) begin
+        found.push_back(writes[n].value);
+        if (writes[n].sure) begin
           return;
         end
       end
-      cw_fs = (cw_bits(lane_option[m]) / 16) * lane_half_fs[m];
-      done = 1'b0;
-      for (int e = lane_epochs[m].size() - 1; e >= 0 && !done; e--) begin
-        q = floor_div(t_read - cw_fs - 40 * core_fs - lane_edge_fs(m, lane_epochs[m][e].k0), frame_fs);
-        q = q - floor_mod(q - x, HYPERFRAME);
-        for (int j = 0; j < 4 && !done; j++) begin
-          s = lane_edge_fs(m, frame_edge(m, e, q));
-          if (frame_edge(m, e, q) < lane_epochs[m][e].k_switch || s < last_core_reset_fs) begin
-            break;
-          end
-          if (frame_edge(m, e, q) + cw_bits(lane_option[m]) / 16 <= epoch_end_edge(m, e)) begin
-            st = written_state(m, e, q, cw_fs);
-            if (st != FS_NOT_READY) begin
-              found.push_back(source_cw(m, frame_id(m, e, q), lane_option[m]));
-            end
-            if (st == FS_VALID) begin
-              done = 1'b1;
-            end
-          end
-          q = q - HYPERFRAME;
-        end
-      end
-      if (!done) begin
-        found.push_back(128'd0);
-      end
+      found.push_back(128'd0);
     endfunction
 
     // Table and page state of output frame k of the current alignment
     function void page_for(longint k, output cmux_table t, output bit valid);
-        t = null;
+      t = null;
       valid = 1'b0;
       foreach (page_from[n]) begin
         if (page_from[n] <= k) begin
@@ -795,31 +897,31 @@ module cmux_tb;
 
     // Alarm bookkeeping
     function void allow_alarm(int b, longint end_fs);
-        if (end_fs > alarm_allow_until[b]) begin
+      if (end_fs > alarm_allow_until[b]) begin
         alarm_allow_until[b] = end_fs;
       end
     endfunction
 
     function void require_alarm(int b, longint from);
-        allow_alarm(b, from + 100 * core_fs);
+      allow_alarm(b, from + 100 * core_fs);
       if (alarm_require_from[b] == 0 || from < alarm_require_from[b]) begin
         alarm_require_from[b] = from;
       end
     endfunction
 
     function bit alarm_may(int b);
-        if (b < LANES && lane_hold[b]) begin
+      if (b < LANES && lane_hold[b]) begin
         return 1'b1;
       end
-      return alarm_allow_until[b] > alarm_last_clear[b] || now_fs() < alarm_last_clear[b];
+      return alarm_allow_until[b] > alarm_last_clear[b] || now_fs() < alarm_last_clear[b] + 3 * core_fs;
     endfunction
 
     function bit alarm_must(int b, longint t);
-        return alarm_require_from[b] != 0 && alarm_require_from[b] <= t;
+      return alarm_require_from[b] != 0 && alarm_require_from[b] <= t;
     endfunction
 
     function void check_alarm_word(bit [31:0] v, longint t_sample, string where);
-        for (int b = 0; b < 11; b++) begin
+      for (int b = 0; b < 11; b++) begin
         if (!ALARM_BITS[b]) begin
           continue;
         end
@@ -837,7 +939,7 @@ module cmux_tb;
 
     // Expected alarms of output frame k, judged before it starts
     function void track_frame(longint k);
-        longint t_out;
+      longint t_out;
       longint end_fs;
       longint id;
       cmux_table t;
@@ -868,7 +970,7 @@ module cmux_tb;
     endfunction
 
     task run_tracker(int generation);
-        longint k;
+      longint k;
       k = 0;
       forever begin
         wait_until(t0_fs + k * frame_fs - 20 * core_fs);
@@ -882,7 +984,7 @@ module cmux_tb;
 
     // Output frame check
     function void check_frame(longint k);
-        longint t_out;
+      longint t_out;
       int x;
       int z;
       int bfn;
@@ -909,10 +1011,12 @@ module cmux_tb;
       for (int i = 0; i < LANES; i++) begin
         state[i] = FS_NOT_READY;
         model.clear_lane(i);
-        if (valid && t != null && t.entries_of_lane(i) > 0) begin
-          state[i] = read_state(i, t_out, x, id);
-          if (state[i] != FS_NOT_READY) begin
-            model.load_lane(i, id, lane_option[i]);
+        if (valid && t != null) begin
+          if (t.entries_of_lane(i) > 0) begin
+            state[i] = read_state(i, t_out, x, id);
+            if (state[i] != FS_NOT_READY) begin
+              model.load_lane(i, id, lane_option[i]);
+            end
           end
         end
       end
@@ -954,7 +1058,7 @@ module cmux_tb;
           want = (state[i] == FS_VALID) ? (model.iq[w] & mask) : 64'd0;
           if ((got[w] & mask) != want && shown < 4) begin
             fail($sformatf("frame %0d (X %0d): IQ word %0d lane %0d %s: got 0x%016h expected 0x%016h (mask 0x%016h)",
-                           k, x, w, i, state[i] == FS_VALID ? "data" : "stuffing", got[w] & mask, want, mask));
+                           k, x, w, i, state[i] == FS_VALID ? string'("data") : string'("stuffing"), got[w] & mask, want, mask));
             shown++;
           end
         end
@@ -992,16 +1096,17 @@ module cmux_tb;
       end
     endfunction
 
-    // Output monitor, one word per tx cycle
+    // The word that carries tx_start is word 0 of the first frame read
     function void start_reading(longint n, longint frame);
-        monitor_mode = MON_RUN;
+      monitor_mode = MON_RUN;
       monitor_base = n;
       monitor_base_frame = frame;
+      monitor_words[0] = tx_data;
       tx_reading = 1'b1;
     endfunction
 
     function void monitor_step();
-        longint n;
+      longint n;
       longint index;
       longint k;
       int j;
@@ -1027,41 +1132,39 @@ module cmux_tb;
         end
         MON_WAIT: begin
           if (!transit_known) begin
+
+            // First alignment: measure the transit delay
             if (tx_start) begin
               transit = int'(n - align_strobe_count);
               transit_known = 1'b1;
-              note($sformatf("first tx_start %0d tx cycles after the strobe edge", transit));
-              if (transit < 6 || transit > 48) begin
-                fail($sformatf("transit delay of %0d tx cycles is outside 6 to 48", transit));
+              note($sformatf("first tx_start %0d tx cycles after the strobe", transit));
+              if (transit != TRANSIT_TX + FIRST_START_HYPERFRAMES * hyperframe_tx) begin
+                fail($sformatf("first tx_start %0d tx cycles after the strobe, expected %0d", transit,
+                               TRANSIT_TX + FIRST_START_HYPERFRAMES * hyperframe_tx));
               end
-              start_reading(n, 0);
+              if (transit % hyperframe_tx >= FRAME_WORDS) begin
+                fail("transit delay does not fit the hyperframe count");
+                monitor_mode = MON_QUIET;
+              end else begin
+                start_reading(n, longint'(transit / hyperframe_tx) * HYPERFRAME);
+              end
             end else if (tx_data != 64'd0) begin
               fail($sformatf("tx_data 0x%016h before the first tx_start", tx_data));
-            end else if (n - align_strobe_count > 64) begin
-              fail("no tx_start within 64 tx cycles of the strobe");
+            end else if (n - align_strobe_count > 2 * hyperframe_tx) begin
+              fail("no tx_start within two hyperframes of the strobe");
               monitor_mode = MON_QUIET;
             end
           end else if (n < monitor_next_start) begin
             if (tx_start || tx_data != 64'd0) begin
-              fail($sformatf("tx output %0d tx cycles before the expected restart (tx_start %0b, tx_data 0x%016h)",
+              fail($sformatf("tx output %0d tx cycles before the expected start (tx_start %0b, tx_data 0x%016h)",
                              monitor_next_start - n, tx_start, tx_data));
             end
           end else begin
             if (!tx_start) begin
-              fail($sformatf("tx_start missing at the expected tx cycle (transit %0d, frame %0d)", transit, monitor_restart_frame));
+              fail($sformatf("tx_start missing at the expected tx cycle (frame %0d)", monitor_restart_frame));
               monitor_mode = MON_QUIET;
             end else begin
               start_reading(n, monitor_restart_frame);
-            end
-          end
-        end
-        MON_BLIND: begin
-          if (n >= monitor_next_start) begin
-            if (!tx_start) begin
-              fail($sformatf("tx_start missing %0d tx cycles after the realigning strobe", transit));
-              monitor_mode = MON_QUIET;
-            end else begin
-              start_reading(n, 0);
             end
           end
         end
@@ -1083,64 +1186,39 @@ module cmux_tb;
     endfunction
 
     function void monitor_quiet(int grace);
-        monitor_mode = MON_QUIET;
+      monitor_mode = MON_QUIET;
       monitor_grace = tx_count + grace;
       tx_reading = 1'b0;
     endfunction
 
 
-    // Register port, four-phase
+    // Register access through the port driver
     task reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                              output bit [31:0] rdata, input int timeout);
-        int n;
-      rdata = 32'd0;
-      wait_until(now_fs() + 1000 * longint'(rng.range(0, 900)));
-      reg_write = write;
-      reg_addr = addr;
-      reg_wdata = wdata;
-      wait_until(now_fs() + 300000);
-      reg_req = 1'b1;
-      last_request_fs = now_fs();
-      n = 0;
-      while (reg_ack !== 1'b1) begin
+                    output bit [31:0] rdata, input int bound);
+      port_write = write;
+      port_addr = addr;
+      port_wdata = wdata;
+      port_bound = bound;
+      port_delay_fs = 1000 * longint'(rng.range(0, 900));
+      port_done = 1'b0;
+      port_go = 1'b1;
+      while (!port_done) begin
         @(negedge core_clk);
-        n++;
-        if (n > timeout) begin
-          fail($sformatf("no reg_ack within %0d cycles (%s 0x%03h)", timeout, write ? "write" : "read", addr));
-          reg_req = 1'b0;
-          return;
-        end
       end
-      last_ack_fs = now_fs();
-      rdata = reg_rdata;
-      if ($isunknown(reg_rdata)) begin
-        fail($sformatf("reg_rdata unknown on access to 0x%03h", addr));
-      end
-      wait_until(now_fs() + 200000);
-      reg_req = 1'b0;
-      n = 0;
-      while (reg_ack !== 1'b0) begin
-        @(negedge core_clk);
-        n++;
-        if (n > timeout) begin
-          fail($sformatf("reg_ack stuck high after access to 0x%03h", addr));
-          return;
-        end
-      end
-      access_count++;
+      rdata = port_rdata;
     endtask
 
     task reg_write_word(bit [11:0] addr, bit [31:0] data);
-        bit [31:0] unused;
-      reg_access(1'b1, addr, data, unused, 400);
+      bit [31:0] unused;
+      reg_access(1'b1, addr, data, unused, 0);
     endtask
 
     task reg_read_word(bit [11:0] addr, output bit [31:0] data);
-        reg_access(1'b0, addr, 32'd0, data, 400);
+      reg_access(1'b0, addr, 32'd0, data, 0);
     endtask
 
     task expect_read(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
-        bit [31:0] data;
+      bit [31:0] data;
       reg_read_word(addr, data);
       if ((data & mask) != (expected & mask)) begin
         fail($sformatf("%s: register 0x%03h read 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, data, expected, mask));
@@ -1148,15 +1226,15 @@ module cmux_tb;
     endtask
 
     function bit [31:0] expected_status();
-        return {27'd0, tx_reading, realign_pending, swap_pending, page_valid, timer_expected};
+      return {27'd0, tx_reading, realign_pending, swap_pending, page_valid, timer_expected};
     endfunction
 
     task check_status(string what);
-        expect_read(ADDR_STATUS, expected_status(), 32'hFFFF_FFFF, what);
+      expect_read(ADDR_STATUS, expected_status(), 32'hFFFF_FFFF, what);
     endtask
 
     task read_alarms(string where);
-        bit [31:0] v;
+      bit [31:0] v;
       longint t;
       t = now_fs();
       reg_read_word(ADDR_ALARM, v);
@@ -1164,7 +1242,7 @@ module cmux_tb;
     endtask
 
     task clear_alarms(bit [31:0] mask);
-        for (int b = 0; b < 11; b++) begin
+      for (int b = 0; b < 11; b++) begin
         if (mask[b]) begin
           alarm_require_from[b] = 0;
         end
@@ -1179,19 +1257,29 @@ module cmux_tb;
 
     // Lane configuration
     task configure_lanes();
-        longint b;
+      longint b;
       for (int i = 0; i < LANES; i++) begin
+
+        // A lane counts as dead until four toggles of its clock are seen, so its alarm can be held
+        allow_alarm(i, now_fs() + 400 * core_fs);
         reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_option[i]) | 32'h10 | (32'(lane_delay[i]) << 8));
         lane_enabled[i] = 1'b1;
         b = last_ack_fs + 4 * lane_period_fs(i);
         close_disruption(i, b, 1'b0);
+        allow_alarm(i, b + 300 * core_fs);
       end
-      reg_write_word(ADDR_CONTROL, 32'(master_lane));
+      set_master(master_lane);
+    endtask
+
+    task set_master(int m);
+      reg_write_word(ADDR_CONTROL, 32'(m));
+      master_lane = m;
+      note_master(m, last_ack_fs);
     endtask
 
     // Table writes go to the shadow page
     task program_table(cmux_table t);
-        bit [1:0] high;
+      bit [1:0] high;
       bit [33:0] e;
       if (!t.well_formed) begin
         fail({"table ", t.name, " is not well formed: ", t.problem});
@@ -1210,7 +1298,7 @@ module cmux_tb;
 
     // Swap now, or at the next hyperframe boundary while the timer runs
     task request_swap(string what);
-        longint k_now;
+      longint k_now;
       reg_write_word(ADDR_SWAP, 32'h1);
       if (!timer_expected) begin
         cmux_table old;
@@ -1236,7 +1324,7 @@ module cmux_tb;
     endtask
 
     task swap_effect(int generation, longint frame);
-        cmux_table old;
+      cmux_table old;
       wait_until(t0_fs + frame * frame_fs);
       if (generation != align_generation || !swap_pending) begin
         return;
@@ -1252,7 +1340,7 @@ module cmux_tb;
     // Source frame X of lane i then ends lead frames plus phi before output frame X starts, so it
     // completes in the middle of timer frame X minus the lead.
     task plan_lanes(longint strobe_fs, bit from_start);
-        longint t0;
+      longint t0;
       longint target;
       epoch_t e;
       t0 = strobe_fs + STROBE_TO_TIMER * core_fs;
@@ -1270,13 +1358,13 @@ module cmux_tb;
     endtask
 
     function longint strobe_time_after(longint t);
-        longint n;
+      longint n;
       n = floor_div(t - tx_phase_fs - 400000 + tx_fs - 1, tx_fs);
       return tx_phase_fs + n * tx_fs + 400000;
     endfunction
 
     function void start_alignment(longint t_s, longint n_s, bit realign);
-        align_generation++;
+      align_generation++;
       t0_fs = t_s + STROBE_TO_TIMER * core_fs;
       align_strobe_fs = t_s;
       align_strobe_count = n_s;
@@ -1292,79 +1380,90 @@ module cmux_tb;
       page_from.push_back(0);
       page_table.push_back(table_active);
       page_ok.push_back(page_valid);
+
+      // Output restarts a fixed delay after the strobe, after the flush of a realignment
+      monitor_mode = MON_WAIT;
+      tx_reading = 1'b0;
       if (realign) begin
-        monitor_mode = MON_BLIND;
+        monitor_grace = n_s + 48;
+      end
+      if (transit_known) begin
         monitor_next_start = n_s + transit;
-        tx_reading = 1'b0;
-      end else begin
-        monitor_mode = MON_WAIT;
-        monitor_next_start = n_s + transit;
-        monitor_restart_frame = 0;
+        monitor_restart_frame = longint'(transit / hyperframe_tx) * HYPERFRAME;
       end
     endfunction
 
     // Strobe at a tx edge plus 400 ps, high for six tx cycles
     task send_strobe(longint at, string what);
-        longint n_s;
+      longint t;
+      longint n_s;
       bit armed;
-      wait_until(strobe_time_after(at));
+      t = at;
+      if (t < now_fs() + 3 * core_fs) begin
+        t = now_fs() + 3 * core_fs;
+      end
+      t = strobe_time_after(t);
+      pin_at(PIN_STROBE, 0, 1'b1, t);
+      pin_at(PIN_STROBE, 0, 1'b0, t + 6 * tx_fs);
+      wait_until(t + 1000);
       n_s = tx_count;
       armed = (!timer_expected && !core_in_reset) || realign_pending;
-      tx_frame_strobe = 1'b1;
       if (armed) begin
         if (timer_expected) begin
-          require_alarm(ALARM_STROBE_MOVED, now_fs() + 40 * core_fs);
-          start_alignment(now_fs(), n_s, 1'b1);
+
+          // A realignment reloads the timer without the strobe alarm and flushes the output FIFO,
+          // which sets the FIFO error once while tx reads
+          if (tx_reading) begin
+            require_alarm(ALARM_FIFO_ERROR, t + 60 * core_fs);
+          end else begin
+            allow_alarm(ALARM_FIFO_ERROR, t + 100 * core_fs);
+          end
+          start_alignment(t, n_s, 1'b1);
         end else begin
-          start_alignment(now_fs(), n_s, 1'b0);
+          start_alignment(t, n_s, 1'b0);
         end
         fork
           run_tracker(align_generation);
         join_none
         note($sformatf("%s strobe aligns the timer", what));
       end else begin
-        require_alarm(ALARM_STROBE_MOVED, now_fs() + 40 * core_fs);
+        require_alarm(ALARM_STROBE_MOVED, t + 40 * core_fs);
         note($sformatf("%s strobe, not in place", what));
       end
-      wait_until(now_fs() + 6 * tx_fs);
-      tx_frame_strobe = 1'b0;
+      wait_until(t + 6 * tx_fs + 1000);
     endtask
 
     task wait_frame(longint k);
-        wait_until(t0_fs + k * frame_fs);
+      wait_until(t0_fs + k * frame_fs);
     endtask
 
     function longint frame_now();
-        return floor_div(now_fs() - t0_fs, frame_fs);
+      return floor_div(now_fs() - t0_fs, frame_fs);
     endfunction
 
     // Resets
+    // Every reset pin starts low: release the lanes, then tx, then the core
     task power_on();
-        core_rst_n = 1'b0;
-      tx_rst_n = 1'b0;
       core_in_reset = 1'b1;
       tx_in_reset = 1'b1;
       for (int i = 0; i < LANES; i++) begin
-        lane_reset_n[i] = 1'b0;
         open_disruption(i, 1'b1);
       end
       wait_until(8 * tx_fs);
       monitor_quiet(0);
       judge_pins = 1'b1;
       for (int i = 0; i < LANES; i++) begin
-        lane_reset_n[i] = 1'b1;
-        wait_until(now_fs() + 700000);
+        set_pin(PIN_LANE_RESET, i, 1'b1);
       end
-      tx_rst_n = 1'b1;
+      set_pin(PIN_TX_RESET, 0, 1'b1);
       tx_in_reset = 1'b0;
-      wait_cycles(3);
-      core_rst_n = 1'b1;
+      set_pin(PIN_CORE_RESET, 0, 1'b1);
       core_in_reset = 1'b0;
       wait_cycles(4);
     endtask
 
     task core_reset_begin();
-        core_rst_n = 1'b0;
+      set_pin(PIN_CORE_RESET, 0, 1'b0);
       core_in_reset = 1'b1;
       last_core_reset_fs = now_fs();
       timer_expected = 1'b0;
@@ -1375,6 +1474,8 @@ module cmux_tb;
       table_shadow = null;
       align_generation++;
       monitor_quiet(3);
+      note_master(0, now_fs());
+      master_lane = 0;
       for (int b = 0; b < 11; b++) begin
         alarm_require_from[b] = 0;
         alarm_last_clear[b] = now_fs() + 3 * core_fs;
@@ -1391,12 +1492,12 @@ module cmux_tb;
     endtask
 
     task core_reset_end();
-        core_rst_n = 1'b1;
+      set_pin(PIN_CORE_RESET, 0, 1'b1);
       core_in_reset = 1'b0;
     endtask
 
     task core_reset(int length, string what);
-        note($sformatf("core reset for %0d cycles (%s)", length, what));
+      note($sformatf("core reset for %0d cycles (%s)", length, what));
       core_reset_begin();
       wait_cycles(length);
       core_reset_end();
@@ -1404,47 +1505,56 @@ module cmux_tb;
 
     // A lane reset alone; tight releases it so that rx_start comes in the first cycle after
     task lane_reset(int i, longint length_fs, bit tight);
-        longint k_start;
+      longint k_start;
       longint k_release;
       longint t_release;
+      longint t_assert;
       longint b;
       bit [31:0] status;
       int e;
       if (tight) begin
+
+        // Next rx_start far enough ahead for the whole reset pulse
         e = lane_epochs[i].size() - 1;
-        k_start = frame_edge(i, e, (floor_div(lane_edge_now[i] + 40 - lane_epochs[i][e].k0, HYPERFRAME * lane_hpf[i]) + 1)
+        k_start = edge_at_or_after(i, now_fs() + length_fs + 20 * core_fs + 6 * lane_half_fs[i], -1);
+        k_start = frame_edge(i, e, (floor_div(k_start - lane_epochs[i][e].k0 - 1, HYPERFRAME * lane_hpf[i]) + 1)
                                    * HYPERFRAME);
         k_release = k_start - 6 + floor_mod(k_start, 2);
         t_release = lane_edge_fs(i, k_release) + 300000;
-        wait_until(t_release - length_fs);
+        t_assert = t_release - length_fs;
+      end else begin
+        t_assert = now_fs() + 3 * core_fs;
+        t_release = t_assert + length_fs;
       end
-      note($sformatf("lane %0d reset%s", i, tight ? ", released just before its rx_start" : ""));
-      lane_reset_n[i] = 1'b0;
+      if (t_assert < now_fs() + 3 * core_fs) begin
+        t_assert = now_fs() + 3 * core_fs;
+      end
+      pin_at(PIN_LANE_RESET, i, 1'b0, t_assert);
+      pin_at(PIN_LANE_RESET, i, 1'b1, t_release);
+      wait_until(t_assert + 1000);
+      note($sformatf("lane %0d reset%s", i, tight ? string'(", released just before its rx_start") : string'("")));
       open_disruption(i, 1'b0);
       lane_hold[i] = 1'b1;
       if (lane_enabled[i]) begin
         require_alarm(i, now_fs() + 12 * core_fs);
       end
-      if (tight) begin
-        wait_until(t_release);
-      end else begin
-        wait_until(now_fs() + length_fs);
-      end
-      lane_reset_n[i] = 1'b1;
-      t_release = now_fs();
+      wait_until(t_release + 1000);
       k_release = edge_at_or_after(i, t_release, 0);
       b = lane_edge_fs(i, k_release + 2) + 1;
       close_disruption(i, b, tight);
       lane_hold[i] = 1'b0;
       allow_alarm(i, b + 200 * core_fs);
 
-      // Access the port in the first core cycle after the release
+      // Access the port in the first core cycle after the release: the read side is still in reset
       reg_read_word(ADDR_LANE_STATUS + 12'(i), status);
+      if (status[0] != 1'b0 || status[2] != 1'b1) begin
+        fail($sformatf("LANE_STATUS %0d read 0x%08h right after the lane reset, expected in reset and not up", i, status));
+      end
     endtask
 
     // Stop a lane clock for a number of its periods, low, and start it again on a rising edge
     task stop_lane_clock(int i, int periods);
-        longint k;
+      longint k;
       k = edge_at_or_after(i, now_fs() + 1, 1);
       wait_until(lane_edge_fs(i, k) - 100000);
       note($sformatf("lane %0d clock stopped for %0d periods", i, periods));
@@ -1463,38 +1573,38 @@ module cmux_tb;
 
     // tx reset alone; the strobe may be held high across the release, which is no rising edge
     task tx_reset(int length, bit strobe_across);
-        longint n_release;
+      longint n_release;
       longint m;
-      note($sformatf("tx reset for %0d tx cycles%s", length, strobe_across ? ", strobe high across the release" : ""));
-      tx_rst_n = 1'b0;
+      longint t_release;
+      note($sformatf("tx reset for %0d tx cycles%s", length,
+                     strobe_across ? string'(", strobe high across the release") : string'("")));
+      set_pin(PIN_TX_RESET, 0, 1'b0);
       tx_in_reset = 1'b1;
       monitor_quiet(3);
+      t_release = now_fs() + longint'(length) * tx_fs;
       if (strobe_across) begin
-        wait_until(now_fs() + 3 * tx_fs);
-        tx_frame_strobe = 1'b1;
-        wait_until(now_fs() + longint'(length - 3) * tx_fs);
-      end else begin
-        wait_until(now_fs() + longint'(length) * tx_fs);
+        pin_at(PIN_STROBE, 0, 1'b1, now_fs() + 3 * tx_fs);
+        pin_at(PIN_STROBE, 0, 1'b0, t_release + 10 * tx_fs);
       end
-      tx_rst_n = 1'b1;
+      pin_at(PIN_TX_RESET, 0, 1'b1, t_release);
+      wait_until(t_release + 1000);
       tx_in_reset = 1'b0;
       n_release = tx_count;
       if (timer_expected && transit_known) begin
         m = floor_div(n_release + 2 * FRAME_WORDS - align_strobe_count - transit, hyperframe_tx) + 1;
         monitor_mode = MON_WAIT;
         monitor_next_start = align_strobe_count + transit + m * hyperframe_tx;
-        monitor_restart_frame = m * HYPERFRAME;
+        monitor_restart_frame = (transit / hyperframe_tx + m) * HYPERFRAME;
         note($sformatf("tx output expected back at frame %0d", monitor_restart_frame));
       end
-      if (strobe_across) begin
-        wait_until(now_fs() + 10 * tx_fs);
-        tx_frame_strobe = 1'b0;
-      end
+
+      // Access the port in the first core cycle after the release
+      check_status("access right after the tx reset");
     endtask
 
     // Bring-up: reset, plan the lanes, configure, program and swap, then align
     task bring_up(cmux_table first);
-        longint strobe_at;
+      longint strobe_at;
       int accesses;
       int max_lead;
       power_on();
@@ -1524,7 +1634,7 @@ module cmux_tb;
 
     // After a core reset: plan new lane hyperframes, configure, program, swap and align
     task restart_after_core_reset(cmux_table t, bit do_swap);
-        longint strobe_at;
+      longint strobe_at;
       int accesses;
       int max_lead;
       max_lead = 0;
@@ -1556,7 +1666,7 @@ module cmux_tb;
     endtask
 
     task check_lane_starts(string what);
-        int e;
+      int e;
       longint first_start;
       for (int i = 0; i < LANES; i++) begin
         e = lane_epochs[i].size() - 1;
@@ -1569,7 +1679,7 @@ module cmux_tb;
 
     // Lane status and frame registers
     task check_frame_register(string what);
-        bit [31:0] v;
+      bit [31:0] v;
       longint k_lo;
       longint k_hi;
       longint k;
@@ -1591,7 +1701,7 @@ module cmux_tb;
     endtask
 
     task check_lane_status(int i, string what);
-        bit [31:0] v;
+      bit [31:0] v;
       longint k;
       int lead;
       bit [7:0] x_lo;
@@ -1610,7 +1720,7 @@ module cmux_tb;
 
     // Settings of one run
     task set_lanes(int option [LANES], bit fall [LANES], int lead [LANES], int master);
-        for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < LANES; i++) begin
         lane_option[i] = option[i];
         lane_fall[i] = fall[i];
         lane_lead[i] = lead[i];
@@ -1625,7 +1735,7 @@ module cmux_tb;
 
     // Model figures, printed once per run
     task model_report();
-        int at;
+      int at;
       int live;
       int read_start;
       live = max_live_words(at);
@@ -1642,14 +1752,17 @@ module cmux_tb;
 
     function void report_table(cmux_table t);
       string verdict;
-      verdict = t.valid ? "valid" : "invalid";
+      verdict = t.valid ? string'("valid") : string'("invalid");
       note($sformatf("table %s: %0d entries, %s, latest entry %0d slots late, %0d dropped", t.name, t.count, verdict,
                      t.max_lateness, t.dropped_count));
     endfunction
 
     // Runs
+    // Output appears a hyperframe after each alignment, so every check of data starts at frame 256.
+
+    // Six lanes at mixed options, 240-entry tables, a swap at the first visible boundary
     task test_workload();
-        int option [LANES] = '{2, 1, 0, 3, 1, 2};
+      int option [LANES] = '{2, 1, 0, 3, 1, 2};
       bit fall [LANES] = '{0, 1, 0, 1, 0, 0};
       int lead [LANES] = '{3, 6, 2, 9, 4, 12};
       cmux_table a;
@@ -1671,28 +1784,31 @@ module cmux_tb;
       request_swap("workload");
       expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "workload: SWAP while pending");
       check_status("workload, swap pending");
-      for (int k = 64; k <= 256; k = k + 64) begin
-        wait_frame(k + 1);
-        read_alarms($sformatf("workload, frame %0d", k));
-      end
+      expect_read(ADDR_MAP + 12'd5, b.word(5), 32'hFFFF_FFFF, "workload: shadow read while the swap is pending");
+      wait_frame(128);
+      read_alarms("workload, frame 128");
+      check_frame_register("workload, frame 128");
+      wait_frame(FIRST_VISIBLE + 2);
       check_status("workload, after the swap");
-      wait_frame(262);
+      expect_read(ADDR_MAP + 12'd5, a.word(5), 32'hFFFF_FFFF, "workload: old table in the shadow page");
+      wait_frame(FIRST_VISIBLE + 40);
       read_alarms("workload, end");
-      wait_until(now_fs() + 2 * transit * tx_fs + frame_fs);
+      wait_until(now_fs() + frame_fs + 40 * tx_fs);
       if (last_frame_index > first_frame_index) begin
         mean = real'(last_frame_fs - first_frame_fs) / real'(last_frame_index - first_frame_index) / real'(core_fs);
-        note($sformatf("%0d frames in %0.1f core cycles each", last_frame_index - first_frame_index + 1, mean));
-        $display("FIGURE frame_cycles %0d", int'(mean + 0.5));
+        note($sformatf("%0d frames at tx, %0.2f core cycles each", last_frame_index - first_frame_index + 1, mean));
+        $display("FIGURE frame_cycles %0d", int'(mean));
         if (mean > 280.0) begin
-          fail($sformatf("mean frame of %0.1f core cycles is longer than 280", mean));
+          fail($sformatf("mean frame of %0.2f core cycles is longer than 280", mean));
         end
       end else begin
         fail("no output frames were checked");
       end
     endtask
 
+    // DR-1: 240 containers of 24 bits, every one on time
     task test_dense_24();
-        int option [LANES] = '{2, 2, 2, 1, 1, 3};
+      int option [LANES] = '{2, 2, 2, 1, 1, 3};
       bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
       int lead [LANES];
       cmux_table t;
@@ -1708,47 +1824,35 @@ module cmux_tb;
       bring_up(t);
       wait_frame(15);
       clear_alarms(ALARM_BITS);
-      wait_frame(24);
+      wait_frame(FIRST_VISIBLE + 10);
       read_alarms("dense_24");
     endtask
 
+    // DR-2 and DR-4: 1-bit entries 15 slots late beside on-time 64-bit entries, last entry in slot 239
     task test_late_tail();
-        int option [LANES] = '{2, 1, 2, 0, 2, 3};
+      int option [LANES] = '{2, 1, 2, 0, 2, 3};
       bit fall [LANES] = '{1, 0, 0, 1, 0, 0};
       int lead [LANES] = '{2, 5, 1, 3, 4, 2};
-      cmux_table valid_tail;
-      cmux_table late;
+      cmux_table t;
       set_lanes(option, fall, lead, 4);
-      valid_tail = span_table("tests/cases/span_case.txt", option);
-      late = late_table(option, rng);
-      report_table(valid_tail);
-      report_table(late);
-      if (!valid_tail.valid || valid_tail.max_lateness != MAX_LATENESS) begin
-        fail({"late-tail table should be valid with entries 15 slots late: ", valid_tail.problem});
+      t = span_table("tests/cases/span_case.txt", option);
+      report_table(t);
+      if (!t.valid || t.max_lateness != MAX_LATENESS) begin
+        fail({"late-tail table should be valid with entries 15 slots late: ", t.problem});
       end
-      if (valid_tail.slot[valid_tail.count - 1] != ISSUE_SLOTS - 1) begin
+      if (t.slot[t.count - 1] != ISSUE_SLOTS - 1) begin
         fail("late-tail table should end in slot 239");
       end
-      if (!late.well_formed || late.dropped_count != 5) begin
-        fail($sformatf("late table should drop 5 entries, drops %0d", late.dropped_count));
-      end
-      bring_up(valid_tail);
+      bring_up(t);
       wait_frame(6);
       clear_alarms(ALARM_BITS);
-      wait_frame(14);
-      read_alarms("late_tail, valid table");
-      wait_frame(14);
-      wait_cycles(120);
-      core_reset(24, "late_tail, table change");
-      restart_after_core_reset(late, 1'b1);
-      wait_frame(7);
-      clear_alarms(ALARM_BITS);
-      wait_frame(12);
-      read_alarms("late_tail, late entries dropped");
+      wait_frame(FIRST_VISIBLE + 10);
+      read_alarms("late_tail");
     endtask
 
+    // DR-3: a table ending in slot 239 swapped for one starting dense in slot 0, both sides seen
     task test_swap();
-        int option [LANES] = '{2, 2, 1, 1, 0, 3};
+      int option [LANES] = '{2, 2, 1, 1, 0, 3};
       bit fall [LANES] = '{0, 1, 0, 0, 1, 0};
       int lead [LANES] = '{4, 2, 7, 1, 11, 3};
       cmux_table a;
@@ -1767,16 +1871,18 @@ module cmux_tb;
       bring_up(a);
       wait_frame(12);
       clear_alarms(ALARM_BITS);
+      wait_frame(FIRST_VISIBLE + 8);
+      read_alarms("swap, first table");
       program_table(b);
       request_swap("swap");
       expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "swap: SWAP while pending");
       check_status("swap, pending");
-      read_alarms("swap, before the boundary");
+      expect_read(ADDR_MAP + 12'd20, b.word(20), 32'hFFFF_FFFF, "swap: shadow read while the swap is pending");
 
-      // A shadow write now is held end_fs the swap takes effect
+      // A shadow write now is held until the swap takes effect
       held = entry_word(1'b0, 1, 17, 9, 100);
-      note("shadow write held while the swap is pending");
       reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
+      note("shadow write held while the swap is pending");
       reg_access(1'b1, ADDR_MAP + 12'd3, held[31:0], unused, 300 * FRAME_CYCLES);
       boundary = t0_fs + swap_frame * frame_fs;
       note($sformatf("held write acknowledged %0d core cycles after the hyperframe boundary",
@@ -1786,15 +1892,17 @@ module cmux_tb;
                        (last_ack_fs - boundary) / core_fs));
       end
       table_shadow = null;
-      expect_read(ADDR_MAP + 12'd3, held[31:0], 32'hFFFF_FFFF, "swap: held write reached the new shadow page");
+      expect_read(ADDR_MAP + 12'd3, held[31:0], 32'hFFFF_FFFF, "swap: held write in the new shadow page");
+      expect_read(ADDR_MAP + 12'd20, a.word(20), 32'hFFFF_FFFF, "swap: old table in the new shadow page");
       expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, "swap: SWAP after the boundary");
       check_status("swap, after the boundary");
-      wait_frame(262);
+      wait_frame(2 * HYPERFRAME + 5);
       read_alarms("swap, end");
     endtask
 
+    // DR-5: each reset alone in mid-traffic, a stopped lane clock, an access after each reset
     task test_resets();
-        int option [LANES] = '{2, 1, 2, 0, 2, 1};
+      int option [LANES] = '{2, 1, 2, 0, 2, 1};
       bit fall [LANES] = '{0, 0, 1, 0, 0, 1};
       int lead [LANES] = '{2, 3, 4, 5, 6, 7};
       cmux_table t;
@@ -1805,66 +1913,66 @@ module cmux_tb;
       bring_up(t);
       wait_frame(9);
       clear_alarms(ALARM_BITS);
-      wait_frame(10);
-      read_alarms("resets, before the core reset");
+      wait_frame(FIRST_VISIBLE);
+      read_alarms("resets, before the lane resets");
+
+      // Lane 5 clock stopped, then lanes 0 to 4 reset one at a time
+      wait_frame(FIRST_VISIBLE + 2);
+      stop_lane_clock(5, 40);
+      for (int i = 0; i < LANES - 1; i++) begin
+        wait_frame(FIRST_VISIBLE + 6 + 8 * i);
+        lane_reset(i, 120 * core_fs, 1'b0);
+      end
+      wait_frame(FIRST_VISIBLE + 64);
+      read_alarms("resets, lanes down");
+      clear_alarms(ALARM_BITS);
+
+      // tx reset near the end of the hyperframe, back at the next one
+      wait_frame(2 * HYPERFRAME - 14);
+      tx_reset(30, 1'b1);
+
+      // Each lane again, released so that its rx_start comes in the first cycle after
+      for (int i = LANES - 1; i >= 0; i--) begin
+        lane_reset(i, 80 * core_fs, 1'b1);
+      end
+      wait_frame(2 * HYPERFRAME + 2);
+      read_alarms("resets, lanes back");
+      clear_alarms(ALARM_BITS);
+      wait_frame(2 * HYPERFRAME + 4);
+      read_alarms("resets, all clear");
+      for (int i = 0; i < LANES; i++) begin
+        check_lane_status(i, "resets, lanes back");
+      end
 
       // Core reset with a read pending across it
       wait_cycles(97);
       note("core reset with a register read pending");
       core_reset_begin();
+      pin_at(PIN_CORE_RESET, 0, 1'b1, now_fs() + 30 * core_fs);
       fork
         begin
-          wait_cycles(30);
-          core_reset_end();
+          wait_cycles(31);
+          core_in_reset = 1'b0;
         end
       join_none
       wait_cycles(3);
-      reg_access(1'b0, ADDR_ID, 32'd0, id, 200);
+      reg_access(1'b0, ADDR_ID, 32'd0, id, 0);
       if (id != ID_VALUE) begin
         fail($sformatf("resets: ID read 0x%08h across the core reset", id));
       end
       if (last_ack_fs < last_core_reset_fs + 32 * core_fs) begin
         fail("resets: the read was acknowledged before the core reset ended");
       end
-      restart_after_core_reset(t, 1'b1);
-      check_status("resets, after the restart");
-      wait_frame(9);
-      clear_alarms(ALARM_BITS);
-      wait_frame(12);
-      read_alarms("resets, after the core reset");
-      check_status("resets, running again");
-
-      // Lane 5 clock stopped, then each lane reset alone in mid-traffic
-      wait_frame(16);
-      stop_lane_clock(5, 40);
-      for (int i = 0; i < LANES; i++) begin
-        wait_frame(24 + 14 * i);
-        lane_reset(i, 120 * core_fs, 1'b0);
-      end
-      wait_frame(120);
-      read_alarms("resets, lanes down");
-      clear_alarms(ALARM_BITS);
-
-      // Each lane again, released just before its rx_start
-      for (int i = LANES - 1; i >= 0; i--) begin
-        lane_reset(i, 80 * core_fs, 1'b1);
-      end
-
-      // tx reset near the end of the hyperframe, back at the next one
-      wait_frame(240);
-      tx_reset(30, 1'b1);
-      wait_frame(258);
-      read_alarms("resets, lanes back");
-      clear_alarms(ALARM_BITS);
-      wait_frame(262);
-      read_alarms("resets, end");
-      for (int i = 0; i < LANES; i++) begin
-        check_lane_status(i, "resets, end");
-      end
+      check_status("resets, after the core reset");
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "resets: ALARM after the core reset");
+      expect_read(ADDR_FRAME, 32'h0, 32'hFFFF_FFFF, "resets: FRAME after the core reset");
+      expect_read(ADDR_LANE_CONFIG, 32'h200, 32'hFFFF_FFFF, "resets: LANE_CONFIG 0 after the core reset");
+      wait_frame(2 * HYPERFRAME + 7);
     endtask
 
+    // DR-6: option 3 lanes, frames starting on the falling edge, the master on option 3
     task test_option3();
-        int option [LANES] = '{0, 0, 1, 0, 2, 0};
+      int option [LANES] = '{0, 0, 1, 0, 2, 0};
       bit fall [LANES] = '{1, 0, 1, 1, 0, 0};
       int lead [LANES] = '{5, 1, 14, 7, 3, 10};
       int edge_source [8] = '{0, 0, 60, 416, 448, 470, 479, 127};
@@ -1899,49 +2007,64 @@ module cmux_tb;
       bring_up(t);
       wait_frame(16);
       clear_alarms(ALARM_BITS);
-      wait_frame(24);
+      wait_frame(FIRST_VISIBLE + 2);
+
+      // No master for a few frames: the master bits are zero, then lane 0 again
+      set_master(7);
+      wait_frame(FIRST_VISIBLE + 4);
+      set_master(0);
+      wait_frame(FIRST_VISIBLE + 8);
       read_alarms("option3");
       for (int i = 0; i < LANES; i++) begin
         check_lane_status(i, "option3");
       end
     endtask
 
+    // DR-7: two output hyperframes with per-frame data, Z in the control word, then a table of late
+    // entries swapped in at the second boundary (table-late alarm and dropped entries)
     task test_hyperframe();
-        int option [LANES] = '{2, 2, 1, 1, 0, 2};
+      int option [LANES] = '{2, 2, 1, 1, 0, 2};
       bit fall [LANES] = '{0, 1, 0, 1, 0, 1};
       int lead [LANES] = '{14, 1, 8, 3, 11, 6};
       cmux_table t;
+      cmux_table late;
       set_lanes(option, fall, lead, 5);
       t = random_table("hyperframe", 160, option, 6'b111111, rng);
+      late = late_table(option, rng);
       report_table(t);
+      report_table(late);
+      if (!late.well_formed || late.dropped_count != 5) begin
+        fail($sformatf("late table should drop 5 entries, drops %0d", late.dropped_count));
+      end
       bring_up(t);
       wait_frame(16);
       clear_alarms(ALARM_BITS);
-      for (int k = 64; k <= 512; k = k + 64) begin
+      for (int k = 64; k < 2 * HYPERFRAME; k = k + 64) begin
         wait_frame(k + 2);
         read_alarms($sformatf("hyperframe, frame %0d", k));
         check_frame_register($sformatf("hyperframe, frame %0d", k));
       end
-      wait_frame(516);
+      program_table(late);
+      request_swap("hyperframe");
+      wait_frame(2 * HYPERFRAME + 5);
+      read_alarms("hyperframe, late entries dropped");
+      check_frame_register("hyperframe, end");
     endtask
 
+    // DR-8: core reset during a page rewrite, then no entry issues and no alarm until a swap
     task test_page_valid();
-        int option [LANES] = '{1, 2, 0, 2, 3, 1};
+      int option [LANES] = '{1, 2, 0, 2, 3, 1};
       bit fall [LANES] = '{0, 0, 1, 1, 0, 0};
       int lead [LANES] = '{6, 2, 4, 1, 3, 5};
       cmux_table a;
       cmux_table late;
-      cmux_table b;
       bit [31:0] unused;
       set_lanes(option, fall, lead, 1);
       a = random_table("page_a", 96, option, 6'b111111, rng);
       late = late_table(option, rng);
-      b = random_table("page_b", 96, option, 6'b111111, rng);
       bring_up(a);
       wait_frame(8);
       clear_alarms(ALARM_BITS);
-      wait_frame(9);
-      read_alarms("page_valid, first table");
 
       // Core reset in the middle of rewriting the shadow page with a table of late entries
       note("rewriting the shadow page");
@@ -1954,7 +2077,7 @@ module cmux_tb;
             end
           join_none
         end
-        reg_access(1'b1, ADDR_MAP + 12'(k), late.word(k), unused, 200);
+        reg_access(1'b1, ADDR_MAP + 12'(k), late.word(k), unused, 0);
       end
 
       // Run with no swap: stuffing only, no alarms
@@ -1962,30 +2085,30 @@ module cmux_tb;
       check_status("page_valid, timer running without a valid page");
       wait_frame(12);
       read_alarms("page_valid, no page yet");
+      wait_frame(FIRST_VISIBLE + 6);
+      read_alarms("page_valid, stuffing at tx");
       check_status("page_valid, still no valid page");
 
-      // Reset again, then a complete table and a swap with the timer stopped
-      core_reset(16, "page_valid, before the first swap");
-      restart_after_core_reset(b, 1'b1);
-      wait_frame(10);
-      clear_alarms(ALARM_BITS);
-      wait_frame(14);
-      read_alarms("page_valid, after the swap");
+      // A swap now waits for the next boundary
+      reg_write_word(ADDR_SWAP, 32'h1);
+      swap_pending = 1'b1;
+      check_status("page_valid, swap pending");
     endtask
 
+    // Strobe checks, realignment, and no false strobe after a reset of either side
     task test_strobe();
-        int option [LANES] = '{2, 1, 2, 0, 1, 2};
+      int option [LANES] = '{2, 1, 2, 0, 1, 2};
       bit fall [LANES] = '{0, 1, 0, 0, 1, 1};
       int lead [LANES] = '{1, 2, 1, 2, 2, 1};
       cmux_table t;
       set_lanes(option, fall, lead, 2);
       t = random_table("strobe", 80, option, 6'b111111, rng);
       bring_up(t);
-      wait_frame(4);
+      wait_frame(3);
       clear_alarms(ALARM_BITS);
 
       // Strobe out of place: alarm, timer left alone
-      wait_until(t0_fs + 4 * frame_fs + frame_fs / 2);
+      wait_until(t0_fs + 3 * frame_fs + frame_fs / 2);
       send_strobe(now_fs(), "moved");
       wait_cycles(60);
       expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: moved strobe alarm");
@@ -1994,19 +2117,21 @@ module cmux_tb;
       clear_alarms(32'h200);
       read_alarms("strobe, after clearing");
 
-      // Realign on request, eight frames on
+      // Two realignment requests while tx reads, one realignment 264 frames on (leads grow by 8)
+      wait_frame(FIRST_VISIBLE + 4);
       reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
       realign_pending = 1'b1;
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
       expect_read(ADDR_CONTROL, 32'(master_lane) | 32'h100, 32'hFFFF_FFFF, "strobe: realign pending in CONTROL");
       check_status("strobe, realign pending");
       lead_shift = 8;
-      send_strobe(align_strobe_fs + 8 * frame_fs, "realign");
-      wait_frame(3);
+      send_strobe(align_strobe_fs + (FIRST_VISIBLE + 8) * frame_fs, "realign");
+      wait_frame(2);
       expect_read(ADDR_CONTROL, 32'(master_lane), 32'hFFFF_FFFF, "strobe: realign done in CONTROL");
       check_status("strobe, after the realignment");
       read_alarms("strobe, after the realignment");
       clear_alarms(ALARM_BITS);
-      wait_frame(6);
+      wait_frame(FIRST_VISIBLE + 3);
       read_alarms("strobe, realigned");
       for (int i = 0; i < LANES; i++) begin
         check_lane_status(i, "strobe, realigned");
@@ -2017,14 +2142,15 @@ module cmux_tb;
       lead_shift = 0;
       wait_cycles(600);
       check_status("strobe, no false strobe after the core reset");
+      expect_read(ADDR_FRAME, 32'h0, 32'hFFFF_FFFF, "strobe: FRAME before the first strobe");
       restart_after_core_reset(t, 1'b1);
+      check_status("strobe, restarted");
       wait_frame(4);
       clear_alarms(ALARM_BITS);
-      wait_frame(5);
       read_alarms("strobe, after the restart");
 
       // Toggle back to 1, then tx reset with the strobe held across the release
-      send_strobe(t0_fs + 5 * frame_fs + 100 * core_fs, "moved");
+      send_strobe(now_fs() + 100 * core_fs, "moved");
       wait_cycles(60);
       expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: moved strobe alarm again");
       clear_alarms(ALARM_BITS);
@@ -2039,44 +2165,45 @@ module cmux_tb;
       check_frame_register("strobe, timer left alone");
     endtask
 
+    // Every register, RW1C, read-only and unmapped writes, a held shadow write, accesses across resets
     task test_regs();
-        int option [LANES] = '{2, 1, 0, 2, 1, 2};
+      int option [LANES] = '{2, 1, 0, 2, 1, 2};
       bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
       int lead [LANES] = '{3, 1, 2, 4, 2, 5};
-      bit [11:0] unmapped [$] = '{12'h007, 12'h00F, 12'h016, 12'h017, 12'h01E, 12'h01F, 12'h020, 12'h0FF,
-                                 12'h200, 12'h201, 12'h203, 12'h204, 12'h211, 12'h301, 12'h403, 12'h801,
-                                 12'hFFF, 12'h083, 12'h044, 12'h0C0};
+      bit [11:0] unmapped [20] = '{12'h007, 12'h00F, 12'h016, 12'h017, 12'h01E, 12'h01F, 12'h020, 12'h0FF,
+                                   12'h200, 12'h201, 12'h203, 12'h204, 12'h211, 12'h301, 12'h403, 12'h801,
+                                   12'hFFF, 12'h083, 12'h044, 12'h0C0};
       cmux_table t;
       bit [31:0] v;
       bit [31:0] previous;
       bit [31:0] map_words [256];
       bit [33:0] held;
       longint reset_at;
+      longint strobe_at;
       set_lanes(option, fall, lead, 0);
       t = random_table("regs", 100, option, 6'b100111, rng);
 
       // Access held across the power-on reset
-      core_rst_n = 1'b0;
       core_in_reset = 1'b1;
       for (int i = 0; i < LANES; i++) begin
-        lane_reset_n[i] = 1'b0;
         open_disruption(i, 1'b1);
       end
       wait_until(8 * tx_fs);
       monitor_quiet(0);
       judge_pins = 1'b1;
       for (int i = 0; i < LANES; i++) begin
-        lane_reset_n[i] = 1'b1;
+        pin_at(PIN_LANE_RESET, i, 1'b1, now_fs() + 3 * core_fs);
       end
-      tx_rst_n = 1'b1;
+      set_pin(PIN_TX_RESET, 0, 1'b1);
       tx_in_reset = 1'b0;
+      pin_at(PIN_CORE_RESET, 0, 1'b1, now_fs() + 40 * core_fs);
       fork
         begin
-          wait_cycles(40);
-          core_reset_end();
+          wait_cycles(41);
+          core_in_reset = 1'b0;
         end
       join_none
-      reg_access(1'b0, ADDR_ID, 32'd0, v, 200);
+      reg_access(1'b0, ADDR_ID, 32'd0, v, 0);
       if (v != ID_VALUE) begin
         fail($sformatf("regs: ID read 0x%08h, expected 0x%08h", v, ID_VALUE));
       end
@@ -2086,34 +2213,36 @@ module cmux_tb;
       check_status("regs, after reset");
       expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, "regs: SWAP after reset");
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after reset");
+      expect_read(ADDR_ENTRY_HIGH, 32'h0, 32'hFFFF_FFFF, "regs: ENTRY_HIGH after reset");
+      expect_read(ADDR_FRAME, 32'h0, 32'hFFFF_FFFF, "regs: FRAME after reset");
       for (int i = 0; i < LANES; i++) begin
-        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'h200, 32'hFFFF_FFFC, "regs: LANE_CONFIG after reset");
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'h200, 32'hFFFF_FFFF, "regs: LANE_CONFIG after reset");
+        expect_read(ADDR_LANE_STATUS + 12'(i), 32'h0, 32'hFFFF_FFF9, "regs: LANE_STATUS of a disabled lane");
       end
 
       // Read and write fields
       reg_write_word(ADDR_CONTROL, 32'hFFFF_FEFF);
+      note_master(7, last_ack_fs);
       expect_read(ADDR_CONTROL, 32'h7, 32'hFFFF_FFFF, "regs: CONTROL all ones but realign");
       reg_write_word(ADDR_CONTROL, 32'h5);
+      note_master(5, last_ack_fs);
       expect_read(ADDR_CONTROL, 32'h5, 32'hFFFF_FFFF, "regs: CONTROL master 5");
       reg_write_word(ADDR_CONTROL, 32'h2);
+      note_master(2, last_ack_fs);
       expect_read(ADDR_CONTROL, 32'h2, 32'hFFFF_FFFF, "regs: CONTROL master 2");
       reg_write_word(ADDR_ENTRY_HIGH, 32'hFFFF_FFFF);
       expect_read(ADDR_ENTRY_HIGH, 32'h3, 32'hFFFF_FFFF, "regs: ENTRY_HIGH all ones");
       reg_write_word(ADDR_ENTRY_HIGH, 32'h1);
       expect_read(ADDR_ENTRY_HIGH, 32'h1, 32'hFFFF_FFFF, "regs: ENTRY_HIGH 1");
       for (int i = 0; i < LANES; i++) begin
-        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'hFFFF_FFFF);
-        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'hF13, 32'hFFFF_FFFF, "regs: LANE_CONFIG all ones");
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'hFFFF_FFEF);
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'hF03, 32'hFFFF_FFFF, "regs: LANE_CONFIG all ones but enable");
       end
       for (int i = 0; i < LANES; i++) begin
-        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i % 2) << 4) | (32'(i + 3) << 8));
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i + 3) << 8));
       end
       for (int i = 0; i < LANES; i++) begin
-        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i % 2) << 4) | (32'(i + 3) << 8), 32'hFFFF_FFFF,
-                    "regs: LANE_CONFIG per lane");
-      end
-      for (int i = 0; i < LANES; i++) begin
-        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'h0);
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i + 3) << 8), 32'hFFFF_FFFF, "regs: LANE_CONFIG per lane");
       end
 
       // Every shadow entry
@@ -2131,12 +2260,12 @@ module cmux_tb;
 
       // Writes to read-only and unmapped addresses change nothing
       reg_write_word(ADDR_CONTROL, 32'h4);
+      note_master(4, last_ack_fs);
       reg_write_word(ADDR_ENTRY_HIGH, 32'h2);
       reg_write_word(ADDR_ID, 32'hFFFF_FFFF);
       reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
-      reg_read_word(ADDR_FRAME, previous);
       reg_write_word(ADDR_FRAME, 32'hFFFF_FFFF);
-      expect_read(ADDR_FRAME, previous, 32'hFFFF_FFFF, "regs: FRAME after a write");
+      expect_read(ADDR_FRAME, 32'h0, 32'hFFFF_FFFF, "regs: FRAME after a write");
       reg_read_word(ADDR_LANE_STATUS + 12'd2, previous);
       reg_write_word(ADDR_LANE_STATUS + 12'd2, 32'hFFFF_FFFF);
       expect_read(ADDR_LANE_STATUS + 12'd2, previous, 32'hFFFF_FFFF, "regs: LANE_STATUS after a write");
@@ -2150,7 +2279,8 @@ module cmux_tb;
       check_status("regs, after unmapped writes");
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after unmapped writes");
       for (int i = 0; i < LANES; i++) begin
-        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'h0, 32'hFFFF_FFFC, "regs: LANE_CONFIG after unmapped writes");
+        expect_read(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i + 3) << 8), 32'hFFFF_FFFF,
+                    "regs: LANE_CONFIG after unmapped writes");
       end
       expect_read(ADDR_MAP + 12'd1, map_words[1], 32'hFFFF_FFFF, "regs: MAP_ENTRY 1 after unmapped writes");
       expect_read(ADDR_MAP + 12'd3, map_words[3], 32'hFFFF_FFFF, "regs: MAP_ENTRY 3 after unmapped writes");
@@ -2158,28 +2288,28 @@ module cmux_tb;
       check_status("regs, SWAP written with bit 0 clear");
 
       // Traffic with lanes 3 and 4 out of the table
-      begin
-        longint strobe_at;
-        strobe_at = strobe_time_after(now_fs() + 6 * frame_fs + 400 * core_fs);
-        plan_lanes(strobe_at, 1'b0);
-        configure_lanes();
-        check_lane_starts("regs");
-        program_table(t);
-        request_swap("regs");
-        check_status("regs, swapped");
-        send_strobe(strobe_at, "first");
-      end
+      strobe_at = strobe_time_after(now_fs() + 6 * frame_fs + 400 * core_fs);
+      plan_lanes(strobe_at, 1'b0);
+      configure_lanes();
+      check_lane_starts("regs");
+      program_table(t);
+      request_swap("regs");
+      check_status("regs, swapped");
+      send_strobe(strobe_at, "first");
 
-      // Realign request reads back end_fs a strobe takes it
+      // Realign request reads back until a strobe takes it
       wait_frame(1);
       reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
       realign_pending = 1'b1;
       expect_read(ADDR_CONTROL, 32'(master_lane) | 32'h100, 32'hFFFF_FFFF, "regs: realign pending");
       check_status("regs, realign pending");
+      reg_write_word(ADDR_CONTROL, 32'(master_lane));
+      expect_read(ADDR_CONTROL, 32'(master_lane) | 32'h100, 32'hFFFF_FFFF, "regs: writing 0 leaves the realign pending");
       lead_shift = 5;
       send_strobe(align_strobe_fs + 5 * frame_fs, "realign");
       wait_frame(2);
       expect_read(ADDR_CONTROL, 32'(master_lane), 32'hFFFF_FFFF, "regs: realign taken");
+      read_alarms("regs, after the realignment");
       wait_frame(7);
       check_status("regs, running");
       check_frame_register("regs, frame 7");
@@ -2200,8 +2330,8 @@ module cmux_tb;
       clear_alarms(32'h200);
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: RW1C of the strobe bit");
 
-      // Lane alarm held while in reset, then sticky end_fs cleared
-      lane_reset_n[3] = 1'b0;
+      // Lane alarm held while in reset, then sticky until cleared
+      set_pin(PIN_LANE_RESET, 3, 1'b0);
       open_disruption(3, 1'b0);
       lane_hold[3] = 1'b1;
       require_alarm(3, now_fs() + 12 * core_fs);
@@ -2210,7 +2340,7 @@ module cmux_tb;
       require_alarm(3, now_fs());
       expect_read(ADDR_ALARM, 32'h8, 32'hFFFF_FFFF, "regs: lane alarm held during the lane reset");
       expect_read(ADDR_LANE_STATUS + 12'd3, 32'h4, 32'h7, "regs: LANE_STATUS 3 in reset");
-      lane_reset_n[3] = 1'b1;
+      set_pin(PIN_LANE_RESET, 3, 1'b1);
       close_disruption(3, now_fs() + 2 * lane_period_fs(3), 1'b0);
       lane_hold[3] = 1'b0;
       allow_alarm(3, now_fs() + 300 * core_fs);
@@ -2224,7 +2354,7 @@ module cmux_tb;
         stop_lane_clock(4, 60);
         begin
           wait_cycles(300);
-          expect_read(ADDR_LANE_STATUS + 12'd4, 32'h2, 32'h3, "regs: LANE_STATUS 4 dead");
+          expect_read(ADDR_LANE_STATUS + 12'd4, 32'h6, 32'h7, "regs: LANE_STATUS 4 dead");
         end
       join
       wait_cycles(300);
@@ -2235,11 +2365,11 @@ module cmux_tb;
       // Swap pending: the shadow write is held, and a core reset lets it through
       reg_write_word(ADDR_SWAP, 32'h1);
       swap_pending = 1'b1;
-      swap_frame = HYPERFRAME;
       expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "regs: swap pending");
       check_status("regs, swap pending");
       held = entry_word(1'b1, 2, 300, 12, 4000);
       reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
+      reset_at = 0;
       fork
         begin
           wait_cycles(400);
@@ -2249,17 +2379,18 @@ module cmux_tb;
         end
       join_none
       reg_access(1'b1, ADDR_MAP + 12'd7, held[31:0], v, 1000);
-      if (last_ack_fs < reset_at + 20 * core_fs) begin
+      if (reset_at == 0 || last_ack_fs < reset_at + 20 * core_fs) begin
         fail("regs: the held shadow write was acknowledged while the swap was pending");
       end
       expect_read(ADDR_MAP + 12'd7, held[31:0], 32'hFFFF_FFFF, "regs: held write done after the core reset");
       check_status("regs, after the core reset");
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after the core reset");
+      expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "regs: CONTROL after the core reset");
     endtask
 
     // Watchdog
     task watchdog(longint limit_fs);
-        wait_until(limit_fs);
+      wait_until(limit_fs);
       fail($sformatf("watchdog: %s did not finish within %0d us", test_name, limit_fs / 1000000000));
       $display("BENCH FAIL");
       $finish;
@@ -2306,9 +2437,8 @@ module cmux_tb;
     endfunction
 
 
-    // Run one test
-    task main();
-      longint limit;
+    // Settings of the run, before any clock starts
+    function void setup();
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
       end
@@ -2334,10 +2464,6 @@ module cmux_tb;
         alarm_last_clear[b] = 0;
       end
       for (int i = 0; i < LANES; i++) begin
-        lane_clock[i] = 1'b0;
-        lane_data[i] = 16'd0;
-        lane_flag[i] = 1'b0;
-        lane_reset_n[i] = 1'b0;
         lane_enabled[i] = 1'b0;
         lane_stopped[i] = 1'b0;
         lane_hold[i] = 1'b0;
@@ -2348,29 +2474,23 @@ module cmux_tb;
         lane_phase_fs[i] = 0;
       end
       $display("%s %s: seed %0d, core period %0d fs, tx period %0d fs", stamp(), test_name, seed, core_fs, tx_fs);
+    endfunction
 
+    // Run one test
+    task run();
+      longint limit;
       case (test_name)
         "workload": limit = 340;
-        "swap": limit = 340;
-        "resets": limit = 320;
+        "swap": limit = 560;
+        "resets": limit = 560;
         "hyperframe": limit = 560;
-        default: limit = 120;
+        "strobe": limit = 600;
+        "regs": limit = 120;
+        default: limit = 320;
       endcase
       fork
         watchdog(limit * frame_fs);
-        run_core_clock();
-        run_tx_clock();
       join_none
-
-      // Lanes need their settings before their clocks start
-      case (test_name)
-        "workload", "dense_24", "late_tail", "swap", "resets", "option3", "hyperframe", "page_valid", "strobe", "regs": ;
-        default: begin
-          fail({"unknown test ", test_name});
-          $display("BENCH FAIL");
-          $finish;
-        end
-      endcase
       case (test_name)
         "workload": test_workload();
         "dense_24": test_dense_24();
@@ -2382,14 +2502,18 @@ module cmux_tb;
         "page_valid": test_page_valid();
         "strobe": test_strobe();
         "regs": test_regs();
-        default: ;
+        default: begin
+          fail({"unknown test ", test_name});
+          $display("BENCH FAIL");
+          $finish;
+        end
       endcase
 
       // Let the last frames reach the output
       wait_until(now_fs() + 2 * frame_fs);
       model_report();
       note($sformatf("%0d output frames checked, %0d register accesses", frames_checked, access_count));
-      if (frames_checked == 0) begin
+      if (frames_checked == 0 && test_name != "regs") begin
         fail("no output frame was checked");
       end
       if (error_count == 0) begin
@@ -2416,19 +2540,167 @@ module cmux_tb;
     bench.check_pins();
   end
 
-  // Lanes take their settings at time zero and start a moment later
-  initial begin
-    #(1 * 1fs);
-    for (int i = 0; i < LANES; i++) begin
-      automatic int lane = i;
-      fork
-        bench.run_lane(lane);
-      join_none
+  // Design inputs are driven from here only
+  function automatic longint time_fs();
+    return longint'($realtime / 1fs);
+  endfunction
+
+  task automatic wait_fs(longint t);
+    if (t > time_fs()) begin
+      #((t - time_fs()) * 1fs);
     end
-  end
+  endtask
+
+  // Apply the bench's pin changes at their times, looking one core cycle ahead
+  task automatic apply_pins();
+    int n;
+    bit [5:0] resets;
+    forever begin
+      @(negedge core_clk);
+      forever begin
+        n = -1;
+        foreach (pin_queue[m]) begin
+          if (pin_queue[m].t <= time_fs() + core_fs && (n < 0 || pin_queue[m].t < pin_queue[n].t)) begin
+            n = m;
+          end
+        end
+        if (n < 0) begin
+          break;
+        end
+        wait_fs(pin_queue[n].t);
+        case (pin_queue[n].pin)
+          PIN_CORE_RESET: core_rst_n = pin_queue[n].value;
+          PIN_TX_RESET: tx_rst_n = pin_queue[n].value;
+          PIN_STROBE: tx_frame_strobe = pin_queue[n].value;
+          default: begin
+            resets = rx_rst_n;
+            resets[pin_queue[n].index] = pin_queue[n].value;
+            rx_rst_n = resets;
+          end
+        endcase
+        pin_queue.delete(n);
+      end
+    end
+  endtask
+
+  // Lane clock and DDR data; data changes on the first core falling edge 0.4 ns or more after each
+  // lane edge, which leaves at least 0.4 ns of hold and 0.7 ns of setup at option 7 and shares the
+  // core's time steps
+  task automatic drive_lane(int i);
+    longint k;
+    longint change;
+    bit [16:0] word;
+    bit [5:0] clocks;
+    bit [5:0] starts;
+    bit [95:0] data;
+    k = 0;
+    #(1 * 1fs);
+    forever begin
+      wait_fs(bench.lane_edge_fs(i, k));
+      lane_edge_now[i] = k;
+      clocks = rx_clk;
+      clocks[i] = !lane_stopped[i] && (k % 2 == 0);
+      rx_clk = clocks;
+      change = bench.lane_edge_fs(i, k) + 400000;
+      change = ((change + core_fs - 1) / core_fs) * core_fs;
+      wait_fs(change);
+      word = bench.lane_word(i, k + 1);
+      data = rx_data;
+      data[16 * i +: 16] = word[15:0];
+      rx_data = data;
+      starts = rx_start;
+      starts[i] = word[16];
+      rx_start = starts;
+      k++;
+    end
+  endtask
+
+  // Four-phase register access
+  // reg_ack must rise within 16 core cycles of reg_req and fall within 4 of its fall, except for a
+  // held shadow write (port_bound) and across a core reset.
+  task automatic drive_port();
+    int n;
+    int limit;
+    longint reset_before;
+    forever begin
+      @(negedge core_clk);
+      if (!port_go) begin
+        continue;
+      end
+      port_go = 1'b0;
+      wait_fs(time_fs() + port_delay_fs);
+      reg_write = port_write;
+      reg_addr = port_addr;
+      reg_wdata = port_wdata;
+      wait_fs(time_fs() + 300000);
+      reg_req = 1'b1;
+      last_request_fs = time_fs();
+      reset_before = last_core_reset_fs;
+      limit = (port_bound > 0) ? port_bound : ACK_RISE_CYCLES + 1;
+      n = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge core_clk);
+        n++;
+        if (core_in_reset || last_core_reset_fs != reset_before) begin
+          n = 0;
+          reset_before = last_core_reset_fs;
+          if (limit < 200) begin
+            limit = 200;
+          end
+        end
+        if (n > limit) begin
+          bench.fail($sformatf("no reg_ack within %0d core cycles (%s 0x%03h)", limit, port_write ? string'("write") : string'("read"),
+                               port_addr));
+          break;
+        end
+      end
+      last_ack_fs = time_fs();
+      port_rdata = reg_rdata;
+      if ($isunknown(reg_rdata)) begin
+        bench.fail($sformatf("reg_rdata unknown on access to 0x%03h", port_addr));
+      end else if (port_write && reg_rdata != 32'd0 && reg_ack === 1'b1) begin
+        bench.fail($sformatf("reg_rdata 0x%08h after a write to 0x%03h, expected zero", reg_rdata, port_addr));
+      end
+      wait_fs(time_fs() + 200000);
+      reg_req = 1'b0;
+      n = 0;
+      while (reg_ack !== 1'b0) begin
+        @(negedge core_clk);
+        n++;
+        if (n > ACK_FALL_CYCLES + 1 && !core_in_reset) begin
+          bench.fail($sformatf("reg_ack still high %0d core cycles after the request fell (0x%03h)", n, port_addr));
+          break;
+        end
+      end
+      access_count++;
+      port_done = 1'b1;
+    end
+  endtask
 
   initial begin
-    bench.main();
+    bench.setup();
+    fork
+      forever begin
+        #((12 * u_fs) * 1fs);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(tx_phase_fs * 1fs);
+        forever begin
+          tx_clk = ~tx_clk;
+          #((35 * u_fs) * 1fs);
+        end
+      end
+      drive_lane(0);
+      drive_lane(1);
+      drive_lane(2);
+      drive_lane(3);
+      drive_lane(4);
+      drive_lane(5);
+      apply_pins();
+      drive_port();
+      bench.run();
+    join_none
   end
 
 endmodule
