@@ -86,8 +86,8 @@ package cmux_tables_pkg;
           break;
         end
         start = low + r.range(0, (high - low) / 8);
-        next_high = (n + 1 < count) ? window_limit(n + 1, count) : OUT_IQ_BITS - 1;
-        longest = next_high + 1 - start;
+        next_high = (n + 1 < count) ? window_limit(n + 1, count) : OUT_IQ_BITS;
+        longest = next_high - start;
         if (longest > 64) begin
           longest = 64;
         end
@@ -113,6 +113,9 @@ package cmux_tables_pkg;
         return t;
       end
     end
+    t.valid = 0;
+    t.well_formed = 0;
+    t.problem = $sformatf("no valid table of %0d entries found", count);
     return t;
   endfunction
 
@@ -1773,8 +1776,8 @@ module cmux_tb;
       b = random_table("workload_b", 240, option, 6'b111111, rng);
       report_table(a);
       report_table(b);
-      if (!a.valid || !b.valid) begin
-        fail("workload tables are not valid");
+      if (!a.valid || !b.valid || a.count != ISSUE_SLOTS || b.count != ISSUE_SLOTS) begin
+        fail("workload tables are not 240 valid entries");
       end
       bring_up(a);
       wait_frame(14);
@@ -1910,6 +1913,9 @@ module cmux_tb;
       set_lanes(option, fall, lead, 1);
       t = random_table("resets", 120, option, 6'b111111, rng);
       report_table(t);
+      if (!t.valid || t.count != 120) begin
+        fail("resets table is not 120 valid entries");
+      end
       bring_up(t);
       wait_frame(9);
       clear_alarms(ALARM_BITS);
@@ -2032,6 +2038,9 @@ module cmux_tb;
       t = random_table("hyperframe", 160, option, 6'b111111, rng);
       late = late_table(option, rng);
       report_table(t);
+      if (!t.valid || t.count != 160) begin
+        fail("hyperframe table is not 160 valid entries");
+      end
       report_table(late);
       if (!late.well_formed || late.dropped_count != 5) begin
         fail($sformatf("late table should drop 5 entries, drops %0d", late.dropped_count));
@@ -2361,6 +2370,28 @@ module cmux_tb;
       expect_read(ADDR_LANE_STATUS + 12'd4, 32'h1, 32'h7, "regs: LANE_STATUS 4 up again");
       clear_alarms(32'h10);
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: dead-lane alarm cleared");
+
+      // Lead below D: lane 2 raises its alarm with every frame, and stops once D is back
+      reg_write_word(ADDR_LANE_CONFIG + 12'd2, 32'(lane_option[2]) | 32'h10 | (32'(lane_lead[2] + lead_shift + 1) << 8));
+      require_alarm(2, now_fs() + 2 * frame_fs);
+      wait_cycles(3 * FRAME_CYCLES);
+      expect_read(ADDR_ALARM, 32'h4, 32'hFFFF_FFFF, "regs: lead alarm with D above the lead");
+      reg_write_word(ADDR_LANE_CONFIG + 12'd2, 32'(lane_option[2]) | 32'h10 | (32'(lane_delay[2]) << 8));
+      allow_alarm(2, now_fs() + frame_fs);
+      wait_cycles(FRAME_CYCLES);
+      clear_alarms(32'h4);
+      wait_cycles(2 * FRAME_CYCLES);
+      expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: lead alarm gone with D back");
+
+      // Entries that name a disabled lane read stuffing and raise its alarm
+      reg_write_word(ADDR_LANE_CONFIG + 12'd5, 32'(lane_option[5]) | (32'(lane_delay[5]) << 8));
+      lane_enabled[5] = 1'b0;
+      open_disruption(5, 1'b1);
+      allow_alarm(5, now_fs() + 2 * frame_fs);
+      require_alarm(5, now_fs() + frame_fs + 40 * core_fs);
+      wait_cycles(2 * FRAME_CYCLES);
+      expect_read(ADDR_ALARM, 32'h20, 32'hFFFF_FFFF, "regs: entries of a disabled lane");
+      expect_read(ADDR_LANE_STATUS + 12'd5, 32'h0, 32'h1, "regs: disabled lane not up");
 
       // Swap pending: the shadow write is held, and a core reset lets it through
       reg_write_word(ADDR_SWAP, 32'h1);
