@@ -313,8 +313,9 @@ module cmux_tb;
   // Strobe to timer start, estimated: tx capture and toggle, synchroniser, load
   localparam int STROBE_TO_TIMER = 10;
 
-  // tx_start is launched 16 tx edges after the edge that samples the strobe, and the first one after an
-  // alignment a hyperframe later. Counted here from the strobe's own tx cycle, that is 17 cycles.
+  // tx_start is launched 16 tx edges after the edge that samples the strobe (READ_START of 14 and two
+  // tx stages), and the first one after an alignment a hyperframe later. Counted here from the
+  // strobe's own tx cycle, that is 17 cycles.
   localparam int TRANSIT_TX = 17;
   localparam int FIRST_START_HYPERFRAMES = 1;
   localparam int FIRST_VISIBLE = FIRST_START_HYPERFRAMES * HYPERFRAME;
@@ -1737,20 +1738,25 @@ module cmux_tb;
     endtask
 
     // Model figures, printed once per run
+    // The documented READ_START of 14 tx cycles must leave the 12-cycle write-to-read margin for a
+    // strobe path of up to 5 core cycles, which is what the RTL's tx stage states.
     task model_report();
       int at;
       int live;
-      int read_start;
+      real margin;
       live = max_live_words(at);
-      read_start = read_start_for(12.0, 2.5);
+      margin = min_read_margin(TRANSIT_TX - 3, 5.0);
       if (emission_mismatches() != 0) begin
         fail($sformatf("model: %0d emission cycles differ from the listed schedule", emission_mismatches()));
       end
       if (live > 8) begin
         fail($sformatf("model: %0d live merge-window words, more than 8", live));
       end
-      note($sformatf("model: emission schedule matches, at most %0d live words (cycle %0d), read start %0d tx cycles, peak FIFO level %0d",
-                     live, at, read_start, peak_fifo_level(read_start, 2.5)));
+      if (margin < 12.0 || read_start_for(12.0, 5.0) != TRANSIT_TX - 3) begin
+        fail($sformatf("model: read start %0d leaves %0.2f core cycles of margin", TRANSIT_TX - 3, margin));
+      end
+      note($sformatf("model: emission schedule matches, at most %0d live words (cycle %0d), read start %0d tx cycles with %0.2f cycles of margin, peak FIFO level %0d",
+                     live, at, TRANSIT_TX - 3, margin, peak_fifo_level(TRANSIT_TX - 3, 5.0)));
     endtask
 
     function void report_table(cmux_table t);
@@ -2372,6 +2378,7 @@ module cmux_tb;
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: dead-lane alarm cleared");
 
       // Lead below D: lane 2 raises its alarm with every frame, and stops once D is back
+      allow_alarm(2, now_fs() + frame_fs);
       reg_write_word(ADDR_LANE_CONFIG + 12'd2, 32'(lane_option[2]) | 32'h10 | (32'(lane_lead[2] + lead_shift + 1) << 8));
       require_alarm(2, now_fs() + 2 * frame_fs);
       wait_cycles(3 * FRAME_CYCLES);
@@ -2384,10 +2391,10 @@ module cmux_tb;
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: lead alarm gone with D back");
 
       // Entries that name a disabled lane read stuffing and raise its alarm
+      allow_alarm(5, now_fs() + 2 * frame_fs);
       reg_write_word(ADDR_LANE_CONFIG + 12'd5, 32'(lane_option[5]) | (32'(lane_delay[5]) << 8));
       lane_enabled[5] = 1'b0;
       open_disruption(5, 1'b1);
-      allow_alarm(5, now_fs() + 2 * frame_fs);
       require_alarm(5, now_fs() + frame_fs + 40 * core_fs);
       wait_cycles(2 * FRAME_CYCLES);
       expect_read(ADDR_ALARM, 32'h20, 32'hFFFF_FFFF, "regs: entries of a disabled lane");
