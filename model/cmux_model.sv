@@ -57,10 +57,6 @@ package cmux_model_pkg;
     return (cw_bits(option) + iq_bits(option)) / 16;
   endfunction
 
-  function automatic int rx_cycles_per_frame(int option);
-    return frame_halfwords(option) / 2;
-  endfunction
-
   // Issue slots and emission
   function automatic int slot_cycle(int n);
     int pos;

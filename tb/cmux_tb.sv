@@ -327,7 +327,7 @@ module cmux_tb;
   localparam longint OPEN = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   typedef enum int {FS_VALID, FS_NOT_READY, FS_UNKNOWN} frame_state_t;
-  typedef enum int {MON_OFF, MON_QUIET, MON_WAIT, MON_BLIND, MON_RUN} monitor_mode_t;
+  typedef enum int {MON_OFF, MON_QUIET, MON_WAIT, MON_RUN} monitor_mode_t;
 
   typedef struct {
     longint k_switch;
@@ -339,7 +339,6 @@ module cmux_tb;
     int lane;
     longint a;
     longint b;
-    bit core;
     bit tight;
   } disruption_t;
 
@@ -572,9 +571,6 @@ module cmux_tb;
       return a - floor_div(a, b) * b;
     endfunction
 
-
-
-
     // Lane timing
     function longint lane_edge_fs(int i, longint k);
       return lane_phase_fs[i] + k * lane_half_fs[i];
@@ -617,9 +613,6 @@ module cmux_tb;
       return longint'(lane_epochs[i][e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
     endfunction
 
-
-
-
     // Half word and start flag of lane edge k
     function bit [16:0] lane_word(int i, longint k);
       int e;
@@ -656,14 +649,12 @@ module cmux_tb;
       wait_until(t + 1000);
     endtask
 
-
     // Disruptions of the lanes
-    function void open_disruption(int i, bit core);
+    function void open_disruption(int i);
       disruption_t d;
       d.lane = i;
       d.a = now_fs();
       d.b = OPEN;
-      d.core = core;
       d.tight = 1'b0;
       disruptions.push_back(d);
     endfunction
@@ -1195,7 +1186,6 @@ module cmux_tb;
       tx_reading = 1'b0;
     endfunction
 
-
     // Register access through the port driver
     task reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                     output bit [31:0] rdata, input int bound);
@@ -1441,17 +1431,13 @@ module cmux_tb;
       wait_until(t0_fs + k * frame_fs);
     endtask
 
-    function longint frame_now();
-      return floor_div(now_fs() - t0_fs, frame_fs);
-    endfunction
-
     // Resets
     // Every reset pin starts low: release the lanes, then tx, then the core
     task power_on();
       core_in_reset = 1'b1;
       tx_in_reset = 1'b1;
       for (int i = 0; i < LANES; i++) begin
-        open_disruption(i, 1'b1);
+        open_disruption(i);
       end
       wait_until(8 * tx_fs);
       monitor_quiet(0);
@@ -1491,7 +1477,7 @@ module cmux_tb;
         close_disruption(i, now_fs(), 1'b0);
         lane_enabled[i] = 1'b0;
         lane_hold[i] = 1'b0;
-        open_disruption(i, 1'b1);
+        open_disruption(i);
       end
     endtask
 
@@ -1537,7 +1523,7 @@ module cmux_tb;
       pin_at(PIN_LANE_RESET, i, 1'b1, t_release);
       wait_until(t_assert + 1000);
       note($sformatf("lane %0d reset%s", i, tight ? string'(", released just before its rx_start") : string'("")));
-      open_disruption(i, 1'b0);
+      open_disruption(i);
       lane_hold[i] = 1'b1;
       if (lane_enabled[i]) begin
         require_alarm(i, now_fs() + 12 * core_fs);
@@ -1563,7 +1549,7 @@ module cmux_tb;
       wait_until(lane_edge_fs(i, k) - 100000);
       note($sformatf("lane %0d clock stopped for %0d periods", i, periods));
       lane_stopped[i] = 1'b1;
-      open_disruption(i, 1'b0);
+      open_disruption(i);
       lane_hold[i] = 1'b1;
       if (lane_enabled[i]) begin
         require_alarm(i, lane_edge_fs(i, k) + 90 * core_fs);
@@ -2201,7 +2187,7 @@ module cmux_tb;
       // Access held across the power-on reset
       core_in_reset = 1'b1;
       for (int i = 0; i < LANES; i++) begin
-        open_disruption(i, 1'b1);
+        open_disruption(i);
       end
       wait_until(8 * tx_fs);
       monitor_quiet(0);
@@ -2347,7 +2333,7 @@ module cmux_tb;
 
       // Lane alarm held while in reset, then sticky until cleared
       set_pin(PIN_LANE_RESET, 3, 1'b0);
-      open_disruption(3, 1'b0);
+      open_disruption(3);
       lane_hold[3] = 1'b1;
       require_alarm(3, now_fs() + 12 * core_fs);
       wait_cycles(40);
@@ -2394,7 +2380,7 @@ module cmux_tb;
       allow_alarm(5, now_fs() + 2 * frame_fs);
       reg_write_word(ADDR_LANE_CONFIG + 12'd5, 32'(lane_option[5]) | (32'(lane_delay[5]) << 8));
       lane_enabled[5] = 1'b0;
-      open_disruption(5, 1'b1);
+      open_disruption(5);
       require_alarm(5, now_fs() + frame_fs + 40 * core_fs);
       wait_cycles(2 * FRAME_CYCLES);
       expect_read(ADDR_ALARM, 32'h20, 32'hFFFF_FFFF, "regs: entries of a disabled lane");
@@ -2434,7 +2420,6 @@ module cmux_tb;
       $finish;
     endtask
 
-
     // Pin checks on the core clock
     function void check_pins();
       if (core_rst_n === 1'b0) begin
@@ -2473,7 +2458,6 @@ module cmux_tb;
       end
       ack_seen = (reg_ack === 1'b1);
     endfunction
-
 
     // Settings of the run, before any clock starts
     function void setup();
