@@ -423,7 +423,7 @@ ALARM (0x004)
      - tx_fifo_error
      - RW1C
      - 0
-     - The output FIFO overflowed or underflowed. A realignment that reloads the timer sets it once.
+     - The output FIFO overflowed or underflowed. A realignment does not set it.
 
 Every bit is sticky until you write 1 to it. lane_alarm[i] follows bit i. The lead alarm counts only while
 the timer runs. The table-late alarm and the alarm for a frame that was not ready are masked while

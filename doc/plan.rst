@@ -298,7 +298,7 @@ The 384-bit control word is sent as six words, word 0 (bits 63:0) first.
    * - 383:128
      - Zero
    * - 7:0 when X = 0
-     - 0xBC, the hyperframe sync byte (K28.5), in place of the master's byte
+     - 0x50, the hyperframe sync byte of a 64B/66B link, in place of the master's byte
    * - 7:0 when X = 64
      - Z
    * - 7:0 when X = 128
@@ -407,12 +407,13 @@ that is not in place sets the strobe-moved alarm and leaves the timer alone.
 To realign, you set CONTROL.realign. The next strobe then clears the request and raises no alarm. If it is
 in place the timer runs on. If not, the timer is reloaded as by the first strobe (BFN included), and the tx
 frame counter takes the same strobe. The framer then stops the stream and starts it again after one complete
-hyperframe of the new alignment, as after the first strobe. The tx side sees the end of the stream as an
-underflow, so the tx FIFO error alarm is set once, and the transit delay afterwards is the same as before.
+hyperframe of the new alignment, as after the first strobe. The tx side stops reading at the load of its
+frame counter, before the output FIFO runs empty, so a realignment sets no alarm. The transit delay
+afterwards is the same as before.
 
 A reset of one side never makes a strobe. The core's edge detector is loaded from the synchronised toggle
-while core reset is asserted, while the tx side is in reset as seen in the core, and until the synchroniser
-has settled after either reset. A strobe that is already high when the tx side leaves reset is not a rising
+while core reset is asserted and while the tx side is in reset as seen in the core. A strobe in the first
+tx cycle after either reset ends is taken. A strobe that is already high when the tx side leaves reset is not a rising
 edge. A strobe that arrives while the tx side is in reset is ignored.
 
 Page swap and page-valid flag

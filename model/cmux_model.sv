@@ -278,7 +278,7 @@ package cmux_model_pkg;
     bit [383:0] cw;
     cw = {256'd0, master};
     case (x)
-      0: cw[7:0] = 8'hBC;
+      0: cw[7:0] = 8'h50;
       64: cw[7:0] = z[7:0];
       128: cw[7:0] = bfn[7:0];
       192: cw[7:0] = {4'd0, bfn[11:8]};

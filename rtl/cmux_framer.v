@@ -155,7 +155,8 @@ module cmux_framer (
     end
 
     // Build the control word
-    wire [7:0] sync_byte = (frame_x == 8'd0)   ? 8'hBC :
+    // Option 10 is 64B/66B coded, so the hyperframe sync byte is 50h and not K28.5.
+    wire [7:0] sync_byte = (frame_x == 8'd0)   ? 8'h50 :
                            (frame_x == 8'd64)  ? frame_z :
                            (frame_x == 8'd128) ? bfn[7:0] :
                            (frame_x == 8'd192) ? {4'd0, bfn[11:8]} :

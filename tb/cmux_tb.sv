@@ -870,12 +870,50 @@ module cmux_tb;
       end
       writes.sort() with (item.t);
       for (int n = writes.size() - 1; n >= 0; n--) begin
+
+        // A master that was absent or down after the write has cleared the entry
+        if (master_absent(writes[n].t + margin, t_read - margin)) begin
+          break;
+        end
         found.push_back(writes[n].value);
-        if (writes[n].sure) begin
+        if (writes[n].sure && !master_absent(writes[n].t - margin, t_read + margin)) begin
           return;
         end
       end
       found.push_back(128'd0);
+    endfunction
+
+    // Whether the master was no lane, or a lane that was down, at some time in [t0, t1]
+    function bit master_absent(longint t0, longint t1);
+      longint a;
+      int m;
+      if (t1 < t0) begin
+        return 1'b0;
+      end
+      a = t0;
+      m = master_at(t0);
+      foreach (master_changes[n]) begin
+        if (master_changes[n].t > t0 && master_changes[n].t <= t1) begin
+          if (lane_absent_in(m, a, master_changes[n].t)) begin
+            return 1'b1;
+          end
+          a = master_changes[n].t;
+          m = master_changes[n].lane;
+        end
+      end
+      return lane_absent_in(m, a, t1);
+    endfunction
+
+    function bit lane_absent_in(int m, longint a, longint b);
+      if (m >= LANES) begin
+        return 1'b1;
+      end
+      foreach (disruptions[n]) begin
+        if (disruptions[n].lane == m && disruptions[n].a <= b && disruptions[n].b >= a) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // Table and page state of output frame k of the current alignment
@@ -1405,13 +1443,8 @@ module cmux_tb;
       if (armed) begin
         if (timer_expected) begin
 
-          // A realignment reloads the timer without the strobe alarm and flushes the output FIFO,
-          // which sets the FIFO error once while tx reads
-          if (tx_reading) begin
-            require_alarm(ALARM_FIFO_ERROR, t + 60 * core_fs);
-          end else begin
-            allow_alarm(ALARM_FIFO_ERROR, t + 100 * core_fs);
-          end
+          // A realignment reloads the timer without the strobe alarm; tx stops at the counter
+          // load before the output FIFO runs empty, so no FIFO error is allowed
           start_alignment(t, n_s, 1'b1);
         end else begin
           start_alignment(t, n_s, 1'b0);
