@@ -18,12 +18,17 @@ export FLOW_BUILD_DIR := $(FLOW_DIR)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 .PHONY: floorplan pdn scan place-global place check-floorplan check-floorplan-bad layout-picture FORCE
+.PHONY: cts route eco finish views clock-report clock-report-bad signoff
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 scan: $(FLOW_DIR)/4_scan.odb
 place-global: $(FLOW_DIR)/5_gplace.odb
 place: $(FLOW_DIR)/6_place.odb runs/layout_place.png
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
+finish: $(FLOW_DIR)/final.gds runs/layout_final.png
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage reruns on new
@@ -73,11 +78,90 @@ $(FLOW_DIR)/6_place.stamp: $(FLOW_COMMON) flow/place_detail.tcl $(FLOW_SDC_SOURC
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.stamp
 	$(call run_stage,flow/place_detail.tcl)
 
+$(FLOW_DIR)/7_cts.stamp: $(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/6_place.stamp $(FLOW_DIR)/6_place.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.stamp
+	$(call run_stage,flow/cts.tcl)
+
+$(FLOW_DIR)/8_route.stamp: $(FLOW_COMMON) flow/route.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/7_cts.stamp $(FLOW_DIR)/7_cts.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp
+	$(call run_stage,flow/route.tcl)
+
+$(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/8_route.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp
+	$(call run_stage,flow/eco.tcl)
+
+$(FLOW_DIR)/final.stamp: $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/9_eco.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
+	$(call run_stage,flow/finish.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
+	@test -s $@
+
+# Hand-off views: the SDC and LEF once, then Liberty and SPEF in one session a corner
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEWS := $(VIEW_DIR)/cmux.lef $(VIEW_DIR)/cmux.sdc $(VIEW_DIR)/cmux.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(corner).lib $(VIEW_DIR)/cmux_$(corner).spef)
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/cmux.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC_SOURCES) $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	VIEW_CORNER=abstract $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/abstract.log
+
+$(VIEW_DIR)/cmux.sdc $(VIEW_DIR)/cmux.v: $(VIEW_DIR)/cmux.lef
+	@test -s $@
+
+$(VIEW_DIR)/cmux_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux.sdc $(FLOW_DIR)/final.gds
+	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/$*.log
+
+$(VIEW_DIR)/cmux_%.spef: $(VIEW_DIR)/cmux_%.lib
+	@test -s $@
+
+# Lane and clock tree report, at the slow and fast corners
+clock-report: $(FLOW_DIR)/final.gds
+	$(PNR) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report.log
+
+# The report must reject a tighter limit than the layout meets
+clock-report-bad: $(FLOW_DIR)/final.gds
+	@echo "running the clock report with a capture spread limit of 1 ps, which must fail"
+	@if CLOCK_REPORT_LIMITS="capture_spread 1" $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_bad.log 2>&1; then \
+		echo "the clock report passed a limit that the layout misses"; exit 1; \
+	else \
+		grep -E "^FAIL" $(FLOW_DIR)/clock_report_bad.log; echo "the clock report failed the tight limit, as it must"; \
+	fi
+
+# Sign-off: rebuild from a clean checkout to GDS, then the command and the project's own scripts
+SIGNOFF_OUT ?= build/signoff/cmux
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	@status=0; \
+	$(MAKE) finish views || status=1; \
+	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
+
 # Layout picture
 runs/layout_place.png: scripts/layout_picture.tcl $(FLOW_DIR)/6_place.odb
 	@mkdir -p runs
 	PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit $< 2>&1 | tee $(FLOW_DIR)/layout_picture.log
+	@test -s $@
+
+runs/layout_final.png: scripts/layout_picture.tcl $(FLOW_DIR)/final.gds
+	@mkdir -p runs
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit $< 2>&1 | tee $(FLOW_DIR)/layout_picture_final.log
 	@test -s $@
 
 layout-picture: runs/layout_place.png

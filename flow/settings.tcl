@@ -148,3 +148,86 @@ set GRT_LAYER_ADJUSTMENT 0.25
 set CHECK_MAX_UTILIZATION 65
 set LANE_BAND_MAX_DENSITY 70
 set CAPTURE_MAX_DISTANCE 5.0
+
+# Fast corner (FF, 0.77 V, 25 C) for hold, beside the slow one; the macros have a typical view only
+set FAST_LIB_FILES {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_FF_nldm_211120.lib.gz INVBUF_%_FF_nldm_220122.lib.gz OA_%_FF_nldm_211120.lib.gz
+                   SEQ_%_FF_nldm_220123.lib SIMPLE_%_FF_nldm_211120.lib.gz} {
+        lappend FAST_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+    }
+}
+set FAST_LIB_FILES [concat $FAST_LIB_FILES $ADDITIONAL_LIBS]
+
+# Typical corner (TT, 0.70 V, 25 C), for the hand-off views only
+set TYPICAL_LIB_FILES {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
+                   SEQ_%_TT_nldm_220123.lib SIMPLE_%_TT_nldm_211120.lib.gz} {
+        lappend TYPICAL_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+    }
+}
+set TYPICAL_LIB_FILES [concat $TYPICAL_LIB_FILES $ADDITIONAL_LIBS]
+
+# Clock trees
+# Clock wires are estimated on M5, whose resistance is near 19 ohm/um, not at the platform's 51.
+set CTS_WIRE_LAYER M5
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_GATE_MASTER ICGx4_ASAP7_75t_SL
+set CLOCK_MUX_MASTER AO22x2_ASAP7_75t_SL
+set CTS_MAX_SKEW 60
+set CTS_MAX_SLEW 55
+set CTS_CLUSTER_DIAMETER 30
+set CAPTURE_BUFFER BUFx12f_ASAP7_75t_SL
+set CAPTURE_BUFFER_OFFSET 3.5
+
+set CAPTURE_DELAY_BUFFER BUFx4_ASAP7_75t_SL
+set CAPTURE_DELAY_STEP 15
+set CAPTURE_DELAY_BUFFERS 4
+set CAPTURE_INSERTION_TARGET 125
+
+# Clock trees: SRAM branch, ahead of the registers that drive the macro inputs
+# Each row: buffer, cell, place, the buffer or root that drives it, macros that get a leaf on it.
+set SRAM_BRANCH {
+    sram_clock_root    BUFx24_ASAP7_75t_SL  {113.0 4.0}   root               {}
+    sram_clock_trunk   BUFx24_ASAP7_75t_SL  {83.0 100.0}  sram_clock_root    {}
+    sram_clock_upper   BUFx24_ASAP7_75t_SL  {83.0 176.0}  sram_clock_trunk   {u_frame_buffer[012]/u_bank_*/u_macro}
+    sram_clock_lower   BUFx24_ASAP7_75t_SL  {83.0 66.0}   sram_clock_trunk   {u_frame_buffer[345]/u_bank_*/u_macro u_map_pages/u_page*/u_macro}
+    sram_clock_control BUFx12f_ASAP7_75t_SL {150.0 90.0}  sram_clock_trunk   {u_framer/u_cm_buffer/u_macro}
+}
+set SRAM_LEAF_BUFFER BUFx12f_ASAP7_75t_SL
+set SRAM_LEAF_OFFSET 3.0
+set SRAM_LEAD_FAST 50
+set SRAM_LEAD_BUFFER BUFx8_ASAP7_75t_SL
+set SRAM_LEAD_STEP 21
+set CORE_INSERTION_BUDGET 330
+set GATE_PULL_MARGIN 25
+
+# Repair after the tree
+set HOLD_SLACK_MARGIN 5
+set CTS_SETUP_MARGIN 0
+
+# Routing
+# Detailed routing starts only when global routing leaves timing this close to met.
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+set ROUTE_SETUP_MARGIN 0
+set ROUTE_MIN_SETUP_SLACK -25
+set ROUTE_MIN_HOLD_SLACK -10
+set DRT_END_ITERATION 64
+set NOTCH_PIN_GAP 0.096
+
+# Finish
+# Each threshold has its own fillers, as the fill must continue the implant of its neighbours.
+set FILL_CELLS {}
+foreach vt {R L SL} {
+    lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set KLAYOUT_TECH $PLATFORM_DIR/KLayout/asap7.lyt
+set GDS_FILES {}
+foreach vt {R L SL} {
+    lappend GDS_FILES $PLATFORM_DIR/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# ECO on the routed layout
+set ECO_HOLD_MARGIN 2

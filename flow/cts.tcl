@@ -1,0 +1,338 @@
+# Clock trees
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Load the slow and fast corners, macros by their typical view in both
+define_corners slow fast
+foreach lib $LIB_FILES {
+    read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+}
+read_db $BUILD_DIR/6_place.odb
+read_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+
+proc pin_center {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Add a buffer driven from net that drives the given pins, placed at x y
+proc add_clock_buffer {from_net pins name x y master} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $from_net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    return $net
+}
+
+# Early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+
+# Take the capture flops and the SRAM clock pins off the trees
+# The tree builder would balance both against the other flops. They are hung on the clock
+# roots after the tree: the capture flops on one buffer at the lane's pins, the macros on an
+# early branch of their own.
+for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+    set capture_pins($lane) {}
+    foreach pattern {rx_data_rise_q* rx_start_rise_q* rx_data_fall_q* rx_start_fall_q*} {
+        foreach inst [find_insts u_lane$lane/$pattern] {
+            set clock [$inst findITerm CLK]
+            $clock disconnect
+            lappend capture_pins($lane) $clock
+        }
+    }
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm clk] disconnect
+        lappend macros $inst
+    }
+}
+puts "[llength $macros] SRAM clock pins taken off the core tree"
+
+# Give the clock gates a stronger drive
+# An ICGx1 feeding the buffers behind it adds about 80 ps, which the free branches then wait for.
+set gate_master [$db findMaster $CLOCK_GATE_MASTER]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        lappend gates $inst
+    }
+}
+puts "[llength $gates] clock gates now $CLOCK_GATE_MASTER"
+
+# Give the clock muxes the fastest threshold, as every tree starts behind one
+set mux_master [$db findMaster $CLOCK_MUX_MASTER]
+foreach inst [find_insts *_clock_mux/u_and_or] {
+    $inst swapMaster $mux_master
+}
+detailed_placement
+
+# Build the trees
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW \
+    -max_slew $CTS_MAX_SLEW -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock the core gates one level earlier where their flops trail the tree
+# The tree builder hangs a gate on a leaf buffer, so the flops behind it trail the others by the
+# gate and its own buffers. One level up brings them back into the spread of the tree.
+proc first_sink {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            return [plain_name $inst]/CLK
+        }
+        set output [output_iterm $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+            return [first_sink [$output getNet]]
+        }
+    }
+    return ""
+}
+
+set core_flops [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered]
+set arrivals [lsort -real [lmap pin $core_flops {lindex [clock_arrival $pin slow] 0}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set pulled 0
+foreach gate $gates {
+    set sink [first_sink [[$gate findITerm GCLK] getNet]]
+    if {$sink eq "" || [get_pins $sink] ni $core_flops} {
+        continue
+    }
+    set clock [$gate findITerm CLK]
+    set leaf [driver_inst [$clock getNet]]
+    set trail [expr {[lindex [clock_arrival [get_pins $sink] slow] 0] - $median}]
+    if {$trail > $GATE_PULL_MARGIN && $leaf ne "" && [input_iterm $leaf] ne ""} {
+        set upper [[input_iterm $leaf] getNet]
+        $clock disconnect
+        $clock connect $upper
+        incr pulled
+    }
+}
+puts [format "%d core clock gates clocked one level earlier (median flop arrival %.1f ps)" $pulled $median]
+estimate_parasitics -placement
+
+# Put a buffer in front of a clock input pin, at that pin's cell
+proc insert_clock_delay {iterm master name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [[$iterm getInst] getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $output
+    $iterm connect $output
+    return [$delay findITerm A]
+}
+
+# Hang each lane's capture flops on one buffer beside its clock mux
+for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+    lassign [pin_center [$block findBTerm "rx_clk\[$lane\]"]] x y
+    set mux [lindex [find_insts u_lane$lane/u_rx_clock_mux/u_and_or] 0]
+    set net [add_clock_buffer [[output_iterm $mux] getNet] $capture_pins($lane) u_lane$lane/capture_clock_buffer \
+        [expr {$x + $CAPTURE_BUFFER_OFFSET}] $y $CAPTURE_BUFFER]
+    set capture_driver($lane) [[lindex [find_insts u_lane$lane/capture_clock_buffer] 0] findITerm A]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay each capture driver toward the lane tree, within the capture insertion limit
+# The flops behind the capture stage sit some 150 ps deeper, and every picosecond closer spares
+# hold buffers on those paths.
+for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
+    for {set added 0} {1} {incr added} {
+        set pin [get_pins [plain_name [[lindex $capture_pins($lane) 0] getInst]]/CLK]
+        set late [lindex [clock_arrival $pin slow] 1]
+        if {$late + $CAPTURE_DELAY_STEP > $CAPTURE_INSERTION_TARGET || $added == $CAPTURE_DELAY_BUFFERS} {
+            break
+        }
+        set capture_driver($lane) [insert_clock_delay $capture_driver($lane) $CAPTURE_DELAY_BUFFER \
+            u_lane$lane/capture_clock_delay$added]
+        estimate_parasitics -placement
+    }
+    puts [format "lane %d: %d capture flops behind %d delay buffers, %.1f ps at slow" $lane \
+        [llength $capture_pins($lane)] $added $late]
+}
+
+# Build the SRAM branch from the core clock mux
+# A macro clock pin loads 25 fF, so each macro gets its own leaf buffer beside the pin. Three
+# levels of strong buffers above the leaves reach every macro before the flop tree does.
+set core_mux [lindex [find_insts u_core_clock_mux/u_and_or] 0]
+set core_root [[output_iterm $core_mux] getNet]
+set branch_net(root) $core_root
+foreach {name master location parent patterns} $SRAM_BRANCH {
+    set branch_net($name) [add_clock_buffer $branch_net($parent) {} $name {*}$location $master]
+    foreach pattern $patterns {
+        foreach inst [find_insts $pattern] {
+            set clock [$inst findITerm clk]
+            lassign [$clock getAvgXY] found x y
+            add_clock_buffer $branch_net($name) [list $clock] [plain_name $inst]_clock_leaf \
+                [expr {[um $x] + $SRAM_LEAF_OFFSET}] [um $y] $SRAM_LEAF_BUFFER
+        }
+    }
+}
+foreach inst $macros {
+    if {[[$inst findITerm clk] getNet] eq "NULL"} {
+        utl::error FLW 41 "[plain_name $inst] has no place on the SRAM branch"
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Registers that drive macro inputs, whose clock the SRAM branch must lead
+set driving {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            foreach start [get_fanin -to [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]] -startpoints_only -flat] {
+                if {[string match */CLK [get_full_name $start]]} {
+                    dict set driving [get_full_name $start] 1
+                }
+            }
+        }
+    }
+}
+set driving [get_pins [dict keys $driving]]
+puts "[llength $driving] registers drive macro inputs"
+
+# Lead of the SRAM branch: earliest driving register less the latest macro clock pin
+proc sram_lead {scene} {
+    set earliest 1e9
+    foreach pin $::driving {
+        set earliest [expr {min($earliest, [lindex [clock_arrival $pin $scene] 0])}]
+    }
+    set first 1e9
+    set last -1e9
+    foreach inst $::macros {
+        lassign [clock_arrival [get_pins [plain_name $inst]/clk] $scene] early late
+        set first [expr {min($first, $early)}]
+        set last [expr {max($last, $late)}]
+    }
+    return [list [expr {$earliest - $last}] $first $last $earliest]
+}
+
+# Latest arrival at the core flops
+proc core_insertion {scene} {
+    set latest 0.0
+    foreach pin $::core_flops {
+        set latest [expr {max($latest, [lindex [clock_arrival $pin $scene] 1])}]
+    }
+    return $latest
+}
+
+# Delay the flop tree behind the core mux toward the lead that the SRAM branch needs
+# The macro branch keeps its place at the mux, so each buffer ahead of the flop tree adds to the
+# lead. The core insertion limit stops it first on this floorplan, and hold repair then covers
+# what is left on the macro inputs.
+foreach iterm [$core_root getITerms] {
+    if {[$iterm isInputSignal] && [plain_name [$iterm getInst]] ne [lindex $SRAM_BRANCH 0]} {
+        set tree_root $iterm
+    }
+}
+for {set added 0} {1} {incr added} {
+    lassign [sram_lead fast] lead_fast
+    lassign [sram_lead slow] lead first last earliest
+    set insertion [core_insertion slow]
+    puts [format "SRAM branch %.1f to %.1f ps, earliest driving register %.1f ps, core insertion %.1f ps, lead %.1f ps (%.1f ps at fast)" \
+        $first $last $earliest $insertion $lead $lead_fast]
+    if {$lead_fast >= $SRAM_LEAD_FAST || $insertion + $SRAM_LEAD_STEP > $CORE_INSERTION_BUDGET} {
+        break
+    }
+    set tree_root [insert_clock_delay $tree_root $SRAM_LEAD_BUFFER core_tree_delay$added]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Time port budgets against the built tree
+# The SDC takes the mean arrival at the registers once the tree is marked built.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_slack
+
+# Repair setup, then hold with a margin, at both corners
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
+detailed_placement
+optimize_mirroring
+global_connect
+
+# Check placement and report the trees and timing
+check_placement -verbose -report_file_name $BUILD_DIR/reports/7_cts_placement.rpt
+estimate_parasitics -placement
+report_clock_slack $BUILD_DIR/reports/7_cts_slack.rpt
+foreach scene {slow fast} {
+    report_checks -path_delay min -group_path_count 5 -scene $scene -format full_clock_expanded \
+        > $BUILD_DIR/reports/7_cts_hold_$scene.rpt
+    report_checks -path_delay max -group_path_count 5 -scene $scene -format full_clock_expanded \
+        > $BUILD_DIR/reports/7_cts_setup_$scene.rpt
+}
+report_clock_skew > $BUILD_DIR/reports/7_cts_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_cts -out_file $BUILD_DIR/reports/7_cts_tree.rpt
+report_layout_figures $BUILD_DIR/reports/7_cts_figures.rpt
+
+save_stage 7_cts
+

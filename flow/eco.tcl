@@ -1,0 +1,91 @@
+# Timing ECO on the routed layout
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Load both corners and the routed layout's extracted parasitics
+define_corners slow fast
+foreach lib $LIB_FILES {
+    read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+}
+read_db $BUILD_DIR/8_route.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_propagated_clock [all_clocks]
+read_spef $BUILD_DIR/8_route.spef
+
+proc worst_slack {side} {
+    with_output_to_variable text {report_worst_slack -$side -digits 2}
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+    return $slack
+}
+
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+# Judge what is left on the routed layout
+set setup [worst_slack max]
+set hold [worst_slack min]
+set limits [limit_violations]
+puts "routed layout: setup $setup ps, hold $hold ps, $limits slew, load or fanout violations"
+
+# Copy the routed layout through when nothing fails, else repair and route again
+if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+    puts "nothing to repair"
+    foreach suffix {odb def spef} {
+        file copy -force $BUILD_DIR/8_route.$suffix $BUILD_DIR/9_eco.$suffix
+    }
+    puts [format "stage 9_eco done in %d s" [expr {[clock seconds] - $stage_start}]]
+} else {
+    # Note each cell's master and place, to find the nets that the repair touches
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    # Repair on the extracted parasitics
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -max_utilization $MAX_REPAIR_UTILIZATION
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
+    detailed_placement
+
+    # Take the wires off every net of a new, moved or resized cell, then route those nets again
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[dict size $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $BUILD_DIR/reports/9_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter $DRT_END_ITERATION -verbose 1
+    global_connect
+
+    # Save, then time the result on new parasitics
+    save_stage 9_eco
+    extract_parasitics -ext_model_file $RCX_RULES
+    write_spef $BUILD_DIR/9_eco.spef
+    read_spef $BUILD_DIR/9_eco.spef
+    report_clock_slack $BUILD_DIR/reports/9_eco_slack.rpt
+    report_worst_slack -max
+    report_worst_slack -min
+}

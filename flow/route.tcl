@@ -1,0 +1,112 @@
+# Routing
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Load both corners and time against the built tree
+define_corners slow fast
+foreach lib $LIB_FILES {
+    read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+}
+read_db $BUILD_DIR/7_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
+set_propagated_clock [all_clocks]
+
+# Pull the notch's blockages on the pin layers back from the pins on its edges
+# A pin on the notch edge abuts the blockage, which the router counts as a short and an end-of-line
+# spacing fault. A gap narrower than any wire keeps the notch empty and the pins clear.
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$box xMin] != [dbu $NOTCH_X] || [$box yMin] != [dbu $NOTCH_Y]} {
+        continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {[$layer getName] eq $PIN_LAYER_VERTICAL_EDGE} {
+        set x1 [expr {$x1 + [dbu $NOTCH_PIN_GAP]}]
+    } elseif {[$layer getName] eq $PIN_LAYER_HORIZONTAL_EDGE} {
+        set y1 [expr {$y1 + [dbu $NOTCH_PIN_GAP]}]
+    } else {
+        continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+}
+
+# Worst slack of one side, in ps
+proc worst_slack {side} {
+    with_output_to_variable text {report_worst_slack -$side -digits 2}
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+    return $slack
+}
+
+# Route globally, which stops on overflow
+global_route -congestion_report_file $BUILD_DIR/reports/8_route_congestion.rpt
+estimate_parasitics -global_routing
+puts "after global route"
+report_clock_slack
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $BUILD_DIR/reports/8_groute_paths.rpt
+
+# Repair on the global routes, then update them
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+puts "after repair on the global routes"
+report_clock_slack $BUILD_DIR/reports/8_groute_slack.rpt
+report_worst_slack -min
+
+# Stop here unless timing is nearly met, since detailed routing takes most of the run
+set setup [worst_slack max]
+set hold [worst_slack min]
+if {$setup < $ROUTE_MIN_SETUP_SLACK || $hold < $ROUTE_MIN_HOLD_SLACK} {
+    utl::error FLW 50 "global route leaves setup $setup ps and hold $hold ps, short of detailed routing's entry"
+}
+
+# Route in detail
+detailed_route -output_drc $BUILD_DIR/reports/8_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter $DRT_END_ITERATION -verbose 1
+
+# Repair antennas and route again where any are left
+set antennas [check_antennas -report_file $BUILD_DIR/reports/8_route_antenna.rpt]
+puts "$antennas antenna violations after detailed route"
+if {$antennas > 0} {
+    repair_antennas
+    detailed_placement
+    detailed_route -output_drc $BUILD_DIR/reports/8_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter $DRT_END_ITERATION -verbose 1
+    check_antennas -report_file $BUILD_DIR/reports/8_route_antenna.rpt
+}
+global_connect
+
+# Save before extraction, which drops the router's patches
+save_stage 8_route
+
+# Time the routed layout on extracted parasitics at both corners
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $BUILD_DIR/8_route.spef
+read_spef $BUILD_DIR/8_route.spef
+puts "after detailed route, extracted"
+report_clock_slack $BUILD_DIR/reports/8_route_slack.rpt
+foreach scene {slow fast} {
+    report_checks -path_delay max -group_path_count 5 -scene $scene -format full_clock_expanded \
+        > $BUILD_DIR/reports/8_route_setup_$scene.rpt
+    report_checks -path_delay min -group_path_count 5 -scene $scene -format full_clock_expanded \
+        > $BUILD_DIR/reports/8_route_hold_$scene.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $BUILD_DIR/reports/8_route_limits.rpt
+report_layout_figures $BUILD_DIR/reports/8_route_figures.rpt
