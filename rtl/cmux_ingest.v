@@ -182,9 +182,15 @@ module cmux_ingest (
         end
     end
 
+    // Decode the slot by compare, because a part select with a variable base came out of the
+    // flattened netlist with a negative index that the simulator read as unknown.
+    integer slot;
+
     always @(posedge clk) begin
-        if (complete) begin
-            slot_upper_q[4 * complete_slot +: 4] <= wr_x_q[7:4];
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            if (complete && complete_slot == slot) begin
+                slot_upper_q[4 * slot +: 4] <= wr_x_q[7:4];
+            end
         end
     end
 
