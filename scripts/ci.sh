@@ -36,7 +36,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # Function checks on the RTL
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
 # Flow through global placement, with its own constraint and supply checks
 step place_global make place-global
