@@ -326,6 +326,9 @@ module cmux_tb;
 
   localparam longint OPEN = 64'sh3FFF_FFFF_FFFF_FFFF;
 
+  // Scan clock, 200 MHz
+  localparam longint SCAN_HALF_FS = 2500000;
+
   typedef enum int {FS_VALID, FS_NOT_READY, FS_UNKNOWN} frame_state_t;
   typedef enum int {MON_OFF, MON_QUIET, MON_WAIT, MON_RUN} monitor_mode_t;
 
@@ -516,6 +519,13 @@ module cmux_tb;
   int port_bound = 0;
   longint port_delay_fs = 0;
   bit [31:0] port_rdata = 32'd0;
+
+  // Single clock pulses of stopped lanes, and the scan-mode phase handed to the scan driver
+  longint lane_pulse_edge [LANES];
+  bit hold_clocks = 1'b0;
+  bit scan_go = 1'b0;
+  bit scan_done = 1'b0;
+  bit scan_running = 1'b0;
 
   // Bench procedures
   // The class computes and checks. Only module processes below drive the design's inputs, because
@@ -1594,6 +1604,106 @@ module cmux_tb;
       allow_alarm(i, lane_edge_fs(i, k + 2 * periods + 24) + 200 * core_fs);
     endtask
 
+    // First core rising edge after time t, by index
+    function longint core_edge_after(longint t);
+      return floor_div(t - 12 * u_fs, core_fs) + 1;
+    endfunction
+
+    // First rising edge of lane i at or after t that the core sees at an edge of index r mod 4, clear of
+    // the core edges so that the synchroniser takes it in a known cycle
+    function longint pulse_edge(int i, longint t, int r);
+      longint k;
+      longint offset;
+      k = edge_at_or_after(i, t, 0);
+      forever begin
+        offset = floor_mod(lane_edge_fs(i, k) - 12 * u_fs, core_fs);
+        if (floor_mod(core_edge_after(lane_edge_fs(i, k)), 4) == r && offset > core_fs / 8
+            && offset < core_fs - core_fs / 8) begin
+          return k;
+        end
+        k = k + 2;
+      end
+    endfunction
+
+    task expect_dead(int i, string what);
+      bit [31:0] v;
+      bit [2:0] mask;
+      bit [2:0] want;
+      mask = lane_enabled[i] ? 3'b111 : 3'b011;
+      want = 3'b110 & mask;
+      reg_read_word(ADDR_LANE_STATUS + 12'(i), v);
+      if ((v[2:0] & mask) != want) begin
+        fail($sformatf("%s: LANE_STATUS %0d read 0x%08h, expected the lane dead and not up", what, i, v));
+      end
+    endtask
+
+    // Stop every lane clock, then give each lane single clock pulses, which must not revive it
+    // A lane is up again only after four toggles in a row. The pulses of a lane are 100 core cycles
+    // apart, past the 48 quiet cycles that start a new row, and the core sees them at edges of every
+    // residue mod 4, so a monitor that counts toggles in the wrong cycles is caught whatever its phase.
+    // LANE_STATUS is read right after each pulse, while a wrongly revived lane would still be up.
+    task probe_dead_lanes(string what);
+      longint k;
+      longint last_pulse [LANES];
+      longint t;
+      bit [31:0] v;
+      note("every lane clock stopped, single pulses");
+      for (int i = 0; i < LANES; i++) begin
+        lane_stopped[i] = 1'b1;
+        open_disruption(i);
+        lane_hold[i] = 1'b1;
+        if (lane_enabled[i]) begin
+          require_alarm(i, now_fs() + 90 * core_fs);
+        end
+        last_pulse[i] = now_fs();
+      end
+      wait_cycles(90);
+      for (int i = 0; i < LANES; i++) begin
+        expect_dead(i, {what, ", clock stopped"});
+      end
+      for (int r = 0; r < 4; r++) begin
+        for (int i = 0; i < LANES; i++) begin
+          t = last_pulse[i] + 100 * core_fs;
+          if (t < now_fs() + 3 * core_fs) begin
+            t = now_fs() + 3 * core_fs;
+          end
+          k = pulse_edge(i, t, r);
+          lane_pulse_edge[i] = k;
+          last_pulse[i] = lane_edge_fs(i, k);
+          wait_until(last_pulse[i] + 3 * core_fs);
+          expect_dead(i, $sformatf("%s, after single pulse %0d", what, r + 1));
+        end
+      end
+
+      // Start every clock again and expect each lane back after four toggles
+      for (int i = 0; i < LANES; i++) begin
+        lane_stopped[i] = 1'b0;
+        k = edge_at_or_after(i, now_fs() + 1, 0);
+        close_disruption(i, lane_edge_fs(i, k + 24), 1'b0);
+        lane_hold[i] = 1'b0;
+        allow_alarm(i, lane_edge_fs(i, k + 24) + 200 * core_fs);
+      end
+      wait_cycles(300);
+      for (int i = 0; i < LANES; i++) begin
+        reg_read_word(ADDR_LANE_STATUS + 12'(i), v);
+        if (v[1] != 1'b0) begin
+          fail($sformatf("%s: LANE_STATUS %0d read 0x%08h, lane still dead with its clock running", what, i, v));
+        end
+      end
+    endtask
+
+    // Scan-mode phase at the end of a run: the pin and output checks stop, the scan driver takes over
+    task scan_phase();
+      note("scan mode: functional clocks held high, every domain on scan_clk");
+      judge_pins = 1'b0;
+      monitor_mode = MON_OFF;
+      scan_go = 1'b1;
+      while (!scan_done) begin
+        wait_until(now_fs() + 100 * core_fs);
+      end
+      note("scan mode phase done");
+    endtask
+
     // tx reset alone; the strobe may be held high across the release, which is no rising edge
     task tx_reset(int length, bit strobe_across);
       longint n_release;
@@ -1742,7 +1852,12 @@ module cmux_tb;
     endtask
 
     // Settings of one run
+    // Give every lane the same random phase, so that the edges of all lanes share their time steps,
+    // which cuts the run time by about a quarter. The phase against the core and tx clocks still
+    // differs from run to run.
     task set_lanes(int option [LANES], bit fall [LANES], int lead [LANES], int master);
+      longint phase;
+      phase = longint'(rng.range(0, 4095)) * (frame_fs / 64 / 4096);
       for (int i = 0; i < LANES; i++) begin
         lane_option[i] = option[i];
         lane_fall[i] = fall[i];
@@ -1750,7 +1865,7 @@ module cmux_tb;
         lane_delay[i] = lead[i];
         lane_hpf[i] = frame_halfwords(option[i]);
         lane_half_fs[i] = (frame_fs / lane_hpf[i]);
-        lane_phase_fs[i] = longint'(rng.range(0, 4095)) * (2 * lane_half_fs[i] / 4096);
+        lane_phase_fs[i] = phase;
         lane_phi_fs[i] = longint'(rng.range(70, 160)) * core_fs;
       end
       master_lane = master;
@@ -2087,7 +2202,7 @@ module cmux_tb;
 
     // DR-8: core reset during a page rewrite, then no entry issues and no alarm until a swap
     task test_page_valid();
-      int option [LANES] = '{1, 2, 0, 2, 3, 1};
+      int option [LANES] = '{1, 3, 0, 2, 2, 1};
       bit fall [LANES] = '{0, 0, 1, 1, 0, 0};
       int lead [LANES] = '{6, 2, 4, 1, 3, 5};
       cmux_table a;
@@ -2115,6 +2230,8 @@ module cmux_tb;
       end
 
       // Run with no swap: stuffing only, no alarms
+      // Make lane 1 (option 7A) the master again, so that its whole 128-bit control words reach tx.
+      master_lane = 1;
       restart_after_core_reset(null, 1'b0);
       check_status("page_valid, timer running without a valid page");
       wait_frame(12);
@@ -2199,7 +2316,8 @@ module cmux_tb;
       check_frame_register("strobe, timer left alone");
     endtask
 
-    // Every register, RW1C, read-only and unmapped writes, a held shadow write, accesses across resets
+    // Every register, RW1C, read-only and unmapped writes, a held shadow write, accesses across resets,
+    // dead lanes and a scan-mode phase
     task test_regs();
       int option [LANES] = '{2, 1, 0, 2, 1, 2};
       bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
@@ -2443,6 +2561,10 @@ module cmux_tb;
       check_status("regs, after the core reset");
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after the core reset");
       expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "regs: CONTROL after the core reset");
+
+      // Probe dead lanes with single clock pulses, then run every domain on scan_clk
+      probe_dead_lanes("regs");
+      scan_phase();
     endtask
 
     // Watchdog
@@ -2521,6 +2643,7 @@ module cmux_tb;
       for (int i = 0; i < LANES; i++) begin
         lane_enabled[i] = 1'b0;
         lane_stopped[i] = 1'b0;
+        lane_pulse_edge[i] = -1;
         lane_hold[i] = 1'b0;
         lane_edge_now[i] = 0;
         lane_option[i] = 2;
@@ -2654,7 +2777,7 @@ module cmux_tb;
       wait_fs(bench.lane_edge_fs(i, k));
       lane_edge_now[i] = k;
       clocks = rx_clk;
-      clocks[i] = !lane_stopped[i] && (k % 2 == 0);
+      clocks[i] = hold_clocks || ((k % 2 == 0) && (!lane_stopped[i] || k == lane_pulse_edge[i]));
       rx_clk = clocks;
       change = bench.lane_edge_fs(i, k) + 400000;
       change = ((change + core_fs - 1) / core_fs) * core_fs;
@@ -2732,17 +2855,94 @@ module cmux_tb;
     end
   endtask
 
+  // Register read in scan mode, paced by scan_clk
+  task automatic scan_read(bit [11:0] addr, output bit [31:0] data);
+    int n;
+    reg_write = 1'b0;
+    reg_addr = addr;
+    reg_wdata = 32'd0;
+    @(negedge scan_clk);
+    reg_req = 1'b1;
+    n = 0;
+    while (reg_ack !== 1'b1 && n <= ACK_RISE_CYCLES) begin
+      @(negedge scan_clk);
+      n++;
+    end
+    data = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      bench.fail($sformatf("scan mode: no reg_ack within %0d scan_clk cycles (read 0x%03h)", ACK_RISE_CYCLES, addr));
+    end else if ($isunknown(reg_rdata)) begin
+      bench.fail($sformatf("scan mode: reg_rdata unknown on the read of 0x%03h", addr));
+    end
+    reg_req = 1'b0;
+    n = 0;
+    while (reg_ack !== 1'b0 && n <= ACK_FALL_CYCLES) begin
+      @(negedge scan_clk);
+      n++;
+    end
+    if (reg_ack !== 1'b0) begin
+      bench.fail($sformatf("scan mode: reg_ack still high after the request fell (0x%03h)", addr));
+    end
+    access_count++;
+  endtask
+
+  // Scan-mode phase
+  // The functional clock pins are held high, so that a clock mux that passes its functional input
+  // stops its domain. With scan_mode at 1 every domain must then run on scan_clk: the register port
+  // answers (core), every lane keeps toggling its activity monitor (rx), and a strobe sampled by the
+  // tx stage starts the frame timer (tx).
+  task automatic drive_scan();
+    bit [31:0] data;
+    @(posedge scan_go);
+    hold_clocks = 1'b1;
+    wait_fs(time_fs() + 20 * core_fs);
+    scan_mode = 1'b1;
+    scan_running = 1'b1;
+    fork
+      while (scan_running) begin
+        #(SCAN_HALF_FS * 1fs);
+        scan_clk = ~scan_clk;
+      end
+    join_none
+
+    // Read every lane alive on scan_clk alone, well past the 48 cycles that would declare it dead
+    repeat (100) @(posedge scan_clk);
+    for (int i = 0; i < LANES; i++) begin
+      scan_read(ADDR_LANE_STATUS + 12'(i), data);
+      if (data[1] !== 1'b0) begin
+        bench.fail($sformatf("scan mode: LANE_STATUS %0d read 0x%08h, lane dead although its clock mux selects scan_clk", i, data));
+      end
+    end
+
+    // Start the idle timer with a strobe through the tx stage
+    scan_read(ADDR_STATUS, data);
+    if (data !== 32'h0) begin
+      bench.fail($sformatf("scan mode: STATUS read 0x%08h before the strobe, expected 0", data));
+    end
+    @(negedge scan_clk);
+    tx_frame_strobe = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    tx_frame_strobe = 1'b0;
+    repeat (30) @(negedge scan_clk);
+    scan_read(ADDR_STATUS, data);
+    if (data !== 32'h1) begin
+      bench.fail($sformatf("scan mode: STATUS read 0x%08h after a strobe, expected the timer running (0x1)", data));
+    end
+    scan_running = 1'b0;
+    scan_done = 1'b1;
+  endtask
+
   initial begin
     bench.setup();
     fork
       forever begin
         #((12 * u_fs) * 1fs);
-        core_clk = ~core_clk;
+        core_clk = hold_clocks | ~core_clk;
       end
       begin
         #(tx_phase_fs * 1fs);
         forever begin
-          tx_clk = ~tx_clk;
+          tx_clk = hold_clocks | ~tx_clk;
           #((35 * u_fs) * 1fs);
         end
       end
@@ -2754,6 +2954,7 @@ module cmux_tb;
       drive_lane(5);
       apply_pins();
       drive_port();
+      drive_scan();
       bench.run();
     join_none
   end
