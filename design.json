@@ -28,7 +28,7 @@
     {"port": "rx_clk[3]", "period_ns": 4.069, "target_ns": 4.069},
     {"port": "rx_clk[4]", "period_ns": 4.069, "target_ns": 4.069},
     {"port": "rx_clk[5]", "period_ns": 4.069, "target_ns": 4.069},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
