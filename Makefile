@@ -11,6 +11,7 @@ PNR_THREADS ?= 4
 FLOW_DIR ?= build/flow
 FLOW_SDC ?= constraints/cmux_func.sdc
 FLOW_SDC_SOURCES := $(FLOW_SDC) $(wildcard constraints/cmux_common.sdc)
+SHIFT_SDC_SOURCES := constraints/cmux_shift.sdc
 CHECK_STAGE ?= 6_place
 export PNR_THREADS FLOW_SDC SYNTH_NETLIST
 export FLOW_BUILD_DIR := $(FLOW_DIR)
@@ -78,19 +79,19 @@ $(FLOW_DIR)/6_place.stamp: $(FLOW_COMMON) flow/place_detail.tcl $(FLOW_SDC_SOURC
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.stamp
 	$(call run_stage,flow/place_detail.tcl)
 
-$(FLOW_DIR)/7_cts.stamp: $(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/6_place.stamp $(FLOW_DIR)/6_place.odb FORCE
+$(FLOW_DIR)/7_cts.stamp: $(FLOW_COMMON) flow/cts.tcl $(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(FLOW_DIR)/6_place.stamp $(FLOW_DIR)/6_place.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.stamp
 	$(call run_stage,flow/cts.tcl)
 
-$(FLOW_DIR)/8_route.stamp: $(FLOW_COMMON) flow/route.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/7_cts.stamp $(FLOW_DIR)/7_cts.odb FORCE
+$(FLOW_DIR)/8_route.stamp: $(FLOW_COMMON) flow/route.tcl $(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(FLOW_DIR)/7_cts.stamp $(FLOW_DIR)/7_cts.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp
 	$(call run_stage,flow/route.tcl)
 
-$(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/8_route.odb FORCE
+$(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/8_route.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp

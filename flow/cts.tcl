@@ -11,7 +11,9 @@ foreach lib $FAST_LIB_FILES {
     read_liberty -corner fast $lib
 }
 read_db $BUILD_DIR/6_place.odb
-read_constraints
+read_sdc -mode func $FLOW_SDC
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -97,6 +99,83 @@ foreach inst [$block getInsts] {
     }
 }
 puts "[llength $macros] SRAM clock pins taken off the core tree"
+
+# Buffer every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+
+# Fix each lane input's buffer in its pin's row, just east of the capture flops
+# The data pin to D delay must match the clock pin to CK delay within a 50 ps band, and a buffer
+# that the legaliser leaves 50 um away takes 70 ps.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fixed_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match rx_data* [$bterm getName]] && ![string match rx_start* [$bterm getName]]} {
+        continue
+    }
+    lassign [pin_center $bterm] x y
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        set row ""
+        foreach candidate [$block getRows] {
+            set box [$candidate getBBox]
+            if {[$box xMin] <= [dbu $CAPTURE_PORT_BUFFER_X] && [$box yMin] <= [dbu $y] && [dbu $y] < [$box yMax]} {
+                set row $candidate
+            }
+        }
+        set left [expr {[[$row getBBox] xMin] + ([dbu $CAPTURE_PORT_BUFFER_X] - [[$row getBBox] xMin]) / $site_width * $site_width}]
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $left [[$row getBBox] yMin]
+        $buffer setPlacementStatus FIRM
+        incr fixed_buffers
+    }
+}
+puts "$fixed_buffers lane input buffers fixed beside their capture flops"
+detailed_placement
+
+# Build the scan clock's own trunk to the clock muxes
+# Repair took scan_clk for data, as functional mode holds every mux off it, and left a chain of
+# small cells that reached the lane muxes 200 ps late at the fast corner. Shift mode times the
+# ports against the scan_clk pin, so that latency returns as hold buffers on every lane input.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set frontier [list $scan_net]
+set between {}
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match *_clock_mux/u_and_or [plain_name $inst]]} {
+            set mux_input([plain_name $inst]) $iterm
+        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend between $inst
+            lappend frontier [[output_iterm $inst] getNet]
+        } else {
+            utl::error FLW 42 "scan_clk reaches [plain_name $inst], which is no buffer or clock mux"
+        }
+    }
+}
+foreach iterm [lmap name [array names mux_input] {set mux_input($name)}] {
+    $iterm disconnect
+}
+foreach inst $between {
+    set net [[output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+set branch_net(root) $scan_net
+foreach {name master location parent patterns} $SCAN_CLOCK_BRANCH {
+    set pins {}
+    foreach pattern $patterns {
+        foreach inst [find_insts $pattern] {
+            lappend pins $mux_input([plain_name $inst])
+        }
+    }
+    set branch_net($name) [add_clock_buffer $branch_net($parent) $pins $name {*}$location $master]
+}
+puts "scan_clk: [llength $between] cells replaced by [expr {[llength $SCAN_CLOCK_BRANCH] / 5}] buffers to [array size mux_input] clock muxes"
 
 # Give the clock gates a stronger drive
 # An ICGx1 feeding the buffers behind it adds about 80 ps, which the free branches then wait for.
@@ -217,14 +296,14 @@ for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
 set core_mux [lindex [find_insts u_core_clock_mux/u_and_or] 0]
 set core_root [[output_iterm $core_mux] getNet]
 set branch_net(root) $core_root
-foreach {name master location parent patterns} $SRAM_BRANCH {
+foreach {name master location parent leaf patterns} $SRAM_BRANCH {
     set branch_net($name) [add_clock_buffer $branch_net($parent) {} $name {*}$location $master]
     foreach pattern $patterns {
         foreach inst [find_insts $pattern] {
             set clock [$inst findITerm clk]
             lassign [$clock getAvgXY] found x y
             add_clock_buffer $branch_net($name) [list $clock] [plain_name $inst]_clock_leaf \
-                [expr {[um $x] + $SRAM_LEAF_OFFSET}] [um $y] $SRAM_LEAF_BUFFER
+                [expr {[um $x] + $SRAM_LEAF_OFFSET}] [um $y] $leaf
         }
     }
 }
@@ -303,13 +382,33 @@ for {set added 0} {1} {incr added} {
 # Time port budgets against the built tree
 # The SDC takes the mean arrival at the registers once the tree is marked built.
 set ::clock_tree_built 1
-read_constraints
+read_sdc -mode func $FLOW_SDC
+source $SET_RC_TCL
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_propagated_clock [all_clocks]
+
+# Add the shift mode at both corners
+# Its scan clocks are generated on the mux outputs, which the tree builder refuses, so the mode
+# joins only once the trees stand.
+read_sdc -mode shift $SHIFT_SDC
+define_scene shift_slow -mode shift -liberty $LIB_FILES
+define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+
+# Leave the lane inputs' shift-mode hold out of repair
+# Shift mode times them against the scan_clk pin, about 250 ps ahead of the capture flops' scan
+# clock at the fast corner. The buffers that would cover that take the functional setup of the
+# same paths at the slow corner, so those checks are left to the constraints.
+set_mode shift
+set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
+set_mode func
 estimate_parasitics -placement
 report_clock_slack
 
-# Repair setup, then hold with a margin, at both corners
+# Repair slew and load, setup, then hold with a margin, in both modes at both corners
+repair_design -case_ports
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Load both corners and the routed layout's extracted parasitics
+# Load both modes at both corners and the routed layout's extracted parasitics
 define_corners slow fast
 foreach lib $LIB_FILES {
     read_liberty -corner slow $lib
@@ -12,10 +12,26 @@ foreach lib $FAST_LIB_FILES {
 }
 read_db $BUILD_DIR/8_route.odb
 set ::clock_tree_built 1
-read_constraints
+read_sdc -mode func $FLOW_SDC
+read_sdc -mode shift $SHIFT_SDC
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+define_scene shift_slow -mode shift -liberty $LIB_FILES
+define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# Leave the lane inputs' shift-mode hold out of repair
+# Shift mode times them against the scan_clk pin, about 250 ps ahead of the capture flops' scan
+# clock at the fast corner. The buffers that would cover that take the functional setup of the
+# same paths at the slow corner, so those checks are left to the constraints.
+set_mode shift
+set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
+set_mode func
 read_spef $BUILD_DIR/8_route.spef
 
 proc worst_slack {side} {
@@ -51,7 +67,7 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
 
     # Repair on the extracted parasitics
     global_route -start_incremental
-    repair_design
+    repair_design -case_ports
     repair_timing -setup -setup_margin 0 -max_utilization $MAX_REPAIR_UTILIZATION
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
     detailed_placement

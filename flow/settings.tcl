@@ -170,6 +170,9 @@ foreach vt {RVT LVT SLVT} {
 set TYPICAL_LIB_FILES [concat $TYPICAL_LIB_FILES $ADDITIONAL_LIBS]
 
 # Clock trees
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+set CAPTURE_PORT_BUFFER_X 5.0
+
 # Clock wires are estimated on M5, whose resistance is near 19 ohm/um, not at the platform's 51.
 set CTS_WIRE_LAYER M5
 set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -177,7 +180,7 @@ set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set CLOCK_GATE_MASTER ICGx4_ASAP7_75t_SL
 set CLOCK_MUX_MASTER AO22x2_ASAP7_75t_SL
 set CTS_MAX_SKEW 60
-set CTS_MAX_SLEW 55
+set CTS_MAX_SLEW 45
 set CTS_CLUSTER_DIAMETER 30
 set CAPTURE_BUFFER BUFx12f_ASAP7_75t_SL
 set CAPTURE_BUFFER_OFFSET 3.5
@@ -188,32 +191,46 @@ set CAPTURE_DELAY_BUFFERS 4
 set CAPTURE_INSERTION_TARGET 125
 
 # Clock trees: SRAM branch, ahead of the registers that drive the macro inputs
-# Each row: buffer, cell, place, the buffer or root that drives it, macros that get a leaf on it.
+# Each row: buffer, cell, place, the buffer or root that drives it, the cell of the leaf that it
+# gives each of its macros, and those macros. The C&M buffer's leaf is weaker, because its branch
+# is shorter than the banks'.
 set SRAM_BRANCH {
-    sram_clock_root    BUFx24_ASAP7_75t_SL  {113.0 4.0}   root               {}
-    sram_clock_trunk   BUFx24_ASAP7_75t_SL  {83.0 100.0}  sram_clock_root    {}
-    sram_clock_upper   BUFx24_ASAP7_75t_SL  {83.0 176.0}  sram_clock_trunk   {u_frame_buffer[012]/u_bank_*/u_macro}
-    sram_clock_lower   BUFx24_ASAP7_75t_SL  {83.0 66.0}   sram_clock_trunk   {u_frame_buffer[345]/u_bank_*/u_macro u_map_pages/u_page*/u_macro}
-    sram_clock_control BUFx12f_ASAP7_75t_SL {150.0 90.0}  sram_clock_trunk   {u_framer/u_cm_buffer/u_macro}
+    sram_clock_root    BUFx24_ASAP7_75t_SL  {113.0 4.0}   root             {}                   {}
+    sram_clock_trunk   BUFx24_ASAP7_75t_SL  {83.0 100.0}  sram_clock_root  {}                   {}
+    sram_clock_upper   BUFx24_ASAP7_75t_SL  {83.0 176.0}  sram_clock_trunk BUFx12f_ASAP7_75t_SL {u_frame_buffer[012]/u_bank_*/u_macro}
+    sram_clock_lower   BUFx24_ASAP7_75t_SL  {83.0 66.0}   sram_clock_trunk BUFx12f_ASAP7_75t_SL {u_frame_buffer[345]/u_bank_*/u_macro u_map_pages/u_page*/u_macro}
+    sram_clock_control BUFx12f_ASAP7_75t_SL {150.0 90.0}  sram_clock_trunk BUFx4_ASAP7_75t_SL   {u_framer/u_cm_buffer/u_macro}
 }
-set SRAM_LEAF_BUFFER BUFx12f_ASAP7_75t_SL
 set SRAM_LEAF_OFFSET 3.0
 set SRAM_LEAD_FAST 50
 set SRAM_LEAD_BUFFER BUFx8_ASAP7_75t_SL
 set SRAM_LEAD_STEP 21
-set CORE_INSERTION_BUDGET 330
+set CORE_INSERTION_BUDGET 345
 set GATE_PULL_MARGIN 25
 
-# Repair after the tree
+# Clock trees: scan clock trunk to the clock muxes, in the rows of the SRAM branch without leaves
+set SCAN_CLOCK_BRANCH {
+    scan_clock_root  BUFx24_ASAP7_75t_SL  {106.0 4.0}  root             {u_core_clock_mux/u_and_or}
+    scan_clock_east  BUFx12f_ASAP7_75t_SL {160.0 4.0}  scan_clock_root  {}
+    scan_clock_tx    BUFx12f_ASAP7_75t_SL {194.0 50.0} scan_clock_east  {u_tx_fifo/u_tx_clock_mux/u_and_or}
+    scan_clock_west  BUFx24_ASAP7_75t_SL  {55.0 4.0}   scan_clock_root  {}
+    scan_clock_lower BUFx24_ASAP7_75t_SL  {6.0 50.0}   scan_clock_west  {u_lane[345]/u_rx_clock_mux/u_and_or}
+    scan_clock_upper BUFx24_ASAP7_75t_SL  {6.0 150.0}  scan_clock_lower {u_lane[012]/u_rx_clock_mux/u_and_or}
+}
+
+# Repair after the tree, in the functional mode of the flow and in shift mode
+set SHIFT_SDC constraints/cmux_shift.sdc
 set HOLD_SLACK_MARGIN 5
 set CTS_SETUP_MARGIN 0
 
 # Routing
-# Detailed routing starts only when global routing leaves timing this close to met.
+# Detailed routing starts only when global routing leaves timing this close to met. Hold on global
+# routes reads up to 65 ps worse than after extraction on single gated branches, and the ECO stage
+# repairs what is left on the routed layout.
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 set ROUTE_SETUP_MARGIN 0
 set ROUTE_MIN_SETUP_SLACK -25
-set ROUTE_MIN_HOLD_SLACK -10
+set ROUTE_MIN_HOLD_SLACK -80
 set DRT_END_ITERATION 64
 set NOTCH_PIN_GAP 0.096
 

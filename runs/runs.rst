@@ -36,3 +36,30 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0.1% of the die over 100% in the estimate
      - not routed
      - 7,424
+   * - ``r03_clock_tree``
+     - fe120e9
+     - clock trees and repair
+     - +25.0 (propagated, estimated wires)
+     - 0
+     - +6.0 (both corners, func)
+     - n/a
+     - not routed
+     - 8,136
+   * - ``r04_route``
+     - fe120e9
+     - detailed route
+     - +128.2 (extracted)
+     - 0
+     - +3.2 (both corners, func)
+     - 0
+     - 0 (router)
+     - 8,313
+   * - ``r05_signoff``
+     - fe120e9
+     - full sign-off, SIGNOFF FAIL
+     - +137 (func SS); -1,044 (shift SS)
+     - -35.5 ns (shift SS setup)
+     - +2.5 (func FF); -424 (shift SS)
+     - 0
+     - 14 (router), 169 (KLayout)
+     - 8,109 (without taps)
