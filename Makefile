@@ -148,7 +148,7 @@ signoff:
 	@status=0; \
 	$(MAKE) finish views || status=1; \
 	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status
 

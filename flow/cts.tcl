@@ -379,6 +379,30 @@ for {set added 0} {1} {incr added} {
     estimate_parasitics -placement
 }
 
+# Upsize the leaf buffers whose registers see a slow edge
+# The tree builder found no room for more leaves in the full lane bands, and a BUFx16f on 32 flops
+# there gave 67 ps at TT, over the 60 ps limit on clock pins.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CTS_BUFFERS || [output_iterm $inst] eq "" || [[output_iterm $inst] getNet] eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set pin [get_pins [plain_name [$iterm getInst]]/CLK]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst > $CLOCK_LEAF_SLEW} {
+        $inst swapMaster [$db findMaster $CLOCK_LEAF_BUFFER]
+        incr upsized
+    }
+}
+puts "$upsized clock leaf buffers upsized to $CLOCK_LEAF_BUFFER"
+detailed_placement
+estimate_parasitics -placement
+
 # Time port budgets against the built tree
 # The SDC takes the mean arrival at the registers once the tree is marked built.
 set ::clock_tree_built 1

@@ -40,51 +40,52 @@ proc worst_slack {side} {
     return $slack
 }
 
-proc limit_violations {} {
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    return [regexp -all -line {\(VIOLATED\)} $text]
-}
-
 # Judge what is left on the routed layout
 set setup [worst_slack max]
 set hold [worst_slack min]
-set limits [limit_violations]
-puts "routed layout: setup $setup ps, hold $hold ps, $limits slew, load or fanout violations"
+puts "routed layout: setup $setup ps, hold $hold ps"
 
-# Copy the routed layout through when nothing fails, else repair and route again
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+# Note each cell's master and place, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair slew and load with a margin, then setup and hold where they fail
+# Sign-off's own extraction reads long nets up to 20% slower than this one, so the slew limits
+# are kept with a margin even where nothing fails here.
+global_route -start_incremental
+repair_design -case_ports -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_SLEW_MARGIN
+if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -max_utilization $MAX_REPAIR_UTILIZATION
+}
+if {$hold < 0} {
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
+}
+detailed_placement
+
+# Find the nets of every new, moved or resized cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+
+# Copy the routed layout through when the repair changed nothing, else route those nets again
+if {[dict size $touched] == 0} {
     puts "nothing to repair"
     foreach suffix {odb def spef} {
         file copy -force $BUILD_DIR/8_route.$suffix $BUILD_DIR/9_eco.$suffix
     }
     puts [format "stage 9_eco done in %d s" [expr {[clock seconds] - $stage_start}]]
 } else {
-    # Note each cell's master and place, to find the nets that the repair touches
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-
-    # Repair on the extracted parasitics
-    global_route -start_incremental
-    repair_design -case_ports
-    repair_timing -setup -setup_margin 0 -max_utilization $MAX_REPAIR_UTILIZATION
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
-    detailed_placement
-
-    # Take the wires off every net of a new, moved or resized cell, then route those nets again
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

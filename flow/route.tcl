@@ -34,26 +34,39 @@ set_mode shift
 set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
 set_mode func
 
-# Pull the notch's blockages on the pin layers back from the pins on its edges
-# A pin on the notch edge abuts the blockage, which the router counts as a short and an end-of-line
-# spacing fault. A gap narrower than any wire keeps the notch empty and the pins clear.
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {[$box xMin] != [dbu $NOTCH_X] || [$box yMin] != [dbu $NOTCH_Y]} {
-        continue
+# Set the pins on the notch's edges back from it, and keep wires off its edges
+# The checker takes the notch as wide metal and wants 72 nm between it and any wire, which the
+# router does not keep there. The pins on the notch's edges move into the L, and a narrow band of
+# blockage runs along both edges inside the L on every signal layer.
+set moved 0
+foreach bterm [$block getBTerms] {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box xMax] == [dbu $NOTCH_X] && [$box yMin] >= [dbu $NOTCH_Y]} {
+        place_pin -pin_name [$bterm getName] -layer $layer -location [list [expr {$x - $NOTCH_PIN_INSET}] $y]
+        incr moved
+    } elseif {[$box yMax] == [dbu $NOTCH_Y] && [$box xMin] >= [dbu $NOTCH_X]} {
+        place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$y - $NOTCH_PIN_INSET}]]
+        incr moved
     }
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    if {[$layer getName] eq $PIN_LAYER_VERTICAL_EDGE} {
-        set x1 [expr {$x1 + [dbu $NOTCH_PIN_GAP]}]
-    } elseif {[$layer getName] eq $PIN_LAYER_HORIZONTAL_EDGE} {
-        set y1 [expr {$y1 + [dbu $NOTCH_PIN_GAP]}]
-    } else {
-        continue
-    }
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
 }
+set tech [[ord::get_db] getTech]
+set bottom [[$tech findLayer $MIN_ROUTING_LAYER] getRoutingLevel]
+set top [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $bottom || $level > $top} {
+        continue
+    }
+    set band [dbu $NOTCH_BAND]
+    odb::dbObstruction_create $block $layer [expr {[dbu $NOTCH_X] - $band}] [expr {[dbu $NOTCH_Y] - $band}] \
+        [dbu $NOTCH_X] [dbu $DIE_HEIGHT]
+    odb::dbObstruction_create $block $layer [dbu $NOTCH_X] [expr {[dbu $NOTCH_Y] - $band}] \
+        [dbu $DIE_WIDTH] [dbu $NOTCH_Y]
+}
+puts "$moved notch pins set back by $NOTCH_PIN_INSET um, blockage bands of $NOTCH_BAND um along the notch"
 
 # Worst slack of one side, in ps
 proc worst_slack {side} {
@@ -71,7 +84,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 
 # Repair on the global routes, then update them
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $ROUTE_SLEW_MARGIN -cap_margin $ROUTE_SLEW_MARGIN
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement

@@ -182,6 +182,10 @@ set CLOCK_MUX_MASTER AO22x2_ASAP7_75t_SL
 set CTS_MAX_SKEW 60
 set CTS_MAX_SLEW 45
 set CTS_CLUSTER_DIAMETER 30
+# Leaves whose registers see more than this at the slow corner get the largest buffer (the limit
+# is 60 ps at TT, which reads within 5 ps of the slow corner on these wire-bound leaves)
+set CLOCK_LEAF_SLEW 55
+set CLOCK_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 set CAPTURE_BUFFER BUFx12f_ASAP7_75t_SL
 set CAPTURE_BUFFER_OFFSET 3.5
 
@@ -232,7 +236,9 @@ set ROUTE_SETUP_MARGIN 0
 set ROUTE_MIN_SETUP_SLACK -25
 set ROUTE_MIN_HOLD_SLACK -80
 set DRT_END_ITERATION 64
-set NOTCH_PIN_GAP 0.096
+set ROUTE_SLEW_MARGIN 20
+set NOTCH_PIN_INSET 0.1
+set NOTCH_BAND 0.026
 
 # Finish
 # Each threshold has its own fillers, as the fill must continue the implant of its neighbours.
@@ -248,3 +254,4 @@ foreach vt {R L SL} {
 
 # ECO on the routed layout
 set ECO_HOLD_MARGIN 2
+set ECO_SLEW_MARGIN 20

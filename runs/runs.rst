@@ -63,3 +63,12 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0
      - 14 (router), 169 (KLayout)
      - 8,109 (without taps)
+   * - ``r06_shift_repair``
+     - 9f66bea
+     - sign-off's timing, routing and placement checks
+     - +15 (worst of func and shift)
+     - 0
+     - -245 (shift SS, 102 lane inputs)
+     - 0
+     - 16 (router)
+     - 8,153 (without taps)
