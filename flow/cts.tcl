@@ -379,27 +379,50 @@ for {set added 0} {1} {incr added} {
     estimate_parasitics -placement
 }
 
-# Upsize the leaf buffers whose registers see a slow edge
-# The tree builder found no room for more leaves in the full lane bands, and a BUFx16f on 32 flops
-# there gave 67 ps at TT, over the 60 ps limit on clock pins.
-set upsized 0
+# Split the leaves whose registers see a slow edge
+# The tree builder found no room for more leaves in the full lane bands, and a leaf on 32 flops
+# spread along a lane gave 67 ps at TT, over the 60 ps limit on clock pins. The wire sets that edge,
+# so the far half of the flops gets a second leaf of the same cell beside them.
+set split 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CTS_BUFFERS || [output_iterm $inst] eq "" || [[output_iterm $inst] getNet] eq "NULL"} {
         continue
     }
     set worst 0.0
+    set sinks {}
     foreach iterm [[[output_iterm $inst] getNet] getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set pin [get_pins [plain_name [$iterm getInst]]/CLK]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set worst [expr {max($worst, [get_property [get_pins [plain_name [$iterm getInst]]/CLK] slew_max])}]
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
         }
     }
-    if {$worst > $CLOCK_LEAF_SLEW} {
-        $inst swapMaster [$db findMaster $CLOCK_LEAF_BUFFER]
-        incr upsized
+    if {$worst <= $CLOCK_LEAF_SLEW || [llength $sinks] < 4} {
+        continue
     }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    lassign [[output_iterm $inst] getAvgXY] found driver_x driver_y
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    if {abs([lindex $near 0 $axis] - $driver_at) > abs([lindex $far end $axis] - $driver_at)} {
+        lassign [list $far $near] near far
+    }
+    set pins [lmap sink $far {lindex $sink 2}]
+    foreach pin $pins {
+        $pin disconnect
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 0}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+    add_clock_buffer [[input_iterm $inst] getNet] $pins [plain_name $inst]_split [um $x] [um $y] \
+        [[$inst getMaster] getName]
+    incr split
 }
-puts "$upsized clock leaf buffers upsized to $CLOCK_LEAF_BUFFER"
+puts "$split clock leaves split"
 detailed_placement
 estimate_parasitics -placement
 
@@ -431,8 +454,20 @@ set_mode func
 estimate_parasitics -placement
 report_clock_slack
 
-# Repair slew and load, setup, then hold with a margin, in both modes at both corners
+# Repair slew and load with the test controls' case analysis lifted
+# Sign-off judges slew on the scan_mode and scan_en trees although both modes hold them constant,
+# and repair does not see a constant net.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
 repair_design -case_ports
+set_mode shift
+set_case_analysis 1 [get_ports scan_mode]
+set_mode func
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Repair setup, then hold with a margin, in both modes at both corners
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement

@@ -52,10 +52,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and load with a margin, then setup and hold where they fail
-# Sign-off's own extraction reads long nets up to 20% slower than this one, so the slew limits
-# are kept with a margin even where nothing fails here.
+# Sign-off extracts the layout afresh, so slew and load keep a margin even where nothing fails here.
+# They are repaired with the test controls' case analysis lifted, because sign-off judges slew on
+# the scan_mode and scan_en trees although both modes hold them constant.
 global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
 repair_design -case_ports -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_SLEW_MARGIN
+set_mode shift
+set_case_analysis 1 [get_ports scan_mode]
+set_mode func
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0 -max_utilization $MAX_REPAIR_UTILIZATION
 }

@@ -83,8 +83,18 @@ report_clock_slack
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $BUILD_DIR/reports/8_groute_paths.rpt
 
 # Repair on the global routes, then update them
+# Slew and load are repaired with the test controls' case analysis lifted, because sign-off judges
+# slew on the scan_mode and scan_en trees although both modes hold them constant.
 global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
 repair_design -case_ports -slew_margin $ROUTE_SLEW_MARGIN -cap_margin $ROUTE_SLEW_MARGIN
+set_mode shift
+set_case_analysis 1 [get_ports scan_mode]
+set_mode func
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement

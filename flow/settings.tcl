@@ -182,10 +182,9 @@ set CLOCK_MUX_MASTER AO22x2_ASAP7_75t_SL
 set CTS_MAX_SKEW 60
 set CTS_MAX_SLEW 45
 set CTS_CLUSTER_DIAMETER 30
-# Leaves whose registers see more than this at the slow corner get the largest buffer (the limit
-# is 60 ps at TT, which reads within 5 ps of the slow corner on these wire-bound leaves)
+# Leaves whose registers see more than this at the slow corner are split (the limit is 60 ps at
+# TT, which reads within 5 ps of the slow corner on these wire-bound leaves)
 set CLOCK_LEAF_SLEW 55
-set CLOCK_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 set CAPTURE_BUFFER BUFx12f_ASAP7_75t_SL
 set CAPTURE_BUFFER_OFFSET 3.5
 
