@@ -53,3 +53,54 @@ sources.VSS = [
     ["M9", 133.68, 20.0], ["M9", 133.68, 60.0], ["M9", 133.68, 100.0], ["M9", 176.88, 20.0], ["M9", 176.88, 60.0],
     ["M9", 176.88, 100.0],
 ]
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register port's request is an outside pin of a four-phase handshake with no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.read_gray_q", "u_lane*.write_gray_q", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_gray"]
+reason = "Gray-coded pointers of the lane FIFOs and the output FIFO, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.activity_toggle_q", "u_lane*.overflow_toggle_q", "u_tx_fifo.strobe_toggle", "u_tx_fifo.underflow_toggle", "u_tx_fifo.reading", "u_framer.align_armed"]
+reason = "single-bit toggles and levels: the lane activity monitor, overflow and underflow events, the radio-frame strobe, the tx reading flag and the alignment arm"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.lane_enable", "u_regs.lane_option"]
+reason = "lane configuration, which software changes only while the lane is disabled or in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+reason = "outside reset pin, asserted at once and released through the reset synchronisers of the tx side and the output FIFO's core side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "outside reset pins, asserted at once and released through each lane's rx and read-side reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_core_reset_sync.reset_q", "u_lane*.lane_dead_q", "u_lane*.u_rx_reset_sync.reset_q", "u_tx_fifo.core_up", "u_tx_fifo.u_tx_reset_sync.reset_q"]
+reason = "a reset of either side of a crossing FIFO resets both sides: these drive only the asynchronous inputs of the other domain's reset synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.entry*"]
+reason = "output FIFO words, read only at entries that the synchronised write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry[*].tag_q", "u_lane*.g_entry[*].high_q", "u_lane*.g_entry[*].low_q"]
+reason = "lane FIFO words, read only at entries that the synchronised write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_wdata", "reg_addr"]
+reason = "register port address, data and direction are held by the requester while reg_req is high, and are captured only after the synchronised request"
