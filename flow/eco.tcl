@@ -26,9 +26,9 @@ foreach mode {shift func} {
 }
 
 # Leave the lane inputs' shift-mode hold out of repair
-# Shift mode times them against the scan_clk pin, about 250 ps ahead of the capture flops' scan
-# clock at the fast corner. The buffers that would cover that take the functional setup of the
-# same paths at the slow corner, so those checks are left to the constraints.
+# With both modes in one session the lane inputs read about 30 ps short of hold in shift mode, where
+# shift mode timed alone, as sign-off times it, meets them. Repair padded each input differently
+# and broke the 50 ps band of the capture flops.
 set_mode shift
 set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
 set_mode func

@@ -72,3 +72,21 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0
      - 16 (router)
      - 8,153 (without taps)
+   * - ``r07_notch_and_edges``
+     - f9677b7
+     - sign-off's timing, routing and placement checks
+     - +14 (worst of func and shift)
+     - 0
+     - -244 (shift SS, 102 lane inputs)
+     - 0
+     - 0 (router)
+     - 8,243 (without taps)
+   * - ``r08_signoff``
+     - adb05a5
+     - full sign-off, SIGNOFF FAIL (24 checks passed)
+     - +52 (func SS); -214 (shift SS)
+     - -15.3 ns (shift SS setup)
+     - +5.9 (func and shift FF)
+     - 0
+     - 0 (router), 163 (KLayout)
+     - 8,119 (without taps)
