@@ -177,6 +177,37 @@ foreach {name master location parent patterns} $SCAN_CLOCK_BRANCH {
 }
 puts "scan_clk: [llength $between] cells replaced by [expr {[llength $SCAN_CLOCK_BRANCH] / 5}] buffers to [array size mux_input] clock muxes"
 
+# Give the capture flops' scan enable a branch of its own, kept out of repair
+# In shift mode the falling-edge capture flops take scan_en half a cycle after it arrives, and the
+# shared scan_en tree, with the hold buffers that repair puts on its trunk, reaches them too late.
+# The rest of the tree moves behind a buffer of its own, where repair may pad it.
+set enable_net [[$block findBTerm scan_en] getNet]
+set other_loads [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $other_loads {
+    $iterm disconnect
+}
+lassign [pin_center [$block findBTerm scan_en]] x y
+set main_net [add_clock_buffer $enable_net $other_loads scan_enable_main $x [expr {$y + 2.0}] $SCAN_ENABLE_MAIN_BUFFER]
+$main_net setSigType SIGNAL
+set branch_net(root) $enable_net
+set enable_nets {}
+foreach {name master location parent patterns} $SCAN_ENABLE_BRANCH {
+    set pins {}
+    foreach pattern $patterns {
+        foreach inst [find_insts $pattern] {
+            set pin [$inst findITerm SE]
+            $pin disconnect
+            lappend pins $pin
+        }
+    }
+    set branch_net($name) [add_clock_buffer $branch_net($parent) $pins $name {*}$location $master]
+    $branch_net($name) setSigType SIGNAL
+    lappend enable_nets [$branch_net($name) getName]
+}
+set_dont_touch [get_nets [concat [list [$enable_net getName]] $enable_nets]]
+set_dont_touch [get_cells [lmap {name master location parent patterns} $SCAN_ENABLE_BRANCH {set name}]]
+puts "scan_en: [llength $enable_nets] buffers to the capture flops"
+
 # Give the clock gates a stronger drive
 # An ICGx1 feeding the buffers behind it adds about 80 ps, which the free branches then wait for.
 set gate_master [$db findMaster $CLOCK_GATE_MASTER]

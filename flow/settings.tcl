@@ -221,6 +221,21 @@ set SCAN_CLOCK_BRANCH {
     scan_clock_upper BUFx24_ASAP7_75t_SL  {6.0 150.0}  scan_clock_lower {u_lane[012]/u_rx_clock_mux/u_and_or}
 }
 
+# Scan enable branch to the capture flops, in the rows of the SRAM branch
+set SCAN_ENABLE_MAIN_BUFFER BUFx12f_ASAP7_75t_SL
+set SCAN_ENABLE_BRANCH {
+    scan_enable_root  BUFx12f_ASAP7_75t_SL {114.0 6.0}   root              {}
+    scan_enable_west  BUFx12f_ASAP7_75t_SL {55.0 6.0}    scan_enable_root  {}
+    scan_enable_lower BUFx12f_ASAP7_75t_SL {8.0 50.0}    scan_enable_west  {}
+    scan_enable_upper BUFx12f_ASAP7_75t_SL {8.0 150.0}   scan_enable_lower {}
+    scan_enable_lane5 BUFx8_ASAP7_75t_SL   {6.0 17.5}    scan_enable_lower {u_lane5/rx_data_* u_lane5/rx_start_*}
+    scan_enable_lane4 BUFx8_ASAP7_75t_SL   {6.0 50.5}    scan_enable_lower {u_lane4/rx_data_* u_lane4/rx_start_*}
+    scan_enable_lane3 BUFx8_ASAP7_75t_SL   {6.0 83.5}    scan_enable_lower {u_lane3/rx_data_* u_lane3/rx_start_*}
+    scan_enable_lane2 BUFx8_ASAP7_75t_SL   {6.0 116.5}   scan_enable_upper {u_lane2/rx_data_* u_lane2/rx_start_*}
+    scan_enable_lane1 BUFx8_ASAP7_75t_SL   {6.0 149.5}   scan_enable_upper {u_lane1/rx_data_* u_lane1/rx_start_*}
+    scan_enable_lane0 BUFx8_ASAP7_75t_SL   {6.0 182.5}   scan_enable_upper {u_lane0/rx_data_* u_lane0/rx_start_*}
+}
+
 # Repair after the tree, in the functional mode of the flow and in shift mode
 set SHIFT_SDC constraints/cmux_shift.sdc
 set HOLD_SLACK_MARGIN 5
