@@ -150,6 +150,8 @@ signoff:
 	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) xprop-sim || status=1; \
 	exit $$status
 
 # Layout picture

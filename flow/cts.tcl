@@ -52,8 +52,8 @@ proc driver_inst {net} {
     return ""
 }
 
-# Add a buffer driven from net that drives the given pins, placed at x y
-proc add_clock_buffer {from_net pins name x y master} {
+# Add a buffer driven from net that drives the given pins, placed at x y, on a net of clock type
+proc add_branch_buffer {from_net pins name x y master} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [dbu $x] [dbu $y]
@@ -134,8 +134,8 @@ detailed_placement
 
 # Build the scan clock's own trunk to the clock muxes
 # Repair took scan_clk for data, as functional mode holds every mux off it, and left a chain of
-# small cells that reached the lane muxes 200 ps late at the fast corner. Shift mode times the
-# ports against the scan_clk pin, so that latency returns as hold buffers on every lane input.
+# small cells that reached the lane muxes 200 ps late at the fast corner with slow edges, which
+# every shift-mode path into and out of the lanes then carried.
 set scan_net [[$block findBTerm scan_clk] getNet]
 set frontier [list $scan_net]
 set between {}
@@ -173,7 +173,7 @@ foreach {name master location parent patterns} $SCAN_CLOCK_BRANCH {
             lappend pins $mux_input([plain_name $inst])
         }
     }
-    set branch_net($name) [add_clock_buffer $branch_net($parent) $pins $name {*}$location $master]
+    set branch_net($name) [add_branch_buffer $branch_net($parent) $pins $name {*}$location $master]
 }
 puts "scan_clk: [llength $between] cells replaced by [expr {[llength $SCAN_CLOCK_BRANCH] / 5}] buffers to [array size mux_input] clock muxes"
 
@@ -187,7 +187,7 @@ foreach iterm $other_loads {
     $iterm disconnect
 }
 lassign [pin_center [$block findBTerm scan_en]] x y
-set main_net [add_clock_buffer $enable_net $other_loads scan_enable_main $x [expr {$y + 2.0}] $SCAN_ENABLE_MAIN_BUFFER]
+set main_net [add_branch_buffer $enable_net $other_loads scan_enable_main $x [expr {$y + 2.0}] $SCAN_ENABLE_MAIN_BUFFER]
 $main_net setSigType SIGNAL
 set branch_net(root) $enable_net
 set enable_nets {}
@@ -200,7 +200,7 @@ foreach {name master location parent patterns} $SCAN_ENABLE_BRANCH {
             lappend pins $pin
         }
     }
-    set branch_net($name) [add_clock_buffer $branch_net($parent) $pins $name {*}$location $master]
+    set branch_net($name) [add_branch_buffer $branch_net($parent) $pins $name {*}$location $master]
     $branch_net($name) setSigType SIGNAL
     lappend enable_nets [$branch_net($name) getName]
 }
@@ -296,7 +296,7 @@ proc insert_clock_delay {iterm master name} {
 for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
     lassign [pin_center [$block findBTerm "rx_clk\[$lane\]"]] x y
     set mux [lindex [find_insts u_lane$lane/u_rx_clock_mux/u_and_or] 0]
-    set net [add_clock_buffer [[output_iterm $mux] getNet] $capture_pins($lane) u_lane$lane/capture_clock_buffer \
+    set net [add_branch_buffer [[output_iterm $mux] getNet] $capture_pins($lane) u_lane$lane/capture_clock_buffer \
         [expr {$x + $CAPTURE_BUFFER_OFFSET}] $y $CAPTURE_BUFFER]
     set capture_driver($lane) [[lindex [find_insts u_lane$lane/capture_clock_buffer] 0] findITerm A]
 }
@@ -328,12 +328,12 @@ set core_mux [lindex [find_insts u_core_clock_mux/u_and_or] 0]
 set core_root [[output_iterm $core_mux] getNet]
 set branch_net(root) $core_root
 foreach {name master location parent leaf patterns} $SRAM_BRANCH {
-    set branch_net($name) [add_clock_buffer $branch_net($parent) {} $name {*}$location $master]
+    set branch_net($name) [add_branch_buffer $branch_net($parent) {} $name {*}$location $master]
     foreach pattern $patterns {
         foreach inst [find_insts $pattern] {
             set clock [$inst findITerm clk]
             lassign [$clock getAvgXY] found x y
-            add_clock_buffer $branch_net($name) [list $clock] [plain_name $inst]_clock_leaf \
+            add_branch_buffer $branch_net($name) [list $clock] [plain_name $inst]_clock_leaf \
                 [expr {[um $x] + $SRAM_LEAF_OFFSET}] [um $y] $leaf
         }
     }
@@ -449,7 +449,7 @@ foreach inst [$block getInsts] {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 0}]] / [llength $far]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
-    add_clock_buffer [[input_iterm $inst] getNet] $pins [plain_name $inst]_split [um $x] [um $y] \
+    add_branch_buffer [[input_iterm $inst] getNet] $pins [plain_name $inst]_split [um $x] [um $y] \
         [[$inst getMaster] getName]
     incr split
 }

@@ -90,3 +90,12 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0
      - 0 (router), 163 (KLayout)
      - 8,119 (without taps)
+   * - ``r09_signoff``
+     - 808323f
+     - full sign-off, SIGNOFF FAIL (26 checks passed; ir, drc, record failed)
+     - +45.4 (func SS); +32.6 (shift SS)
+     - 0
+     - +4.5 (func and shift FF)
+     - 0
+     - 0 (router), 161 (KLayout)
+     - 8,049 (without taps)
