@@ -78,4 +78,5 @@ The lane and clock tree report met every lane limit at both corners (capture ins
 129.4 ps, spread at most 8.3 ps, band at most 8.8 ps), core_clk (307 ps and 47 ps at SS), tx_clk
 (178 ps and 30 ps) and the SRAM spread (19.8 ps). It failed the SRAM branch lead, which is -7.2 ps
 at FF against 45 ps, and hold repair put no buffer on a macro input. The scan shift simulation
-of the final netlist passed all 17 chains and the floorplan check passed on the placed design.
+of the final netlist passed (17 passed, 0 failed) and the floorplan check passed on the placed
+design.
