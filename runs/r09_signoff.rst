@@ -65,9 +65,11 @@ y 167). The grid's M8 and M9 straps stand 21.6 um apart and reach M5 and M6 only
 stacks land. A denser M8 and M9 pitch, or wider M5 and M6 straps, is the next trial, in the power
 grid stage.
 
-**drc.** 161 markers of M6.W.2, the 1.57 um tall M6 pads of the via stacks from M5 to the 1.6 um
-M8 straps. The next trial is in the power grid stage as well: connect M8 through the M6 straps, or
-cut the stack's M6 pads below 640 nm.
+**drc.** 161 markers of M6.W.2. Each is the M6 pad of a via array of 20 cuts by 1 at an 80 nm
+pitch (VIA56 and via6_7 in the GDS) that joins an M5 strap to a 1.6 um M8 strap, 1.57 um tall
+against the 640 nm that M6 allows. The next trial is in the power grid stage: give the M5 to M8
+connection add_pdn_connect -max_rows 7, which keeps the pad under 640 nm, and check the drop
+with the fewer cuts.
 
 **record.** The run was not recorded.
 
