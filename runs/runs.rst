@@ -99,3 +99,12 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0
      - 0 (router), 161 (KLayout)
      - 8,049 (without taps)
+   * - ``r10_record``
+     - 98e8373
+     - full sign-off with the figures recorded, SIGNOFF FAIL (26 checks passed; ir and drc open)
+     - +45.4 (func SS); +32.6 (shift SS)
+     - 0
+     - +4.5 (func and shift FF)
+     - 0
+     - 0 (router), 161 (KLayout)
+     - 8,049 (without taps)
