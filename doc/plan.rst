@@ -111,6 +111,12 @@ one even and one odd word, and both are read in the same cycle.
 The master lane's control words go to the C&M buffer (fakeram_256x128) at address X. The framer reads that
 buffer once per frame, outside the write cycles.
 
+Every macro's wrapper clocks it through a clock gate (cmux_clock_gate) whose enable is the macro's chip
+enable, with scan_en on the gate's test pin. The kit's macro views charge the clock pin's energy on every
+edge, enabled or not (1.345 pJ an edge, about 2.9 mW for each 256x64 at 1.0752 GHz), while a bank is read or
+written in a small share of the cycles. A macro ignores an edge without its chip enable, so the gate changes
+no data. The gate is the leaf of the SRAM clock branch, beside the macro's clock pin (see Clock trees).
+
 Frame timer and schedule
 ========================
 

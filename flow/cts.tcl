@@ -91,14 +91,22 @@ for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
         }
     }
 }
+# Each macro's clock pin hangs on its own clock gate, which moves to the branch with it.
 set macros {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
+        set gate [driver_inst [[$inst findITerm clk] getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            utl::error FLW 43 "the clock pin of [plain_name $inst] is not driven by its clock gate"
+        }
+        [$gate findITerm CLK] disconnect
+        set sram_gate([$inst getName]) $gate
+        lappend sram_gates $gate
         lappend macros $inst
     }
 }
-puts "[llength $macros] SRAM clock pins taken off the core tree"
+puts "[llength $macros] SRAM clock gates taken off the core tree"
 
 # Buffer every switching port, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
@@ -258,6 +266,9 @@ set arrivals [lsort -real [lmap pin $core_flops {lindex [clock_arrival $pin slow
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set pulled 0
 foreach gate $gates {
+    if {$gate in $sram_gates} {
+        continue
+    }
     set sink [first_sink [[$gate findITerm GCLK] getNet]]
     if {$sink eq "" || [get_pins $sink] ni $core_flops} {
         continue
@@ -322,8 +333,8 @@ for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
 }
 
 # Build the SRAM branch from the core clock mux
-# A macro clock pin loads 25 fF, so each macro gets its own leaf buffer beside the pin. Three
-# levels of strong buffers above the leaves reach every macro before the flop tree does.
+# A macro clock pin loads 25 fF, so each macro's own clock gate is its leaf, moved beside the pin.
+# Three levels of strong buffers above the gates reach every macro before the flop tree does.
 set core_mux [lindex [find_insts u_core_clock_mux/u_and_or] 0]
 set core_root [[output_iterm $core_mux] getNet]
 set branch_net(root) $core_root
@@ -331,15 +342,17 @@ foreach {name master location parent leaf patterns} $SRAM_BRANCH {
     set branch_net($name) [add_branch_buffer $branch_net($parent) {} $name {*}$location $master]
     foreach pattern $patterns {
         foreach inst [find_insts $pattern] {
-            set clock [$inst findITerm clk]
-            lassign [$clock getAvgXY] found x y
-            add_branch_buffer $branch_net($name) [list $clock] [plain_name $inst]_clock_leaf \
-                [expr {[um $x] + $SRAM_LEAF_OFFSET}] [um $y] $leaf
+            set gate $sram_gate([$inst getName])
+            lassign [[$inst findITerm clk] getAvgXY] found x y
+            $gate swapMaster [$db findMaster $leaf]
+            $gate setLocation [expr {$x + [dbu $SRAM_LEAF_OFFSET]}] $y
+            $gate setPlacementStatus PLACED
+            [$gate findITerm CLK] connect $branch_net($name)
         }
     }
 }
 foreach inst $macros {
-    if {[[$inst findITerm clk] getNet] eq "NULL"} {
+    if {[[$sram_gate([$inst getName]) findITerm CLK] getNet] eq "NULL"} {
         utl::error FLW 41 "[plain_name $inst] has no place on the SRAM branch"
     }
 }

@@ -194,15 +194,15 @@ set CAPTURE_DELAY_BUFFERS 4
 set CAPTURE_INSERTION_TARGET 125
 
 # Clock trees: SRAM branch, ahead of the registers that drive the macro inputs
-# Each row: buffer, cell, place, the buffer or root that drives it, the cell of the leaf that it
-# gives each of its macros, and those macros. The C&M buffer's leaf is weaker, because its branch
-# is shorter than the banks'.
+# Each row: buffer, cell, place, the buffer or root that drives it, the cell of the clock gate
+# that is the leaf of each of its macros, and those macros. The C&M buffer's gate is weaker,
+# because its branch is shorter than the banks'.
 set SRAM_BRANCH {
-    sram_clock_root    BUFx24_ASAP7_75t_SL  {113.0 4.0}   root             {}                   {}
-    sram_clock_trunk   BUFx24_ASAP7_75t_SL  {83.0 100.0}  sram_clock_root  {}                   {}
-    sram_clock_upper   BUFx24_ASAP7_75t_SL  {83.0 176.0}  sram_clock_trunk BUFx12f_ASAP7_75t_SL {u_frame_buffer[012]/u_bank_*/u_macro}
-    sram_clock_lower   BUFx24_ASAP7_75t_SL  {83.0 66.0}   sram_clock_trunk BUFx12f_ASAP7_75t_SL {u_frame_buffer[345]/u_bank_*/u_macro u_map_pages/u_page*/u_macro}
-    sram_clock_control BUFx12f_ASAP7_75t_SL {150.0 90.0}  sram_clock_trunk BUFx4_ASAP7_75t_SL   {u_framer/u_cm_buffer/u_macro}
+    sram_clock_root    BUFx24_ASAP7_75t_SL  {113.0 4.0}   root             {}                  {}
+    sram_clock_trunk   BUFx24_ASAP7_75t_SL  {83.0 100.0}  sram_clock_root  {}                  {}
+    sram_clock_upper   BUFx24_ASAP7_75t_SL  {83.0 176.0}  sram_clock_trunk ICGx4_ASAP7_75t_SL  {u_frame_buffer[012]/u_bank_*/u_macro}
+    sram_clock_lower   BUFx24_ASAP7_75t_SL  {83.0 66.0}   sram_clock_trunk ICGx4_ASAP7_75t_SL  {u_frame_buffer[345]/u_bank_*/u_macro u_map_pages/u_page*/u_macro}
+    sram_clock_control BUFx12f_ASAP7_75t_SL {150.0 90.0}  sram_clock_trunk ICGx2_ASAP7_75t_SL  {u_framer/u_cm_buffer/u_macro}
 }
 set SRAM_LEAF_OFFSET 3.0
 set SRAM_LEAD_FAST 50

@@ -444,6 +444,7 @@ module cmux #(
     // Frame buffers, one pair of banks per lane
     cmux_frame_buffer u_frame_buffer0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_phase  (write_phase),
         .wr_en        (bank_wr_en[0]),
         .wr_bank      (bank_wr_bank[0]),
@@ -458,6 +459,7 @@ module cmux #(
 
     cmux_frame_buffer u_frame_buffer1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_phase  (write_phase),
         .wr_en        (bank_wr_en[1]),
         .wr_bank      (bank_wr_bank[1]),
@@ -472,6 +474,7 @@ module cmux #(
 
     cmux_frame_buffer u_frame_buffer2 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_phase  (write_phase),
         .wr_en        (bank_wr_en[2]),
         .wr_bank      (bank_wr_bank[2]),
@@ -486,6 +489,7 @@ module cmux #(
 
     cmux_frame_buffer u_frame_buffer3 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_phase  (write_phase),
         .wr_en        (bank_wr_en[3]),
         .wr_bank      (bank_wr_bank[3]),
@@ -500,6 +504,7 @@ module cmux #(
 
     cmux_frame_buffer u_frame_buffer4 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_phase  (write_phase),
         .wr_en        (bank_wr_en[4]),
         .wr_bank      (bank_wr_bank[4]),
@@ -514,6 +519,7 @@ module cmux #(
 
     cmux_frame_buffer u_frame_buffer5 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .write_phase  (write_phase),
         .wr_en        (bank_wr_en[5]),
         .wr_bank      (bank_wr_bank[5]),
@@ -556,6 +562,7 @@ module cmux #(
     // Mapping pages
     cmux_map_pages u_map_pages (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .lookahead_addr  (lookahead_addr),
         .lookahead_entry (lookahead_entry),
@@ -627,6 +634,7 @@ module cmux #(
     // Frame timer, control words and emission
     cmux_framer u_framer (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .strobe          (strobe),
         .realign_request (realign_request),

@@ -2,6 +2,7 @@
 
 module cmux_frame_buffer (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        write_phase,
     input  wire        wr_en,
     input  wire        wr_bank,
@@ -23,21 +24,23 @@ module cmux_frame_buffer (
 
     // Give the pins to the write registers in the write phase, else to the remapper
     cmux_sram_256x64 u_bank_even (
-        .clk   (clk),
-        .ce    (write_phase ? write_even : rd_en),
-        .we    (write_phase & write_even),
-        .addr  (write_phase ? wr_addr : rd_addr_even),
-        .wdata (wr_data),
-        .rdata (rd_data_even)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (write_phase ? write_even : rd_en),
+        .we          (write_phase & write_even),
+        .addr        (write_phase ? wr_addr : rd_addr_even),
+        .wdata       (wr_data),
+        .rdata       (rd_data_even)
     );
 
     cmux_sram_256x64 u_bank_odd (
-        .clk   (clk),
-        .ce    (write_phase ? write_odd : rd_en),
-        .we    (write_phase & write_odd),
-        .addr  (write_phase ? wr_addr : rd_addr_odd),
-        .wdata (wr_data),
-        .rdata (rd_data_odd)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (write_phase ? write_odd : rd_en),
+        .we          (write_phase & write_odd),
+        .addr        (write_phase ? wr_addr : rd_addr_odd),
+        .wdata       (wr_data),
+        .rdata       (rd_data_odd)
     );
 
 endmodule

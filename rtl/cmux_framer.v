@@ -2,6 +2,7 @@
 
 module cmux_framer (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         rst_n,
     input  wire         strobe,
     input  wire         realign_request,
@@ -128,12 +129,13 @@ module cmux_framer (
     wire [7:0]   cm_addr = write_phase ? cm_wr_addr : frame_x;
 
     cmux_sram_256x128 u_cm_buffer (
-        .clk   (clk),
-        .ce    (cm_ce),
-        .we    (cm_we),
-        .addr  (cm_addr),
-        .wdata (cm_wr_data),
-        .rdata (cm_rdata)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (cm_ce),
+        .we          (cm_we),
+        .addr        (cm_addr),
+        .wdata       (cm_wr_data),
+        .rdata       (cm_rdata)
     );
 
     always @(posedge clk) begin

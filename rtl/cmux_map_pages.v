@@ -2,6 +2,7 @@
 
 module cmux_map_pages (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire [7:0]  lookahead_addr,
     output wire [33:0] lookahead_entry,
@@ -53,21 +54,23 @@ module cmux_map_pages (
     assign port_addr = port_write ? map_wr_addr : map_rd_addr;
 
     cmux_sram_256x34 u_page0 (
-        .clk   (clk),
-        .ce    (lookahead_page ? port_enable : 1'b1),
-        .we    (lookahead_page & port_write),
-        .addr  (lookahead_page ? port_addr : lookahead_addr),
-        .wdata (map_wr_data),
-        .rdata (page0_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (lookahead_page ? port_enable : 1'b1),
+        .we          (lookahead_page & port_write),
+        .addr        (lookahead_page ? port_addr : lookahead_addr),
+        .wdata       (map_wr_data),
+        .rdata       (page0_data)
     );
 
     cmux_sram_256x34 u_page1 (
-        .clk   (clk),
-        .ce    (lookahead_page ? 1'b1 : port_enable),
-        .we    (~lookahead_page & port_write),
-        .addr  (lookahead_page ? lookahead_addr : port_addr),
-        .wdata (map_wr_data),
-        .rdata (page1_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (lookahead_page ? 1'b1 : port_enable),
+        .we          (~lookahead_page & port_write),
+        .addr        (lookahead_page ? lookahead_addr : port_addr),
+        .wdata       (map_wr_data),
+        .rdata       (page1_data)
     );
 
     assign lookahead_entry = active_q ? page1_data : page0_data;
