@@ -132,7 +132,11 @@ set SCAN_EXCLUDE {*reset_sync/*}
 set SCAN_BIN_HEIGHT 2.7
 
 # Global placement
-set PLACE_DENSITY 0.60
+# At 0.60 the logic between the third bank column, the pages and the remapper (x 100 to 120,
+# y 40 to 120) packed so that global routing detoured the ingest's status paths by up to 160 ps.
+# Spreading it cut the congestion from 435 tracks over capacity to 390 at 0.55 and 361 at 0.50,
+# and the routed setup slack went from a stop at global route to +21 and +31 ps.
+set PLACE_DENSITY 0.50
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 set PLACE_SEED 1
