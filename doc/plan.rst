@@ -696,6 +696,33 @@ The supply grid uses M1 and M2 rails, M5 and M6 stripes, and an M8 and M9 mesh w
 block's supply pins. M7 carries signals, with supply via stacks through it. The macros' supply pins are on
 M4 and connect to the M5 and M6 stripes above them.
 
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Pitch of each net
+   * - M1, M2
+     - Rails along the cell rows
+     - 0.27 um (one row)
+   * - M5 (vertical)
+     - 0.12 um
+     - 5.4 um
+   * - M6 (horizontal)
+     - 0.288 um
+     - 5.4 um
+   * - M8 (horizontal)
+     - 1.6 um, between the M6 pairs
+     - 10.8 um, the two nets alternating every 5.4 um
+   * - M9 (vertical)
+     - 1.6 um, the block's pins
+     - 10.8 um, the two nets alternating every 5.4 um
+
+The M5 straps reach the M8 straps through stacks of 7 rows of cuts at an 80 nm pitch, which keeps each
+stack's M6 pad within M6's maximum width of 640 nm. The M9 resistance sets the mesh pitch: a feed point
+must reach the nearest crossing of its net's M8 and M9 straps within a few micrometres, and at a 21.6 um
+pitch the strap between a feed point and its crossing took a large share of the drop.
+
 Static IR drop stays within 3% per rail at the workload's power (21 mV at the typical corner's 0.70 V).
 This 3% is the block's share. The hub's grid above the feed points has its own share, because the drops
 add. The block is fed where the hub's straps cross it, not along whole straps. This specification sets

@@ -25,8 +25,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the V6 and V8 cuts wider than the generated arrays, which break the kit's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $PDN_CUT_PITCH_V6
+# Space the V6 and V8 cuts wider than the generated arrays, which break the kit's cut spacing,
+# and keep the stacks' M6 pads within M6's maximum width
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $PDN_CUT_PITCH_V6 -max_rows $PDN_STACK_ROWS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_CUT_PITCH_V8
 
 # SRAM supply pins on M4, reached by the M5 straps over them

@@ -112,10 +112,16 @@ set PDN_PIN_LAYER M9
 set PDN_RAIL_WIDTH 0.018
 set PDN_M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set PDN_M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# M8 straps sit between M6 pairs, so the M5 to M8 via stacks never cross an M6 strap
-set PDN_M8 {width 1.6 spacing 3.8 pitch 21.6 offset 2.1}
-set PDN_M9 {width 1.6 spacing 3.8 pitch 21.6 offset 3.0}
+# M8 straps sit between M6 pairs, so the M5 to M8 via stacks never cross an M6 strap. The M8 and
+# M9 straps of the two nets alternate every 5.4 um. At a 21.6 um pitch a feed point lay up to
+# 10.8 um of M9 from its net's nearest M8 crossing, and cells right under the feed points already
+# read 17 to 25 mV of the worst 33.5 mV.
+set PDN_M8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.1}
+set PDN_M9 {width 1.6 spacing 3.8 pitch 10.8 offset 3.0}
 set PDN_CUT_PITCH_V6 0.08
+# Rows of cuts in the M5 to M8 stacks: the M6 pad of a stack is as tall as its array, and M6 may
+# be at most 640 nm wide across its direction, which 7 rows at 80 nm keep.
+set PDN_STACK_ROWS 7
 set PDN_CUT_PITCH_V8 0.114
 set PDN_LAYER_RC {M8 8.4e-3 M9 8.9e-3}
 set PDN_VOLTAGE 0.70

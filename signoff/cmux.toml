@@ -37,20 +37,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
-# Supply feed: the hub grid's strap crossings on a 40 um pitch, each on the net's nearest M9 strap
+# Supply feed: the hub grid's strap crossings on a 40 um pitch, each on the net's nearest M9 strap,
+# as the placement stage writes them to build/flow/reports/feed_NET.csv
 [power]
 sources.VDD = [
-    ["M9", 9.48, 20.0], ["M9", 9.48, 60.0], ["M9", 9.48, 100.0], ["M9", 9.48, 140.0], ["M9", 9.48, 180.0],
-    ["M9", 52.68, 20.0], ["M9", 52.68, 60.0], ["M9", 52.68, 100.0], ["M9", 52.68, 140.0], ["M9", 52.68, 180.0],
+    ["M9", 20.28, 20.0], ["M9", 20.28, 60.0], ["M9", 20.28, 100.0], ["M9", 20.28, 140.0], ["M9", 20.28, 180.0],
+    ["M9", 63.48, 20.0], ["M9", 63.48, 60.0], ["M9", 63.48, 100.0], ["M9", 63.48, 140.0], ["M9", 63.48, 180.0],
     ["M9", 95.88, 20.0], ["M9", 95.88, 60.0], ["M9", 95.88, 100.0], ["M9", 95.88, 140.0], ["M9", 95.88, 180.0],
     ["M9", 139.08, 20.0], ["M9", 139.08, 60.0], ["M9", 139.08, 100.0], ["M9", 182.28, 20.0], ["M9", 182.28, 60.0],
     ["M9", 182.28, 100.0],
 ]
 sources.VSS = [
-    ["M9", 25.68, 20.0], ["M9", 25.68, 60.0], ["M9", 25.68, 100.0], ["M9", 25.68, 140.0], ["M9", 25.68, 180.0],
-    ["M9", 68.88, 20.0], ["M9", 68.88, 60.0], ["M9", 68.88, 100.0], ["M9", 68.88, 140.0], ["M9", 68.88, 180.0],
-    ["M9", 90.48, 20.0], ["M9", 90.48, 60.0], ["M9", 90.48, 100.0], ["M9", 90.48, 140.0], ["M9", 90.48, 180.0],
-    ["M9", 133.68, 20.0], ["M9", 133.68, 60.0], ["M9", 133.68, 100.0], ["M9", 176.88, 20.0], ["M9", 176.88, 60.0],
+    ["M9", 14.88, 20.0], ["M9", 14.88, 60.0], ["M9", 14.88, 100.0], ["M9", 14.88, 140.0], ["M9", 14.88, 180.0],
+    ["M9", 58.08, 20.0], ["M9", 58.08, 60.0], ["M9", 58.08, 100.0], ["M9", 58.08, 140.0], ["M9", 58.08, 180.0],
+    ["M9", 101.28, 20.0], ["M9", 101.28, 60.0], ["M9", 101.28, 100.0], ["M9", 101.28, 140.0], ["M9", 101.28, 180.0],
+    ["M9", 144.48, 20.0], ["M9", 144.48, 60.0], ["M9", 144.48, 100.0], ["M9", 176.88, 20.0], ["M9", 176.88, 60.0],
     ["M9", 176.88, 100.0],
 ]
 
