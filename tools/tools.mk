@@ -8,7 +8,7 @@ TOOLS_DIR := tools
 
 # Threads, pinned because the machine is shared
 SYNTH_THREADS ?= 4
-PNR_THREADS ?= 4
+PNR_THREADS ?= 6
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 
