@@ -7,7 +7,7 @@ SHELL := /bin/bash
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
-PNR_THREADS ?= 4
+PNR_THREADS ?= 6
 FLOW_DIR ?= build/flow
 FLOW_SDC ?= constraints/cmux_func.sdc
 FLOW_SDC_SOURCES := $(FLOW_SDC) $(wildcard constraints/cmux_common.sdc)
@@ -143,16 +143,24 @@ clock-report-bad: $(FLOW_DIR)/final.gds
 # Sign-off: rebuild from a clean checkout to GDS, then the command and the project's own scripts
 SIGNOFF_OUT ?= build/signoff/cmux
 SIGNOFF_JOBS ?= 8
+# For example SIGNOFF_ARGS=--record, which writes the figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) finish views || status=1; \
-	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) freeze-outline || status=1; \
 	exit $$status
+
+# Outline that the specification fixes at RTL freeze, from the routed layout's cell area
+.PHONY: freeze-outline
+freeze-outline: $(FLOW_DIR)/final.gds
+	OUTLINE_DB=$(FLOW_DIR)/final.odb $(PNR) scripts/freeze_outline.tcl 2>&1 | tee $(FLOW_DIR)/freeze_outline.log
 
 # Layout picture
 runs/layout_place.png: scripts/layout_picture.tcl $(FLOW_DIR)/6_place.odb
