@@ -91,7 +91,13 @@ $(FLOW_DIR)/8_route.stamp: $(FLOW_COMMON) flow/route.tcl $(FLOW_SDC_SOURCES) $(S
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.stamp
 	$(call run_stage,flow/route.tcl)
 
-$(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/8_route.odb FORCE
+$(FLOW_DIR)/8_clock.stamp: $(FLOW_COMMON) flow/clock_eco.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/8_route.stamp $(FLOW_DIR)/8_route.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/8_clock.odb: $(FLOW_DIR)/8_clock.stamp
+	$(call run_stage,flow/clock_eco.tcl)
+
+$(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(FLOW_DIR)/8_clock.stamp $(FLOW_DIR)/8_clock.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp

@@ -10,7 +10,7 @@ foreach lib $LIB_FILES {
 foreach lib $FAST_LIB_FILES {
     read_liberty -corner fast $lib
 }
-read_db $BUILD_DIR/8_route.odb
+read_db $BUILD_DIR/8_clock.odb
 set ::clock_tree_built 1
 read_sdc -mode func $FLOW_SDC
 read_sdc -mode shift $SHIFT_SDC
@@ -32,7 +32,7 @@ foreach mode {shift func} {
 set_mode shift
 set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
 set_mode func
-read_spef $BUILD_DIR/8_route.spef
+read_spef $BUILD_DIR/8_clock.spef
 
 proc worst_slack {side} {
     with_output_to_variable text {report_worst_slack -$side -digits 2}
@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 if {[dict size $touched] == 0} {
     puts "nothing to repair"
     foreach suffix {odb def spef} {
-        file copy -force $BUILD_DIR/8_route.$suffix $BUILD_DIR/9_eco.$suffix
+        file copy -force $BUILD_DIR/8_clock.$suffix $BUILD_DIR/9_eco.$suffix
     }
     puts [format "stage 9_eco done in %d s" [expr {[clock seconds] - $stage_start}]]
 } else {
