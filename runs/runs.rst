@@ -108,3 +108,22 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0
      - 0 (router), 161 (KLayout)
      - 8,049 (without taps)
+   * - ``r11_signoff``
+     - 80f0dea
+     - full sign-off with gated SRAM clocks, the 10.8 um supply mesh and density 0.50, SIGNOFF FAIL
+       (27 checks passed; clock slew failed)
+     - +43.2 (func SS); +49.1 (shift SS)
+     - 0
+     - +4.5 (func and shift FF)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 8,093 (without taps)
+   * - ``r12_signoff``
+     - 43c16cb
+     - full sign-off after the clock leaf ECO, figures recorded, SIGNOFF PASS (28 checks passed)
+     - +43.2 (func SS); +46.5 (shift SS)
+     - 0
+     - +1.5 (func and shift FF)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 8,098 (without taps)
