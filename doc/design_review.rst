@@ -32,7 +32,7 @@ First review
      - Issue slots are the 240 cycles whose bank read misses the write edge (c mod 7 other than 4).
      - bench run test=dense_24 (240 entries of 24-bit containers over several frames, every sample
        checked). The reference model's schedule shows no lateness for that table.
-     - passes in r09
+     - passes in r12
    * - DR-2
      - Entries could issue up to 16 slots into the next frame. IQ words 84 to 89 of frame N were then
        complete only in cycles 7 to 22 of frame N + 1, after frame N + 1's control word had left at its
@@ -42,7 +42,7 @@ First review
        control word follows IQ word 89 of frame N, on the emission cycles derived in the specification.
      - bench run test=late_tail (a table whose last entries are 15 slots late, with word order and frame
        boundaries checked at tx). The reference model's emission schedule.
-     - passes in r09
+     - passes in r12
    * - DR-3
      - Two tables each valid alone: A ends with a dense tail that spilled 16 slots into the next frame, and
        B starts dense. After a swap from A to B the head of B was up to 32 slots late and 16 containers of
@@ -51,7 +51,7 @@ First review
      - The rule of DR-2 keeps every entry in its own frame, so a swap never meets a leftover entry.
      - bench run test=swap (swap between a table that ends at slot 239 and one that starts dense at slot 0,
        every sample across the swap checked, none lost or repeated)
-     - passes in r09
+     - passes in r12
    * - DR-4
      - With 16 slots of lateness a word stayed open until 16 slots after its window, while an entry on time
        could write up to 63 bits past its own window. That made 9 live words, 10 with the control words
@@ -61,7 +61,7 @@ First review
        which at most 8 words are live.
      - bench run test=late_tail (span case: 1-bit entries 15 slots late beside an on-time 64-bit entry).
        The reference model's check of the largest live span.
-     - passes in r09
+     - passes in r12
    * - DR-5
      - Each reset reached only its own domain. A core reset alone sent the output FIFO's write pointer to
        0, and tx read 11 stale words. A lane reset alone let the ingest write 4 stale entries into the
@@ -73,7 +73,7 @@ First review
        restarts at the next output hyperframe at the planned FIFO level.
      - bench run test=resets (each reset alone in mid-traffic, rx_clk stopped and restarted, an access in
        the first cycle after each reset ends)
-     - passes in r09
+     - passes in r12
    * - DR-6
      - At option 3 the 32-bit control word and the IQ bits shared FIFO words, so a container at source
        offset 0 read control-word bits and the master's C&M entry carried IQ. A frame that began on the
@@ -83,7 +83,7 @@ First review
        entry, and IQ is packed from IQ bit 0.
      - bench run test=option3 (option 3 lane with a container at offset 0, master lane on option 3,
        rx_start on the falling edge)
-     - passes in r09
+     - passes in r12
    * - DR-7
      - The frame-buffer slot was BFN mod 16. BFN changes once every 38,400 basic frames, so 15 of 16 reads
        were stale.
@@ -91,7 +91,7 @@ First review
      - The slot is X mod 16, with X counted from rx_start. BFN only numbers the control words.
      - bench run test=hyperframe (across at least two hyperframe boundaries, different data in every
        frame)
-     - passes in r09
+     - passes in r12
    * - DR-8
      - After power-up or a core reset alone the active page held random or half-written entries (all ones
        name lane 7 and output offset 8191). lane_alarm was unknown in four-state simulation, and false
@@ -102,7 +102,7 @@ First review
      - Four-state simulation after reset (no control output unknown). bench run test=page_valid (core
        reset during a page rewrite, no alarm or output before the first swap), also on the netlist from
        random and all-ones memories.
-     - passes in r09 (bench and gate-level runs) and in make xprop-sim
+     - passes in r12 (bench and gate-level runs) and in make xprop-sim
    * - DR-9
      - At the depth that the cell target calls for (16) a lane held about 1,300 scan flops, about 700 um2
        with its logic, in an 18 x 33 um band. That is 115 to 120% full, while the rest of the block sat
@@ -124,7 +124,8 @@ First review
        cycle and of the write paths.
      - Routed timing at the fast corner on macro inputs, with the count of hold buffers on them in the run
        record
-     - open: hold at the macro inputs is met with 2 hold buffers (r09), but the branch leads by -3.4 ps at the fast corner
+     - open: hold at the macro inputs is met with 108 hold buffers (r12), but the branch, each macro behind its
+       own clock gate, leads by -17.4 ps at the fast corner
    * - DR-11
      - Two 8.93 um pages side by side at x 100 to 118 left no room for their 2 um halos. One page's pins
        faced the other's blockage or sat 2 um from the notch, and control got 78 um2 for about 270 um2 of
@@ -146,11 +147,11 @@ Two further points were taken into the plan without a severity:
      - Covered by
    * - The kit's SRAM simulation models OR each write into the stored word.
      - The project simulates its own SRAM models behind the wrappers.
-     - Every bench run, which loads the project's own models (passes in r09)
+     - Every bench run, which loads the project's own models (passes in r12)
    * - The radio-frame strobe had no path to the frame timer.
      - A toggle synchroniser brings it to the core. The first strobe after core reset starts the timer,
        and a strobe that moves later raises an alarm.
-     - bench run test=strobe (passes in r09)
+     - bench run test=strobe (passes in r12)
 
 Second review
 =============
@@ -174,7 +175,7 @@ The second review worked cases through the plan as changed above.
      - Fixed. Output frame X reads source frame X, in slot X mod 16. D is the lead that software expects,
        and the lane's alarm is set when a frame arrives with a lead below D or above 14.
      - bench run test=hyperframe (different data in every frame shows which source frame is read)
-     - passes in r09
+     - passes in r12
    * - 2
      - Issue pacing rejects tables that the requirements allow. 240 entries of 16 bits at offsets 16k: entry
        46 is 16 slots late. Two 12-bit entries at offsets 5736 and 5748: both have window 239.
@@ -192,14 +193,14 @@ The second review worked cases through the plan as changed above.
      - Fixed. The core's edge detector is loaded from the synchronised toggle during core reset and while
        the tx reset is seen in the core.
      - bench run test=strobe
-     - passes in r09
+     - passes in r12
    * - 4
      - A lane whose clock stopped and restarted came back with stale pointers and frame position.
      - High
      - Fixed. The activity monitor asserts the lane's rx-domain reset, released on rx_clk once activity
        returns, and keeps both FIFO sides in reset. Nothing is written before the next rx_start.
      - bench run test=resets (rx_clk stopped and restarted)
-     - passes in r09
+     - passes in r12
    * - 5
      - The transit delay changed between restarts and after a realignment.
      - Medium
@@ -207,7 +208,7 @@ The second review worked cases through the plan as changed above.
        does not clear. On every reset the FIFO is flushed and writes resume at the next hyperframe.
      - bench run test=resets (transit delay after each restart), bench run test=strobe (after a
        realignment)
-     - passes in r09
+     - passes in r12
    * - 6
      - A shadow write could hang the register port before the first strobe, because a swap waited for a
        hyperframe boundary that never came.
@@ -215,4 +216,4 @@ The second review worked cases through the plan as changed above.
      - Fixed. A swap completes at once while the timer waits for its first strobe, so shadow writes are
        held only while the timer runs.
      - bench run test=page_valid (swap and shadow writes before the first strobe)
-     - passes in r09
+     - passes in r12

@@ -611,6 +611,36 @@ standard cells then average 0.135 um2 each. The first synthesis measures the rea
 fixed at RTL freeze to A = (S + 10,582) / 0.52, keeping the L's proportions, so the bounding square's side is
 the square root of A / 0.82.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit a487d66 (the SRAM clock gates), and S is measured on the routed layout of the
+sign-off run r12 by ``make freeze-outline`` (``scripts/freeze_outline.tcl``): the standard cells, taps and
+tie cells of the final database, without fill and macros.
+
+.. list-table:: Outline at RTL freeze (r12)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells and taps, S
+     - 8,302 um2 (50,846 instances)
+   * - Macros
+     - 10,581 um2
+   * - Utilisation of the trial L
+     - 57.6% of 32,800 um2
+   * - Outline, A = (S + 10,581) / 0.52
+     - 36,314 um2
+   * - Bounding box, the square root of A / 0.82
+     - 210.4 x 210.4 um
+   * - Notch (northeast), 40% of the width and 45% of the height
+     - 84.2 x 94.7 um, from x 126.3 and y 115.7 to the corner
+
+The layout of this release stays on the trial outline of 200 x 200 um less the 80 x 90 um notch, at 57.6%.
+The frozen outline is the one that the next floorplan takes, with the macros and pins in the same order and
+the 10.4 um gained in each direction given to the channels. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
+
 Each bank column is 16.72 um wide, so the columns at x 36, 62 and 88 end at 52.7, 78.7 and 104.7 um and
 leave channels of 9.3 um for the bank pins, with 2 um halos. Soft blockages keep logic out of the channel
 mouths. A column holds two banks and a 2 um gap in 86 um (y 112 to 198 and 2 to 88). The macro LEFs have
