@@ -65,6 +65,11 @@ puts those crossings on a 40 um pitch in both directions (21 points for each net
 grid at those points. The block's own static drop is held within 3% of the supply at its workload's power.
 The hub's grid adds its own drop on top of that, so the chip's drop budget must leave the block its 3%.
 The SRAMs are counted at 1.2 mW for each 256x64, 0.6 mW for each 256x34 and 2.0 mW for the 256x128.
+The M9 straps of each net stand 10.8 um apart, the two nets alternating every 5.4 um, so every feed
+point lies within 5.4 um of a strap of its net. In the sign-off run r12 the workload drew 42.0 mW (28.5 mW
+in the macros: their views' clock and leakage power plus the figures above) and the drop was 2.11% on VDD
+and 1.78% on VSS. Each SRAM's clock is gated by its chip enable inside the block, so the macros' clock
+power follows their accesses.
 
 Clocks and resets
 =================
