@@ -10,9 +10,10 @@ toward baseband. The radio hub carries four of these blocks, one for each 24.33 
 arrives already decoded by its PCS, at option 3, 5, 7 or 7A, on its own forwarded clock. The lane front
 end captures it, finds the hyperframe from the PCS start flag and writes every basic frame into a buffer
 that holds the last 16 frames of that lane. A remapper then builds each output basic frame from a mapping
-table. It issues one table entry per core cycle, fetches the entry's bits from the lane buffers, shifts
-them into place and merges them into the output frame. Positions that no entry covers carry stuffing
-(zeros). A framer puts the control word in front, and the frame leaves toward the uplink PHY at 64 bits per
+table. It issues the table's entries in order, one per core cycle, fetches each entry's bits from the lane
+buffers, shifts them into place and merges them into one of two output-frame buffers. Positions that no
+entry covers carry stuffing (zeros). In the next frame period a framer sends the control word and then the
+finished buffer, and the frame leaves toward the uplink PHY at 64 bits per
 tx_clk cycle. Software writes the table through a register port into a shadow page and swaps it in at an
 output hyperframe boundary.
 
@@ -146,8 +147,9 @@ n = 0 to 239 in cycle order. Slot n is the cycle::
 
     cyc(n) = 7 floor(n / 6) + (0, 1, 2, 3, 5, 6)[n mod 6]
 
-and its window is output IQ bits 24n to 24n + 23. Because 240 slots of 24 bits cover the 5,760 IQ bits
-exactly, an entry that issues in its own window keeps pace with the output.
+Entry i of the table issues in slot i of every output frame, whatever its offsets. A table has at most 240
+entries, so every entry of frame N issues within frame N's own 280 cycles, and no entry is ever late or
+dropped for want of a slot.
 
 Mapping table
 =============
@@ -172,37 +174,50 @@ An entry is 34 bits:
 
 A table holds entries 0 to last, at most 240 of them, and is applied to every output frame. Output IQ bit k
 of frame N is IQ bit src_offset + (k − out_offset) of lane s in source frame N (the same X), for the entry
-that covers k. It is stuffing (zero) where no entry covers it, where the entry was dropped as late, and
-where the source frame was not ready.
+that covers k. It is stuffing (zero) where no entry covers it, where the source frame was not ready and
+where the entry reads past its lane's IQ bits.
 
-Entry i issues in the first free issue slot at or after its window w_i = floor(out_offset_i / 24), that is
-in slot s_i = max(w_i, s_(i−1) + 1). Its lateness is s_i − w_i. A table is valid when:
+A table is well formed when:
 
-* the output offsets ascend and the entries do not overlap,
-* every entry lies inside the IQ bits of its source lane's option and inside the 5,760 output bits,
-* no entry is more than 15 slots late, and
-* no entry issues after slot 239.
+* the output offsets ascend and the entries do not overlap (each entry starts after the last bit of the
+  entry before it),
+* every entry lies inside the 5,760 output bits,
+* every entry's source field lies inside the IQ bits that its lane's option carries in a basic frame
+  (1,920 at option 7 and 7A, 960 at option 5, 480 at option 3), and
+* one of entries 0 to 239 has last set.
 
-The register port does not check a table. The reference model applies these rules. Every table whose
-containers are 24 bits or longer is valid, because its windows then rise by at least one per entry, so
-every entry issues in its own window. Shorter containers are valid only while their accumulated lateness
-stays within 15 slots. For example, 240 entries of 16 bits at offsets 16k fail at entry 46, which is
-16 slots late, and two 12-bit entries at offsets 5736 and 5748 fail because both have window 239. This is
-an open limitation of the design (see Open limitations).
+Every well-formed table is carried whole. For example, 240 entries of 16 bits at offsets 16k, two 12-bit
+entries at offsets 5736 and 5748, 240 one-bit entries in word 0, and 90 entries of 64 bits all issue in
+slots 0 to 239 of their frame and reach the output.
 
-At run time an entry that would issue more than 15 slots late is dropped in the slot where it would have
-issued. That slot is used up, the next entry is considered in the next issue slot, and the table-late
-alarm is set. When slot 239 has passed, the entries still left in the frame are dropped with the same
-alarm, and the remapper starts at entry 0 for the next frame. Entries are never carried into the next
-frame, so a swap never meets a leftover entry. The output of a table that breaks the first two rules is not
-specified.
+The register port checks each MAP_ENTRY write against these rules, as far as one entry and the entry below
+it can show them. It rejects the write, so that the shadow page keeps its old entry, and sets the
+table-error alarm when:
+
+* the entry index k is 240 or more,
+* the output field runs past bit 5,759 (out_offset + length > 5,760),
+* the source lane is 0 to 5 and the source field runs past the IQ bits of that lane's present option
+  (src_offset + length > 1,920, 960 or 480), or
+* k is 1 or more and the output offset is not above the last bit of shadow entry k − 1.
+
+The last rule compares with the entry below, so you must write a table in ascending entry order. An entry
+with source lane 6 or 7 is accepted and gives stuffing. Because entries 240 to 255 cannot be written, a
+page whose entries 0 to 239 all have last clear is read as a table of 240 entries.
+
+A lane's option can change while a table is active (after you disable the lane, change the option and
+enable it again). Entries of the active table whose source fields run past the new option's IQ bits are
+then caught at issue. Such an entry still uses its slot, but its banks are not read, its bits are stuffing
+and the table-error alarm is set (masked while the page is not valid). The banks are therefore never read
+past a lane's IQ field, where the next slot's word or a word that the lane never writes would leave without
+an alarm.
 
 Remapper pipeline
 =================
 
 The lookahead is the active page's output. Its address is held, with the macro enabled, until that entry
-issues, so one entry can issue in every issue slot. From the issuing cycle c to the merge window the
-latency is exactly 5 cycles:
+issues, so one entry can issue in every issue slot. After the last entry of a frame the address goes to
+entry 0 and waits there for slot 0 of the next frame. From the issuing cycle c to the merge register the
+latency is exactly 5 cycles, and the buffer words are written in the cycle after:
 
 .. list-table:: Remapper pipeline (budgets against 900 ps, the period less the setup uncertainty, before derates)
    :header-rows: 1
@@ -212,11 +227,12 @@ latency is exactly 5 cycles:
      - Loads at the end of the cycle
      - Budget
    * - c
-     - Page clock-to-output (240 ps with derate), window compare and issue, lane base select, two 8-bit adds
+     - Page clock-to-output (240 ps with derate), source-field check against the lane's option, issue,
+       lane base select, two 8-bit adds
      - Bank address registers
      - 620 ps
    * - c + 1
-     - Wire of up to 200 um to the banks, 55 ps setup, early bank clock (up to 100 ps)
+     - Wire of up to 200 um to the banks, 55 ps setup
      - Bank address and enable pins (read edge)
      - 450 ps
    * - c + 2
@@ -228,70 +244,75 @@ latency is exactly 5 cycles:
      - Field register, 64 bits
      - 600 ps
    * - c + 4
-     - Align to the output offset mod 64, OR into the window
-     - Merge window, 10 words
+     - Align to the output offset mod 64, OR into the open words
+     - Merge register, one even and one odd word
      - 600 ps
+   * - c + 5
+     - Even and odd write buses to 90 words each, word decode to the clock gates
+     - Output-frame buffer words and their written flags
+     - 750 ps
 
-The bank address registers sit in the north-west part of the remapper, facing the banks. The ingest uses
-the same pattern for writes: it pops in a cycle with c mod 7 = 4, its write registers load at the next edge
-and drive the pins during the write_phase cycle, and the macro writes at the edge after that.
+Each entry carries its buffer select (X mod 2 of the frame in which it issued) and a first flag (entry 0)
+down the pipeline, because the last entries of frame N reach the buffer in cycles 280 to 284, after the
+timer has moved on to frame N + 1. The bank address registers sit in the north-west part of the remapper,
+facing the banks. The ingest uses the same pattern for writes: it pops in a cycle with c mod 7 = 4, its
+write registers load at the next edge and drive the pins during the write_phase cycle, and the macro writes
+at the edge after that.
+
+Output-frame buffers
+====================
+
+Output frame N is assembled in buffer N mod 2 (cmux_output_frame) while the other buffer is emitted as
+frame N − 1. A buffer has 90 words of 64 bits, word w holding output IQ bits 64w to 64w + 63, and a written
+flag per word.
+
+A field of up to 64 bits touches one word or two adjacent words, and two adjacent words are always one even
+and one odd word. The merge register therefore holds one even and one odd word, each with its word index
+and buffer select. When a field lands, each word that it touches is ORed into the merge register's word of
+the same parity if that word has the same index, the same buffer and the entry is not the first of its
+frame, and starts from zero otherwise. In the next cycle every word that the field touched is written,
+whole, into its buffer: the even word on the even-word write bus and the odd word on the odd-word write bus,
+so up to two words a cycle. Each buffer word is clocked through its own clock gate, enabled only when that
+word is written, and the write sets its flag.
+
+A word is written again by every later field that touches it, with the merged value, so its last write
+holds all of its fields. Because offsets ascend, a word is never touched again once a field has landed
+beyond it, and no word has to be flushed at the end of a frame. A table that leaves words 0 and 1 open with
+an entry at offset 60 and completes both with the next entry at offset 188 still writes every word in time
+(words 0 and 1 in one cycle, then words 2 and 3), and the 45 entries of 8 bits at offsets 128k + 60 write
+all 90 words.
+
+In cycle 0 of frame N the flags of buffer N mod 2 are cleared, so its words read as stuffing until frame
+N's fields land. A word that no entry touches is emitted as stuffing, and the buffer itself is never
+cleared. The first field of frame N reaches the buffer at the end of cycle 5 at the earliest, and the last
+one at the end of cycle 284.
 
 Emission schedule
 =================
 
-Because entries issue by output position, each output word is complete at a fixed cycle whatever the
-table. Word w (0 to 89) holds output IQ bits 64w to 64w + 63. Every entry that touches it has an output
-offset of at most 64w + 63, so its window is at most floor((64w + 63) / 24). By the table rule it issues at
-most 15 slots later and never after slot 239, and its bits are in the merge window 5 cycles after it
-issues. The framer writes one word per cycle, so each word also comes at least one cycle after the one
-before. IQ word w of frame N is therefore complete at the start of cycle::
+Frame N is emitted during frame N + 1, after its last field has reached the buffer. Its 96 words (k = 0 to 5
+for the control word, k = 6 + w for IQ word w) are written to the output FIFO evenly, one every 35/12
+cycles, as the tx side reads them. Word k of frame N is written in cycle::
 
-    E(w) = max(cyc(min(floor((64w + 63) / 24) + 15, 239)) + 5, E(w − 1) + 1)
+    W(k) = floor(35k / 12)
 
-of frame N. Cycles of 280 and above fall in frame N + 1. In cycle E(w) the remapper hands word w to the
-framer (iq_valid = 1), and the framer writes it to the output FIFO in the same cycle.
+of frame N + 1, so a word goes out in the cycles with c mod 35 in (0, 2, 5, 8, 11, 14, 17, 20, 23, 26, 29,
+32). The control word takes cycles 0, 2, 5, 8, 11 and 14, and IQ words 0 to 89 take cycles 17 to 277.
 
-.. table:: Emission cycle E(w) of IQ word w
-
-   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-   Words     +0   +1   +2   +3   +4   +5   +6   +7   +8   +9
-   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-   0 to 9    25   28   31   34   38   40   43   47   49   53
-   10 to 19  56   59   62   66   68   71   75   77   81   84
-   20 to 29  87   90   94   96   99   103  105  109  112  115
-   30 to 39  118  122  124  127  131  133  137  140  143  146
-   40 to 49  150  152  155  159  161  165  168  171  174  178
-   50 to 59  180  183  187  189  193  196  199  202  206  208
-   60 to 69  211  215  217  221  224  227  230  234  236  239
-   70 to 79  243  245  249  252  255  258  262  264  267  271
-   80 to 89  273  277  280  283  284  285  286  287  288  289
-   ========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-
-Words 84 to 89 all reach slot 239 (cycle 279), so the one-per-cycle term spreads them over cycles 284 to
-289. IQ words 82 to 89 of frame N are written in cycles 0 to 9 of frame N + 1. The framer writes the six
-control-word words of frame N + 1 in cycles 10 to 15, so the stream is always CW(N), IQ(N) words 0 to 89,
-CW(N + 1), with at most one FIFO write per cycle. A stream always starts with the control word of a frame
-with X = 0, so IQ words 82 to 89 of the frame before it are never written.
-
-Merge window
-------------
-
-A word is live from the first cycle in which an entry can write into it until its emission cycle. An entry
-that touches word w has an output offset of at least 64w − 63, and it cannot issue before its window, so
-the first write into word w comes at cycle cyc(floor((64w − 63) / 24)) + 5 at the earliest. Both this bound
-and E(w) rise with w, so the live words always form a run of consecutive indices. Counting them over every
-cycle, across the frame boundary included, gives at most 8 live words. The largest count is at cycle 24,
-when words 0 to 7 are live.
-
-The window is indexed by w mod 10. The size must divide 90 so that the index stays local to the frame
-(with 8 slots, word 88 of one frame and word 0 of the next would share a slot while both are live). Of the
-sizes 9 and 10 that hold 8 live words, 10 leaves at least 7 cycles between the emission of word w, after
-which its slot is cleared, and the first possible write into word w + 10. Size 9 would leave 4.
+The emission register selects one of the 180 buffer words in a cycle of its own: it loads word w of buffer
+N mod 2 at the end of cycle W(6 + w) − 1, zero where the word's flag is clear, and hands it to the framer
+(iq_valid = 1) in cycle W(6 + w). The first read is in cycle 16 of frame N + 1 (cycle 296 of frame N), after
+the last field of frame N reached the buffer at the end of cycle 284. The last read, of word 89, is in cycle
+276 of frame N + 1, four cycles before cycle 0 of frame N + 2 clears the buffer's flags. The stream at the
+FIFO is always CW(N), IQ(N) words 0 to 89, CW(N + 1), with at most one write per cycle.
 
 Output control word
 ===================
 
-The 384-bit control word is sent as six words, word 0 (bits 63:0) first.
+The 384-bit control word is sent as six words, word 0 (bits 63:0) first. The control word of frame N
+leaves in frame N + 1, so the framer keeps frame N's X, Z and BFN from the end of frame N. It reads the C&M
+buffer entry for X in cycle 2 of frame N and holds it until cycle 3 of frame N + 1, after control-word words
+0 and 1 have gone.
 
 .. list-table:: Output control word
    :header-rows: 1
@@ -329,42 +350,40 @@ The tx side counts tx cycles (0 to 95) and basic frames from the latest strobe e
 takes that count when the core takes a strobe for alignment (the first strobe after core reset, or a
 realignment), so the timer and the counter always align to the same strobe. Otherwise the counter runs
 freely. A tx reset alone does not clear it, and a core reset clears it with the tx side. The tx side reads
-one word per tx cycle. Word k of a frame (k = 0 to 5 for the control word, k = 6 + w for IQ word w) is read
-in the tx cycle in which the counter shows READ_START + k of that frame, where counts of 96 and above fall
-in the next frame. The delay from the strobe to tx_start is therefore a fixed number of tx cycles, the same
-after every restart and every realignment.
+one word per tx cycle. Word k of frame N is read in the tx cycle in which the counter shows READ_START + k
+of frame N, where counts of 96 and above fall in the following frames. The delay from the strobe to
+tx_start is therefore a fixed number of tx cycles, the same after every restart and every realignment.
 
 READ_START comes from the margin between each write and its read:
 
-* Word k is written by the framer in core cycle W(k), where W(k) = 10 + k for the control word and
-  W(k) = E(k − 6) for the IQ words.
+* Word k of frame N is written by the framer in cycle 280 + W(k) of frame N (see Emission schedule).
 * The timer's cycle 0 of a frame starts Δ core cycles after the tx edge at which the counter shows tx
   cycle 0 of the same frame. Δ is fixed by the strobe path (the tx capture, the toggle synchroniser and
   the timer's load offset) and spreads over one core cycle, because the synchroniser can catch the toggle
   at either of two core edges. Δmax is its largest value.
 * One tx cycle is 35/12 core cycles. The margin of word k, from the start of its write cycle to the tx
-  edge that reads it, is m(k) = (READ_START + k) · 35/12 − Δ − W(k) core cycles.
-* W(k) − 35k/12 is largest for k = 89 (IQ word 83, written in cycle 283), where it is 23.42 cycles.
+  edge that reads it, is m(k) = (READ_START + k) · 35/12 − Δ − 280 − W(k) core cycles.
+* 35k/12 − W(k) is at least 0, with equality for every twelfth word (k = 0, 12, 24 and so on).
 
 A margin of 12 core cycles covers the write edge (1 cycle) and the crossing of the write pointer through
 two tx flops (at most 3 tx cycles, 8.75 core cycles), with 2.25 cycles to spare. So::
 
-    READ_START = ceil((12 + 23.42 + Δmax) · 12 / 35) = ceil(12.14 + 0.343 Δmax)
+    READ_START = ceil((12 + 280 + Δmax) · 12 / 35) = ceil(100.12 + 0.343 Δmax)
 
-which is 13 for Δmax up to 2.5 core cycles and 14 from there up to 5.4.
+which is 102 for Δmax from 2.6 to 5.4 core cycles.
 
-The RTL sets READ_START to 14. In its strobe path the counter shows cycle 0 from the tx edge after the one
-that samples the strobe high, and the timer's cycle 0 begins at the third core edge after the toggle is
-caught. Δ is therefore 3 to 4 core cycles, or 5 when the synchroniser resolves late, and the smallest
-margin is 17.42 − Δ, which is 12.4 to 14.4 core cycles. tx_start is launched by the tx edge
-READ_START + 2 = 16 cycles after the edge that first samples the strobe high, plus whole hyperframes of
-24,576 tx cycles. The transit delay is therefore 43.4 ns plus whole hyperframes.
+The RTL sets READ_START to 102, which the tx side reads as count 6 of the frame after the one that starts
+the hyperframe. In its strobe path the counter shows cycle 0 from the tx edge after the one that samples the
+strobe high, and the timer's cycle 0 begins at the third core edge after the toggle is caught. Δ is
+therefore 3 to 4 core cycles, or 5 when the synchroniser resolves late, and the smallest margin is
+17.5 − Δ, which is 12.5 to 14.5 core cycles. tx_start is launched by the tx edge READ_START + 2 = 104
+cycles after the edge that first samples the strobe high, plus whole hyperframes of 24,576 tx cycles. The
+transit delay is therefore 282.1 ns plus whole hyperframes, 238.7 ns (88 tx cycles) more than when entries
+were issued by output position.
 
-With the margin at exactly 12 cycles, the FIFO level would peak at 12 words at the end of cycle 15, when the
-six control-word words of frame N and IQ words 84 to 89 of frame N − 1 are in the FIFO. Every further
-35/12 cycles of margin holds one more word. At READ_START = 14 the level peaks at 13 words (12 when Δ is
-above 4.4 cycles), 3 below the FIFO's 16. The core sees the read pointer up to 3 core cycles late, which
-hides at most two reads, so the FIFO never looks full.
+Because the writes are as even as the reads, each word stays in the FIFO for about 13 to 18 core cycles,
+so the level stays at 7 words or fewer, well below the FIFO's 16. The core sees the
+read pointer up to 3 core cycles late, which hides at most two reads, so the FIFO never looks full.
 
 The framer starts a stream only with control word 0 of a frame with X = 0, after the timer has run one
 complete hyperframe and after 280 cycles without a FIFO write, so the tx side always finds the FIFO drained.
@@ -428,7 +447,9 @@ Page swap and page-valid flag
 The mapping table has an active page and a shadow page (two fakeram7_256x34). The register port writes and
 reads the shadow page only, and the lookahead reads the active page only. A swap request is pending until
 the next output hyperframe boundary. It takes effect after the last entry of the frame with X = 255 and
-before the lookahead reads entry 0 of the frame with X = 0, so no sample is lost or repeated. The old
+before the lookahead reads entry 0 of the frame with X = 0, so no sample is lost or repeated. Every entry
+of a frame issues within that frame, and each frame is assembled in its own buffer from the page that was
+active when its entry 0 issued, so the frames on either side of a swap share no entry and no word. The old
 active page becomes the shadow page, and it still holds the old table.
 
 While the timer is not running no entry issues, and a swap request completes at once. Shadow writes are held
@@ -436,7 +457,7 @@ While the timer is not running no entry issues, and a swap request completes at 
 held only while the timer runs, and never longer than one hyperframe (66.7 us).
 
 Core reset clears the page-valid flag, and the first completed swap sets it. While it is clear no entry
-issues, every IQ word is stuffing, and the table-late and lane-late alarms are masked. Words are still
+issues, every IQ word is stuffing, and the table-error and lane-late alarms are masked. Words are still
 emitted on schedule. A page that is random or half written after power-up or a core reset therefore does
 nothing.
 
@@ -810,12 +831,3 @@ location after global placement. The chain lengths will be measured there.
 
 SLVT cells stay within 35% of all cells. The flow reports the share after synthesis and after each repair
 step.
-
-Open limitations
-================
-
-The table rule rejects some tables that the requirements allow, namely short containers whose accumulated
-lateness passes 15 slots or that crowd the last windows of a frame (see Mapping table). The hardware drops
-the late entries of such a table with an alarm. A general fix would issue entries in table order into two
-full output-frame buffers. That needs two buffers of 5,760 bits, about 11,500 flops, which the block's area
-does not allow, so the limitation stays in this specification.
