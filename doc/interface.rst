@@ -190,10 +190,11 @@ have started. Bit 0 of tx_data is the earliest stream bit of the word. A frame i
 words 0 to 5 (bits 63:0 first) and then IQ words 0 to 89, where IQ word w holds output IQ bits 64w to
 64w+63. tx_start is 1 with control-word word 0 of every frame with X = 0, and 0 otherwise.
 
-tx_start is launched by the tx_clk edge 16 cycles after the edge that first samples the aligning strobe
-high, plus whole hyperframes of 24,576 tx cycles (READ_START = 14 plus two tx stages). The first tx_start
-after the timer starts comes one hyperframe after that strobe. The delay is the same after every restart
-and every realignment.
+Output frame N is assembled while the frame timer is in frame N and sent during frame N + 1. tx_start is
+launched by the tx_clk edge 104 cycles after the edge that first samples the aligning strobe high, plus
+whole hyperframes of 24,576 tx cycles (READ_START = 102 plus two tx stages), which is 282.1 ns plus whole
+hyperframes. The first tx_start after the timer starts comes one hyperframe after that strobe. The delay is
+the same after every restart and every realignment.
 
 tx_frame_strobe is sampled by tx_clk. Only its rising edge counts, and it must stay high and low for at least
 one tx_clk cycle each. A strobe is ignored while the core or the tx side is in reset, and one that is already
@@ -409,10 +410,11 @@ ALARM (0x004)
        an entry read a frame of lane i that was not ready. Also held set while lane i is enabled and dead
        or in reset.
    * - 8
-     - table_late
+     - table_error
      - RW1C
      - 0
-     - An entry was dropped as late
+     - A MAP_ENTRY write was rejected, or an issued entry's source field ran past the IQ bits of its lane's
+       option (its bits were sent as stuffing)
    * - 9
      - strobe_moved
      - RW1C
@@ -426,8 +428,8 @@ ALARM (0x004)
      - The output FIFO overflowed or underflowed. A realignment does not set it.
 
 Every bit is sticky until you write 1 to it. lane_alarm[i] follows bit i. The lead alarm counts only while
-the timer runs. The table-late alarm and the alarm for a frame that was not ready are masked while
-STATUS.page_valid is 0. Apart from the held lane bits, a reset never sets an alarm.
+the timer runs. The table-error alarm of an issued entry and the alarm for a frame that was not ready are
+masked while STATUS.page_valid is 0. A rejected write always sets table_error. Apart from the held lane bits, a reset never sets an alarm.
 
 ENTRY_HIGH (0x005)
 ------------------
@@ -578,8 +580,20 @@ The entry format is:
    * - 12:0
      - output offset, 0 to 5759
 
-The pages are not cleared by reset. Entries 240 to 255 can be written but no valid table reaches them.
-Bits 33:32 cannot be read back.
+The port checks every MAP_ENTRY write. It rejects the write, leaves shadow entry k as it was, acknowledges
+the access as usual and sets ALARM.table_error when:
+
+* k is 240 or more,
+* output offset + length is above 5,760,
+* the source lane is 0 to 5 and source offset + length is above the IQ bits of that lane's
+  LANE_CONFIG.option at the time of the write (480 for option 3, 960 for option 5, 1,920 for option 7/7A),
+  or
+* k is 1 or more and the output offset is not above the last bit (output offset + length − 1) of shadow
+  entry k − 1 as it is stored.
+
+Write a table in ascending entry order, because the last check compares with the entry below. A table ends
+at the first entry with last set, or after entry 239. The pages are not cleared by reset. Bits 33:32 cannot
+be read back.
 
 Where requests meet
 ===================
@@ -597,9 +611,9 @@ Where requests meet
      - Not held. It returns the entry of the page that is shadow in the cycle of the read: the page waiting
        to become active before the swap takes effect, the old active page from then on.
    * - Swap requested at the hyperframe boundary
-     - The remapper restarts the lookahead at entry 0 in the cycle in which it issues or drops the last
-       entry of the frame with X = 255, and holds it there until cycle 279 of that frame (only in cycle 279
-       when the page is not valid or entries are left over). The swap takes effect at the end of the first
+     - The remapper restarts the lookahead at entry 0 in the cycle in which it issues the last entry of the
+       frame with X = 255, and holds it there until cycle 279 of that frame (only in cycle 279 when the page
+       is not valid). The swap takes effect at the end of the first
        of these cycles in which STATUS.swap_pending is 1, so entry 0 of frame X = 0 comes from the new page.
        The last chance is therefore swap_pending = 1 in cycle 279 of the frame with X = 255. A request that
        sets swap_pending later takes effect at the next boundary, 256 frames later.
@@ -635,6 +649,12 @@ Where requests meet
      - Stuffing, and the lane's alarm bit is set as for a frame that was not ready
    * - Entry that names lane 6 or 7
      - Stuffing, with no alarm
+   * - Active entry whose source field runs past the IQ bits of its lane's present option (after the
+       option was changed under an active table)
+     - The banks are not read. The entry's bits are stuffing and ALARM.table_error is set, in every frame in
+       which it issues.
+   * - MAP_ENTRY write held behind a pending swap and then rejected
+     - Checked when it is performed, against the new shadow page, and rejected as any other write
    * - Two alarms in one cycle
      - Each sets its own bit. Several events of one lane set that lane's one bit.
    * - Alarm event in the cycle of a write 1 to clear the same bit
