@@ -12,9 +12,10 @@ PNR_THREADS ?= 6
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 
-# Lane FIFO depth passed to synthesis and the reference. 16 brings the placed
-# design nearest its planned 48,000 cells (about 44,000, against 35,000 at 8).
-LANE_FIFO_DEPTH ?= 16
+# LANE_FIFO_DEPTH, a design parameter, comes from the top Makefile
+ifndef LANE_FIFO_DEPTH
+$(error LANE_FIFO_DEPTH is not set)
+endif
 
 # Source list from design.json, or every file in rtl/
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
