@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Design parameter: lane FIFO depth, a power of two from 4 to 16
+LANE_FIFO_DEPTH ?= 16
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
