@@ -413,8 +413,9 @@ ALARM (0x004)
      - table_error
      - RW1C
      - 0
-     - A MAP_ENTRY write was rejected, or an issued entry's source field ran past the IQ bits of its lane's
-       option (its bits were sent as stuffing)
+     - A MAP_ENTRY write was rejected, or an issued entry was caught because its source field ran past the
+       IQ bits of its lane's option or its output offset was not above the last bit of the entry issued
+       before it (its bits were sent as stuffing)
    * - 9
      - strobe_moved
      - RW1C
@@ -653,6 +654,11 @@ Where requests meet
        option was changed under an active table)
      - The banks are not read. The entry's bits are stuffing and ALARM.table_error is set, in every frame in
        which it issues.
+   * - Active entry whose output offset is not above the last bit of the entry issued before it in the
+       frame (an entry rewritten out of order)
+     - The banks are not read and the entry writes nothing into the output frame. Its bits are stuffing
+       (the bits of the entry before it are kept) and ALARM.table_error is set, in every frame in which it
+       issues.
    * - MAP_ENTRY write held behind a pending swap and then rejected
      - Checked when it is performed, against the new shadow page, and rejected as any other write
    * - Two alarms in one cycle

@@ -10,7 +10,7 @@ toward baseband. The radio hub carries four of these blocks, one for each 24.33 
 arrives already decoded by its PCS, at option 3, 5, 7 or 7A, on its own forwarded clock. The lane front
 end captures it, finds the hyperframe from the PCS start flag and writes every basic frame into a buffer
 that holds the last 16 frames of that lane. A remapper then builds each output basic frame from a mapping
-table. It issues the table's entries in order, one per core cycle, fetches each entry's bits from the lane
+table. It issues the table's entries in order, one in each of 240 of the frame's 280 core cycles, fetches each entry's bits from the lane
 buffers, shifts them into place and merges them into one of two output-frame buffers. Positions that no
 entry covers carry stuffing (zeros). In the next frame period a framer sends the control word and then the
 finished buffer, and the frame leaves toward the uplink PHY at 64 bits per
@@ -142,8 +142,10 @@ entry that issues in cycle c reads its banks at the edge that starts cycle c + 2
 when c mod 7 = 4, so those cycles cannot issue and the other 240 can. Before the timer starts, a free-running phase counter
 keeps the same seven-cycle pattern from the end of core reset on, so the lanes are written and their frames
 are ready when the timer starts. The start, and a realignment, can shorten or lengthen one seven-cycle
-period once, and the ingest holds its write registers across that step. They are the issue slots, numbered
-n = 0 to 239 in cycle order. Slot n is the cycle::
+period once, and the ingest holds its write registers across that step.
+
+The 240 cycles that can issue are the issue slots, numbered n = 0 to 239 in cycle order. Slot n is the
+cycle::
 
     cyc(n) = 7 floor(n / 6) + (0, 1, 2, 3, 5, 6)[n mod 6]
 
@@ -187,12 +189,12 @@ A table is well formed when:
 * one of entries 0 to 239 has last set.
 
 Every well-formed table is carried whole. For example, 240 entries of 16 bits at offsets 16k, two 12-bit
-entries at offsets 5736 and 5748, 240 one-bit entries in word 0, and 90 entries of 64 bits all issue in
-slots 0 to 239 of their frame and reach the output.
+entries at offsets 5736 and 5748, 240 one-bit entries at offsets 0 to 239 (words 0 to 3), and 90 entries
+of 64 bits all issue in slots 0 to 239 of their frame and reach the output.
 
 The register port checks each MAP_ENTRY write against these rules, as far as one entry and the entry below
 it can show them. It rejects the write, so that the shadow page keeps its old entry, and sets the
-table-error alarm when:
+table-error alarm, whether the page is valid or not, when:
 
 * the entry index k is 240 or more,
 * the output field runs past bit 5,759 (out_offset + length > 5,760),
@@ -205,11 +207,14 @@ with source lane 6 or 7 is accepted and gives stuffing. Because entries 240 to 2
 page whose entries 0 to 239 all have last clear is read as a table of 240 entries.
 
 A lane's option can change while a table is active (after you disable the lane, change the option and
-enable it again). Entries of the active table whose source fields run past the new option's IQ bits are
-then caught at issue. Such an entry still uses its slot, but its banks are not read, its bits are stuffing
-and the table-error alarm is set (masked while the page is not valid). The banks are therefore never read
-past a lane's IQ field, where the next slot's word or a word that the lane never writes would leave without
-an alarm.
+enable it again), and an entry rewritten out of order can overlap the entry above it. The remapper
+therefore checks two rules again at issue. An entry is caught when its source field runs past the IQ bits
+of its lane's present option, or when it is not the first entry of the frame and its output offset is not
+above the last bit of the entry issued before it. A caught entry still uses its slot, but its banks are not
+read and it writes nothing into the buffer, so its bits are stuffing, and the table-error alarm is set
+(masked while the page is not valid). The banks are therefore never read past a lane's IQ field, where the
+next slot's word or a word that the lane never writes would leave without an alarm, and no two entries are
+ORed into the same bits.
 
 Remapper pipeline
 =================
@@ -277,10 +282,9 @@ word is written, and the write sets its flag.
 
 A word is written again by every later field that touches it, with the merged value, so its last write
 holds all of its fields. Because offsets ascend, a word is never touched again once a field has landed
-beyond it, and no word has to be flushed at the end of a frame. A table that leaves words 0 and 1 open with
-an entry at offset 60 and completes both with the next entry at offset 188 still writes every word in time
-(words 0 and 1 in one cycle, then words 2 and 3), and the 45 entries of 8 bits at offsets 128k + 60 write
-all 90 words.
+beyond it, and no word has to be flushed at the end of a frame. An entry of 8 bits at offset 60 writes
+words 0 and 1 in one cycle, and the next one, at offset 188, writes words 2 and 3 in its own cycle, so the
+45 entries of 8 bits at offsets 128k + 60 write all 90 words, two in every cycle that a field lands.
 
 In cycle 0 of frame N the flags of buffer N mod 2 are cleared, so its words read as stuffing until frame
 N's fields land. A word that no entry touches is emitted as stuffing, and the buffer itself is never
@@ -359,8 +363,8 @@ READ_START comes from the margin between each write and its read:
 * Word k of frame N is written by the framer in cycle 280 + W(k) of frame N (see Emission schedule).
 * The timer's cycle 0 of a frame starts Δ core cycles after the tx edge at which the counter shows tx
   cycle 0 of the same frame. Δ is fixed by the strobe path (the tx capture, the toggle synchroniser and
-  the timer's load offset) and spreads over one core cycle, because the synchroniser can catch the toggle
-  at either of two core edges. Δmax is its largest value.
+  the timer's load offset) and spreads over about two core cycles, with the tx and core clock phases and
+  because the synchroniser can catch the toggle at either of two core edges. Δmax is its largest value.
 * One tx cycle is 35/12 core cycles. The margin of word k, from the start of its write cycle to the tx
   edge that reads it, is m(k) = (READ_START + k) · 35/12 − Δ − 280 − W(k) core cycles.
 * 35k/12 − W(k) is at least 0, with equality for every twelfth word (k = 0, 12, 24 and so on).
@@ -368,9 +372,9 @@ READ_START comes from the margin between each write and its read:
 A margin of 12 core cycles covers the write edge (1 cycle) and the crossing of the write pointer through
 two tx flops (at most 3 tx cycles, 8.75 core cycles), with 2.25 cycles to spare. So::
 
-    READ_START = ceil((12 + 280 + Δmax) · 12 / 35) = ceil(100.12 + 0.343 Δmax)
+    READ_START = ceil((12 + 280 + Δmax) · 12 / 35) = ceil(100.11 + 0.343 Δmax)
 
-which is 102 for Δmax from 2.6 to 5.4 core cycles.
+which is 102 for Δmax above 2.59 and up to 5.50 core cycles.
 
 The RTL sets READ_START to 102, which the tx side reads as count 6 of the frame after the one that starts
 the hyperframe. In its strobe path the counter shows cycle 0 from the tx edge after the one that samples the
@@ -384,6 +388,11 @@ were issued by output position.
 Because the writes are as even as the reads, each word stays in the FIFO for about 13 to 18 core cycles,
 so the level stays at 7 words or fewer, well below the FIFO's 16. The core sees the
 read pointer up to 3 core cycles late, which hides at most two reads, so the FIFO never looks full.
+
+While the tx side is not reading, it discards one word a cycle, except in its start window (tx frame 1 of
+the hyperframe, counts 0 to 6, which is READ_START − 96). Words left in the FIFO by a stream that stopped
+(a realignment, an underflow or a reset of the core side) are therefore gone before the window, and the
+first word read at a restart is always control word 0 of a frame with X = 0.
 
 The framer starts a stream only with control word 0 of a frame with X = 0, after the timer has run one
 complete hyperframe and after 280 cycles without a FIFO write, so the tx side always finds the FIFO drained.
@@ -454,7 +463,8 @@ active page becomes the shadow page, and it still holds the old table.
 
 While the timer is not running no entry issues, and a swap request completes at once. Shadow writes are held
 (no acknowledge) while a swap is pending, and they complete when it takes effect. Shadow writes are therefore
-held only while the timer runs, and never longer than one hyperframe (66.7 us).
+held only while the timer runs, and never longer than one hyperframe (66.7 us), or two hyperframes when a
+realignment reloads the timer while the swap is pending.
 
 Core reset clears the page-valid flag, and the first completed swap sets it. While it is clear no entry
 issues, every IQ word is stuffing, and the table-error and lane-late alarms are masked. Words are still
@@ -733,12 +743,18 @@ D delay minus the clock pin to CK delay of a capture flop, the setup check leave
 less the flop's setup time for d, and the hold check leaves 0.45 − 0.01 = 0.44 ns less its hold time for
 −d. The 50 ps band keeps all 34 flops of a lane at the same place in that window.
 
-The macros have only a typical timing view and need 50 ps of hold on every input. An early macro clock turns
-that into setup time, so that no buffer chain is needed on the 1,114 address, data and enable inputs of the
-macros. Buffer delays shrink to about
-0.55 of their slow-corner value at the fast corner, so a lead of 45 ps at the fast corner is about 85 ps at
-the slow corner. Up to 100 ps is carried in the setup budget of cycle c + 1 and of the bank and page write
-paths. The project's own script reports insertion, skew and the lane windows.
+The macros have only a typical timing view and need 50 ps of hold on every one of their 1,114 address,
+data and enable inputs. Their 15 clock pins are on their own branch, each behind its wrapper's clock gate,
+within 30 ps of each other. The branch is not planned to lead the registers that drive the macro inputs. A
+branch that spans both legs of the L could not lead them by 45 ps at the fast corner within the 350 ps
+insertion limit (the first full pass, r12, measured −17.4 ps), and hold repair met the 50 ps there with 108
+buffers. Hold at the macro inputs is therefore met by hold repair and checked by sign-off at every corner.
+
+Hold buffers on macro inputs are budgeted at 250. Each one adds about 15 ps at the slow corner to cycle
+c + 1 or to a bank write path, and a count well above the first pass's 108 means that the SRAM branch has
+become late against the registers, the case in which the first review counted about 1,800 buffers. The
+project's own script reports insertion, skew, the lane windows, the SRAM branch's spread and lead, and the
+hold buffers on macro inputs against that budget.
 
 Power
 =====

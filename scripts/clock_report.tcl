@@ -9,7 +9,7 @@ set report_file [expr {[info exists ::env(CLOCK_REPORT_FILE)] ? $::env(CLOCK_REP
 # CLOCK_REPORT_LIMITS can tighten them by name, as in "capture_spread 1".
 set limits [dict create \
     capture_insertion 150 capture_spread 20 capture_band 50 \
-    tree_insertion 350 tree_skew 80 sram_spread 30 sram_lead_fast 45]
+    tree_insertion 350 tree_skew 80 sram_spread 30 sram_hold_buffers 250]
 if {[info exists ::env(CLOCK_REPORT_LIMITS)]} {
     foreach {name value} $::env(CLOCK_REPORT_LIMITS) {
         if {![dict exists $limits $name]} {
@@ -65,9 +65,9 @@ proc minimum {values} {
 set lines {}
 set failures 0
 
-proc judge {name value limit sense text} {
+proc judge {name value limit sense text {unit ps}} {
     set ok [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
-    set line [format "%-4s %-44s %8.1f ps  (limit %s %s)" [expr {$ok ? "ok" : "FAIL"}] $text $value \
+    set line [format "%-4s %-44s %8.1f %-3s (limit %s %s)" [expr {$ok ? "ok" : "FAIL"}] $text $value $unit \
         [expr {$sense eq "max" ? "at most" : "at least"}] $limit]
     lappend ::lines $line
     puts $line
@@ -138,7 +138,7 @@ foreach clock_name {core_clk tx_clk} {
     }
 }
 
-# SRAM branch: spread over the macro clock pins, and lead on the registers that drive macro inputs
+# SRAM branch: spread over the macro clock pins, and its lead on the registers that drive macro inputs
 set macros {}
 set driving {}
 foreach inst [$block getInsts] {
@@ -169,13 +169,9 @@ foreach scene {slow fast} {
     judge sram_spread [expr {[maximum $late] - [minimum $late]}] [dict get $limits sram_spread] max \
         "SRAM clock pins $scene spread"
     set lead [expr {[minimum $registers] - [maximum $late]}]
-    if {$scene eq "fast"} {
-        judge sram_lead_fast $lead [dict get $limits sram_lead_fast] min "SRAM branch lead at fast"
-    } else {
-        set line [format "info %-44s %8.1f ps  (planned 85 to 100)" "SRAM branch lead at slow" $lead]
-        lappend lines $line
-        puts $line
-    }
+    set line [format "info %-44s %8.1f ps" "SRAM branch lead at $scene" $lead]
+    lappend lines $line
+    puts $line
 }
 
 # Count the hold buffers on macro inputs, walking back through buffers from each input
@@ -203,9 +199,8 @@ foreach inst $macros {
         }
     }
 }
-set line [format "info %-44s %8d" "hold buffers on macro inputs" [dict size $hold_buffers]]
-lappend lines $line
-puts $line
+judge sram_hold_buffers [dict size $hold_buffers] [dict get $limits sram_hold_buffers] max \
+    "hold buffers on macro inputs" buffers
 
 # Write the report and fail on a missed limit
 file mkdir [file dirname $report_file]
