@@ -1,7 +1,7 @@
 // CPRI line-rate multiplexer top level
 
 module cmux #(
-    parameter LANE_FIFO_DEPTH = 16
+    parameter LANE_FIFO_DEPTH = 4
 ) (
     input  wire [5:0]  rx_clk,
     input  wire [95:0] rx_data,
@@ -88,10 +88,7 @@ module cmux #(
     wire [7:0]   bank_rd_addr_odd;
     wire [383:0] bank_rd_data_even;
     wire [383:0] bank_rd_data_odd;
-    wire         iq_valid;
-    wire [6:0]   iq_word;
-    wire [63:0]  iq_data;
-    wire         table_late;
+    wire         table_error;
     wire [5:0]   lane_late;
     wire         swap_pending;
     wire         page_valid;
@@ -103,6 +100,19 @@ module cmux #(
     wire [7:0]   map_rd_addr;
     wire [33:0]  map_rd_data;
     wire         swap_done;
+
+    // Output-frame buffers
+    wire         even_write;
+    wire [6:0]   even_index;
+    wire         even_buffer;
+    wire [63:0]  even_data;
+    wire         odd_write;
+    wire [6:0]   odd_index;
+    wire         odd_buffer;
+    wire [63:0]  odd_data;
+    wire         iq_valid;
+    wire [6:0]   iq_word;
+    wire [63:0]  iq_data;
 
     // Master control word path and output FIFO
     reg          cm_wr_en;
@@ -541,6 +551,7 @@ module cmux #(
         .frame_x         (frame_x),
         .write_issue     (write_issue),
         .page_valid      (page_valid),
+        .lane_option     (lane_option),
         .lookahead_addr  (lookahead_addr),
         .lookahead_entry (lookahead_entry),
         .frame_restart   (frame_restart),
@@ -552,11 +563,37 @@ module cmux #(
         .rd_addr_odd     (bank_rd_addr_odd),
         .rd_data_even    (bank_rd_data_even),
         .rd_data_odd     (bank_rd_data_odd),
+        .even_write      (even_write),
+        .even_index      (even_index),
+        .even_buffer     (even_buffer),
+        .even_data       (even_data),
+        .odd_write       (odd_write),
+        .odd_index       (odd_index),
+        .odd_buffer      (odd_buffer),
+        .odd_data        (odd_data),
+        .table_error     (table_error),
+        .lane_late       (lane_late)
+    );
+
+    // Output-frame buffers, frame N assembled in buffer N mod 2 and emitted during frame N + 1
+    cmux_output_frame u_output_frame (
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .rst_n           (rst_n),
+        .timer_running   (timer_running),
+        .frame_cycle     (frame_cycle),
+        .assemble_buffer (frame_x[0]),
+        .even_write      (even_write),
+        .even_index      (even_index),
+        .even_buffer     (even_buffer),
+        .even_data       (even_data),
+        .odd_write       (odd_write),
+        .odd_index       (odd_index),
+        .odd_buffer      (odd_buffer),
+        .odd_data        (odd_data),
         .iq_valid        (iq_valid),
         .iq_word         (iq_word),
-        .iq_data         (iq_data),
-        .table_late      (table_late),
-        .lane_late       (lane_late)
+        .iq_data         (iq_data)
     );
 
     // Mapping pages
@@ -722,7 +759,7 @@ module cmux #(
         .lane_lead       (lane_lead),
         .lane_last_x     (lane_last_x),
         .lane_events     (lane_events),
-        .table_late      (table_late),
+        .table_error     (table_error),
         .strobe_moved    (strobe_moved),
         .fifo_error      (fifo_error),
         .lane_alarm      (lane_alarm)

@@ -37,8 +37,11 @@ module cmux_framer (
     reg           cm_read;
     reg           cm_capture;
     reg           cm_valid;
+    reg           cm_hit;
     reg  [255:0]  cm_written;
     reg  [127:0]  master_word;
+    reg  [7:0]    cw_byte;
+    reg           cw_hyperframe_frame;
     wire [127:0]  cm_rdata;
 
     // Classify the strobe
@@ -138,16 +141,21 @@ module cmux_framer (
         .rdata       (cm_rdata)
     );
 
+    // Look up the written mark a cycle before the read
+    // No C&M write lands in cycle 1, so the mark taken then, cleared with the master lane, is
+    // the one that cycle 2 would see.
     always @(posedge clk) begin
         if (!rst_n) begin
             cm_read <= 1'b0;
             cm_capture <= 1'b0;
+            cm_hit <= 1'b0;
             cm_valid <= 1'b0;
         end else begin
             cm_read <= timer_running & ~timer_load & (frame_cycle == 9'd1);
             cm_capture <= cm_read;
+            cm_hit <= cm_written[frame_x] & master_up;
             if (cm_read)
-                cm_valid <= cm_written[frame_x];
+                cm_valid <= cm_hit;
         end
     end
 
@@ -156,25 +164,45 @@ module cmux_framer (
             master_word <= cm_valid ? cm_rdata : 128'd0;
     end
 
-    // Build the control word
+    // Keep frame N's sync byte and hyperframe flag for its control word in frame N + 1
     // Option 10 is 64B/66B coded, so the hyperframe sync byte is 50h and not K28.5.
     wire [7:0] sync_byte = (frame_x == 8'd0)   ? 8'h50 :
                            (frame_x == 8'd64)  ? frame_z :
                            (frame_x == 8'd128) ? bfn[7:0] :
                            (frame_x == 8'd192) ? {4'd0, bfn[11:8]} :
                            master_word[7:0];
-    wire [63:0] cw_data = (frame_cycle == 9'd10) ? {master_word[63:8], sync_byte} :
-                          (frame_cycle == 9'd11) ? master_word[127:64] :
+
+    always @(posedge clk) begin
+        if (frame_end)
+            cw_byte <= sync_byte;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            cw_hyperframe_frame <= 1'b0;
+        else if (frame_end)
+            cw_hyperframe_frame <= (frame_x == 8'd0);
+    end
+
+    // Build the control word of the previous frame
+    // Words 0 to 5 go out in cycles 0, 2, 5, 8, 11 and 14. The master word of frame N is
+    // replaced at the end of cycle 3 of frame N + 1, after words 0 and 1 have used it.
+    wire cycle_zero = timer_running & (frame_cycle == 9'd0);
+    wire cycle_two = timer_running & (frame_cycle == 9'd2);
+    wire cw_slot = cycle_zero | cycle_two |
+                   (timer_running & ((frame_cycle == 9'd5) | (frame_cycle == 9'd8) |
+                   (frame_cycle == 9'd11) | (frame_cycle == 9'd14)));
+    wire [63:0] cw_data = cycle_zero ? {master_word[63:8], cw_byte} :
+                          cycle_two ? master_word[127:64] :
                           64'd0;
-    wire cw_hyperframe = (frame_cycle == 9'd10) & (frame_x == 8'd0);
+    wire cw_hyperframe = cycle_zero & cw_hyperframe_frame;
 
     // Decide which word goes to the FIFO
-    // A stream starts only at control word 0 of a hyperframe, after a whole hyperframe
-    // of timer run and 280 cycles without writes, so the tx side finds the FIFO drained.
+    // A stream starts only at control word 0 of a frame with X = 0, sent in cycle 0 of the
+    // frame with X = 1, after a whole hyperframe of timer run and 280 cycles without writes,
+    // so the tx side finds the FIFO drained.
     // An IQ word out of order ends the stream, which the tx side then sees as an underflow.
-    wire cw_slot = timer_running & (frame_cycle >= 9'd10) & (frame_cycle <= 9'd15);
-    wire cycle_ten = timer_running & (frame_cycle == 9'd10);
-    wire stream_start = cycle_ten & (frame_x == 8'd0) & ~fresh & silent & ~emitting;
+    wire stream_start = cw_hyperframe & ~fresh & silent & ~emitting;
     wire iq_expected = iq_valid & ~cw_slot & (iq_word == next_word);
     wire order_fault = emitting & ((cw_slot & (next_word != 7'd0)) | (iq_valid & ~iq_expected));
     wire stream_on = fifo_wr_ready & (emitting | stream_start) & ~order_fault;
@@ -190,7 +218,7 @@ module cmux_framer (
             next_word <= 7'd0;
         end else begin
             fresh <= timer_load | (fresh & ~hyperframe_end);
-            silent <= (silent | cycle_ten) & ~word_write;
+            silent <= (silent | cycle_zero) & ~word_write;
             emitting <= stream_on & ~timer_load;
             if (!stream_on)
                 next_word <= 7'd0;

@@ -36,7 +36,7 @@ module cmux_regs (
     input  wire [47:0] lane_lead,
     input  wire [47:0] lane_last_x,
     input  wire [5:0]  lane_events,
-    input  wire        table_late,
+    input  wire        table_error,
     input  wire        strobe_moved,
     input  wire        fifo_error,
     output wire [5:0]  lane_alarm
@@ -47,9 +47,10 @@ module cmux_regs (
     localparam [2:0] STATE_IDLE      = 3'd0;
     localparam [2:0] STATE_DECODE    = 3'd1;
     localparam [2:0] STATE_REGISTER  = 3'd2;
-    localparam [2:0] STATE_MAP_WRITE = 3'd3;
+    localparam [2:0] STATE_MAP_WAIT  = 3'd3;
     localparam [2:0] STATE_MAP_READ  = 3'd4;
-    localparam [2:0] STATE_ACK       = 3'd5;
+    localparam [2:0] STATE_MAP_WRITE = 3'd5;
+    localparam [2:0] STATE_ACK       = 3'd6;
 
     integer i;
 
@@ -72,11 +73,12 @@ module cmux_regs (
 
     reg  [1:0]  entry_high;
     reg  [5:0]  lane_sticky;
-    reg         table_late_sticky;
+    reg         table_error_sticky;
     reg         strobe_moved_sticky;
     reg         fifo_error_sticky;
 
     reg  [31:0] read_value;
+    reg  [7:0]  map_rd_addr_q;
 
     wire        req_sync;
     wire        capture;
@@ -85,6 +87,19 @@ module cmux_regs (
     wire [5:0]  lane_select;
     wire        alarm_write;
     wire [5:0]  lane_held;
+    wire [33:0] entry;
+    wire [2:0]  entry_lane;
+    wire [13:0] entry_output_last;
+    wire [11:0] entry_source_last;
+    wire [13:0] previous_last;
+    reg  [1:0]  entry_option;
+    wire        entry_index_free;
+    wire        entry_output_fits;
+    wire        entry_source_fits;
+    wire        entry_follows;
+    reg         entry_fits_q;
+    wire        entry_accepted;
+    wire        entry_check;
 
     // Synchronise the request
     cmux_sync u_req_sync (
@@ -129,7 +144,7 @@ module cmux_regs (
         read_value = read_value | ({32{sel_control}} & {23'd0, realign_pending, 5'd0, master_lane});
         read_value = read_value | ({32{sel_status}} & {27'd0, tx_running, realign_pending, swap_pending, page_valid, timer_running});
         read_value = read_value | ({32{sel_swap}} & {31'd0, swap_pending});
-        read_value = read_value | ({32{sel_alarm}} & {21'd0, fifo_error_sticky, strobe_moved_sticky, table_late_sticky, 2'd0, lane_sticky});
+        read_value = read_value | ({32{sel_alarm}} & {21'd0, fifo_error_sticky, strobe_moved_sticky, table_error_sticky, 2'd0, lane_sticky});
         read_value = read_value | ({32{sel_entry_high}} & {30'd0, entry_high});
         read_value = read_value | ({32{sel_frame}} & {4'd0, bfn, frame_z, frame_x});
         for (i = 0; i < 6; i = i + 1) begin
@@ -158,7 +173,7 @@ module cmux_regs (
                 end
                 STATE_DECODE: begin
                     if (map_access & write_q) begin
-                        state <= STATE_MAP_WRITE;
+                        state <= STATE_MAP_WAIT;
                     end else if (map_access) begin
                         state <= STATE_MAP_READ;
                         map_rd_en <= 1'b1;
@@ -172,27 +187,36 @@ module cmux_regs (
                     reg_ack <= 1'b1;
                     reg_rdata <= write_q ? 32'd0 : read_value;
                 end
-                STATE_MAP_WRITE: begin
-                    // Write only after ready was seen high, so the write never lands while a swap is
-                    // pending. Ready cannot fall meanwhile because only this unit requests swaps.
-                    if (map_wr_en) begin
-                        state <= STATE_ACK;
-                        reg_ack <= 1'b1;
-                        reg_rdata <= 32'd0;
-                        map_wr_en <= 1'b0;
-                    end else if (map_wr_ready) begin
-                        map_wr_en <= 1'b1;
+                STATE_MAP_WAIT: begin
+                    // Read entry k - 1 and write only after ready was seen high, so that the check
+                    // and the write meet the same shadow page. Ready cannot fall meanwhile because
+                    // only this unit requests swaps.
+                    if (map_wr_ready) begin
+                        state <= STATE_MAP_READ;
+                        map_rd_en <= 1'b1;
+                        read_count <= 2'd0;
                     end
                 end
                 STATE_MAP_READ: begin
                     // Hold the read enable until the data, two cycles on, is taken
                     read_count <= read_count + 2'd1;
                     if (read_count == 2'd2) begin
-                        state <= STATE_ACK;
-                        reg_ack <= 1'b1;
-                        reg_rdata <= map_rd_data[31:0];
                         map_rd_en <= 1'b0;
+                        if (write_q) begin
+                            state <= STATE_MAP_WRITE;
+                            map_wr_en <= entry_accepted;
+                        end else begin
+                            state <= STATE_ACK;
+                            reg_ack <= 1'b1;
+                            reg_rdata <= map_rd_data[31:0];
+                        end
                     end
+                end
+                STATE_MAP_WRITE: begin
+                    state <= STATE_ACK;
+                    reg_ack <= 1'b1;
+                    reg_rdata <= 32'd0;
+                    map_wr_en <= 1'b0;
                 end
                 STATE_ACK: begin
                     if (!req_sync) begin
@@ -209,9 +233,50 @@ module cmux_regs (
     end
 
     // Drive the shadow page from the captured access
+    // A write reads entry k - 1 first, for the check below. The read address is registered
+    // from the captured access, which holds for the whole access.
+    always @(posedge clk) begin
+        map_rd_addr_q <= addr_q[7:0] - {7'd0, write_q};
+    end
+
     assign map_wr_addr = addr_q[7:0];
-    assign map_wr_data = {entry_high, wdata_q};
-    assign map_rd_addr = addr_q[7:0];
+    assign map_wr_data = entry;
+    assign map_rd_addr = map_rd_addr_q;
+
+    // Check the entry against the table rules
+    // The rules on the entry alone are registered early, since the entry holds for the whole
+    // access. The last rule compares with entry k - 1 as the shadow page holds it.
+    assign entry = {entry_high, wdata_q};
+    assign entry_lane = entry[32:30];
+    assign entry_output_last = {1'b0, entry[12:0]} + {8'd0, entry[18:13]};
+    assign entry_source_last = {1'b0, entry[29:19]} + {6'd0, entry[18:13]};
+    assign previous_last = {1'b0, map_rd_data[12:0]} + {8'd0, map_rd_data[18:13]};
+
+    always @* begin
+        case (entry_lane)
+            3'd0: entry_option = lane_option[1:0];
+            3'd1: entry_option = lane_option[3:2];
+            3'd2: entry_option = lane_option[5:4];
+            3'd3: entry_option = lane_option[7:6];
+            3'd4: entry_option = lane_option[9:8];
+            default: entry_option = lane_option[11:10];
+        endcase
+    end
+
+    assign entry_index_free = (addr_q[7:4] != 4'hF);
+    assign entry_output_fits = (entry_output_last < 14'd5760);
+    assign entry_source_fits = entry_lane[2] & entry_lane[1]
+        | ((entry_option == 2'd0) & (entry_source_last < 12'd480))
+        | ((entry_option == 2'd1) & (entry_source_last < 12'd960))
+        | (entry_option[1] & (entry_source_last < 12'd1920));
+    assign entry_follows = (addr_q[7:0] == 8'd0) | ({1'b0, entry[12:0]} > previous_last);
+
+    always @(posedge clk) begin
+        entry_fits_q <= entry_index_free & entry_output_fits & entry_source_fits;
+    end
+
+    assign entry_accepted = entry_fits_q & entry_follows;
+    assign entry_check = (state == STATE_MAP_READ) & (read_count == 2'd2) & write_q;
 
     // Write configuration and request pulses
     assign register_write = (state == STATE_REGISTER) & write_q;
@@ -251,12 +316,12 @@ module cmux_regs (
     always @(posedge clk) begin
         if (!rst_n) begin
             lane_sticky <= 6'd0;
-            table_late_sticky <= 1'b0;
+            table_error_sticky <= 1'b0;
             strobe_moved_sticky <= 1'b0;
             fifo_error_sticky <= 1'b0;
         end else begin
             lane_sticky <= (lane_sticky & ~({6{alarm_write}} & wdata_q[5:0])) | lane_events | lane_held;
-            table_late_sticky <= (table_late_sticky & ~(alarm_write & wdata_q[8])) | table_late;
+            table_error_sticky <= (table_error_sticky & ~(alarm_write & wdata_q[8])) | table_error | (entry_check & ~entry_accepted);
             strobe_moved_sticky <= (strobe_moved_sticky & ~(alarm_write & wdata_q[9])) | strobe_moved;
             fifo_error_sticky <= (fifo_error_sticky & ~(alarm_write & wdata_q[10])) | fifo_error;
         end

@@ -8,6 +8,7 @@ module cmux_remapper (
     input  wire [7:0]   frame_x,
     input  wire         write_issue,
     input  wire         page_valid,
+    input  wire [11:0]  lane_option,
     output wire [7:0]   lookahead_addr,
     input  wire [33:0]  lookahead_entry,
     output wire         frame_restart,
@@ -19,16 +20,19 @@ module cmux_remapper (
     output wire [7:0]   rd_addr_odd,
     input  wire [383:0] rd_data_even,
     input  wire [383:0] rd_data_odd,
-    output wire         iq_valid,
-    output wire [6:0]   iq_word,
-    output wire [63:0]  iq_data,
-    output wire         table_late,
+    output wire         even_write,
+    output wire [6:0]   even_index,
+    output wire         even_buffer,
+    output wire [63:0]  even_data,
+    output wire         odd_write,
+    output wire [6:0]   odd_index,
+    output wire         odd_buffer,
+    output wire [63:0]  odd_data,
+    output wire         table_error,
     output wire [5:0]   lane_late
 );
 
     integer i;
-    integer j;
-    integer k;
 
     // Timer tracking
     reg  [8:0]   cycle_expected_q;
@@ -36,31 +40,36 @@ module cmux_remapper (
     reg  [7:0]   check_x_q;
     reg  [7:0]   next_x_q;
     reg  [7:0]   bank_base_q;
-    reg  [9:0]   due_limit_q;
-    reg  [9:0]   late_limit_q;
     wire         timer_jump;
     wire         timer_steady;
     wire         frame_end;
     wire         frame_turn;
+    wire         flush;
 
     // Lookahead and issue
     reg  [7:0]   head_addr_q;
+    reg  [7:0]   head_next_q;
     reg          waiting_q;
-    reg          table_late_q;
+    reg          table_error_q;
     reg  [5:0]   lane_late_q;
+    reg  [5:0]   lane_overrun;
+    reg  [12:0]  previous_last_q;
     wire         entry_last;
     wire [2:0]   entry_lane;
     wire [10:0]  entry_source;
     wire [5:0]   entry_length;
     wire [12:0]  entry_output;
     wire [5:0]   entry_select;
+    wire         entry_first;
+    wire [11:0]  source_last;
+    wire         past_option_3;
+    wire         past_option_5;
+    wire         past_option_7;
+    wire         entry_out_of_order;
+    wire         entry_caught;
+    wire [5:0]   entry_read;
     wire [7:0]   source_pair;
-    wire         slot_open;
-    wire         entry_due;
-    wire         entry_late;
     wire         issue;
-    wire         drop;
-    wire         consume;
     wire         table_end;
     wire         restart;
 
@@ -69,38 +78,53 @@ module cmux_remapper (
     reg  [7:0]   rd_addr_even_q;
     reg  [7:0]   rd_addr_odd_q;
     reg  [5:0]   address_take_q;
+    reg          address_live_q;
     reg          address_odd_first_q;
     reg  [5:0]   address_shift_q;
     reg  [5:0]   address_length_q;
     reg  [5:0]   address_place_q;
     reg  [6:0]   address_word_q;
+    reg          address_first_q;
+    reg          address_buffer_q;
+    reg          address_quiet_q;
+    wire         address_spill;
 
     // Bank read stage
     reg  [5:0]   read_low_even_q;
     reg  [5:0]   read_low_odd_q;
-    reg          read_ok_q;
+    reg          read_live_q;
     reg  [5:0]   read_shift_q;
     reg  [5:0]   read_length_q;
     reg  [5:0]   read_place_q;
-    reg  [3:0]   read_slot_q;
+    reg  [6:0]   read_word_q;
+    reg          read_first_q;
+    reg          read_buffer_q;
+    reg          read_quiet_q;
     reg          read_spill_q;
 
     // Fetch stage
     reg  [126:0] fetch_q;
-    reg          fetch_ok_q;
+    reg          fetch_live_q;
     reg  [5:0]   fetch_shift_q;
     reg  [5:0]   fetch_length_q;
     reg  [5:0]   fetch_place_q;
-    reg  [3:0]   fetch_slot_q;
+    reg  [6:0]   fetch_word_q;
+    reg          fetch_first_q;
+    reg          fetch_buffer_q;
+    reg          fetch_quiet_q;
     reg          fetch_spill_q;
     reg  [63:0]  fetch_low;
     reg  [62:0]  fetch_high;
 
     // Field stage
     reg  [63:0]  field_q;
+    reg          field_live_q;
     reg  [5:0]   field_place_q;
-    reg  [9:0]   field_low_q;
-    reg  [9:0]   field_high_q;
+    reg  [6:0]   field_word_q;
+    reg          field_first_q;
+    reg          field_buffer_q;
+    reg          field_quiet_q;
+    reg          field_spill_q;
     wire [94:0]  funnel_32;
     wire [78:0]  funnel_16;
     wire [70:0]  funnel_8;
@@ -108,156 +132,42 @@ module cmux_remapper (
     wire [64:0]  funnel_2;
     wire [63:0]  funnel_1;
     wire [63:0]  length_mask;
-    wire [3:0]   fetch_next_slot;
 
-    // Merge window
-    reg  [63:0]  window_q [0:9];
+    // Merge register, one even and one odd word
+    reg  [63:0]  even_q;
+    reg  [5:0]   even_pair_q;
+    reg          even_buffer_q;
+    reg          even_valid_q;
+    reg          even_write_q;
+    reg  [63:0]  odd_q;
+    reg  [5:0]   odd_pair_q;
+    reg          odd_buffer_q;
+    reg          odd_valid_q;
+    reg          odd_write_q;
     wire [64:0]  place_1;
     wire [66:0]  place_2;
     wire [70:0]  place_4;
     wire [78:0]  place_8;
     wire [94:0]  place_16;
     wire [126:0] place_32;
-    wire [9:0]   window_clear;
-    wire [9:0]   merge_low;
-    wire [9:0]   merge_high;
-    wire         flush;
-
-    // Emission
-    reg  [6:0]   emit_word_q;
-    reg  [9:0]   emit_slot_q;
-    reg  [8:0]   emit_lead_q;
-    reg          iq_valid_q;
-    reg  [6:0]   iq_word_q;
-    reg  [9:0]   iq_slot_q;
-    reg  [63:0]  iq_data_value;
-    wire         emit;
-    wire [6:0]   following_word;
-
-    // Cycle before the emission cycle of each IQ word (modulo 280)
-    function [8:0] emit_lead;
-        input [6:0] word;
-        begin
-            case (word)
-                7'd0: emit_lead = 9'd24;
-                7'd1: emit_lead = 9'd27;
-                7'd2: emit_lead = 9'd30;
-                7'd3: emit_lead = 9'd33;
-                7'd4: emit_lead = 9'd37;
-                7'd5: emit_lead = 9'd39;
-                7'd6: emit_lead = 9'd42;
-                7'd7: emit_lead = 9'd46;
-                7'd8: emit_lead = 9'd48;
-                7'd9: emit_lead = 9'd52;
-                7'd10: emit_lead = 9'd55;
-                7'd11: emit_lead = 9'd58;
-                7'd12: emit_lead = 9'd61;
-                7'd13: emit_lead = 9'd65;
-                7'd14: emit_lead = 9'd67;
-                7'd15: emit_lead = 9'd70;
-                7'd16: emit_lead = 9'd74;
-                7'd17: emit_lead = 9'd76;
-                7'd18: emit_lead = 9'd80;
-                7'd19: emit_lead = 9'd83;
-                7'd20: emit_lead = 9'd86;
-                7'd21: emit_lead = 9'd89;
-                7'd22: emit_lead = 9'd93;
-                7'd23: emit_lead = 9'd95;
-                7'd24: emit_lead = 9'd98;
-                7'd25: emit_lead = 9'd102;
-                7'd26: emit_lead = 9'd104;
-                7'd27: emit_lead = 9'd108;
-                7'd28: emit_lead = 9'd111;
-                7'd29: emit_lead = 9'd114;
-                7'd30: emit_lead = 9'd117;
-                7'd31: emit_lead = 9'd121;
-                7'd32: emit_lead = 9'd123;
-                7'd33: emit_lead = 9'd126;
-                7'd34: emit_lead = 9'd130;
-                7'd35: emit_lead = 9'd132;
-                7'd36: emit_lead = 9'd136;
-                7'd37: emit_lead = 9'd139;
-                7'd38: emit_lead = 9'd142;
-                7'd39: emit_lead = 9'd145;
-                7'd40: emit_lead = 9'd149;
-                7'd41: emit_lead = 9'd151;
-                7'd42: emit_lead = 9'd154;
-                7'd43: emit_lead = 9'd158;
-                7'd44: emit_lead = 9'd160;
-                7'd45: emit_lead = 9'd164;
-                7'd46: emit_lead = 9'd167;
-                7'd47: emit_lead = 9'd170;
-                7'd48: emit_lead = 9'd173;
-                7'd49: emit_lead = 9'd177;
-                7'd50: emit_lead = 9'd179;
-                7'd51: emit_lead = 9'd182;
-                7'd52: emit_lead = 9'd186;
-                7'd53: emit_lead = 9'd188;
-                7'd54: emit_lead = 9'd192;
-                7'd55: emit_lead = 9'd195;
-                7'd56: emit_lead = 9'd198;
-                7'd57: emit_lead = 9'd201;
-                7'd58: emit_lead = 9'd205;
-                7'd59: emit_lead = 9'd207;
-                7'd60: emit_lead = 9'd210;
-                7'd61: emit_lead = 9'd214;
-                7'd62: emit_lead = 9'd216;
-                7'd63: emit_lead = 9'd220;
-                7'd64: emit_lead = 9'd223;
-                7'd65: emit_lead = 9'd226;
-                7'd66: emit_lead = 9'd229;
-                7'd67: emit_lead = 9'd233;
-                7'd68: emit_lead = 9'd235;
-                7'd69: emit_lead = 9'd238;
-                7'd70: emit_lead = 9'd242;
-                7'd71: emit_lead = 9'd244;
-                7'd72: emit_lead = 9'd248;
-                7'd73: emit_lead = 9'd251;
-                7'd74: emit_lead = 9'd254;
-                7'd75: emit_lead = 9'd257;
-                7'd76: emit_lead = 9'd261;
-                7'd77: emit_lead = 9'd263;
-                7'd78: emit_lead = 9'd266;
-                7'd79: emit_lead = 9'd270;
-                7'd80: emit_lead = 9'd272;
-                7'd81: emit_lead = 9'd276;
-                7'd82: emit_lead = 9'd279;
-                7'd83: emit_lead = 9'd2;
-                7'd84: emit_lead = 9'd3;
-                7'd85: emit_lead = 9'd4;
-                7'd86: emit_lead = 9'd5;
-                7'd87: emit_lead = 9'd6;
-                7'd88: emit_lead = 9'd7;
-                7'd89: emit_lead = 9'd8;
-                default: emit_lead = 9'd24;
-            endcase
-        end
-    endfunction
-
-    // Output word modulo the window size
-    function [3:0] window_slot;
-        input [6:0] word;
-        begin
-            case (word)
-                7'd0, 7'd10, 7'd20, 7'd30, 7'd40, 7'd50, 7'd60, 7'd70, 7'd80: window_slot = 4'd0;
-                7'd1, 7'd11, 7'd21, 7'd31, 7'd41, 7'd51, 7'd61, 7'd71, 7'd81: window_slot = 4'd1;
-                7'd2, 7'd12, 7'd22, 7'd32, 7'd42, 7'd52, 7'd62, 7'd72, 7'd82: window_slot = 4'd2;
-                7'd3, 7'd13, 7'd23, 7'd33, 7'd43, 7'd53, 7'd63, 7'd73, 7'd83: window_slot = 4'd3;
-                7'd4, 7'd14, 7'd24, 7'd34, 7'd44, 7'd54, 7'd64, 7'd74, 7'd84: window_slot = 4'd4;
-                7'd5, 7'd15, 7'd25, 7'd35, 7'd45, 7'd55, 7'd65, 7'd75, 7'd85: window_slot = 4'd5;
-                7'd6, 7'd16, 7'd26, 7'd36, 7'd46, 7'd56, 7'd66, 7'd76, 7'd86: window_slot = 4'd6;
-                7'd7, 7'd17, 7'd27, 7'd37, 7'd47, 7'd57, 7'd67, 7'd77, 7'd87: window_slot = 4'd7;
-                7'd8, 7'd18, 7'd28, 7'd38, 7'd48, 7'd58, 7'd68, 7'd78, 7'd88: window_slot = 4'd8;
-                7'd9, 7'd19, 7'd29, 7'd39, 7'd49, 7'd59, 7'd69, 7'd79, 7'd89: window_slot = 4'd9;
-                default: window_slot = 4'd0;
-            endcase
-        end
-    endfunction
+    wire [63:0]  place_low;
+    wire [63:0]  place_high;
+    wire         landing;
+    wire         field_odd;
+    wire [5:0]   field_even_pair;
+    wire [5:0]   field_odd_pair;
+    wire         touch_even;
+    wire         touch_odd;
+    wire         keep_even;
+    wire         keep_odd;
+    wire [63:0]  merged_even;
+    wire [63:0]  merged_odd;
+    wire         frame_opens;
 
     // Follow the timer
     // The remapper predicts the next frame_cycle. A mismatch means the timer was started
     // elsewhere or realigned; the pipeline is then flushed and the lookahead waits for the next
-    // frame start, because the slot counters are only set there.
+    // frame start, so that entry i always issues in slot i.
     assign timer_jump = timer_running & (frame_cycle != cycle_expected_q);
     assign timer_steady = timer_running & ~timer_jump;
     assign frame_end = timer_steady & frame_end_q;
@@ -291,21 +201,6 @@ module cmux_remapper (
         bank_base_q <= {check_x_q[3:0], 4'd0} - {4'd0, check_x_q[3:0]};
     end
 
-    // Count issue slots as offset limits
-    // In units of 8 output bits, due_limit is 3 (n + 1) and late_limit is 3 (n - 15) for slot n,
-    // so the window compare needs no division of the output offset.
-    always @(posedge clk) begin
-        if (!rst_n || !timer_steady || frame_end) begin
-            due_limit_q <= 10'd3;
-            late_limit_q <= 10'd0;
-        end else if (!write_issue) begin
-            due_limit_q <= due_limit_q + 10'd3;
-            if (due_limit_q >= 10'd48) begin
-                late_limit_q <= late_limit_q + 10'd3;
-            end
-        end
-    end
-
     // Decode the head entry
     assign entry_last = lookahead_entry[33];
     assign entry_lane = lookahead_entry[32:30];
@@ -313,53 +208,85 @@ module cmux_remapper (
     assign entry_length = lookahead_entry[18:13];
     assign entry_output = lookahead_entry[12:0];
     assign entry_select = 6'd1 << entry_lane;
+    assign entry_first = (head_addr_q == 8'd0);
     assign source_pair = {4'd0, entry_source[10:7]};
 
-    // Issue or drop the head entry
-    assign slot_open = page_valid & timer_steady & ~write_issue & ~waiting_q;
-    assign entry_due = entry_output[12:3] < due_limit_q;
-    assign entry_late = entry_output[12:3] < late_limit_q;
-    assign issue = slot_open & entry_due & ~entry_late;
-    assign drop = slot_open & entry_late;
-    assign consume = issue | drop;
-    assign table_end = consume & entry_last;
+    // Check the source field against each lane's option
+    assign source_last = {1'b0, entry_source} + {6'd0, entry_length};
+    assign past_option_3 = (source_last >= 12'd480);
+    assign past_option_5 = (source_last >= 12'd960);
+    assign past_option_7 = (source_last >= 12'd1920);
+
+    always @(*) begin
+        for (i = 0; i < 6; i = i + 1) begin
+            case (lane_option[2 * i +: 2])
+                2'd0: lane_overrun[i] = past_option_3;
+                2'd1: lane_overrun[i] = past_option_5;
+                default: lane_overrun[i] = past_option_7;
+            endcase
+        end
+    end
+
+    // Check the output offset against the entry issued before it in the frame
+    // A shadow entry rewritten out of order can overlap the one above it. Such an entry reads no
+    // bank and writes no word, so two lanes are never ORed into the same bits.
+    assign entry_out_of_order = ~entry_first & (entry_output <= previous_last_q);
+    assign entry_caught = entry_out_of_order | (|(entry_select & lane_overrun));
+    assign entry_read = entry_select & ~lane_overrun & {6{~entry_out_of_order}};
+
+    always @(posedge clk) begin
+        if (issue) begin
+            previous_last_q <= entry_output + {7'd0, entry_length};
+        end
+    end
+
+    // Issue the head entry in every issue slot
+    // Entry 239 issues in cycle 279, so the frame end also closes a table without last.
+    assign issue = page_valid & timer_steady & ~write_issue & ~waiting_q;
+    assign table_end = issue & entry_last;
 
     // Move the lookahead
-    // The page address is held until the head is consumed. After the last entry, the end of the
+    // The page address is held until the head issues. After the last entry, the end of the
     // frame or a timer jump it goes to entry 0 of the next frame and stays there until that frame.
+    // The following address is kept in a register of its own, so that no carry chain sits between
+    // the timer compare and the page address pins.
     assign restart = ~timer_steady | waiting_q | frame_end | table_end;
-    assign lookahead_addr = restart ? 8'd0 : (consume ? head_addr_q + 8'd1 : head_addr_q);
+    assign lookahead_addr = restart ? 8'd0 : (issue ? head_next_q : head_addr_q);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head_addr_q <= 8'd0;
+            head_next_q <= 8'd1;
             waiting_q <= 1'b0;
         end else begin
             head_addr_q <= lookahead_addr;
+            head_next_q <= restart ? 8'd1 : (issue ? head_next_q + 8'd1 : head_next_q);
             waiting_q <= timer_running & (timer_jump | ((waiting_q | table_end) & ~frame_end));
         end
     end
 
     // Raise the alarms
-    // Entries still waiting at the end of the frame are dropped with the alarm.
     always @(posedge clk) begin
         if (!rst_n) begin
-            table_late_q <= 1'b0;
+            table_error_q <= 1'b0;
             lane_late_q <= 6'd0;
         end else begin
-            table_late_q <= page_valid & (drop | (frame_end & ~waiting_q & ~table_end));
+            table_error_q <= issue & entry_caught;
             lane_late_q <= {6{issue}} & entry_select & ~frame_ready;
         end
     end
 
     // Load the bank read
+    // A caught entry keeps its slot but reads no bank and writes no word.
     always @(posedge clk) begin
         if (!rst_n) begin
             rd_en_q <= 6'd0;
             address_take_q <= 6'd0;
+            address_live_q <= 1'b0;
         end else begin
-            rd_en_q <= {6{issue}} & entry_select;
-            address_take_q <= {6{issue}} & entry_select & frame_ready;
+            rd_en_q <= {6{issue}} & entry_read;
+            address_take_q <= {6{issue}} & entry_read & frame_ready;
+            address_live_q <= issue;
         end
     end
 
@@ -382,18 +309,23 @@ module cmux_remapper (
         address_length_q <= entry_length;
         address_place_q <= entry_output[5:0];
         address_word_q <= entry_output[12:6];
+        address_first_q <= entry_first;
+        address_buffer_q <= frame_x[0];
+        address_quiet_q <= entry_caught;
     end
 
     // Pick the lane and the word order for the fetch
+    assign address_spill = ({1'b0, address_place_q} + {1'b0, address_length_q}) > 7'd63;
+
     always @(posedge clk) begin
         if (!rst_n || flush) begin
             read_low_even_q <= 6'd0;
             read_low_odd_q <= 6'd0;
-            read_ok_q <= 1'b0;
+            read_live_q <= 1'b0;
         end else begin
             read_low_even_q <= address_take_q & {6{~address_odd_first_q}};
             read_low_odd_q <= address_take_q & {6{address_odd_first_q}};
-            read_ok_q <= |address_take_q;
+            read_live_q <= address_live_q;
         end
     end
 
@@ -401,8 +333,11 @@ module cmux_remapper (
         read_shift_q <= address_shift_q;
         read_length_q <= address_length_q;
         read_place_q <= address_place_q;
-        read_slot_q <= window_slot(address_word_q);
-        read_spill_q <= (address_word_q != 7'd89);
+        read_word_q <= address_word_q;
+        read_first_q <= address_first_q;
+        read_buffer_q <= address_buffer_q;
+        read_quiet_q <= address_quiet_q;
+        read_spill_q <= address_spill;
     end
 
     // Select the lane's two words, first word of the field in the low half
@@ -423,15 +358,18 @@ module cmux_remapper (
         fetch_shift_q <= read_shift_q;
         fetch_length_q <= read_length_q;
         fetch_place_q <= read_place_q;
-        fetch_slot_q <= read_slot_q;
+        fetch_word_q <= read_word_q;
+        fetch_first_q <= read_first_q;
+        fetch_buffer_q <= read_buffer_q;
+        fetch_quiet_q <= read_quiet_q;
         fetch_spill_q <= read_spill_q;
     end
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            fetch_ok_q <= 1'b0;
+            fetch_live_q <= 1'b0;
         end else begin
-            fetch_ok_q <= read_ok_q;
+            fetch_live_q <= read_live_q;
         end
     end
 
@@ -446,21 +384,21 @@ module cmux_remapper (
     // Keep the field's length
     assign length_mask = ~(64'hFFFF_FFFF_FFFF_FFFE << fetch_length_q);
 
-    // Decode the window words that the field reaches
-    assign fetch_next_slot = (fetch_slot_q == 4'd9) ? 4'd0 : fetch_slot_q + 4'd1;
-
     always @(posedge clk) begin
         field_q <= funnel_1 & length_mask;
         field_place_q <= fetch_place_q;
+        field_word_q <= fetch_word_q;
+        field_first_q <= fetch_first_q;
+        field_buffer_q <= fetch_buffer_q;
+        field_quiet_q <= fetch_quiet_q;
+        field_spill_q <= fetch_spill_q;
     end
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            field_low_q <= 10'd0;
-            field_high_q <= 10'd0;
+            field_live_q <= 1'b0;
         end else begin
-            field_low_q <= {9'd0, fetch_ok_q} << fetch_slot_q;
-            field_high_q <= {9'd0, fetch_ok_q & fetch_spill_q} << fetch_next_slot;
+            field_live_q <= fetch_live_q;
         end
     end
 
@@ -471,51 +409,55 @@ module cmux_remapper (
     assign place_8 = field_place_q[3] ? {place_4, 8'd0} : {8'd0, place_4};
     assign place_16 = field_place_q[4] ? {place_8, 16'd0} : {16'd0, place_8};
     assign place_32 = field_place_q[5] ? {place_16, 32'd0} : {32'd0, place_16};
+    assign place_low = place_32[63:0];
+    assign place_high = {1'b0, place_32[126:64]};
 
-    // Merge into the window and clear the emitted word
-    // A flush also stops the merge at its own edge, so that no entry from before a timer jump
-    // reaches the cleared window.
-    assign window_clear = iq_slot_q | {10{flush | ~rst_n}};
-    assign merge_low = field_low_q & ~{10{flush}};
-    assign merge_high = field_high_q & ~{10{flush}};
+    // Find the words that the field touches
+    // The field starts in word a and spills into word a + 1, so the odd word is always pair
+    // a / 2 and the even word is pair a / 2 or the next one.
+    // A flush also stops the landing at its own edge, so that no entry from before a timer jump
+    // reaches the buffers.
+    assign landing = field_live_q & ~flush;
+    assign field_odd = field_word_q[0];
+    assign field_odd_pair = field_word_q[6:1];
+    assign field_even_pair = field_word_q[6:1] + {5'd0, field_odd};
+    assign touch_even = landing & ~field_quiet_q & (~field_odd | field_spill_q);
+    assign touch_odd = landing & ~field_quiet_q & (field_odd | field_spill_q);
+
+    // Merge into the open words of the frame
+    // The first entry of a frame starts both words afresh. It also closes the word that it does
+    // not touch, because a frame that touches no word of one parity would otherwise leave that
+    // word open for a later frame in the same buffer.
+    assign frame_opens = landing & field_first_q;
+    assign keep_even = even_valid_q & ~field_first_q & (even_pair_q == field_even_pair);
+    assign keep_odd = odd_valid_q & ~field_first_q & (odd_pair_q == field_odd_pair);
+    assign merged_even = ({64{keep_even}} & even_q) | (field_odd ? place_high : place_low);
+    assign merged_odd = ({64{keep_odd}} & odd_q) | (field_odd ? place_low : place_high);
 
     always @(posedge clk) begin
-        for (j = 0; j < 10; j = j + 1) begin
-            window_q[j] <= ({64{~window_clear[j]}} & window_q[j])
-                | ({64{merge_low[j]}} & place_32[63:0])
-                | ({64{merge_high[j]}} & {1'b0, place_32[126:64]});
+        if (touch_even) begin
+            even_q <= merged_even;
+            even_pair_q <= field_even_pair;
+            even_buffer_q <= field_buffer_q;
+        end
+        if (touch_odd) begin
+            odd_q <= merged_odd;
+            odd_pair_q <= field_odd_pair;
+            odd_buffer_q <= field_buffer_q;
         end
     end
 
-    // Schedule the emission
-    assign emit = timer_steady & (frame_cycle == emit_lead_q);
-    assign following_word = (emit_word_q == 7'd89) ? 7'd0 : emit_word_q + 7'd1;
-
     always @(posedge clk) begin
-        if (!rst_n || !timer_steady) begin
-            emit_word_q <= 7'd0;
-            emit_slot_q <= 10'd1;
-            emit_lead_q <= emit_lead(7'd0);
-            iq_valid_q <= 1'b0;
-            iq_word_q <= 7'd0;
-            iq_slot_q <= 10'd0;
+        if (!rst_n) begin
+            even_valid_q <= 1'b0;
+            odd_valid_q <= 1'b0;
+            even_write_q <= 1'b0;
+            odd_write_q <= 1'b0;
         end else begin
-            iq_valid_q <= emit;
-            iq_slot_q <= {10{emit}} & emit_slot_q;
-            if (emit) begin
-                iq_word_q <= emit_word_q;
-                emit_word_q <= following_word;
-                emit_slot_q <= {emit_slot_q[8:0], emit_slot_q[9]};
-                emit_lead_q <= emit_lead(following_word);
-            end
-        end
-    end
-
-    // Read the emitted word
-    always @(*) begin
-        iq_data_value = 64'd0;
-        for (k = 0; k < 10; k = k + 1) begin
-            iq_data_value = iq_data_value | ({64{iq_slot_q[k]}} & window_q[k]);
+            even_valid_q <= touch_even | (even_valid_q & ~frame_opens);
+            odd_valid_q <= touch_odd | (odd_valid_q & ~frame_opens);
+            even_write_q <= touch_even;
+            odd_write_q <= touch_odd;
         end
     end
 
@@ -525,10 +467,15 @@ module cmux_remapper (
     assign rd_en = rd_en_q;
     assign rd_addr_even = rd_addr_even_q;
     assign rd_addr_odd = rd_addr_odd_q;
-    assign iq_valid = iq_valid_q;
-    assign iq_word = iq_word_q;
-    assign iq_data = iq_data_value;
-    assign table_late = table_late_q;
+    assign even_write = even_write_q;
+    assign even_index = {even_pair_q, 1'b0};
+    assign even_buffer = even_buffer_q;
+    assign even_data = even_q;
+    assign odd_write = odd_write_q;
+    assign odd_index = {odd_pair_q, 1'b1};
+    assign odd_buffer = odd_buffer_q;
+    assign odd_data = odd_q;
+    assign table_error = table_error_q;
     assign lane_late = lane_late_q;
 
 endmodule

@@ -23,13 +23,15 @@ module cmux_tx_fifo (
 
     // First read of a hyperframe, in tx cycles after the tx counter's hyperframe start
     // Count 0 is the tx cycle after the strobe edge, and the timer's cycle 0 follows 3 to 5
-    // core cycles later. The framer stores control word k at core cycle 12 + k and IQ word w
-    // at E(w) + 2, and tx sees a stored word two tx edges later, three after a late
-    // synchroniser. The tightest word is IQ word 82 (E = 280). It is stored by 98.4 tx
-    // cycles after its frame's count 0 and seen by count 101, and is read at READ_START + 88.
-    // A start of 13 to 15 is safe. At 14 that word has one tx cycle to spare, and the core
-    // sees at most 14 words before a write, two short of full.
-    localparam [6:0] READ_START = 7'd14;
+    // core cycles later. The framer stores word k of frame N at core cycle 280 + W(k) + 2 of
+    // frame N, with W(k) = floor(35k / 12), and tx sees a stored word two tx edges later,
+    // three after a late synchroniser. The tightest words are those with W(k) = 35k / 12,
+    // control word 0 among them. It is stored by 98.4 tx cycles after its frame's count 0
+    // and seen by count 101, and is read at READ_START. At 102 that word has one tx cycle to
+    // spare, and the FIFO holds at most 7 words.
+    // The start falls in tx frame 1 of the hyperframe, at count 6.
+    localparam [7:0] READ_START = 8'd102;
+    localparam [6:0] START_COUNT = READ_START[6:0] - 7'd96;
 
     wire       tx_clk;
     wire       tx_side_rst_n;
@@ -353,11 +355,13 @@ module cmux_tx_fifo (
     wire core_ready_tx = core_up_tx & (tx_wait == 2'd0);
 
     // Read, start at READ_START of a hyperframe, or drain
-    // Outside the start window a stopped tx side discards one word a cycle, so the pointer
-    // crossing to the core still moves one Gray step at a time.
+    // Outside the start window, counts 0 to START_COUNT of tx frame 1, a stopped tx side
+    // discards one word a cycle, so words of a stopped stream never reach tx_data and the
+    // pointer crossing to the core still moves one Gray step at a time.
     wire empty = (rd_gray == wr_gray_tx);
-    wire start_window = (tx_x == 8'd0) & (tx_count <= READ_START) & ~skip;
-    wire read_start = ~reading & ~skip & core_ready_tx & (tx_x == 8'd0) & (tx_count == READ_START) & ~empty & head[64];
+    wire start_frame = (tx_x == 8'd1);
+    wire start_window = start_frame & (tx_count <= START_COUNT) & ~skip;
+    wire read_start = ~reading & ~skip & core_ready_tx & start_frame & (tx_count == START_COUNT) & ~empty & head[64];
     wire take = (reading | read_start) & ~empty & ~phase_moved;
     wire discard = ~reading & core_ready_tx & ~empty & ~start_window;
     wire underflow = reading & empty;
