@@ -44,12 +44,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dense_24",
-      "+test=late_tail",
       "+test=swap",
       "+test=resets",
       "+test=option3",
-      "+test=hyperframe",
       "+test=page_valid",
       "+test=strobe",
       "+test=regs"

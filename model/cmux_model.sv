@@ -6,9 +6,8 @@ package cmux_model_pkg;
   localparam int LANES = 6;
   localparam int FRAME_CYCLES = 280;
   localparam int ISSUE_SLOTS = 240;
-  localparam int SLOT_BITS = 24;
-  localparam int MAX_LATENESS = 15;
   localparam int MAX_ENTRIES = 240;
+  localparam int PAGE_ENTRIES = 256;
   localparam int OUT_IQ_BITS = 5760;
   localparam int IQ_WORDS = 90;
   localparam int CW_WORDS = 6;
@@ -17,24 +16,15 @@ package cmux_model_pkg;
   localparam int HYPERFRAME = 256;
   localparam int HYPERFRAMES = 150;
   localparam int RADIO_FRAME = 38400;
-  localparam int PIPE_CYCLES = 5;
-  localparam int MERGE_WORDS = 10;
-  localparam int CW_WRITE_CYCLE = 10;
   localparam int TX_PER_FRAME = 96;
   localparam bit [31:0] ID_VALUE = 32'h434D_0001;
 
-  // Emission cycles of IQ words 0 to 89 as the specification lists them
-  localparam int LISTED_EMISSION [IQ_WORDS] = '{
-    25, 28, 31, 34, 38, 40, 43, 47, 49, 53,
-    56, 59, 62, 66, 68, 71, 75, 77, 81, 84,
-    87, 90, 94, 96, 99, 103, 105, 109, 112, 115,
-    118, 122, 124, 127, 131, 133, 137, 140, 143, 146,
-    150, 152, 155, 159, 161, 165, 168, 171, 174, 178,
-    180, 183, 187, 189, 193, 196, 199, 202, 206, 208,
-    211, 215, 217, 221, 224, 227, 230, 234, 236, 239,
-    243, 245, 249, 252, 255, 258, 262, 264, 267, 271,
-    273, 277, 280, 283, 284, 285, 286, 287, 288, 289
-  };
+  // Schedule
+  localparam int MERGE_CYCLES = 5;
+  localparam int READ_START = 102;
+  localparam int TX_STAGES = 2;
+  localparam real WRITE_TO_READ = 12.0;
+  localparam real DELTA_MAX = 5.0;
 
   // Lane options by their LANE_CONFIG code
   function automatic int cw_bits(int option);
@@ -57,7 +47,7 @@ package cmux_model_pkg;
     return (cw_bits(option) + iq_bits(option)) / 16;
   endfunction
 
-  // Issue slots and emission
+  // Issue slot n, and the cycle in which its field is written into the output-frame buffer
   function automatic int slot_cycle(int n);
     int pos;
     pos = n % 6;
@@ -67,79 +57,42 @@ package cmux_model_pkg;
     return 7 * (n / 6) + pos;
   endfunction
 
-  function automatic int emission_cycle(int w);
-    int e;
-    int c;
-    int last_slot;
-    e = 0;
-    for (int k = 0; k <= w; k++) begin
-      last_slot = (64 * k + 63) / SLOT_BITS + MAX_LATENESS;
-      if (last_slot > ISSUE_SLOTS - 1) begin
-        last_slot = ISSUE_SLOTS - 1;
-      end
-      c = slot_cycle(last_slot) + PIPE_CYCLES;
-      if (k > 0 && c < e + 1) begin
-        c = e + 1;
-      end
-      e = c;
-    end
-    return e;
+  function automatic int landing_cycle(int n);
+    return slot_cycle(n) + MERGE_CYCLES;
   endfunction
 
-  // Count the words where the derived schedule differs from the listed one
-  function automatic int emission_mismatches();
-    int bad;
-    bad = 0;
+  // Emission cycle W(k) of word k in the frame after its own
+  function automatic int emission_cycle(int k);
+    return (35 * k) / 12;
+  endfunction
+
+  // Buffer read of IQ word w of frame N, counted from cycle 0 of frame N
+  function automatic int buffer_read_cycle(int w);
+    return FRAME_CYCLES + emission_cycle(CW_WORDS + w) - 1;
+  endfunction
+
+  // Cycles between the last field landing and the first read of the same buffer, and between the last
+  // read and the clear of its flags two frames on
+  function automatic int landing_slack();
+    int worst;
+    worst = 1 << 30;
     for (int w = 0; w < IQ_WORDS; w++) begin
-      if (emission_cycle(w) != LISTED_EMISSION[w]) begin
-        bad++;
+      if (buffer_read_cycle(w) - landing_cycle(ISSUE_SLOTS - 1) < worst) begin
+        worst = buffer_read_cycle(w) - landing_cycle(ISSUE_SLOTS - 1);
       end
     end
-    return bad;
+    return worst;
   endfunction
 
-  // First cycle in which any valid entry can merge into word w
-  function automatic int first_merge_cycle(int w);
-    int lowest;
-    lowest = 64 * w - 63;
-    if (lowest < 0) begin
-      lowest = 0;
-    end
-    return slot_cycle(lowest / SLOT_BITS) + PIPE_CYCLES;
-  endfunction
-
-  // Largest number of live merge-window words over two frames
-  // Word w of frame f is live from its first possible merge to its emission cycle.
-  function automatic int max_live_words(output int at_cycle);
-    int best;
-    int live;
-    best = 0;
-    at_cycle = 0;
-    for (int t = 0; t < 2 * FRAME_CYCLES; t++) begin
-      live = 0;
-      for (int f = 0; f < 2; f++) begin
-        for (int w = 0; w < IQ_WORDS; w++) begin
-          if (f * FRAME_CYCLES + first_merge_cycle(w) <= t && t <= f * FRAME_CYCLES + LISTED_EMISSION[w]) begin
-            live++;
-          end
-        end
-      end
-      if (live > best) begin
-        best = live;
-        at_cycle = t % FRAME_CYCLES;
-      end
-    end
-    return best;
+  function automatic int clear_slack();
+    return 2 * FRAME_CYCLES - buffer_read_cycle(IQ_WORDS - 1);
   endfunction
 
   // Output FIFO timing
-  // Word k of a frame is written in core cycle write_cycle(k). It is read at the tx edge that shows
-  // tx cycle read_start + k, which lies delta core cycles before the timer's cycle 0 of that frame.
+  // Word k of frame N is written in core cycle 280 + W(k) of frame N and read at the tx edge that shows
+  // tx cycle read_start + k of frame N, delta core cycles before the timer's cycle 0 of frame N.
   function automatic int write_cycle(int k);
-    if (k < CW_WORDS) begin
-      return CW_WRITE_CYCLE + k;
-    end
-    return LISTED_EMISSION[k - CW_WORDS];
+    return FRAME_CYCLES + emission_cycle(k);
   endfunction
 
   function automatic real read_margin(int k, int read_start, real delta);
@@ -191,7 +144,7 @@ package cmux_model_pkg;
     best = 0;
     for (int t = 0; t < FRAME_CYCLES; t++) begin
       level = 0;
-      for (int f = -1; f <= 1; f++) begin
+      for (int f = -3; f <= 1; f++) begin
         for (int k = 0; k < TX_PER_FRAME; k++) begin
           read_time = f * FRAME_CYCLES + (read_start + k) * 35.0 / 12.0 - delta;
           if (f * FRAME_CYCLES + write_cycle(k) <= t && read_time > t + 1) begin
@@ -273,6 +226,48 @@ package cmux_model_pkg;
     return e;
   endfunction
 
+  function automatic int entry_lane(bit [33:0] e);
+    return int'(e[32:30]);
+  endfunction
+
+  function automatic int entry_source(bit [33:0] e);
+    return int'(e[29:19]);
+  endfunction
+
+  function automatic int entry_length(bit [33:0] e);
+    return int'(e[18:13]) + 1;
+  endfunction
+
+  function automatic int entry_offset(bit [33:0] e);
+    return int'(e[12:0]);
+  endfunction
+
+  // Whether the source field of an entry lies inside the IQ bits of its lane's option
+  function automatic bit source_inside(bit [33:0] e, int option [LANES]);
+    if (entry_lane(e) >= LANES) begin
+      return 1'b1;
+    end
+    return entry_source(e) + entry_length(e) <= iq_bits(option[entry_lane(e)]);
+  endfunction
+
+  // Register port check of a MAP_ENTRY write
+  // below is shadow entry k - 1 as stored, which only matters for k of 1 or more.
+  function automatic bit entry_accepted(int k, bit [33:0] e, int option [LANES], bit [33:0] below);
+    if (k >= MAX_ENTRIES) begin
+      return 1'b0;
+    end
+    if (entry_offset(e) + entry_length(e) > OUT_IQ_BITS) begin
+      return 1'b0;
+    end
+    if (!source_inside(e, option)) begin
+      return 1'b0;
+    end
+    if (k >= 1 && entry_offset(e) <= entry_offset(below) + entry_length(below) - 1) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Output control word, 64-bit word j of six
   function automatic bit [63:0] cw_word(int j, int x, int z, int bfn, bit [127:0] master);
     bit [383:0] cw;
@@ -287,28 +282,28 @@ package cmux_model_pkg;
     return cw[64 * j +: 64];
   endfunction
 
-  // A mapping table and its schedule
+  // A mapping table
+  // Entry i issues in slot i of every frame. An entry whose source field runs past the IQ bits of its
+  // lane's present option still takes its slot, but carries stuffing and raises the table-error alarm.
   class cmux_table;
     string name;
     int count;
+    bit open_end;
     int lane [MAX_ENTRIES];
     int source [MAX_ENTRIES];
     int length [MAX_ENTRIES];
     int offset [MAX_ENTRIES];
-    int window [MAX_ENTRIES];
-    int slot [MAX_ENTRIES];
-    bit dropped [MAX_ENTRIES];
-    int dropped_count;
-    int max_lateness;
-    bit valid;
+    bit past_iq [MAX_ENTRIES];
+    int past_count;
     bit well_formed;
     string problem;
 
     function new(string name);
       this.name = name;
       count = 0;
-      valid = 0;
-      well_formed = 0;
+      open_end = 1'b0;
+      past_count = 0;
+      well_formed = 1'b0;
       problem = "";
     endfunction
 
@@ -321,82 +316,88 @@ package cmux_model_pkg;
       this.source[count] = source;
       this.length[count] = length;
       this.offset[count] = offset;
+      past_iq[count] = 1'b0;
       count++;
     endfunction
 
+    // A table of 240 entries may leave last clear everywhere and is then read whole
     function bit [33:0] word(int k);
-      return entry_word(k == count - 1, lane[k], source[k], length[k], offset[k]);
+      return entry_word(!open_end && k == count - 1, lane[k], source[k], length[k], offset[k]);
     endfunction
 
+    function int last_bit();
+      return (count > 0) ? offset[count - 1] + length[count - 1] - 1 : -1;
+    endfunction
+
+    // Entries of lane l that read its banks
     function int entries_of_lane(int l);
       int n;
       n = 0;
       for (int k = 0; k < count; k++) begin
-        if (lane[k] == l && !dropped[k]) begin
+        if (lane[k] == l && !past_iq[k]) begin
           n++;
         end
       end
       return n;
     endfunction
 
-    // Apply the table rule
-    // An entry issues in the first free slot at or after its window. One that would issue more than
-    // 15 slots late is dropped in that slot, which is used up. Entries left after slot 239 are dropped.
+    function int past_of_lane(int l);
+      int n;
+      n = 0;
+      for (int k = 0; k < count; k++) begin
+        if (lane[k] == l && past_iq[k]) begin
+          n++;
+        end
+      end
+      return n;
+    endfunction
+
+    // Apply the rules of a well-formed table against the lane options in force when it is written
     function void check(int option [LANES]);
-      int next_free;
-      int s;
-      well_formed = (count > 0) && (problem == "");
+      well_formed = (count > 0) && (problem == "") && (!open_end || count == MAX_ENTRIES);
+      if (open_end && count != MAX_ENTRIES) begin
+        problem = "a table without a last entry must have 240 entries";
+      end
       for (int k = 0; k < count && well_formed; k++) begin
         if (lane[k] < 0 || lane[k] > 7) begin
           problem = $sformatf("entry %0d names lane %0d", k, lane[k]);
-          well_formed = 0;
+          well_formed = 1'b0;
         end else if (length[k] < 1 || length[k] > 64) begin
           problem = $sformatf("entry %0d has length %0d", k, length[k]);
-          well_formed = 0;
-        end else if (lane[k] < LANES && (source[k] < 0 || source[k] + length[k] > iq_bits(option[lane[k]]))) begin
+          well_formed = 1'b0;
+        end else if (source[k] < 0 || source[k] > 2047) begin
+          problem = $sformatf("entry %0d has source offset %0d", k, source[k]);
+          well_formed = 1'b0;
+        end else if (!source_inside(entry_word(1'b0, lane[k], source[k], length[k], 0), option)) begin
           problem = $sformatf("entry %0d leaves the IQ bits of lane %0d", k, lane[k]);
-          well_formed = 0;
+          well_formed = 1'b0;
         end else if (offset[k] < 0 || offset[k] + length[k] > OUT_IQ_BITS) begin
           problem = $sformatf("entry %0d leaves the output frame", k);
-          well_formed = 0;
+          well_formed = 1'b0;
         end else if (k > 0 && offset[k] < offset[k - 1] + length[k - 1]) begin
           problem = $sformatf("entry %0d overlaps or is out of order", k);
-          well_formed = 0;
+          well_formed = 1'b0;
         end
       end
+      mark(option);
+    endfunction
 
-      next_free = 0;
-      dropped_count = 0;
-      max_lateness = 0;
+    // Find the entries that run past the IQ bits of the lanes' present options
+    function void mark(int option [LANES]);
+      past_count = 0;
       for (int k = 0; k < count; k++) begin
-        window[k] = offset[k] / SLOT_BITS;
-        s = (window[k] > next_free) ? window[k] : next_free;
-        if (s >= ISSUE_SLOTS || s - window[k] > MAX_LATENESS) begin
-          slot[k] = -1;
-          dropped[k] = 1;
-          dropped_count++;
-          if (s < ISSUE_SLOTS) begin
-            next_free = s + 1;
-          end
-        end else begin
-          slot[k] = s;
-          dropped[k] = 0;
-          if (s - window[k] > max_lateness) begin
-            max_lateness = s - window[k];
-          end
-          next_free = s + 1;
+        past_iq[k] = !source_inside(entry_word(1'b0, lane[k], source[k], length[k], 0), option);
+        if (past_iq[k]) begin
+          past_count++;
         end
-      end
-      valid = well_formed && (dropped_count == 0);
-      if (well_formed && !valid) begin
-        problem = $sformatf("%0d entries late", dropped_count);
       end
     endfunction
   endclass
 
   // Output frame built from lane frames
   // The model keeps each lane's contribution apart (lane_mask), so that a lane whose source frame
-  // was not ready can be checked for stuffing while the other lanes are checked for data.
+  // was not ready can be checked for stuffing while the other lanes are checked for data. Every word
+  // that an entry touches is rebuilt from zero in each frame, so the ORed fields alone make up the word.
   class cmux_frame_model;
     bit [63:0] lane_word [LANES][SOURCE_WORDS];
     bit [63:0] iq [IQ_WORDS];
@@ -421,7 +422,7 @@ package cmux_model_pkg;
       bit [63:0] v;
       w = source / 64;
       shift = source % 64;
-      v = lane_word[l][w] >> shift;
+      v = (w < SOURCE_WORDS) ? lane_word[l][w] >> shift : 64'd0;
       if (shift > 0 && w + 1 < SOURCE_WORDS) begin
         v = v | (lane_word[l][w + 1] << (64 - shift));
       end
@@ -449,6 +450,7 @@ package cmux_model_pkg;
     endfunction
 
     // IQ words of one output frame, as if every lane frame were ready
+    // Entries that name lane 6 or 7, and entries past their lane's IQ bits, issue but carry stuffing.
     function void build(cmux_table t, bit page_valid);
       for (int w = 0; w < IQ_WORDS; w++) begin
         iq[w] = 64'd0;
@@ -460,15 +462,14 @@ package cmux_model_pkg;
       if (!page_valid || t == null) begin
         return;
       end
-      // Entries that name lane 6 or 7 issue like any other but carry stuffing
       for (int k = 0; k < t.count; k++) begin
-        if (!t.dropped[k] && t.lane[k] < LANES) begin
+        if (t.lane[k] < LANES && !t.past_iq[k]) begin
           place(t.lane[k], t.offset[k], t.length[k], field(t.lane[k], t.source[k], t.length[k]));
         end
       end
     endfunction
 
-    // Output bits of entry k of a table, taken from received words
+    // Output bits of an entry, taken from received words
     function bit [63:0] pick(bit [63:0] words [IQ_WORDS], int offset, int length);
       int w;
       int shift;

@@ -15,6 +15,7 @@ rtl/cmux_ingest.v
 rtl/cmux_frame_buffer.v
 rtl/cmux_map_pages.v
 rtl/cmux_remapper.v
+rtl/cmux_output_frame.v
 rtl/cmux_framer.v
 rtl/cmux_tx_fifo.v
 rtl/cmux_regs.v

@@ -25,7 +25,67 @@ package cmux_tables_pkg;
     endfunction
   endclass
 
-  // Containers of 24 bits in windows first to last, lanes in turn as long as they have bits left
+  // Both mapping pages as the bench knows them
+  // A core reset leaves the bench unsure which page is the shadow, so each case is kept as a world of
+  // its own until a read of the shadow page tells them apart.
+  class cmux_pages;
+    bit [33:0] word [2][PAGE_ENTRIES];
+    bit known [2][PAGE_ENTRIES];
+    int shadow;
+
+    function new();
+      shadow = 0;
+      for (int p = 0; p < 2; p++) begin
+        for (int k = 0; k < PAGE_ENTRIES; k++) begin
+          word[p][k] = 34'd0;
+          known[p][k] = 1'b0;
+        end
+      end
+    endfunction
+
+    function cmux_pages copy(bit flip);
+      cmux_pages c;
+      c = new();
+      c.word = word;
+      c.known = known;
+      c.shadow = flip ? 1 - shadow : shadow;
+      return c;
+    endfunction
+
+    // 1 when a write of entry k is stored, 0 when it is rejected, -1 when the entry below is not known
+    function int outcome(int k, bit [33:0] e, int option [LANES]);
+      if (k >= MAX_ENTRIES || entry_offset(e) + entry_length(e) > OUT_IQ_BITS || !source_inside(e, option)) begin
+        return 0;
+      end
+      if (k >= 1 && !known[shadow][k - 1]) begin
+        return -1;
+      end
+      return entry_accepted(k, e, option, (k >= 1) ? word[shadow][k - 1] : 34'd0) ? 1 : 0;
+    endfunction
+
+    function void write(int k, bit [33:0] e, int option [LANES]);
+      case (outcome(k, e, option))
+        1: begin
+          word[shadow][k] = e;
+          known[shadow][k] = 1'b1;
+        end
+        -1: known[shadow][k] = 1'b0;
+        default: ;
+      endcase
+    endfunction
+  endclass
+
+  // Lane for entry n, turning through the lanes that the mask allows
+  function automatic int lane_in_turn(int n, bit [5:0] lanes);
+    int l;
+    l = n % LANES;
+    while (!lanes[l]) begin
+      l = (l + 1) % LANES;
+    end
+    return l;
+  endfunction
+
+  // Containers of 24 bits at positions first to last, lanes in turn as long as they have bits left
   function automatic void add_containers(cmux_table t, int first, int last, int option [LANES], cmux_random r);
     int used [LANES];
     int base [LANES];
@@ -36,7 +96,7 @@ package cmux_tables_pkg;
       base[i] = r.range(0, 23);
     end
     l = r.range(0, LANES - 1);
-    for (int w = first; w <= last; w++) begin
+    for (int n = first; n <= last; n++) begin
       tries = 0;
       while (base[l] + 24 * (used[l] + 1) > iq_bits(option[l]) && tries < LANES) begin
         l = (l + 1) % LANES;
@@ -45,98 +105,151 @@ package cmux_tables_pkg;
       if (tries >= LANES) begin
         return;
       end
-      t.add(l, base[l] + 24 * used[l], 24, 24 * w);
+      t.add(l, base[l] + 24 * used[l], 24, 24 * n);
       used[l]++;
       l = (l + 1) % LANES;
     end
   endfunction
 
+  // 240 containers of 24 bits with last clear in every entry, so the page is read as 240 entries
   function automatic cmux_table dense_table(int option [LANES], cmux_random r);
     cmux_table t;
     t = new("dense_24");
+    t.open_end = 1'b1;
     add_containers(t, 0, ISSUE_SLOTS - 1, option, r);
     t.check(option);
     return t;
   endfunction
 
-  // Mixed lengths from 1 to 64 bits, entry n near output bit 5760 n / count
-  // An entry's window may not pass the last slot that the entries after it leave free, so with
-  // 240 entries entry n lies in window n or up to ten windows before it.
-  function automatic cmux_table random_table(string name, int count, int option [LANES], bit [5:0] lanes,
-                                             cmux_random r);
+  // Entries of one length at a fixed pitch, lanes in turn and sources at random
+  function automatic cmux_table pitch_table(string name, int count, int length, int pitch, int first,
+                                            int option [LANES], cmux_random r);
     cmux_table t;
-    int p;
-    int start;
-    int low;
-    int high;
-    int next_high;
-    int longest;
-    int length;
     int l;
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      t = new(name);
-      p = 0;
-      for (int n = 0; n < count; n++) begin
-        high = window_limit(n, count);
-        low = OUT_IQ_BITS * n / count - 240;
-        if (low < p) begin
-          low = p;
-        end
-        if (low > high) begin
-          break;
-        end
-        start = low + r.range(0, (high - low) / 8);
-        next_high = (n + 1 < count) ? window_limit(n + 1, count) : OUT_IQ_BITS;
-        longest = next_high - start;
-        if (longest > 64) begin
-          longest = 64;
-        end
-        case (r.range(0, 6))
-          0: length = r.range(1, 4);
-          1: length = r.range(40, 64);
-          default: length = r.range(12, 36);
-        endcase
-        if (length > longest) begin
-          length = longest;
-        end
-        if (length < 1) begin
-          length = 1;
-        end
-        do begin
-          l = r.range(0, LANES - 1);
-        end while (!lanes[l]);
-        t.add(l, r.range(0, iq_bits(option[l]) - length), length, start);
-        p = start + length;
-      end
-      t.check(option);
-      if (t.valid && t.count == count) begin
-        return t;
-      end
+    int start;
+    t = new(name);
+    start = r.range(0, LANES - 1);
+    for (int n = 0; n < count; n++) begin
+      l = (start + n) % LANES;
+      t.add(l, r.range(0, iq_bits(option[l]) - length), length, first + pitch * n);
     end
-    t.valid = 0;
-    t.well_formed = 0;
-    t.problem = $sformatf("no valid table of %0d entries found", count);
+    t.check(option);
     return t;
   endfunction
 
-  // Last output bit at which entry n of count may start
-  function automatic int window_limit(int n, int count);
-    int by_pitch;
-    int by_slots;
-    by_pitch = OUT_IQ_BITS * n / count + 23;
-    by_slots = 24 * (ISSUE_SLOTS - count + n) + 23;
-    return (by_pitch < by_slots) ? by_pitch : by_slots;
+  // Random well-formed table of count entries inside output bits first_bit to end_bit - 1
+  // Lengths are mixed from 1 to 64 bits and scaled down until they fit, and the spare bits are spread
+  // as gaps. dense_head puts sixteen 1-bit entries at the first bits. straddle_tail makes the last entry
+  // a long one across the boundary of the last two words. One entry in forty names lane 6 or 7.
+  function automatic cmux_table random_table(string name, int count, int option [LANES], bit [5:0] lanes,
+                                             cmux_random r, int first_bit = 0, int end_bit = OUT_IQ_BITS,
+                                             int source_bits = 1920, bit dense_head = 1'b0,
+                                             bit straddle_tail = 1'b0);
+    cmux_table t;
+    int length [MAX_ENTRIES];
+    int head;
+    int body;
+    int body_end;
+    int tail_offset;
+    int tail_length;
+    int sum;
+    int spare;
+    int p;
+    int gap;
+    int l;
+    int limit;
+
+    t = new(name);
+    head = dense_head ? 16 : 0;
+    body = count - head - (straddle_tail ? 1 : 0);
+    body_end = end_bit;
+    if (straddle_tail) begin
+      tail_length = r.range(48, 64);
+      tail_offset = 64 * (IQ_WORDS - 1) - r.range(8, tail_length - 8);
+      if (end_bit < OUT_IQ_BITS) begin
+        t.problem = "a straddling tail needs the end of the frame";
+      end
+      body_end = tail_offset;
+    end
+
+    // Lengths of the body entries
+    sum = 0;
+    for (int n = 0; n < body; n++) begin
+      case (r.range(0, 6))
+        0: length[n] = r.range(1, 4);
+        1: length[n] = r.range(40, 64);
+        default: length[n] = r.range(12, 36);
+      endcase
+      sum += length[n];
+    end
+    spare = body_end - first_bit - head;
+    if (sum > spare) begin
+      for (int n = 0; n < body; n++) begin
+        length[n] = length[n] * spare / sum;
+        if (length[n] < 1) begin
+          length[n] = 1;
+        end
+      end
+      sum = 0;
+      for (int n = 0; n < body; n++) begin
+        sum += length[n];
+      end
+    end
+    spare = body_end - first_bit - head - sum;
+
+    // Place them
+    p = first_bit;
+    for (int n = 0; n < count; n++) begin
+      if (n < head) begin
+        t.add(pick_lane(n, lanes, r), 0, 1, p);
+        p = p + 1;
+      end else if (n < head + body) begin
+        gap = (spare > 0) ? r.range(0, 2 * spare / (head + body - n + 1)) : 0;
+        if (gap > spare) begin
+          gap = spare;
+        end
+        spare -= gap;
+        p += gap;
+        t.add(pick_lane(n, lanes, r), 0, length[n - head], p);
+        p = p + length[n - head];
+      end else begin
+        t.add(pick_lane(n, lanes, r), 0, tail_length, tail_offset);
+      end
+    end
+
+    // Sources inside each lane's IQ bits, or source_bits where that is fewer
+    for (int n = 0; n < t.count; n++) begin
+      l = t.lane[n];
+      limit = (l < LANES) ? iq_bits(option[l]) : 2048;
+      if (limit > source_bits) begin
+        limit = source_bits;
+      end
+      t.source[n] = r.range(0, limit - t.length[n]);
+    end
+    t.check(option);
+    return t;
   endfunction
 
-  // Entries given as lanes, sources and lengths, each starting in a fresh window
-  function automatic cmux_table window_table(string name, int lane [$], int source [$], int length [$],
+  function automatic int pick_lane(int n, bit [5:0] lanes, cmux_random r);
+    int l;
+    if (r.range(0, 39) == 0) begin
+      return r.range(6, 7);
+    end
+    do begin
+      l = r.range(0, LANES - 1);
+    end while (!lanes[l]);
+    return l;
+  endfunction
+
+  // Entries given as lanes, sources and lengths, placed in order with random gaps
+  function automatic cmux_table spaced_table(string name, int lane [$], int source [$], int length [$],
                                              int option [LANES], cmux_random r);
     cmux_table t;
     int p;
     t = new(name);
     p = 0;
     for (int k = 0; k < lane.size(); k++) begin
-      p = ((p + 23) / 24) * 24 + 24 * r.range(0, 1) + r.range(0, 3);
+      p = p + r.range(0, 40);
       if (p + length[k] > OUT_IQ_BITS) begin
         break;
       end
@@ -147,142 +260,41 @@ package cmux_tables_pkg;
     return t;
   endfunction
 
-  // Late-tail table from the span case: blocks across the frame, then a 16-entry tail in window 224
-  function automatic cmux_table span_table(string path, int option [LANES]);
+  // 240 entries inside IQ words 86 to 89, the last one on the frame's last bit
+  // Most are 1-bit entries. A 4-bit entry crosses each of the three word boundaries, and the spare
+  // bits are spread as gaps over the last word.
+  function automatic cmux_table tail_table(string name, int option [LANES], cmux_random r);
     cmux_table t;
-    int fd;
-    string line;
-    int a;
-    int b;
-    int c;
-    int d;
-    int blocks;
-    int block_windows [2];
-    int block_lane [2][$];
-    int block_source [2][$];
-    int block_length [2][$];
-    int block_offset [2][$];
-    int w;
+    int p;
+    int spare;
+    int gap;
     int l;
-    int s;
-    int limit;
-
-    t = new("late_tail");
-    blocks = 0;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      t.problem = {"cannot read ", path};
-      return t;
-    end
-    while (!$feof(fd)) begin
-      line = "";
-      void'($fgets(line, fd));
-      if (line.len() == 0 || line.substr(0, 0) == "#" || line.substr(0, 0) == "\n") begin
-        continue;
+    int n;
+    t = new(name);
+    p = 64 * (IQ_WORDS - 4);
+    n = 0;
+    for (int b = 1; b <= 3; b++) begin
+      while (p < 64 * (IQ_WORDS - 4 + b) - 2) begin
+        l = (n % 41 == 40) ? 7 : lane_in_turn(n, 6'b111111);
+        t.add(l, r.range(0, ((l < LANES) ? iq_bits(option[l]) : 2048) - 1), 1, p);
+        p++;
+        n++;
       end
-      if (line.substr(0, 4) == "block") begin
-        if (blocks < 2 && $sscanf(line, "block %d", a) == 1) begin
-          block_windows[blocks] = a;
-          blocks++;
-        end
-        continue;
-      end
-      if (blocks > 0 && $sscanf(line, "%d %d %d %d", a, b, c, d) == 4) begin
-        block_lane[blocks - 1].push_back(a);
-        block_source[blocks - 1].push_back(b);
-        block_length[blocks - 1].push_back(c);
-        block_offset[blocks - 1].push_back(d);
-      end
+      l = lane_in_turn(n, 6'b111111);
+      t.add(l, r.range(0, iq_bits(option[l]) - 4), 4, p);
+      p += 4;
+      n++;
     end
-    $fclose(fd);
-    if (blocks != 2) begin
-      t.problem = {"expected two blocks in ", path};
-      return t;
+    spare = OUT_IQ_BITS - p - (ISSUE_SLOTS - n);
+    while (n < ISSUE_SLOTS) begin
+      gap = (n == ISSUE_SLOTS - 1) ? spare : ((spare > 0 && r.range(0, 7) == 0) ? 1 : 0);
+      spare -= gap;
+      p += gap;
+      l = lane_in_turn(n, 6'b111111);
+      t.add(l, r.range(0, iq_bits(option[l]) - 1), 1, p);
+      p++;
+      n++;
     end
-
-    // Turn lanes and sources by block so that every lane and many offsets are used
-    w = 0;
-    for (int n = 0; n < 10; n++) begin
-      for (int k = 0; k < block_lane[n % 2].size(); k++) begin
-        l = (block_lane[n % 2][k] + n) % LANES;
-        limit = iq_bits(option[l]) - block_length[n % 2][k] + 1;
-        s = (block_source[n % 2][k] + 7 * n) % limit;
-        t.add(l, s, block_length[n % 2][k], 24 * w + block_offset[n % 2][k]);
-      end
-      w = w + block_windows[n % 2];
-    end
-
-    // Fill with on-time 64-bit entries, then 24-bit ones, up to window 223
-    while (w + 3 <= 222) begin
-      l = w % LANES;
-      t.add(l, (w * 5) % (iq_bits(option[l]) - 63), 64, 24 * w);
-      w = w + 3;
-    end
-    while (w < 224) begin
-      l = (w + 1) % LANES;
-      t.add(l, (w * 3) % (iq_bits(option[l]) - 23), 24, 24 * w);
-      w++;
-    end
-
-    // Tail: sixteen 1-bit entries in window 224, the last issuing in slot 239
-    for (int k = 0; k < 16; k++) begin
-      l = k % LANES;
-      t.add(l, (k * 29) % iq_bits(option[l]), 1, 24 * 224 + k);
-    end
-    t.check(option);
-    return t;
-  endfunction
-
-  // Table that breaks the rule: one entry 16 slots late mid-frame, another group that overruns slot 239
-  function automatic cmux_table late_table(int option [LANES], cmux_random r);
-    cmux_table t;
-    int l;
-    t = new("late_entries");
-
-    // Window 10: seventeen 1-bit entries, the last would be 16 slots late
-    for (int k = 0; k < 17; k++) begin
-      l = (k + 2) % LANES;
-      t.add(l, (k * 37) % iq_bits(option[l]), 1, 240 + k);
-    end
-
-    // On-time entries, the first in window 27 so that the lost slot does not matter
-    for (int w = 27; w < 200; w = w + 2) begin
-      l = w % LANES;
-      t.add(l, r.range(0, iq_bits(option[l]) - 40), 40, 24 * w + 3);
-    end
-
-    // Entries that name lane 7, each alone in its window: stuffing and no alarm
-    t.add(7, 100, 20, 24 * 203);
-    t.add(7, 5, 64, 24 * 206);
-
-    // Window 224: twenty 1-bit entries, the last four would come after slot 239
-    for (int k = 0; k < 20; k++) begin
-      l = k % LANES;
-      t.add(l, (k * 53) % iq_bits(option[l]), 1, 24 * 224 + k);
-    end
-    t.check(option);
-    return t;
-  endfunction
-
-  // Swap pair: A ends with entries up to slot 239, B starts with sixteen entries in window 0
-  function automatic cmux_table swap_table_a(int option [LANES], cmux_random r);
-    cmux_table t;
-    t = new("swap_a");
-    add_containers(t, 0, 223, option, r);
-    for (int k = 0; k < 16; k++) begin
-      t.add(k % LANES, (k * 31) % iq_bits(option[k % LANES]), 1, 24 * 224 + k);
-    end
-    t.check(option);
-    return t;
-  endfunction
-
-  function automatic cmux_table swap_table_b(int option [LANES], cmux_random r);
-    cmux_table t;
-    t = new("swap_b");
-    for (int k = 0; k < 16; k++) begin
-      t.add((k + 3) % LANES, (k * 43 + 5) % iq_bits(option[(k + 3) % LANES]), 1, k);
-    end
-    add_containers(t, 16, ISSUE_SLOTS - 1, option, r);
     t.check(option);
     return t;
   endfunction
@@ -305,7 +317,7 @@ module cmux_tb;
   localparam bit [11:0] ADDR_LANE_STATUS = 12'h018;
   localparam bit [11:0] ADDR_MAP = 12'h100;
 
-  localparam int ALARM_TABLE_LATE = 8;
+  localparam int ALARM_TABLE_ERROR = 8;
   localparam int ALARM_STROBE_MOVED = 9;
   localparam int ALARM_FIFO_ERROR = 10;
   localparam bit [31:0] ALARM_BITS = 32'h0000_073F;
@@ -313,10 +325,9 @@ module cmux_tb;
   // Strobe to timer start, estimated: tx capture and toggle, synchroniser, load
   localparam int STROBE_TO_TIMER = 10;
 
-  // tx_start is launched 16 tx edges after the edge that samples the strobe (READ_START of 14 and two
-  // tx stages), and the first one after an alignment a hyperframe later. Counted here from the
-  // strobe's own tx cycle, that is 17 cycles.
-  localparam int TRANSIT_TX = 17;
+  // tx_start is launched READ_START + 2 tx edges after the edge that first samples the strobe, and the
+  // first one after an alignment a hyperframe later. Counted here from the strobe's own tx cycle.
+  localparam int TRANSIT_TX = READ_START + TX_STAGES + 1;
   localparam int FIRST_START_HYPERFRAMES = 1;
   localparam int FIRST_VISIBLE = FIRST_START_HYPERFRAMES * HYPERFRAME;
 
@@ -460,6 +471,13 @@ module cmux_tb;
   cmux_table page_table [$];
   bit page_ok [$];
 
+  // Register state behind the MAP_ENTRY checks
+  cmux_pages page_worlds [$];
+  bit [1:0] entry_high = 2'd0;
+  int reg_option [LANES];
+  int lane_write_option [LANES];
+  bit last_entry_accepted = 1'b0;
+
   // Alarm expectations
   longint alarm_allow_until [11];
   longint alarm_require_from [11];
@@ -476,6 +494,7 @@ module cmux_tb;
   longint monitor_restart_frame = 0;
   bit transit_known = 1'b0;
   int transit = 0;
+  string restart_cause = "";
   bit [63:0] monitor_words [FRAME_WORDS];
   longint frames_checked = 0;
   longint frames_reported = 0;
@@ -517,6 +536,8 @@ module cmux_tb;
   bit [11:0] port_addr = 12'd0;
   bit [31:0] port_wdata = 32'd0;
   int port_bound = 0;
+  bit port_any = 1'b0;
+  bit port_unknown = 1'b0;
   longint port_delay_fs = 0;
   bit [31:0] port_rdata = 32'd0;
 
@@ -825,7 +846,7 @@ module cmux_tb;
       bit shown;
       bit sure;
       found.delete();
-      t_read = t_out + 10 * core_fs;
+      t_read = t_out + 2 * core_fs;
       margin = 60 * core_fs;
 
       // Zero when the master is no lane or is down at the read
@@ -994,19 +1015,22 @@ module cmux_tb;
       if (!valid || t == null) begin
         return;
       end
-      if (t.dropped_count > 0) begin
-        require_alarm(ALARM_TABLE_LATE, t_out + frame_fs + 20 * core_fs);
-        allow_alarm(ALARM_TABLE_LATE, end_fs);
+      if (t.past_count > 0) begin
+        require_alarm(ALARM_TABLE_ERROR, t_out + frame_fs + 20 * core_fs);
+        allow_alarm(ALARM_TABLE_ERROR, end_fs);
       end
+
+      // An entry past its lane's IQ bits does not read the banks, so it may or may not flag a frame
+      // that is not ready
       for (int i = 0; i < LANES; i++) begin
-        if (t.entries_of_lane(i) == 0) begin
+        if (t.entries_of_lane(i) == 0 && t.past_of_lane(i) == 0) begin
           continue;
         end
         st = read_state(i, t_out, int'(k % HYPERFRAME), id);
-        if (st == FS_NOT_READY) begin
+        if (st == FS_NOT_READY && t.entries_of_lane(i) > 0) begin
           require_alarm(i, t_out + frame_fs + 20 * core_fs);
           allow_alarm(i, end_fs);
-        end else if (st == FS_UNKNOWN) begin
+        end else if (st != FS_VALID) begin
           allow_alarm(i, end_fs);
         end
       end
@@ -1113,7 +1137,7 @@ module cmux_tb;
           continue;
         end
         for (int e = 0; e < t.count; e++) begin
-          if (t.lane[e] != i || t.dropped[e]) begin
+          if (t.lane[e] != i || t.past_iq[e]) begin
             continue;
           end
           value = model.pick(got, t.offset[e], t.length[e]);
@@ -1148,6 +1172,14 @@ module cmux_tb;
       tx_reading = 1'b1;
     endfunction
 
+    // Transit delay from the edge that first samples the aligning strobe to the edge that launches tx_start
+    function void note_transit(string cause, longint n);
+      longint edges;
+      edges = n - align_strobe_count - 1;
+      note($sformatf("transit delay after %s: tx_start %0d tx cycles after the strobe edge, %0d past whole hyperframes (%0.1f ns)",
+                     cause, edges, edges % hyperframe_tx, real'((edges % hyperframe_tx) * tx_fs) / 1.0e6));
+    endfunction
+
     function void monitor_step();
       longint n;
       longint index;
@@ -1180,12 +1212,12 @@ module cmux_tb;
             if (tx_start) begin
               transit = int'(n - align_strobe_count);
               transit_known = 1'b1;
-              note($sformatf("first tx_start %0d tx cycles after the strobe", transit));
+              note_transit("the first strobe", n);
               if (transit != TRANSIT_TX + FIRST_START_HYPERFRAMES * hyperframe_tx) begin
                 fail($sformatf("first tx_start %0d tx cycles after the strobe, expected %0d", transit,
                                TRANSIT_TX + FIRST_START_HYPERFRAMES * hyperframe_tx));
               end
-              if (transit % hyperframe_tx >= FRAME_WORDS) begin
+              if (transit % hyperframe_tx >= 2 * FRAME_WORDS) begin
                 fail("transit delay does not fit the hyperframe count");
                 monitor_mode = MON_QUIET;
               end else begin
@@ -1207,6 +1239,7 @@ module cmux_tb;
               fail($sformatf("tx_start missing at the expected tx cycle (frame %0d)", monitor_restart_frame));
               monitor_mode = MON_QUIET;
             end else begin
+              note_transit(restart_cause, n);
               start_reading(n, monitor_restart_frame);
             end
           end
@@ -1236,11 +1269,12 @@ module cmux_tb;
 
     // Register access through the port driver
     task reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                    output bit [31:0] rdata, input int bound);
+                    output bit [31:0] rdata, input int bound, input bit any = 1'b0);
       port_write = write;
       port_addr = addr;
       port_wdata = wdata;
       port_bound = bound;
+      port_any = any;
       port_delay_fs = 1000 * longint'(rng.range(0, 900));
       port_done = 1'b0;
       port_go = 1'b1;
@@ -1248,6 +1282,110 @@ module cmux_tb;
         @(negedge core_clk);
       end
       rdata = port_rdata;
+      if (write) begin
+        note_write(addr, wdata);
+      end
+    endtask
+
+    // Register state after an acknowledged write
+    function void note_write(bit [11:0] addr, bit [31:0] data);
+      if (addr == ADDR_ENTRY_HIGH) begin
+        entry_high = data[1:0];
+      end else if (addr >= ADDR_LANE_CONFIG && addr < ADDR_LANE_CONFIG + LANES) begin
+        reg_option[addr - ADDR_LANE_CONFIG] = int'(data[1:0]);
+      end else if (addr >= ADDR_MAP && addr < ADDR_MAP + PAGE_ENTRIES) begin
+        note_entry_write(int'(addr - ADDR_MAP), {entry_high, data});
+      end
+    endfunction
+
+    // Predict the port's check of a MAP_ENTRY write and keep the shadow page up to date
+    // A write held behind a pending swap is performed after it. A write that a core reset cut may also
+    // have been stored before the reset, in the page that was shadow then.
+    function void note_entry_write(int k, bit [33:0] e);
+      int votes [3];
+      bit cut;
+      if (swap_pending) begin
+        apply_swap();
+      end
+      cut = last_request_fs < last_core_reset_fs;
+      votes = '{0, 0, 0};
+      foreach (page_worlds[w]) begin
+        votes[page_worlds[w].outcome(k, e, reg_option) + 1]++;
+      end
+      if (votes[0] > 0 || (votes[1] > 0 && votes[2] > 0)) begin
+        fail($sformatf("bench plan: the check of the write of MAP_ENTRY %0d cannot be predicted", k));
+      end
+      last_entry_accepted = (votes[2] > 0);
+      foreach (page_worlds[w]) begin
+        if (cut && k < PAGE_ENTRIES) begin
+          page_worlds[w].known[0][k] = 1'b0;
+          page_worlds[w].known[1][k] = 1'b0;
+        end
+        page_worlds[w].write(k, e, reg_option);
+      end
+      if (!last_entry_accepted) begin
+        require_alarm(ALARM_TABLE_ERROR, last_ack_fs + 2 * core_fs);
+      end
+    endfunction
+
+    // One MAP_ENTRY write and what the port must make of it: the entry stored or kept, the access
+    // acknowledged with zero read data, and table_error set for a rejected write
+    task try_entry(int k, bit [33:0] e, bit accept, string what);
+      bit [31:0] old_word;
+      bit [31:0] new_word;
+      bit old_unknown;
+      reg_access(1'b0, ADDR_MAP + 12'(k), 32'd0, old_word, 0, 1'b1);
+      old_unknown = port_unknown;
+      if (e[33:32] != entry_high) begin
+        reg_write_word(ADDR_ENTRY_HIGH, 32'(e[33:32]));
+      end
+      reg_write_word(ADDR_MAP + 12'(k), e[31:0]);
+      if (last_entry_accepted != accept) begin
+        fail($sformatf("model: MAP_ENTRY %0d, %s, is %s by the model", k, what,
+                       last_entry_accepted ? string'("stored") : string'("rejected")));
+      end
+      reg_access(1'b0, ADDR_MAP + 12'(k), 32'd0, new_word, 0, 1'b1);
+      if (accept ? (new_word != e[31:0] || port_unknown) : (new_word != old_word || port_unknown != old_unknown)) begin
+        fail($sformatf("regs: MAP_ENTRY %0d, %s: read 0x%08h after writing 0x%08h, 0x%08h before", k, what, new_word,
+                       e[31:0], old_word));
+      end
+      expect_read(ADDR_ALARM, accept ? 32'h0 : (32'h1 << ALARM_TABLE_ERROR), 32'hFFFF_FFFF, {"regs: ALARM after ", what});
+      if (!accept) begin
+        clear_alarms(32'h1 << ALARM_TABLE_ERROR);
+      end
+      note($sformatf("MAP_ENTRY %0d, %s: %s", k, what, accept ? string'("stored") : string'("rejected")));
+    endtask
+
+    // Shadow entry k read back against what the bench knows of it
+    task check_entry(int k, string what);
+      bit [31:0] v;
+      bit matched;
+      bit open;
+      reg_access(1'b0, ADDR_MAP + 12'(k), 32'd0, v, 0, 1'b1);
+      matched = 1'b0;
+      open = 1'b0;
+      foreach (page_worlds[w]) begin
+        if (!page_worlds[w].known[page_worlds[w].shadow][k]) begin
+          open = 1'b1;
+        end else if (page_worlds[w].word[page_worlds[w].shadow][k][31:0] === v) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched && !open) begin
+        fail($sformatf("%s: MAP_ENTRY %0d read 0x%08h, expected 0x%08h", what, k, v,
+                       page_worlds[0].word[page_worlds[0].shadow][k][31:0]));
+        return;
+      end
+      if (port_unknown && !open) begin
+        fail($sformatf("%s: MAP_ENTRY %0d read 0x%08h", what, k, v));
+      end
+
+      // Keep the worlds that agree with the read
+      for (int w = page_worlds.size() - 1; w >= 0 && page_worlds.size() > 1; w--) begin
+        if (page_worlds[w].known[page_worlds[w].shadow][k] && page_worlds[w].word[page_worlds[w].shadow][k][31:0] !== v) begin
+          page_worlds.delete(w);
+        end
+      end
     endtask
 
     task reg_write_word(bit [11:0] addr, bit [31:0] data);
@@ -1298,19 +1436,43 @@ module cmux_tb;
     endtask
 
     // Lane configuration
+    // A lane with a write option of its own is left disabled at that option, for the tables written
+    // next, and moved to its real option by change_options.
     task configure_lanes();
-      longint b;
       for (int i = 0; i < LANES; i++) begin
-
-        // A lane counts as dead until four toggles of its clock are seen, so its alarm can be held
-        allow_alarm(i, now_fs() + 400 * core_fs);
-        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_option[i]) | 32'h10 | (32'(lane_delay[i]) << 8));
-        lane_enabled[i] = 1'b1;
-        b = last_ack_fs + 4 * lane_period_fs(i);
-        close_disruption(i, b, 1'b0);
-        allow_alarm(i, b + 300 * core_fs);
+        if (lane_write_option[i] >= 0) begin
+          reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_write_option[i]) | (32'(lane_delay[i]) << 8));
+        end else begin
+          enable_lane(i);
+        end
       end
       set_master(master_lane);
+    endtask
+
+    task enable_lane(int i);
+      longint b;
+
+      // A lane counts as dead until four toggles of its clock are seen, so its alarm can be held
+      allow_alarm(i, now_fs() + 400 * core_fs);
+      reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_option[i]) | 32'h10 | (32'(lane_delay[i]) << 8));
+      lane_enabled[i] = 1'b1;
+      b = last_ack_fs + 4 * lane_period_fs(i);
+      close_disruption(i, b, 1'b0);
+      allow_alarm(i, b + 300 * core_fs);
+    endtask
+
+    // Disable, change the option, enable
+    task change_options();
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_write_option[i] < 0) begin
+          continue;
+        end
+        note($sformatf("lane %0d moved from option code %0d to %0d under the active table", i,
+                       lane_write_option[i], lane_option[i]));
+        reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_option[i]) | (32'(lane_delay[i]) << 8));
+        enable_lane(i);
+        lane_write_option[i] = -1;
+      end
     endtask
 
     task set_master(int m);
@@ -1319,35 +1481,63 @@ module cmux_tb;
       note_master(m, last_ack_fs);
     endtask
 
-    // Table writes go to the shadow page
+    // Table writes go to the shadow page, in ascending order
     task program_table(cmux_table t);
-      bit [1:0] high;
       bit [33:0] e;
       if (!t.well_formed) begin
         fail({"table ", t.name, " is not well formed: ", t.problem});
       end
-      high = 2'b11;
       for (int k = 0; k < t.count; k++) begin
         e = t.word(k);
-        if (k == 0 || e[33:32] != high) begin
-          high = e[33:32];
-          reg_write_word(ADDR_ENTRY_HIGH, 32'(high));
+        if (e[33:32] != entry_high) begin
+          reg_write_word(ADDR_ENTRY_HIGH, 32'(e[33:32]));
         end
         reg_write_word(ADDR_MAP + 12'(k), e[31:0]);
+        if (!last_entry_accepted) begin
+          fail($sformatf("table %s: the write of entry %0d is rejected", t.name, k));
+        end
       end
       table_shadow = t;
     endtask
+
+    function void apply_swap();
+      cmux_table old;
+      old = table_active;
+      table_active = table_shadow;
+      table_shadow = old;
+      page_valid = 1'b1;
+      swap_pending = 1'b0;
+      foreach (page_worlds[w]) begin
+        page_worlds[w].shadow = 1 - page_worlds[w].shadow;
+      end
+    endfunction
+
+    // Register writes that program_table makes for a table
+    function int table_writes(cmux_table t);
+      int n;
+      bit [1:0] high;
+      bit [33:0] e;
+      if (t == null) begin
+        return 0;
+      end
+      n = t.count;
+      high = entry_high;
+      for (int k = 0; k < t.count; k++) begin
+        e = t.word(k);
+        if (e[33:32] != high) begin
+          high = e[33:32];
+          n++;
+        end
+      end
+      return n;
+    endfunction
 
     // Swap now, or at the next hyperframe boundary while the timer runs
     task request_swap(string what);
       longint k_now;
       reg_write_word(ADDR_SWAP, 32'h1);
       if (!timer_expected) begin
-        cmux_table old;
-        old = table_active;
-        table_active = table_shadow;
-        table_shadow = old;
-        page_valid = 1'b1;
+        apply_swap();
         expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, {what, ": SWAP after a swap with the timer stopped"});
         return;
       end
@@ -1366,16 +1556,11 @@ module cmux_tb;
     endtask
 
     task swap_effect(int generation, longint frame);
-      cmux_table old;
       wait_until(t0_fs + frame * frame_fs);
       if (generation != align_generation || !swap_pending) begin
         return;
       end
-      old = table_active;
-      table_active = table_shadow;
-      table_shadow = old;
-      page_valid = 1'b1;
-      swap_pending = 1'b0;
+      apply_swap();
     endtask
 
     // Lane epochs for a strobe at strobe_fs
@@ -1432,6 +1617,7 @@ module cmux_tb;
       if (transit_known) begin
         monitor_next_start = n_s + transit;
         monitor_restart_frame = longint'(transit / hyperframe_tx) * HYPERFRAME;
+        restart_cause = realign ? "the realignment" : "the core reset";
       end
     endfunction
 
@@ -1505,6 +1691,11 @@ module cmux_tb;
       page_valid = 1'b0;
       table_active = null;
       table_shadow = null;
+      entry_high = 2'd0;
+      for (int i = 0; i < LANES; i++) begin
+        reg_option[i] = 0;
+      end
+      split_page_worlds();
       align_generation++;
       monitor_quiet(3);
       note_master(0, now_fs());
@@ -1523,6 +1714,15 @@ module cmux_tb;
         open_disruption(i);
       end
     endtask
+
+    // The pages keep their words through a core reset, but which one is the shadow is not known
+    function void split_page_worlds();
+      int n;
+      n = page_worlds.size();
+      for (int w = 0; w < n; w++) begin
+        page_worlds.push_back(page_worlds[w].copy(1'b1));
+      end
+    endfunction
 
     task core_reset_end();
       set_pin(PIN_CORE_RESET, 0, 1'b1);
@@ -1728,6 +1928,7 @@ module cmux_tb;
         monitor_mode = MON_WAIT;
         monitor_next_start = align_strobe_count + transit + m * hyperframe_tx;
         monitor_restart_frame = (transit / hyperframe_tx + m) * HYPERFRAME;
+        restart_cause = "the tx reset";
         note($sformatf("tx output expected back at frame %0d", monitor_restart_frame));
       end
 
@@ -1747,17 +1948,26 @@ module cmux_tb;
           max_lead = lane_lead[i];
         end
       end
-      accesses = 2 * first.count + 16;
+      accesses = table_writes(first) + 16;
       strobe_at = now_fs() + longint'(max_lead + 1) * frame_fs + 600 * core_fs;
       if (strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs) begin
         strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs;
       end
+
+      // A lane that waits for its option change must still be enabled before its first rx_start
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_write_option[i] >= 0
+            && strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + longint'(lane_lead[i] + 2) * frame_fs) begin
+          strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + longint'(lane_lead[i] + 2) * frame_fs;
+        end
+      end
       strobe_at = strobe_time_after(strobe_at);
       plan_lanes(strobe_at, 1'b1);
       configure_lanes();
-      check_lane_starts("bring-up");
       program_table(first);
       request_swap("bring-up");
+      change_options();
+      check_lane_starts("bring-up");
       check_status("bring-up, swapped with the timer stopped");
       if (now_fs() > strobe_at - 50 * core_fs) begin
         fail("bench plan: register programming took longer than planned");
@@ -1776,7 +1986,7 @@ module cmux_tb;
           max_lead = lane_lead[i];
         end
       end
-      accesses = (t != null) ? 2 * t.count + 16 : 16;
+      accesses = table_writes(t) + 16;
       strobe_at = now_fs() + longint'(max_lead + 1) * frame_fs + 600 * core_fs;
       if (strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs) begin
         strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs;
@@ -1872,38 +2082,48 @@ module cmux_tb;
     endtask
 
     // Model figures, printed once per run
-    // The documented READ_START of 14 tx cycles must leave the 12-cycle write-to-read margin for a
-    // strobe path of up to 5 core cycles, which is what the RTL's tx stage states.
+    // READ_START must leave the 12-cycle write-to-read margin for a strobe path of up to 5 core cycles.
+    // The last field of a frame must land before the first read of its buffer, and the last read of a
+    // buffer must come before its flags are cleared two frames on.
     task model_report();
-      int at;
-      int live;
       real margin;
-      live = max_live_words(at);
-      margin = min_read_margin(TRANSIT_TX - 3, 5.0);
-      if (emission_mismatches() != 0) begin
-        fail($sformatf("model: %0d emission cycles differ from the listed schedule", emission_mismatches()));
+      int level;
+      int worst_level;
+      margin = min_read_margin(READ_START, DELTA_MAX);
+      worst_level = 0;
+      for (int d = 3; d <= 5; d++) begin
+        level = peak_fifo_level(READ_START, real'(d));
+        if (level > worst_level) begin
+          worst_level = level;
+        end
       end
-      if (live > 8) begin
-        fail($sformatf("model: %0d live merge-window words, more than 8", live));
+      if (read_start_for(WRITE_TO_READ, DELTA_MAX) != READ_START || margin < WRITE_TO_READ) begin
+        fail($sformatf("model: read start %0d leaves %0.2f core cycles of margin", READ_START, margin));
       end
-      if (margin < 12.0 || read_start_for(12.0, 5.0) != TRANSIT_TX - 3) begin
-        fail($sformatf("model: read start %0d leaves %0.2f core cycles of margin", TRANSIT_TX - 3, margin));
+      if (worst_level > 7) begin
+        fail($sformatf("model: the output FIFO holds up to %0d words", worst_level));
       end
-      note($sformatf("model: emission schedule matches, at most %0d live words (cycle %0d), read start %0d tx cycles with %0.2f cycles of margin, peak FIFO level %0d",
-                     live, at, TRANSIT_TX - 3, margin, peak_fifo_level(TRANSIT_TX - 3, 5.0)));
+      if (landing_slack() < 1 || clear_slack() < 1) begin
+        fail($sformatf("model: buffer reads %0d cycles after the last field and %0d before the clear",
+                       landing_slack(), clear_slack()));
+      end
+      note($sformatf("model: read start %0d tx cycles with %0.2f cycles of margin, peak FIFO level %0d, first buffer read %0d cycles after the last field, last read %0d cycles before the clear",
+                     READ_START, margin, worst_level, landing_slack(), clear_slack()));
     endtask
 
     function void report_table(cmux_table t);
-      string verdict;
-      verdict = t.valid ? string'("valid") : string'("invalid");
-      note($sformatf("table %s: %0d entries, %s, latest entry %0d slots late, %0d dropped", t.name, t.count, verdict,
-                     t.max_lateness, t.dropped_count));
+      note($sformatf("table %s: %0d entries in slots 0 to %0d, output bits %0d to %0d, %0d past their lane's IQ bits%s%s",
+                     t.name, t.count, t.count - 1, (t.count > 0) ? t.offset[0] : 0, t.last_bit(), t.past_count,
+                     t.open_end ? string'(", last clear in every entry") : string'(""),
+                     t.well_formed ? string'("") : {", not well formed: ", t.problem}));
     endfunction
 
     // Runs
     // Output appears a hyperframe after each alignment, so every check of data starts at frame 256.
 
-    // Six lanes at mixed options, 240-entry tables, a swap at the first visible boundary
+    // Six lanes at mixed options, 240-entry random tables, a swap at the first visible boundary
+    // The second table starts with sixteen 1-bit entries and ends with a long entry across the last word
+    // boundary, so the last field of each frame lands beside the dense head of the next.
     task test_workload();
       int option [LANES] = '{2, 1, 0, 3, 1, 2};
       bit fall [LANES] = '{0, 1, 0, 1, 0, 0};
@@ -1912,12 +2132,12 @@ module cmux_tb;
       cmux_table b;
       real mean;
       set_lanes(option, fall, lead, 3);
-      a = random_table("workload_a", 240, option, 6'b111111, rng);
-      b = random_table("workload_b", 240, option, 6'b111111, rng);
+      a = random_table("workload_a", ISSUE_SLOTS, option, 6'b111111, rng);
+      b = random_table("workload_b", ISSUE_SLOTS, option, 6'b111111, rng, 0, OUT_IQ_BITS, 1920, 1'b1, 1'b1);
       report_table(a);
       report_table(b);
-      if (!a.valid || !b.valid || a.count != ISSUE_SLOTS || b.count != ISSUE_SLOTS) begin
-        fail("workload tables are not 240 valid entries");
+      if (!a.well_formed || !b.well_formed || a.count != ISSUE_SLOTS || b.count != ISSUE_SLOTS) begin
+        fail("workload tables are not 240 well-formed entries");
       end
       bring_up(a);
       wait_frame(14);
@@ -1949,82 +2169,50 @@ module cmux_tb;
       end
     endtask
 
-    // DR-1: 240 containers of 24 bits, every one on time
-    task test_dense_24();
-      int option [LANES] = '{2, 2, 2, 1, 1, 3};
-      bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
-      int lead [LANES];
-      cmux_table t;
-      for (int i = 0; i < LANES; i++) begin
-        lead[i] = rng.range(1, 14);
-      end
-      set_lanes(option, fall, lead, 0);
-      t = dense_table(option, rng);
-      report_table(t);
-      if (!t.valid || t.count != ISSUE_SLOTS || t.max_lateness != 0) begin
-        fail("the 24-bit table is not 240 on-time entries");
-      end
-      bring_up(t);
-      wait_frame(15);
-      clear_alarms(ALARM_BITS);
-      wait_frame(FIRST_VISIBLE + 10);
-      read_alarms("dense_24");
-    endtask
-
-    // DR-2 and DR-4: 1-bit entries 15 slots late beside on-time 64-bit entries, last entry in slot 239
-    task test_late_tail();
-      int option [LANES] = '{2, 1, 2, 0, 2, 3};
-      bit fall [LANES] = '{1, 0, 0, 1, 0, 0};
-      int lead [LANES] = '{2, 5, 1, 3, 4, 2};
-      cmux_table t;
-      set_lanes(option, fall, lead, 4);
-      t = span_table("tests/cases/span_case.txt", option);
-      report_table(t);
-      if (!t.valid || t.max_lateness != MAX_LATENESS) begin
-        fail({"late-tail table should be valid with entries 15 slots late: ", t.problem});
-      end
-      if (t.slot[t.count - 1] != ISSUE_SLOTS - 1) begin
-        fail("late-tail table should end in slot 239");
-      end
-      bring_up(t);
-      wait_frame(6);
-      clear_alarms(ALARM_BITS);
-      wait_frame(FIRST_VISIBLE + 10);
-      read_alarms("late_tail");
-    endtask
-
-    // DR-3: a table ending in slot 239 swapped for one starting dense in slot 0, both sides seen
+    // DR-3 and DR-7: 240 entries in IQ words 86 to 89, the last on the frame's last bit, swapped at
+    // frame 512 for 240 1-bit entries from output bit 0, and back at frame 768
+    // Every frame across both swaps is checked at tx, with per-frame data over three hyperframe
+    // boundaries. A shadow write held behind the first swap is checked against the new shadow page.
     task test_swap();
       int option [LANES] = '{2, 2, 1, 1, 0, 3};
-      bit fall [LANES] = '{0, 1, 0, 0, 1, 0};
-      int lead [LANES] = '{4, 2, 7, 1, 11, 3};
+      bit fall [LANES] = '{0, 1, 0, 1, 0, 0};
+      int lead [LANES] = '{14, 1, 8, 3, 11, 6};
       cmux_table a;
       cmux_table b;
       bit [31:0] unused;
       bit [33:0] held;
       longint boundary;
-      set_lanes(option, fall, lead, 2);
-      a = swap_table_a(option, rng);
-      b = swap_table_b(option, rng);
+      set_lanes(option, fall, lead, 5);
+      a = tail_table("words_86_89", option, rng);
+      b = pitch_table("ones_from_0", ISSUE_SLOTS, 1, 1, 0, option, rng);
       report_table(a);
       report_table(b);
-      if (!a.valid || !b.valid || a.slot[a.count - 1] != ISSUE_SLOTS - 1 || b.slot[15] != 15) begin
+      if (!a.well_formed || !b.well_formed || a.count != ISSUE_SLOTS || b.count != ISSUE_SLOTS
+          || a.offset[0] != 64 * (IQ_WORDS - 4) || a.last_bit() != OUT_IQ_BITS - 1) begin
         fail("swap tables do not have their dense ends");
       end
       bring_up(a);
       wait_frame(12);
       clear_alarms(ALARM_BITS);
-      wait_frame(FIRST_VISIBLE + 8);
-      read_alarms("swap, first table");
+      for (int k = 64; k < 2 * HYPERFRAME; k = k + 64) begin
+        wait_frame(k + 2);
+        read_alarms($sformatf("swap, frame %0d", k));
+        check_frame_register($sformatf("swap, frame %0d", k));
+      end
+
+      // Swap to the 1-bit entries at frame 512
       program_table(b);
-      request_swap("swap");
+      request_swap("swap, to the 1-bit entries");
       expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "swap: SWAP while pending");
       check_status("swap, pending");
       expect_read(ADDR_MAP + 12'd20, b.word(20), 32'hFFFF_FFFF, "swap: shadow read while the swap is pending");
 
-      // A shadow write now is held until the swap takes effect
+      // Entry 2 of the first table lies far above this entry, so the held write is rejected once the
+      // swap has made that table the shadow page
       held = entry_word(1'b0, 1, 17, 9, 100);
-      reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
+      if (held[33:32] != entry_high) begin
+        reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
+      end
       note("shadow write held while the swap is pending");
       reg_access(1'b1, ADDR_MAP + 12'd3, held[31:0], unused, 300 * FRAME_CYCLES);
       boundary = t0_fs + swap_frame * frame_fs;
@@ -2034,29 +2222,53 @@ module cmux_tb;
         fail($sformatf("held shadow write acknowledged %0d core cycles from the swap boundary",
                        (last_ack_fs - boundary) / core_fs));
       end
-      table_shadow = null;
-      expect_read(ADDR_MAP + 12'd3, held[31:0], 32'hFFFF_FFFF, "swap: held write in the new shadow page");
+      if (last_entry_accepted) begin
+        fail("model: the held write passes the check against the new shadow page");
+      end
+      expect_read(ADDR_MAP + 12'd3, a.word(3), 32'hFFFF_FFFF, "swap: entry 3 kept after the rejected held write");
       expect_read(ADDR_MAP + 12'd20, a.word(20), 32'hFFFF_FFFF, "swap: old table in the new shadow page");
       expect_read(ADDR_SWAP, 32'h0, 32'hFFFF_FFFF, "swap: SWAP after the boundary");
       check_status("swap, after the boundary");
-      wait_frame(2 * HYPERFRAME + 5);
+      read_alarms("swap, rejected held write");
+      clear_alarms(32'h1 << ALARM_TABLE_ERROR);
+      for (int k = 2 * HYPERFRAME + 64; k < 3 * HYPERFRAME; k = k + 64) begin
+        wait_frame(k + 2);
+        read_alarms($sformatf("swap, frame %0d", k));
+        check_frame_register($sformatf("swap, frame %0d", k));
+      end
+
+      // And back at frame 768, from the table that the shadow page still holds
+      request_swap("swap, back to words 86 to 89");
+      check_status("swap, pending again");
+      wait_frame(3 * HYPERFRAME + 4);
+      check_status("swap, back");
       read_alarms("swap, end");
+      check_frame_register("swap, end");
     endtask
 
-    // DR-5: each reset alone in mid-traffic, a stopped lane clock, an access after each reset
+    // DR-5: each reset alone in mid-traffic, a stopped lane clock, an access after each reset, and the
+    // transit delay after every restart
+    // Tables: 90 entries of 64 bits, then two 12-bit entries at the end of the frame from frame 512, and
+    // after the core reset 45 entries of 8 bits that each straddle a word pair.
     task test_resets();
       int option [LANES] = '{2, 1, 2, 0, 2, 1};
       bit fall [LANES] = '{0, 0, 1, 0, 0, 1};
       int lead [LANES] = '{2, 3, 4, 5, 6, 7};
-      cmux_table t;
+      cmux_table full;
+      cmux_table end_12;
+      cmux_table pairs;
       bit [31:0] id;
-      set_lanes(option, fall, lead, 1);
-      t = random_table("resets", 120, option, 6'b111111, rng);
-      report_table(t);
-      if (!t.valid || t.count != 120) begin
-        fail("resets table is not 120 valid entries");
+      set_lanes(option, fall, lead, 4);
+      full = pitch_table("full_64", IQ_WORDS, 64, 64, 0, option, rng);
+      end_12 = pitch_table("end_12", 2, 12, 12, OUT_IQ_BITS - 24, option, rng);
+      pairs = pitch_table("pairs_8", 45, 8, 128, 60, option, rng);
+      report_table(full);
+      report_table(end_12);
+      report_table(pairs);
+      if (!full.well_formed || !end_12.well_formed || !pairs.well_formed) begin
+        fail("resets tables are not well formed");
       end
-      bring_up(t);
+      bring_up(full);
       wait_frame(9);
       clear_alarms(ALARM_BITS);
       wait_frame(FIRST_VISIBLE);
@@ -2072,8 +2284,10 @@ module cmux_tb;
       wait_frame(FIRST_VISIBLE + 64);
       read_alarms("resets, lanes down");
       clear_alarms(ALARM_BITS);
+      program_table(end_12);
+      request_swap("resets");
 
-      // tx reset near the end of the hyperframe, back at the next one
+      // tx reset near the end of the hyperframe, back at the next one with the new table
       wait_frame(2 * HYPERFRAME - 14);
       tx_reset(30, 1'b1);
 
@@ -2113,21 +2327,35 @@ module cmux_tb;
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "resets: ALARM after the core reset");
       expect_read(ADDR_FRAME, 32'h0, 32'hFFFF_FFFF, "resets: FRAME after the core reset");
       expect_read(ADDR_LANE_CONFIG, 32'h200, 32'hFFFF_FFFF, "resets: LANE_CONFIG 0 after the core reset");
-      wait_frame(2 * HYPERFRAME + 7);
+
+      // Restart with lane 2 as the master, and the stream back a hyperframe after the new strobe
+      master_lane = 2;
+      restart_after_core_reset(pairs, 1'b1);
+      wait_frame(FIRST_VISIBLE + 4);
+      read_alarms("resets, after the restart");
+      check_status("resets, reading again");
     endtask
 
     // DR-6: option 3 lanes, frames starting on the falling edge, the master on option 3
+    // Lane 1 is left at option 7 while the table is written, then moved to option 3 under the active
+    // table. Its entries past bit 480 carry stuffing and raise table_error in every frame.
     task test_option3();
       int option [LANES] = '{0, 0, 1, 0, 2, 0};
       bit fall [LANES] = '{1, 0, 1, 1, 0, 0};
       int lead [LANES] = '{5, 1, 14, 7, 3, 10};
       int edge_source [8] = '{0, 0, 60, 416, 448, 470, 479, 127};
       int edge_length [8] = '{24, 64, 8, 64, 32, 10, 1, 2};
+      int past_source [4] = '{470, 500, 1856, 1919};
+      int past_length [4] = '{11, 16, 64, 1};
+      int write_option [LANES];
       int lanes [$];
       int sources [$];
       int lengths [$];
       cmux_table t;
       set_lanes(option, fall, lead, 0);
+      write_option = option;
+      write_option[1] = 2;
+      lane_write_option[1] = 2;
 
       // Containers at the edges of option 3 frames and across word boundaries
       for (int i = 0; i < LANES; i++) begin
@@ -2141,14 +2369,20 @@ module cmux_tb;
         end
       end
       for (int n = 0; n < 40; n++) begin
+        if (n % 10 == 5) begin
+          lanes.push_back(1);
+          sources.push_back(past_source[n / 10]);
+          lengths.push_back(past_length[n / 10]);
+        end
         lanes.push_back(n % LANES);
         lengths.push_back(rng.range(1, 40));
         sources.push_back(rng.range(0, iq_bits(option[n % LANES]) - lengths[lengths.size() - 1]));
       end
-      t = window_table("option3", lanes, sources, lengths, option, rng);
+      t = spaced_table("option3", lanes, sources, lengths, write_option, rng);
+      t.mark(option);
       report_table(t);
-      if (!t.valid) begin
-        fail({"option 3 table is not valid: ", t.problem});
+      if (!t.well_formed || t.past_count != 4) begin
+        fail({"option 3 table is not well formed with four entries past lane 1's IQ bits: ", t.problem});
       end
       bring_up(t);
       wait_frame(16);
@@ -2159,65 +2393,38 @@ module cmux_tb;
       set_master(7);
       wait_frame(FIRST_VISIBLE + 4);
       set_master(0);
-      wait_frame(FIRST_VISIBLE + 8);
+      wait_frame(FIRST_VISIBLE + 6);
       read_alarms("option3");
+      clear_alarms(32'h1 << ALARM_TABLE_ERROR);
+      wait_frame(FIRST_VISIBLE + 8);
+      read_alarms("option3, table_error again");
       for (int i = 0; i < LANES; i++) begin
         check_lane_status(i, "option3");
       end
     endtask
 
-    // DR-7: two output hyperframes with per-frame data, Z in the control word, then a table of late
-    // entries swapped in at the second boundary (table-late alarm and dropped entries)
-    task test_hyperframe();
-      int option [LANES] = '{2, 2, 1, 1, 0, 2};
-      bit fall [LANES] = '{0, 1, 0, 1, 0, 1};
-      int lead [LANES] = '{14, 1, 8, 3, 11, 6};
-      cmux_table t;
-      cmux_table late;
-      set_lanes(option, fall, lead, 5);
-      t = random_table("hyperframe", 160, option, 6'b111111, rng);
-      late = late_table(option, rng);
-      report_table(t);
-      if (!t.valid || t.count != 160) begin
-        fail("hyperframe table is not 160 valid entries");
-      end
-      report_table(late);
-      if (!late.well_formed || late.dropped_count != 5) begin
-        fail($sformatf("late table should drop 5 entries, drops %0d", late.dropped_count));
-      end
-      bring_up(t);
-      wait_frame(16);
-      clear_alarms(ALARM_BITS);
-      for (int k = 64; k < 2 * HYPERFRAME; k = k + 64) begin
-        wait_frame(k + 2);
-        read_alarms($sformatf("hyperframe, frame %0d", k));
-        check_frame_register($sformatf("hyperframe, frame %0d", k));
-      end
-      program_table(late);
-      request_swap("hyperframe");
-      wait_frame(2 * HYPERFRAME + 5);
-      read_alarms("hyperframe, late entries dropped");
-      check_frame_register("hyperframe, end");
-    endtask
-
     // DR-8: core reset during a page rewrite, then no entry issues and no alarm until a swap
+    // The first table lies below output bit 2880 and the rewrite above it, with every source inside
+    // 480 bits, so each write passes the port's checks whichever page is the shadow after the reset.
     task test_page_valid();
       int option [LANES] = '{1, 3, 0, 2, 2, 1};
       bit fall [LANES] = '{0, 0, 1, 1, 0, 0};
       int lead [LANES] = '{6, 2, 4, 1, 3, 5};
       cmux_table a;
-      cmux_table late;
+      cmux_table rewrite;
       bit [31:0] unused;
       set_lanes(option, fall, lead, 1);
-      a = random_table("page_a", 96, option, 6'b111111, rng);
-      late = late_table(option, rng);
+      a = random_table("page_a", 96, option, 6'b111111, rng, 0, OUT_IQ_BITS / 2);
+      rewrite = random_table("page_rewrite", 60, option, 6'b111111, rng, OUT_IQ_BITS / 2, OUT_IQ_BITS, 480);
+      report_table(a);
+      report_table(rewrite);
       bring_up(a);
       wait_frame(8);
       clear_alarms(ALARM_BITS);
 
-      // Core reset in the middle of rewriting the shadow page with a table of late entries
+      // Core reset in the middle of rewriting the shadow page
       note("rewriting the shadow page");
-      for (int k = 0; k < 60; k++) begin
+      for (int k = 0; k < rewrite.count; k++) begin
         if (k == 40) begin
           fork
             begin
@@ -2226,7 +2433,10 @@ module cmux_tb;
             end
           join_none
         end
-        reg_access(1'b1, ADDR_MAP + 12'(k), late.word(k), unused, 0);
+        reg_access(1'b1, ADDR_MAP + 12'(k), rewrite.word(k), unused, 0);
+        if (!last_entry_accepted) begin
+          fail($sformatf("page_valid: the rewrite of entry %0d is rejected", k));
+        end
       end
 
       // Run with no swap: stuffing only, no alarms
@@ -2247,13 +2457,23 @@ module cmux_tb;
     endtask
 
     // Strobe checks, realignment, and no false strobe after a reset of either side
+    // DR-1: the first table has 240 containers of 24 bits, many across word boundaries, with last clear in
+    // every entry. After the realignment 240 entries of 16 bits at offsets 16k are swapped in, in time for
+    // the first frames that tx sends.
     task test_strobe();
       int option [LANES] = '{2, 1, 2, 0, 1, 2};
       bit fall [LANES] = '{0, 1, 0, 0, 1, 1};
       int lead [LANES] = '{1, 2, 1, 2, 2, 1};
       cmux_table t;
-      set_lanes(option, fall, lead, 2);
-      t = random_table("strobe", 80, option, 6'b111111, rng);
+      cmux_table u;
+      set_lanes(option, fall, lead, 0);
+      t = dense_table(option, rng);
+      u = pitch_table("ones_16", ISSUE_SLOTS, 16, 16, 0, option, rng);
+      report_table(t);
+      report_table(u);
+      if (!t.well_formed || !u.well_formed || t.count != ISSUE_SLOTS) begin
+        fail("strobe tables are not 240 well-formed entries");
+      end
       bring_up(t);
       wait_frame(3);
       clear_alarms(ALARM_BITS);
@@ -2282,7 +2502,10 @@ module cmux_tb;
       check_status("strobe, after the realignment");
       read_alarms("strobe, after the realignment");
       clear_alarms(ALARM_BITS);
-      wait_frame(FIRST_VISIBLE + 3);
+      program_table(u);
+      request_swap("strobe, after the realignment");
+      wait_frame(FIRST_VISIBLE + 6);
+      check_status("strobe, 16-bit entries");
       read_alarms("strobe, realigned");
       for (int i = 0; i < LANES; i++) begin
         check_lane_status(i, "strobe, realigned");
@@ -2316,8 +2539,6 @@ module cmux_tb;
       check_frame_register("strobe, timer left alone");
     endtask
 
-    // Every register, RW1C, read-only and unmapped writes, a held shadow write, accesses across resets,
-    // dead lanes and a scan-mode phase
     task test_regs();
       int option [LANES] = '{2, 1, 0, 2, 1, 2};
       bit fall [LANES] = '{0, 0, 1, 0, 1, 0};
@@ -2326,10 +2547,13 @@ module cmux_tb;
                                    12'h200, 12'h201, 12'h203, 12'h204, 12'h211, 12'h301, 12'h403, 12'h801,
                                    12'hFFF, 12'h083, 12'h044, 12'h0C0};
       cmux_table t;
+      cmux_table fill [2];
+      cmux_table f;
       bit [31:0] v;
       bit [31:0] previous;
-      bit [31:0] map_words [256];
       bit [33:0] held;
+      int o;
+      int last;
       longint reset_at;
       longint strobe_at;
       set_lanes(option, fall, lead, 0);
@@ -2397,17 +2621,15 @@ module cmux_tb;
         expect_read(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i + 3) << 8), 32'hFFFF_FFFF, "regs: LANE_CONFIG per lane");
       end
 
-      // Every shadow entry
-      note("writing and reading all 256 shadow entries");
-      for (int k = 0; k < 256; k++) begin
-        map_words[k] = 32'(rng.next());
-        if (k % 64 == 0) begin
-          reg_write_word(ADDR_ENTRY_HIGH, 32'(k / 64));
+      // Both pages filled with 240 entries and read back, swapped with the timer stopped
+      for (int p = 0; p < 2; p++) begin
+        note($sformatf("writing and reading 240 entries of page %0d", p));
+        fill[p] = random_table($sformatf("regs_page_%0d", p), ISSUE_SLOTS, reg_option, 6'b111111, rng);
+        program_table(fill[p]);
+        for (int k = 0; k < ISSUE_SLOTS; k = k + ((p == 0) ? 1 : 7)) begin
+          check_entry(k, "regs");
         end
-        reg_write_word(ADDR_MAP + 12'(k), map_words[k]);
-      end
-      for (int k = 0; k < 256; k++) begin
-        expect_read(ADDR_MAP + 12'(k), map_words[k], 32'hFFFF_FFFF, $sformatf("regs: MAP_ENTRY %0d", k));
+        request_swap("regs, timer stopped");
       end
 
       // Writes to read-only and unmapped addresses change nothing
@@ -2434,10 +2656,43 @@ module cmux_tb;
         expect_read(ADDR_LANE_CONFIG + 12'(i), 32'(i % 4) | (32'(i + 3) << 8), 32'hFFFF_FFFF,
                     "regs: LANE_CONFIG after unmapped writes");
       end
-      expect_read(ADDR_MAP + 12'd1, map_words[1], 32'hFFFF_FFFF, "regs: MAP_ENTRY 1 after unmapped writes");
-      expect_read(ADDR_MAP + 12'd3, map_words[3], 32'hFFFF_FFFF, "regs: MAP_ENTRY 3 after unmapped writes");
+      expect_read(ADDR_MAP + 12'd1, fill[0].word(1), 32'hFFFF_FFFF, "regs: MAP_ENTRY 1 after unmapped writes");
+      expect_read(ADDR_MAP + 12'd3, fill[0].word(3), 32'hFFFF_FFFF, "regs: MAP_ENTRY 3 after unmapped writes");
       reg_write_word(ADDR_SWAP, 32'hFFFF_FFFE);
       check_status("regs, SWAP written with bit 0 clear");
+
+      // MAP_ENTRY writes against each rule of the port, the entry below being that of the first page
+      note("MAP_ENTRY writes that break the table rules");
+      f = fill[0];
+      try_entry(240, entry_word(1'b0, 0, 0, 8, 0), 1'b0, "entry 240");
+      try_entry(255, entry_word(1'b1, 2, 10, 64, 5000), 1'b0, "entry 255");
+      o = f.offset[238] + f.length[238];
+      if (o < OUT_IQ_BITS - 63) begin
+        o = OUT_IQ_BITS - 63;
+      end
+      try_entry(239, entry_word(1'b1, 2, 0, OUT_IQ_BITS + 1 - o, o), 1'b0, "output field one bit past 5759");
+      try_entry(239, entry_word(1'b1, 2, 0, OUT_IQ_BITS - o, o), 1'b1, "output field up to bit 5759");
+      try_entry(239, entry_word(1'b1, 7, 0, 1, 8191), 1'b0, "output offset 8191");
+      o = f.offset[100];
+      try_entry(100, entry_word(1'b0, 0, 470, 11, o), 1'b0, "lane 0 at option 3, source to bit 480");
+      try_entry(100, entry_word(1'b0, 0, 470, 10, o), 1'b1, "lane 0 at option 3, source to bit 479");
+      try_entry(100, entry_word(1'b0, 5, 950, 11, o), 1'b0, "lane 5 at option 5, source to bit 960");
+      try_entry(100, entry_word(1'b0, 2, 1910, 11, o), 1'b0, "lane 2 at option 7, source to bit 1920");
+      try_entry(100, entry_word(1'b0, 3, 1856, 64, o), 1'b1, "lane 3 at option 7A, source to bit 1919");
+      try_entry(100, entry_word(1'b0, 7, 2040, 8, o), 1'b1, "lane 7, source to bit 2047");
+      try_entry(100, entry_word(1'b0, 6, 2047, 64, o), 1'b1, "lane 6, source past bit 2047");
+      last = f.offset[99] + f.length[99] - 1;
+      try_entry(100, entry_word(1'b0, 2, 0, 8, last), 1'b0, "output offset on the last bit of entry 99");
+      try_entry(100, entry_word(1'b0, 2, 0, 8, f.offset[99]), 1'b0, "output offset on the first bit of entry 99");
+      try_entry(100, entry_word(1'b0, 2, 0, 8, last + 1), 1'b1, "output offset right after entry 99");
+      try_entry(0, entry_word(1'b0, 4, 0, 8, 5000), 1'b1, "entry 0 above entry 1");
+      try_entry(0, f.word(0), 1'b1, "entry 0 back");
+
+      // The source check takes the option at the time of the write
+      try_entry(100, entry_word(1'b0, 0, 470, 11, o), 1'b0, "lane 0 at option 3 again");
+      reg_write_word(ADDR_LANE_CONFIG, 32'h2 | (32'd3 << 8));
+      try_entry(100, entry_word(1'b0, 0, 470, 11, o), 1'b1, "the same entry with lane 0 at option 7");
+      reg_write_word(ADDR_LANE_CONFIG, 32'd3 << 8);
 
       // Traffic with lanes 3 and 4 out of the table
       strobe_at = strobe_time_after(now_fs() + 6 * frame_fs + 400 * core_fs);
@@ -2542,6 +2797,7 @@ module cmux_tb;
       swap_pending = 1'b1;
       expect_read(ADDR_SWAP, 32'h1, 32'hFFFF_FFFF, "regs: swap pending");
       check_status("regs, swap pending");
+      // After the reset the write is checked on the reset options and against entry 6 of either page
       held = entry_word(1'b1, 2, 300, 12, 4000);
       reg_write_word(ADDR_ENTRY_HIGH, 32'(held[33:32]));
       reset_at = 0;
@@ -2557,7 +2813,10 @@ module cmux_tb;
       if (reset_at == 0 || last_ack_fs < reset_at + 20 * core_fs) begin
         fail("regs: the held shadow write was acknowledged while the swap was pending");
       end
-      expect_read(ADDR_MAP + 12'd7, held[31:0], 32'hFFFF_FFFF, "regs: held write done after the core reset");
+      if (!last_entry_accepted) begin
+        fail("model: the held write fails the checks after the core reset");
+      end
+      check_entry(7, "regs, held write done after the core reset");
       check_status("regs, after the core reset");
       expect_read(ADDR_ALARM, 32'h0, 32'hFFFF_FFFF, "regs: ALARM after the core reset");
       expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "regs: CONTROL after the core reset");
@@ -2616,6 +2875,7 @@ module cmux_tb;
 
     // Settings of the run, before any clock starts
     function void setup();
+      cmux_pages first_world;
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
       end
@@ -2650,7 +2910,11 @@ module cmux_tb;
         lane_half_fs[i] = 105 * u_fs / 2;
         lane_hpf[i] = 128;
         lane_phase_fs[i] = 0;
+        lane_write_option[i] = -1;
+        reg_option[i] = 0;
       end
+      first_world = new();
+      page_worlds.push_back(first_world);
       $display("%s %s: seed %0d, core period %0d fs, tx period %0d fs", stamp(), test_name, seed, core_fs, tx_fs);
     endfunction
 
@@ -2659,24 +2923,20 @@ module cmux_tb;
       longint limit;
       case (test_name)
         "workload": limit = 340;
-        "swap": limit = 560;
-        "resets": limit = 560;
-        "hyperframe": limit = 560;
+        "swap": limit = 830;
+        "resets": limit = 860;
         "strobe": limit = 600;
-        "regs": limit = 120;
-        default: limit = 320;
+        "regs": limit = 200;
+        default: limit = 330;
       endcase
       fork
         watchdog(limit * frame_fs);
       join_none
       case (test_name)
         "workload": test_workload();
-        "dense_24": test_dense_24();
-        "late_tail": test_late_tail();
         "swap": test_swap();
         "resets": test_resets();
         "option3": test_option3();
-        "hyperframe": test_hyperframe();
         "page_valid": test_page_valid();
         "strobe": test_strobe();
         "regs": test_regs();
@@ -2834,7 +3094,8 @@ module cmux_tb;
       end
       last_ack_fs = time_fs();
       port_rdata = reg_rdata;
-      if ($isunknown(reg_rdata)) begin
+      port_unknown = $isunknown(reg_rdata);
+      if (port_unknown && !port_any) begin
         bench.fail($sformatf("reg_rdata unknown on access to 0x%03h", port_addr));
       end else if (port_write && reg_rdata != 32'd0 && reg_ack === 1'b1) begin
         bench.fail($sformatf("reg_rdata 0x%08h after a write to 0x%03h, expected zero", reg_rdata, port_addr));
