@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # Design parameter: lane FIFO depth, a power of two from 4 to 16
-LANE_FIFO_DEPTH ?= 16
+LANE_FIFO_DEPTH ?= 4
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
