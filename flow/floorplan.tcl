@@ -137,8 +137,16 @@ foreach chain $SCAN_CORE_CHAINS {
 }
 place_scan_pair $SCAN_TX_CHAIN $TX_SCAN_PIN_X
 
+# Check the macro sizes that the settings place by
+foreach {master size} [list fakeram_256x64 $BANK_SIZE fakeram7_256x34 $PAGE_SIZE fakeram_256x128 $CM_BUFFER_SIZE] {
+    set view [$db findMaster $master]
+    if {abs([um [$view getWidth]] - [lindex $size 0]) > 1e-3 || abs([um [$view getHeight]] - [lindex $size 1]) > 1e-3} {
+        utl::error FLW 5 "$master is [um [$view getWidth]] x [um [$view getHeight]] um, the settings take $size"
+    }
+}
+
 # Place frame buffer banks, pins facing east toward the remapper
-# Lanes 0 to 2 take the upper leg, lanes 3 to 5 the lower, one column a lane, even bank on top.
+# Lanes 0 to 2 take the upper pairs, lanes 3 to 5 the lower, one column a lane, even bank on top.
 proc place_by_name {name x y orient} {
     set found [find_insts $name]
     if {[llength $found] != 1} {
@@ -148,7 +156,7 @@ proc place_by_name {name x y orient} {
     return [lindex $found 0]
 }
 
-set bank_height [um [[$db findMaster fakeram_256x64] getHeight]]
+lassign $BANK_SIZE bank_width bank_height
 for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
     set x [lindex $BANK_COLUMN_X [expr {$lane % 3}]]
     set y [expr {$lane < 3 ? $BANK_UPPER_Y : $BANK_LOWER_Y}]
@@ -157,7 +165,7 @@ for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
 }
 
 # Place map pages stacked beside the remapper, pins facing it
-set page_height [um [[$db findMaster fakeram7_256x34] getHeight]]
+set page_height [lindex $PAGE_SIZE 1]
 place_by_name u_map_pages/u_page0/u_macro $PAGE_X $PAGE_Y MY
 place_by_name u_map_pages/u_page1/u_macro $PAGE_X [expr {$PAGE_Y + $page_height + $MACRO_STACK_GAP}] MY
 
@@ -184,20 +192,17 @@ foreach layer [$tech getLayers] {
 
 # Soft-block the mouths of the channels east of each bank column
 # Logic may fill a channel beside the bank pins, but not the ends where the bank wires fan out.
-set bank_width [um [[$db findMaster fakeram_256x64] getWidth]]
 lassign $MACRO_PLACE_HALO halo_x halo_y
-set channel_east [concat [lrange $BANK_COLUMN_X 1 end] [list $PAGE_X $NOTCH_X]]
-foreach west $BANK_COLUMN_X east [lrange $channel_east 0 2] upper_east [concat [lrange $BANK_COLUMN_X 1 end] $NOTCH_X] {
+foreach west $BANK_COLUMN_X east [concat [lrange $BANK_COLUMN_X 1 end] $PAGE_X] {
     set x1 [expr {$west + $bank_width + $halo_x}]
-    foreach y [list $BANK_LOWER_Y $BANK_UPPER_Y] x2 [list [expr {$east - $halo_x}] [expr {$upper_east - $halo_x}]] {
+    set x2 [expr {$east - $halo_x}]
+    foreach y [list $BANK_LOWER_Y $BANK_UPPER_Y] {
         set top [expr {$y + 2 * $bank_height + $MACRO_STACK_GAP}]
         foreach end [list $y $top] {
             set y1 [expr {max($end - $CHANNEL_MOUTH, 0.0)}]
             set y2 [expr {min($end + $CHANNEL_MOUTH, $DIE_HEIGHT)}]
-            if {$x2 > $x1} {
-                set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-                $blockage setSoft
-            }
+            set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+            $blockage setSoft
         }
     }
 }
@@ -431,12 +436,14 @@ proc unit_cells {unit} {
 
 # Fence each lane in its band, with channels between fences
 # The fences are inclusive, so buffers that later repairs add for a lane can stay beside it.
-proc make_region {name type box insts} {
+proc make_region {name type boxes insts} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $type
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst $insts {
@@ -445,7 +452,13 @@ proc make_region {name type box insts} {
             incr count
         }
     }
-    puts [format "region %s %s: %d cells in {%s}" $name $type $count $box]
+    set extent [lindex $boxes 0]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lassign $extent left bottom right top
+        set extent [list [expr {min($x1, $left)}] [expr {min($y1, $bottom)}] [expr {max($x2, $right)}] [expr {max($y2, $top)}]]
+    }
+    puts [format "region %s %s: %d cells in %d boxes within {%.2f %.2f %.2f %.2f}" $name $type $count [llength $boxes] {*}$extent]
     return $region
 }
 
@@ -453,16 +466,16 @@ for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
     lassign [lane_band $lane] bottom top
     set gap [expr {$LANE_FENCE_GAP / 2.0}]
     set box [list 0.0 [expr {$bottom + $gap}] $LANE_STRIP_WIDTH [expr {$top - $gap}]]
-    make_region lane$lane INCLUSIVE $box [unit_cells u_lane$lane]
+    make_region lane$lane INCLUSIVE [list $box] [unit_cells u_lane$lane]
 }
 
 # Guide units to their areas
-foreach {name unit_names box} $UNIT_REGIONS {
+foreach {name unit_names boxes} $UNIT_REGIONS {
     set members {}
     foreach unit $unit_names {
         lappend members {*}[unit_cells $unit]
     }
-    make_region $name INCLUSIVE $box $members
+    make_region $name INCLUSIVE $boxes $members
 }
 
 # Drive constants from tie cells

@@ -39,11 +39,17 @@ set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 
 # Floorplan: outline
-# The bounding box loses its northeast notch, which holds nothing of this block on any layer.
-set DIE_WIDTH 200.0
-set DIE_HEIGHT 200.0
-set NOTCH_X 120.0
-set NOTCH_Y 110.0
+# The side follows from the cell area at RTL freeze, and the northeast notch takes 40% of the width
+# and 45% of the height. The notch's west edge lies on a common multiple of the site and M5 pitches
+# and its south edge on the row grid, so rows and pin tracks end cleanly at it. A test case may set
+# DIE_SIDE before it sources this file.
+if {![info exists DIE_SIDE]} {
+    set DIE_SIDE 227.1
+}
+set DIE_WIDTH $DIE_SIDE
+set DIE_HEIGHT $DIE_SIDE
+set NOTCH_X [expr {round(0.60 * $DIE_WIDTH / 0.432) * 432 / 1000.0}]
+set NOTCH_Y [expr {round(0.55 * $DIE_HEIGHT / 0.27) * 270 / 1000.0}]
 set DIE_AREA [list 0 0 $DIE_WIDTH 0 $DIE_WIDTH $NOTCH_Y $NOTCH_X $NOTCH_Y $NOTCH_X $DIE_HEIGHT 0 $DIE_HEIGHT]
 # Keep the rails and straps inside the die
 set CORE_MARGIN 1.08
@@ -54,55 +60,99 @@ set CORE_AREA [list $CORE_MARGIN $CORE_MARGIN [expr {$DIE_WIDTH - $CORE_MARGIN}]
 set CORE_UTILIZATION_TARGET 52
 
 # Floorplan: lane strip, lane 0 in the northern band
+# The fences reach the halo of the first bank column.
 set LANE_COUNT 6
-# The fences reach the halo of the first bank column, 4 um past the 30 um strip.
-set LANE_STRIP_WIDTH 34.0
-set LANE_BAND_HEIGHT 33.0
-set LANE_BAND_BOTTOM 1.0
+set LANE_STRIP_WIDTH 16.0
+set LANE_BAND_HEIGHT [expr {$DIE_HEIGHT / $LANE_COUNT}]
+set LANE_BAND_BOTTOM 0.0
 set LANE_FENCE_GAP 1.08
 set LANE_PIN_PITCH 1.44
 set CAPTURE_COLUMN_X {1.35 2.97}
 
 # Floorplan: macros, halos and blockages
+# Sizes as in the kit's LEFs, which the floorplan compares with them
+set BANK_SIZE {16.72 42.0}
+set PAGE_SIZE {8.93 42.0}
+set CM_BUFFER_SIZE {16.72 84.0}
 set MACRO_PLACE_HALO {2.0 2.0}
 set MACRO_ROWS_HALO_X 2.0
 set MACRO_ROWS_HALO_Y 2.0
-set BANK_COLUMN_X {36.0 62.0 88.0}
-set BANK_UPPER_Y 112.0
-set BANK_LOWER_Y 2.0
 set MACRO_STACK_GAP 2.0
-set PAGE_X 110.0
-set PAGE_Y 20.0
-set CM_BUFFER_X 164.0
-set CM_BUFFER_Y 2.0
 set CHANNEL_MOUTH 4.0
 set PIN_ROOM_WIDTH 1.5
 set ROW_MIN_WIDTH 3.0
+
+# Floorplan: bank columns
+# Column k holds lane k in its upper pair and lane k + 3 below, even bank above odd, the upper
+# pair 2 um under the north edge. The channels east of the columns carry the bank pins, and the
+# gap between the pairs lets the lane strip's wires cross on the lower layers.
+set BANK_CHANNEL_WIDTH 9.28
+set BANK_PAIR_GAP 10.0
+set BANK_COLUMN_X {}
+foreach column {0 1 2} {
+    lappend BANK_COLUMN_X [expr {$LANE_STRIP_WIDTH + $MACRO_ROWS_HALO_X
+        + $column * ([lindex $BANK_SIZE 0] + $BANK_CHANNEL_WIDTH)}]
+}
+set BANK_UPPER_Y [expr {$DIE_HEIGHT - $MACRO_ROWS_HALO_Y - 2 * [lindex $BANK_SIZE 1] - $MACRO_STACK_GAP}]
+set BANK_LOWER_Y [expr {$BANK_UPPER_Y - $BANK_PAIR_GAP - 2 * [lindex $BANK_SIZE 1] - $MACRO_STACK_GAP}]
+
+# Floorplan: units east of the banks
+# Control runs along the notch under the register pins. Below it the output-frame buffers fill the
+# lower leg from the last bank channel to the framer's column on the east edge. The remapper sits
+# above the buffers in the inner corner of the L, with the map pages stacked on its west side.
+set CONTROL_HEIGHT 12.0
+set REMAPPER_HEIGHT 60.0
+set OUTPUT_WIDTH 40.0
+set REGION_GAP 1.08
+set CONTROL_Y [expr {$NOTCH_Y - $CONTROL_HEIGHT}]
+set PAGE_X [expr {[lindex $BANK_COLUMN_X end] + [lindex $BANK_SIZE 0] + $BANK_CHANNEL_WIDTH}]
+set PAGE_Y [expr {$CONTROL_Y + $MACRO_ROWS_HALO_Y}]
+set REMAPPER_X [expr {$PAGE_X + [lindex $PAGE_SIZE 0] + 3.0}]
+set OUTPUT_X [expr {$DIE_WIDTH - $OUTPUT_WIDTH}]
+set CM_BUFFER_X [expr {$OUTPUT_X + 4.0}]
+set CM_BUFFER_Y 2.0
+set TX_STAGE_COLUMN_X [expr {$DIE_WIDTH - 4.0}]
 
 # Floorplan: unnamed cells join a unit over nets of at most this many pins
 set UNIT_NET_MAX_PINS 8
 set UNIT_PASSES 12
 
-# Floorplan: unit regions {llx lly urx ury}, kept apart because the legaliser takes no overlap
-set UNIT_REGIONS {
-    remapper {u_remapper} {122.0 30.0 159.46 94.5}
-    control {u_regs} {122.0 95.58 200.0 109.8}
-    output {u_framer u_tx_fifo} {160.0 0.0 200.0 94.5}
+# Floorplan: unit regions, each a list of boxes {llx lly urx ury} kept apart because the legaliser
+# takes no overlap
+# The placer keeps every cell out of a region that it does not belong to, repair buffers included.
+# The output-frame and framer regions are therefore cut into slabs of rows with free bands between
+# them, where the buffers of their wide nets can stand near their loads.
+set REGION_SLAB 20.0
+set REGION_BAND 1.62
+proc region_slabs {x1 y1 x2 y2} {
+    set count [expr {max(1, round(($y2 - $y1) / $::REGION_SLAB))}]
+    set pitch [expr {($y2 - $y1) / $count}]
+    set slabs {}
+    for {set slab 0} {$slab < $count} {incr slab} {
+        set bottom [expr {$slab == 0 ? $y1 : $y1 + $slab * $pitch + $::REGION_BAND / 2}]
+        set top [expr {$slab == $count - 1 ? $y2 : $y1 + ($slab + 1) * $pitch - $::REGION_BAND / 2}]
+        lappend slabs [list $x1 [expr {round($bottom / 0.27) * 270 / 1000.0}] $x2 [expr {round($top / 0.27) * 270 / 1000.0}]]
+    }
+    return $slabs
 }
-set TX_STAGE_COLUMN_X 196.0
+set UNIT_REGIONS [list \
+    remapper {u_remapper} [list [list $REMAPPER_X $CONTROL_Y [expr {$NOTCH_X - $REGION_GAP}] [expr {$CONTROL_Y + $REMAPPER_HEIGHT}]]] \
+    output_frame {u_output_frame} [region_slabs $PAGE_X 0.0 [expr {$OUTPUT_X - $REGION_GAP}] [expr {$CONTROL_Y - $REGION_GAP}]] \
+    framer {u_framer u_tx_fifo} [region_slabs $OUTPUT_X 0.0 $DIE_WIDTH [expr {$CONTROL_Y - $REGION_GAP}]] \
+    control {u_regs} [list [list $NOTCH_X $CONTROL_Y $DIE_WIDTH $NOTCH_Y]]]
 
 # Floorplan: pins
 set PIN_LAYER_VERTICAL_EDGE M4
 set PIN_LAYER_HORIZONTAL_EDGE M5
 set TX_PIN_PITCH 1.2
 set REG_PIN_PITCH 0.96
-set ALARM_PIN_Y 112.0
+set ALARM_PIN_Y [expr {$NOTCH_Y + 2.0}]
 set ALARM_PIN_PITCH 2.0
-set CORE_CLOCK_PIN_X 110.0
+set CORE_CLOCK_PIN_X $PAGE_X
 set SCAN_PIN_PITCH 1.2
 set LANE_SCAN_PIN_X 3.0
-set CORE_SCAN_PIN_X {40.0 176.0}
-set TX_SCAN_PIN_X 186.0
+set CORE_SCAN_PIN_X [list [expr {[lindex $BANK_COLUMN_X 0] + 4.0}] [expr {$OUTPUT_X + 16.0}]]
+set TX_SCAN_PIN_X [expr {$DIE_WIDTH - 14.0}]
 
 # Floorplan: taps
 set TAPCELL_DISTANCE 25
@@ -125,7 +175,11 @@ set PDN_STACK_ROWS 7
 set PDN_CUT_PITCH_V8 0.114
 set PDN_LAYER_RC {M8 8.4e-3 M9 8.9e-3}
 set PDN_VOLTAGE 0.70
-set PDN_FEED_POINTS {20 60 100 140 180}
+# Feed points at the hub grid's strap crossings, 20 um in from the origin on a 40 um pitch
+set PDN_FEED_POINTS {}
+for {set feed 20} {$feed < $DIE_SIDE} {incr feed 40} {
+    lappend PDN_FEED_POINTS $feed
+}
 set PDN_FEED_SIZE 1.6
 
 # Scan
@@ -156,8 +210,16 @@ set GRT_LAYER_ADJUSTMENT 0.25
 
 # Floorplan check limits
 set CHECK_MAX_UTILIZATION 65
-set LANE_BAND_MAX_DENSITY 70
+set LANE_BAND_MAX_DENSITY 65
+set REGION_MAX_DENSITY 65
 set CAPTURE_MAX_DISTANCE 5.0
+set TX_STAGE_MAX_DISTANCE 10.0
+# Bank pins of cycles c + 1 and c + 2, and the remapper registers on the other end of their wires
+set BANK_PIN_MAX_DISTANCE 200.0
+set BANK_ADDRESS_PINS {addr_in* ce_in}
+set BANK_ADDRESS_REGISTERS {u_remapper/rd_addr_* u_remapper/rd_en_q*}
+set BANK_DATA_PINS {rd_out*}
+set BANK_DATA_REGISTERS {u_remapper/fetch_q*}
 
 # Fast corner (FF, 0.77 V, 25 C) for hold, beside the slow one; the macros have a typical view only
 set FAST_LIB_FILES {}
@@ -205,45 +267,56 @@ set CAPTURE_INSERTION_TARGET 125
 
 # Clock trees: SRAM branch, ahead of the registers that drive the macro inputs
 # Each row: buffer, cell, place, the buffer or root that drives it, the cell of the clock gate
-# that is the leaf of each of its macros, and those macros. The C&M buffer's gate is weaker,
-# because its branch is shorter than the banks'.
-set SRAM_BRANCH {
-    sram_clock_root    BUFx24_ASAP7_75t_SL  {113.0 4.0}   root             {}                  {}
-    sram_clock_trunk   BUFx24_ASAP7_75t_SL  {83.0 100.0}  sram_clock_root  {}                  {}
-    sram_clock_upper   BUFx24_ASAP7_75t_SL  {83.0 176.0}  sram_clock_trunk ICGx4_ASAP7_75t_SL  {u_frame_buffer[012]/u_bank_*/u_macro}
-    sram_clock_lower   BUFx24_ASAP7_75t_SL  {83.0 66.0}   sram_clock_trunk ICGx4_ASAP7_75t_SL  {u_frame_buffer[345]/u_bank_*/u_macro u_map_pages/u_page*/u_macro}
-    sram_clock_control BUFx12f_ASAP7_75t_SL {150.0 90.0}  sram_clock_trunk ICGx2_ASAP7_75t_SL  {u_framer/u_cm_buffer/u_macro}
-}
+# that is the leaf of each of its macros, and those macros. The trunk runs up the channel east of
+# the last bank column to the gap between the bank pairs, where it splits to both pairs and the
+# pages. The C&M buffer's branch takes a detour north through a buffer of its own, so that its
+# gate sees as much wire and as many stages as the banks' gates; straight from the root it came
+# 113 ps ahead of them in the first trial. Its gate is weaker, because it clocks one macro.
+set SRAM_TRUNK_X [expr {[lindex $BANK_COLUMN_X end] + [lindex $BANK_SIZE 0] + $BANK_CHANNEL_WIDTH / 2.0}]
+set SRAM_TRUNK_Y [expr {$BANK_UPPER_Y - $BANK_PAIR_GAP / 2.0}]
+set SRAM_LOWER_Y [expr {$BANK_LOWER_Y + [lindex $BANK_SIZE 1] + $MACRO_STACK_GAP / 2.0}]
+set SRAM_UPPER_Y [expr {$BANK_UPPER_Y + [lindex $BANK_SIZE 1] + $MACRO_STACK_GAP / 2.0}]
+set SRAM_DETOUR [list [expr {($CORE_CLOCK_PIN_X + $CM_BUFFER_X) / 2.0}] [expr {$NOTCH_Y / 2.0 + 30.0}]]
+set SRAM_BRANCH [list \
+    sram_clock_root    BUFx24_ASAP7_75t_SL  [list [expr {$CORE_CLOCK_PIN_X + 3.0}] 4.0]        root             {}                 {} \
+    sram_clock_trunk   BUFx24_ASAP7_75t_SL  [list $SRAM_TRUNK_X $SRAM_TRUNK_Y]                sram_clock_root  {}                 {} \
+    sram_clock_lower   BUFx24_ASAP7_75t_SL  [list $SRAM_TRUNK_X $SRAM_LOWER_Y]                sram_clock_trunk ICGx4_ASAP7_75t_SL {u_frame_buffer[345]/u_bank_*/u_macro} \
+    sram_clock_upper   BUFx24_ASAP7_75t_SL  [list $SRAM_TRUNK_X $SRAM_UPPER_Y]                sram_clock_trunk ICGx4_ASAP7_75t_SL {u_frame_buffer[012]/u_bank_*/u_macro u_map_pages/u_page*/u_macro} \
+    sram_clock_detour  BUFx12f_ASAP7_75t_SL $SRAM_DETOUR                                      sram_clock_root  {}                 {} \
+    sram_clock_control BUFx12f_ASAP7_75t_SL [list [expr {$CM_BUFFER_X - 4.0}] 44.0]           sram_clock_detour ICGx2_ASAP7_75t_SL {u_framer/u_cm_buffer/u_macro} \
+]
 set SRAM_LEAF_OFFSET 3.0
 set SRAM_LEAD_FAST 50
 set SRAM_LEAD_BUFFER BUFx8_ASAP7_75t_SL
 set SRAM_LEAD_STEP 21
-set CORE_INSERTION_BUDGET 345
+# The delay ahead of the flop tree stops 30 ps short of the 350 ps limit, which routing eats into
+set CORE_INSERTION_BUDGET 320
 set GATE_PULL_MARGIN 25
 
-# Clock trees: scan clock trunk to the clock muxes, in the rows of the SRAM branch without leaves
-set SCAN_CLOCK_BRANCH {
-    scan_clock_root  BUFx24_ASAP7_75t_SL  {106.0 4.0}  root             {u_core_clock_mux/u_and_or}
-    scan_clock_east  BUFx12f_ASAP7_75t_SL {160.0 4.0}  scan_clock_root  {}
-    scan_clock_tx    BUFx12f_ASAP7_75t_SL {194.0 50.0} scan_clock_east  {u_tx_fifo/u_tx_clock_mux/u_and_or}
-    scan_clock_west  BUFx24_ASAP7_75t_SL  {55.0 4.0}   scan_clock_root  {}
-    scan_clock_lower BUFx24_ASAP7_75t_SL  {6.0 50.0}   scan_clock_west  {u_lane[345]/u_rx_clock_mux/u_and_or}
-    scan_clock_upper BUFx24_ASAP7_75t_SL  {6.0 150.0}  scan_clock_lower {u_lane[012]/u_rx_clock_mux/u_and_or}
+# Clock trees: scan clock trunk to the clock muxes, along the south edge and up the lane strip
+proc lane_middle {lane} {
+    return [expr {$::LANE_BAND_BOTTOM + ($::LANE_COUNT - 0.5 - $lane) * $::LANE_BAND_HEIGHT}]
 }
+set SCAN_CLOCK_BRANCH [list \
+    scan_clock_root  BUFx24_ASAP7_75t_SL  [list [expr {$CORE_CLOCK_PIN_X - 4.0}] 4.0]           root             {u_core_clock_mux/u_and_or} \
+    scan_clock_east  BUFx12f_ASAP7_75t_SL [list [expr {($CORE_CLOCK_PIN_X + $DIE_WIDTH) / 2.0}] 4.0] scan_clock_root  {} \
+    scan_clock_tx    BUFx12f_ASAP7_75t_SL [list [expr {$DIE_WIDTH - 6.0}] [expr {$NOTCH_Y / 2.0 - 6.0}]] scan_clock_east  {u_tx_fifo/u_tx_clock_mux/u_and_or} \
+    scan_clock_west  BUFx24_ASAP7_75t_SL  [list [expr {$CORE_CLOCK_PIN_X / 2.0}] 4.0]           scan_clock_root  {} \
+    scan_clock_lower BUFx24_ASAP7_75t_SL  [list 6.0 [lane_middle 4]]                             scan_clock_west  {u_lane[345]/u_rx_clock_mux/u_and_or} \
+    scan_clock_upper BUFx24_ASAP7_75t_SL  [list 6.0 [lane_middle 1]]                             scan_clock_lower {u_lane[012]/u_rx_clock_mux/u_and_or} \
+]
 
-# Scan enable branch to the capture flops, in the rows of the SRAM branch
+# Scan enable branch to the capture flops, beside the scan clock trunk
 set SCAN_ENABLE_MAIN_BUFFER BUFx12f_ASAP7_75t_SL
-set SCAN_ENABLE_BRANCH {
-    scan_enable_root  BUFx12f_ASAP7_75t_SL {114.0 6.0}   root              {}
-    scan_enable_west  BUFx12f_ASAP7_75t_SL {55.0 6.0}    scan_enable_root  {}
-    scan_enable_lower BUFx12f_ASAP7_75t_SL {8.0 50.0}    scan_enable_west  {}
-    scan_enable_upper BUFx12f_ASAP7_75t_SL {8.0 150.0}   scan_enable_lower {}
-    scan_enable_lane5 BUFx8_ASAP7_75t_SL   {6.0 17.5}    scan_enable_lower {u_lane5/rx_data_* u_lane5/rx_start_*}
-    scan_enable_lane4 BUFx8_ASAP7_75t_SL   {6.0 50.5}    scan_enable_lower {u_lane4/rx_data_* u_lane4/rx_start_*}
-    scan_enable_lane3 BUFx8_ASAP7_75t_SL   {6.0 83.5}    scan_enable_lower {u_lane3/rx_data_* u_lane3/rx_start_*}
-    scan_enable_lane2 BUFx8_ASAP7_75t_SL   {6.0 116.5}   scan_enable_upper {u_lane2/rx_data_* u_lane2/rx_start_*}
-    scan_enable_lane1 BUFx8_ASAP7_75t_SL   {6.0 149.5}   scan_enable_upper {u_lane1/rx_data_* u_lane1/rx_start_*}
-    scan_enable_lane0 BUFx8_ASAP7_75t_SL   {6.0 182.5}   scan_enable_upper {u_lane0/rx_data_* u_lane0/rx_start_*}
+set SCAN_ENABLE_BRANCH [list \
+    scan_enable_root  BUFx12f_ASAP7_75t_SL [list [expr {$CORE_CLOCK_PIN_X + 4.0}] 6.0] root              {} \
+    scan_enable_west  BUFx12f_ASAP7_75t_SL [list [expr {$CORE_CLOCK_PIN_X / 2.0}] 6.0] scan_enable_root  {} \
+    scan_enable_lower BUFx12f_ASAP7_75t_SL [list 8.0 [lane_middle 4]]                  scan_enable_west  {} \
+    scan_enable_upper BUFx12f_ASAP7_75t_SL [list 8.0 [lane_middle 1]]                  scan_enable_lower {} \
+]
+foreach lane {5 4 3 2 1 0} {
+    lappend SCAN_ENABLE_BRANCH scan_enable_lane$lane BUFx8_ASAP7_75t_SL [list 6.0 [lane_middle $lane]] \
+        [expr {$lane >= 3 ? "scan_enable_lower" : "scan_enable_upper"}] [list u_lane$lane/rx_data_* u_lane$lane/rx_start_*]
 }
 
 # Repair after the tree, in the functional mode of the flow and in shift mode

@@ -50,12 +50,25 @@ foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PIN_LAYE
 }
 report_check "signal layers M1 to M7" [expr {[llength $high] == 0}] [expr {[llength $high] ? $high : "top $MAX_ROUTING_LAYER"}]
 
-# Outline
-set die_points {}
+# Outline: the L that DIE_SIDE gives, with the notch at 40% of the width and 45% of the height
 set die_area [$block getDieArea]
 lassign [box_um $die_area] die_x1 die_y1 die_x2 die_y2
 report_check "outline bounding box" [expr {abs($die_x2 - $DIE_WIDTH) < 1e-3 && abs($die_y2 - $DIE_HEIGHT) < 1e-3}] \
-    [format "%.1f x %.1f um" $die_x2 $die_y2]
+    [format "%.3f x %.3f um (DIE_SIDE %.3f)" $die_x2 $die_y2 $DIE_SIDE]
+set die_points {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lappend die_points [format "%.3f %.3f" [um [lindex $point 0]] [um [lindex $point 1]]]
+}
+set outline_points {}
+foreach {x y} $DIE_AREA {
+    lappend outline_points [format "%.3f %.3f" $x $y]
+}
+set notch_share_x [expr {100.0 * ($DIE_WIDTH - $NOTCH_X) / $DIE_WIDTH}]
+set notch_share_y [expr {100.0 * ($DIE_HEIGHT - $NOTCH_Y) / $DIE_HEIGHT}]
+report_check "outline notch" [expr {[lsort $die_points] eq [lsort $outline_points]
+        && abs($NOTCH_X - 0.60 * $DIE_WIDTH) <= 0.216 && abs($NOTCH_Y - 0.55 * $DIE_HEIGHT) <= 0.135}] \
+    [format "x %.3f and y %.3f to the corner, %.1f%% x %.1f%% (die vertices %s)" $NOTCH_X $NOTCH_Y \
+        $notch_share_x $notch_share_y [join [lsort -real -index 0 $die_points] ", "]]
 set notch_rows 0
 foreach row [$block getRows] {
     if {[in_notch {*}[box_um [$row getBBox]]]} {
@@ -291,6 +304,63 @@ foreach inst [$block getInsts] {
 report_check "capture flops at pins" [expr {[llength $far] == 0}] \
     [expr {[llength $far] ? "[llength $far]: [lrange $far 0 2]" : "within $CAPTURE_MAX_DISTANCE um"}]
 
+# Driver of a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Follow each tx output back through buffers and inverters to its flop
+set far {}
+set stage 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match tx_* $name] || [$bterm getNet] eq "NULL"
+            || [llength [$bterm getBPins]] == 0} {
+        continue
+    }
+    lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px1 py1 px2 py2
+    set net [$bterm getNet]
+    set flop ""
+    for {set depth 0} {$depth < 4 && $flop eq ""} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            set flop $inst
+        } else {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    if {$flop eq ""} {
+        lappend far "$name has no flop"
+        continue
+    }
+    incr stage
+    lassign [box_um [$flop getBBox]] x1 y1 x2 y2
+    set distance [expr {abs(($x1 + $x2) / 2 - ($px1 + $px2) / 2) + abs(($y1 + $y2) / 2 - ($py1 + $py2) / 2)}]
+    if {$distance > $TX_STAGE_MAX_DISTANCE} {
+        lappend far [format "%s %.1f um" [plain_name $flop] $distance]
+    }
+}
+report_check "tx stage at pins" [expr {$stage > 0 && [llength $far] == 0}] \
+    [expr {[llength $far] ? "[llength $far]: [lrange $far 0 2]" : "$stage flops within $TX_STAGE_MAX_DISTANCE um"}]
+
 # Lane band density
 set band_area [dict create]
 foreach inst [$block getInsts] {
@@ -313,19 +383,119 @@ for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
     set area [expr {[dict exists $band_area $lane] ? [dict get $band_area $lane] : 0.0}]
     set density [expr {100.0 * $area / ($LANE_STRIP_WIDTH * $LANE_BAND_HEIGHT)}]
     report_check "lane $lane band density" [expr {$density <= $LANE_BAND_MAX_DENSITY && $density > 0}] \
-        [format "%.1f%% (limit %.0f%%)" $density $LANE_BAND_MAX_DENSITY]
+        [format "%.1f%% (limit %.0f%%) of %.1f x %.1f um" $density $LANE_BAND_MAX_DENSITY $LANE_STRIP_WIDTH $LANE_BAND_HEIGHT]
+}
+
+# Unit regions: cells with their centre in the box over the rows inside it
+proc overlap {a1 a2 b1 b2} {
+    return [expr {max(0.0, min($a2, $b2) - max($a1, $b1))}]
+}
+
+set row_boxes [lmap row [$block getRows] {box_um [$row getBBox]}]
+set placed_cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+        lappend placed_cells [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [expr {($x2 - $x1) * ($y2 - $y1)}]]
+    }
+}
+foreach {name units planned} $UNIT_REGIONS {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        report_check "region $name density" 0 "no region $name in the layout"
+        continue
+    }
+    set members 0
+    foreach group [$region getGroups] {
+        incr members [llength [$group getInsts]]
+    }
+    set row_area 0.0
+    set cell_area 0.0
+    set extent ""
+    foreach boundary [$region getBoundaries] {
+        lassign [box_um $boundary] bx1 by1 bx2 by2
+        if {$extent eq ""} {
+            set extent [list $bx1 $by1 $bx2 $by2]
+        }
+        lassign $extent ex1 ey1 ex2 ey2
+        set extent [list [expr {min($ex1, $bx1)}] [expr {min($ey1, $by1)}] [expr {max($ex2, $bx2)}] [expr {max($ey2, $by2)}]]
+        foreach row $row_boxes {
+            lassign $row rx1 ry1 rx2 ry2
+            set row_area [expr {$row_area + [overlap $bx1 $bx2 $rx1 $rx2] * [overlap $by1 $by2 $ry1 $ry2]}]
+        }
+        foreach cell $placed_cells {
+            lassign $cell x y area
+            if {$x >= $bx1 && $x < $bx2 && $y >= $by1 && $y < $by2} {
+                set cell_area [expr {$cell_area + $area}]
+            }
+        }
+    }
+    set density [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
+    report_check "region $name density" [expr {$members > 0 && $row_area > 0 && $density <= $REGION_MAX_DENSITY}] \
+        [format "%.1f%% (limit %.0f%%), %.1f um2 of cells in %.1f um2 of rows, %d members of %s, %d boxes within {%.1f %.1f %.1f %.1f}" \
+            $density $REGION_MAX_DENSITY $cell_area $row_area $members $units [llength [$region getBoundaries]] {*}$extent]
+}
+
+# Bank pins to the nearest remapper register that drives or receives them
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set facing(address) {}
+set facing(data) {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    foreach kind {address data} patterns [list $BANK_ADDRESS_REGISTERS $BANK_DATA_REGISTERS] {
+        if {[matches_any $name $patterns]} {
+            lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+            lappend facing($kind) [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $name]
+        }
+    }
+}
+set worst(address) {-1 ""}
+set worst(data) {-1 ""}
+set pins(address) 0
+set pins(data) 0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set kind [expr {[matches_any $pin $BANK_ADDRESS_PINS] ? "address" : ([matches_any $pin $BANK_DATA_PINS] ? "data" : "")}]
+        if {$kind eq "" || [llength $facing($kind)] == 0} {
+            continue
+        }
+        incr pins($kind)
+        lassign [box_um [$iterm getBBox]] x1 y1 x2 y2
+        set px [expr {($x1 + $x2) / 2}]
+        set py [expr {($y1 + $y2) / 2}]
+        set nearest ""
+        foreach register $facing($kind) {
+            lassign $register rx ry rname
+            set distance [expr {abs($rx - $px) + abs($ry - $py)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $rname]
+            }
+        }
+        if {[lindex $nearest 0] > [lindex $worst($kind) 0]} {
+            set worst($kind) [list [lindex $nearest 0] "[plain_name $inst]/$pin to [lindex $nearest 1]"]
+        }
+    }
+}
+foreach kind {address data} {
+    set distance [lindex $worst($kind) 0]
+    report_check "bank $kind pins" [expr {$distance >= 0 && $distance <= $BANK_PIN_MAX_DISTANCE}] \
+        [expr {$distance < 0 ? "no bank pins or no registers ([llength $facing($kind)] registers)"
+            : [format "%.1f um (limit %.0f um) over %d pins, %s" $distance $BANK_PIN_MAX_DISTANCE $pins($kind) [lindex $worst($kind) 1]]}]
 }
 
 # Scan chains: one domain each, falling-edge capture first in lane chains, no synchroniser at the end
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc clock_domain {inst} {
     set iterm [$inst findITerm CLK]
     for {set depth 0} {$depth < 32 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {incr depth} {
