@@ -157,7 +157,7 @@ while {[llength $frontier] > 0} {
         set inst [$iterm getInst]
         if {[string match *_clock_mux/u_and_or [plain_name $inst]]} {
             set mux_input([plain_name $inst]) $iterm
-        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             lappend between $inst
             lappend frontier [[output_iterm $inst] getNet]
         } else {
