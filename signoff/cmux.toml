@@ -37,22 +37,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
-# Supply feed: the hub grid's strap crossings on a 40 um pitch, each on the net's nearest M9 strap,
-# as the placement stage writes them to build/flow/reports/feed_NET.csv
+# Supply feed: the hub grid's strap crossings on a 40 um pitch inside the 227.1 um L, each on the
+# net's nearest M9 strap, as the placement stage writes them to build/flow/reports/feed_NET.csv
 [power]
 sources.VDD = [
     ["M9", 20.28, 20.0], ["M9", 20.28, 60.0], ["M9", 20.28, 100.0], ["M9", 20.28, 140.0], ["M9", 20.28, 180.0],
-    ["M9", 63.48, 20.0], ["M9", 63.48, 60.0], ["M9", 63.48, 100.0], ["M9", 63.48, 140.0], ["M9", 63.48, 180.0],
-    ["M9", 95.88, 20.0], ["M9", 95.88, 60.0], ["M9", 95.88, 100.0], ["M9", 95.88, 140.0], ["M9", 95.88, 180.0],
-    ["M9", 139.08, 20.0], ["M9", 139.08, 60.0], ["M9", 139.08, 100.0], ["M9", 182.28, 20.0], ["M9", 182.28, 60.0],
-    ["M9", 182.28, 100.0],
+    ["M9", 20.28, 220.0], ["M9", 63.48, 20.0], ["M9", 63.48, 60.0], ["M9", 63.48, 100.0], ["M9", 63.48, 140.0],
+    ["M9", 63.48, 180.0], ["M9", 63.48, 220.0], ["M9", 95.88, 20.0], ["M9", 95.88, 60.0], ["M9", 95.88, 100.0],
+    ["M9", 95.88, 140.0], ["M9", 95.88, 180.0], ["M9", 95.88, 220.0], ["M9", 139.08, 20.0], ["M9", 139.08, 60.0],
+    ["M9", 139.08, 100.0], ["M9", 182.28, 20.0], ["M9", 182.28, 60.0], ["M9", 182.28, 100.0], ["M9", 214.68, 20.0],
+    ["M9", 214.68, 60.0], ["M9", 214.68, 100.0],
 ]
 sources.VSS = [
     ["M9", 14.88, 20.0], ["M9", 14.88, 60.0], ["M9", 14.88, 100.0], ["M9", 14.88, 140.0], ["M9", 14.88, 180.0],
-    ["M9", 58.08, 20.0], ["M9", 58.08, 60.0], ["M9", 58.08, 100.0], ["M9", 58.08, 140.0], ["M9", 58.08, 180.0],
-    ["M9", 101.28, 20.0], ["M9", 101.28, 60.0], ["M9", 101.28, 100.0], ["M9", 101.28, 140.0], ["M9", 101.28, 180.0],
-    ["M9", 144.48, 20.0], ["M9", 144.48, 60.0], ["M9", 144.48, 100.0], ["M9", 176.88, 20.0], ["M9", 176.88, 60.0],
-    ["M9", 176.88, 100.0],
+    ["M9", 14.88, 220.0], ["M9", 58.08, 20.0], ["M9", 58.08, 60.0], ["M9", 58.08, 100.0], ["M9", 58.08, 140.0],
+    ["M9", 58.08, 180.0], ["M9", 58.08, 220.0], ["M9", 101.28, 20.0], ["M9", 101.28, 60.0], ["M9", 101.28, 100.0],
+    ["M9", 101.28, 140.0], ["M9", 101.28, 180.0], ["M9", 101.28, 220.0], ["M9", 144.48, 20.0], ["M9", 144.48, 60.0],
+    ["M9", 144.48, 100.0], ["M9", 176.88, 20.0], ["M9", 176.88, 60.0], ["M9", 176.88, 100.0], ["M9", 220.08, 20.0],
+    ["M9", 220.08, 60.0], ["M9", 220.08, 100.0],
 ]
 
 # Clock-domain crossings and asynchronous inputs
