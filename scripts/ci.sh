@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
+jobs="${CI_JOBS:-6}"
 passed=0
 failed=0
 failures=()
@@ -35,8 +35,13 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Function checks on the RTL
-step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+# Start the function checks on the RTL beside the flow
+# They need no layout, and running them alongside the synthesis and placement keeps CI near 20
+# minutes. Their verdict is collected before the summary.
+echo "ci: function ... (in the background)"
+function_started=$SECONDS
+signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants > build/ci/function.log 2>&1 &
+function_pid=$!
 
 # Flow through global placement, with its own constraint and supply checks
 step place_global make place-global
@@ -50,6 +55,17 @@ step equivalence make equiv EQUIV_NETLIST=build/flow/5_gplace.v
 
 # Early sign-off on the placed layout
 step early signoff_step build/signoff/ci_early --early build/flow/5_gplace.def
+
+# Collect the function checks
+if wait "$function_pid"; then
+    passed=$((passed + 1))
+    echo "ci: function passed in $((SECONDS - function_started)) s"
+else
+    failed=$((failed + 1))
+    failures+=("function")
+    echo "ci: function FAILED in $((SECONDS - function_started)) s; last lines:"
+    tail -n 25 build/ci/function.log
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
