@@ -283,8 +283,10 @@ package cmux_model_pkg;
   endfunction
 
   // A mapping table
-  // Entry i issues in slot i of every frame. An entry whose source field runs past the IQ bits of its
-  // lane's present option still takes its slot, but carries stuffing and raises the table-error alarm.
+  // Entry i issues in slot i of every frame. An entry is caught at issue when its source field runs
+  // past the IQ bits of its lane's present option, or when it is not entry 0 and its output offset is
+  // not above the last bit of entry i - 1. A caught entry still takes its slot, but carries stuffing,
+  // writes nothing over the bits of other entries and raises the table-error alarm.
   class cmux_table;
     string name;
     int count;
@@ -293,8 +295,12 @@ package cmux_model_pkg;
     int source [MAX_ENTRIES];
     int length [MAX_ENTRIES];
     int offset [MAX_ENTRIES];
+    int written_offset [MAX_ENTRIES];
+    int rewritten [$];
     bit past_iq [MAX_ENTRIES];
+    bit out_of_order [MAX_ENTRIES];
     int past_count;
+    int order_count;
     bit well_formed;
     string problem;
 
@@ -303,6 +309,7 @@ package cmux_model_pkg;
       count = 0;
       open_end = 1'b0;
       past_count = 0;
+      order_count = 0;
       well_formed = 1'b0;
       problem = "";
     endfunction
@@ -316,7 +323,9 @@ package cmux_model_pkg;
       this.source[count] = source;
       this.length[count] = length;
       this.offset[count] = offset;
+      written_offset[count] = offset;
       past_iq[count] = 1'b0;
+      out_of_order[count] = 1'b0;
       count++;
     endfunction
 
@@ -325,8 +334,36 @@ package cmux_model_pkg;
       return entry_word(!open_end && k == count - 1, lane[k], source[k], length[k], offset[k]);
     endfunction
 
+    // Entry k as written with the rest of the table, before any rewrite
+    function bit [33:0] first_word(int k);
+      return entry_word(!open_end && k == count - 1, lane[k], source[k], length[k], written_offset[k]);
+    endfunction
+
+    // Move entry k once the table is written in order
+    // The port compares the new offset only with entry k - 1, so entry k + 1 can end up below it.
+    function void rewrite(int k, int new_offset);
+      offset[k] = new_offset;
+      rewritten.push_back(k);
+      mark_order();
+    endfunction
+
     function int last_bit();
       return (count > 0) ? offset[count - 1] + length[count - 1] - 1 : -1;
+    endfunction
+
+    function bit caught(int k);
+      return past_iq[k] || out_of_order[k];
+    endfunction
+
+    function int caught_count();
+      int n;
+      n = 0;
+      for (int k = 0; k < count; k++) begin
+        if (caught(k)) begin
+          n++;
+        end
+      end
+      return n;
     endfunction
 
     // Entries of lane l that read its banks
@@ -334,18 +371,18 @@ package cmux_model_pkg;
       int n;
       n = 0;
       for (int k = 0; k < count; k++) begin
-        if (lane[k] == l && !past_iq[k]) begin
+        if (lane[k] == l && !caught(k)) begin
           n++;
         end
       end
       return n;
     endfunction
 
-    function int past_of_lane(int l);
+    function int caught_of_lane(int l);
       int n;
       n = 0;
       for (int k = 0; k < count; k++) begin
-        if (lane[k] == l && past_iq[k]) begin
+        if (lane[k] == l && caught(k)) begin
           n++;
         end
       end
@@ -389,6 +426,18 @@ package cmux_model_pkg;
         past_iq[k] = !source_inside(entry_word(1'b0, lane[k], source[k], length[k], 0), option);
         if (past_iq[k]) begin
           past_count++;
+        end
+      end
+      mark_order();
+    endfunction
+
+    // Find the entries that do not start above the last bit of the entry issued before them
+    function void mark_order();
+      order_count = 0;
+      for (int k = 0; k < count; k++) begin
+        out_of_order[k] = (k > 0) && (offset[k] <= offset[k - 1] + length[k - 1] - 1);
+        if (out_of_order[k]) begin
+          order_count++;
         end
       end
     endfunction
@@ -450,7 +499,7 @@ package cmux_model_pkg;
     endfunction
 
     // IQ words of one output frame, as if every lane frame were ready
-    // Entries that name lane 6 or 7, and entries past their lane's IQ bits, issue but carry stuffing.
+    // Entries that name lane 6 or 7, and caught entries, issue but carry stuffing.
     function void build(cmux_table t, bit page_valid);
       for (int w = 0; w < IQ_WORDS; w++) begin
         iq[w] = 64'd0;
@@ -463,7 +512,7 @@ package cmux_model_pkg;
         return;
       end
       for (int k = 0; k < t.count; k++) begin
-        if (t.lane[k] < LANES && !t.past_iq[k]) begin
+        if (t.lane[k] < LANES && !t.caught(k)) begin
           place(t.lane[k], t.offset[k], t.length[k], field(t.lane[k], t.source[k], t.length[k]));
         end
       end

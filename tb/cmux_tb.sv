@@ -245,9 +245,15 @@ package cmux_tables_pkg;
   function automatic cmux_table spaced_table(string name, int lane [$], int source [$], int length [$],
                                              int option [LANES], cmux_random r);
     cmux_table t;
-    int p;
     t = new(name);
-    p = 0;
+    add_spaced(t, lane, source, length, r);
+    t.check(option);
+    return t;
+  endfunction
+
+  function automatic void add_spaced(cmux_table t, int lane [$], int source [$], int length [$], cmux_random r);
+    int p;
+    p = t.last_bit() + 1;
     for (int k = 0; k < lane.size(); k++) begin
       p = p + r.range(0, 40);
       if (p + length[k] > OUT_IQ_BITS) begin
@@ -256,8 +262,6 @@ package cmux_tables_pkg;
       t.add(lane[k], source[k], length[k], p);
       p = p + length[k];
     end
-    t.check(option);
-    return t;
   endfunction
 
   // 240 entries inside IQ words 86 to 89, the last one on the frame's last bit
@@ -1015,15 +1019,14 @@ module cmux_tb;
       if (!valid || t == null) begin
         return;
       end
-      if (t.past_count > 0) begin
+      if (t.caught_count() > 0) begin
         require_alarm(ALARM_TABLE_ERROR, t_out + frame_fs + 20 * core_fs);
         allow_alarm(ALARM_TABLE_ERROR, end_fs);
       end
 
-      // An entry past its lane's IQ bits does not read the banks, so it may or may not flag a frame
-      // that is not ready
+      // A caught entry does not read the banks, so it may or may not flag a frame that is not ready
       for (int i = 0; i < LANES; i++) begin
-        if (t.entries_of_lane(i) == 0 && t.past_of_lane(i) == 0) begin
+        if (t.entries_of_lane(i) == 0 && t.caught_of_lane(i) == 0) begin
           continue;
         end
         st = read_state(i, t_out, int'(k % HYPERFRAME), id);
@@ -1137,7 +1140,7 @@ module cmux_tb;
           continue;
         end
         for (int e = 0; e < t.count; e++) begin
-          if (t.lane[e] != i || t.past_iq[e]) begin
+          if (t.lane[e] != i || t.caught(e)) begin
             continue;
           end
           value = model.pick(got, t.offset[e], t.length[e]);
@@ -1481,23 +1484,28 @@ module cmux_tb;
       note_master(m, last_ack_fs);
     endtask
 
-    // Table writes go to the shadow page, in ascending order
+    // Table writes go to the shadow page, in ascending order, and then the table's rewrites
     task program_table(cmux_table t);
-      bit [33:0] e;
       if (!t.well_formed) begin
         fail({"table ", t.name, " is not well formed: ", t.problem});
       end
       for (int k = 0; k < t.count; k++) begin
-        e = t.word(k);
-        if (e[33:32] != entry_high) begin
-          reg_write_word(ADDR_ENTRY_HIGH, 32'(e[33:32]));
-        end
-        reg_write_word(ADDR_MAP + 12'(k), e[31:0]);
-        if (!last_entry_accepted) begin
-          fail($sformatf("table %s: the write of entry %0d is rejected", t.name, k));
-        end
+        write_entry(t, k, t.first_word(k));
+      end
+      foreach (t.rewritten[n]) begin
+        write_entry(t, t.rewritten[n], t.word(t.rewritten[n]));
       end
       table_shadow = t;
+    endtask
+
+    task write_entry(cmux_table t, int k, bit [33:0] e);
+      if (e[33:32] != entry_high) begin
+        reg_write_word(ADDR_ENTRY_HIGH, 32'(e[33:32]));
+      end
+      reg_write_word(ADDR_MAP + 12'(k), e[31:0]);
+      if (!last_entry_accepted) begin
+        fail($sformatf("table %s: the write of entry %0d is rejected", t.name, k));
+      end
     endtask
 
     function void apply_swap();
@@ -1520,10 +1528,17 @@ module cmux_tb;
       if (t == null) begin
         return 0;
       end
-      n = t.count;
+      n = t.count + t.rewritten.size();
       high = entry_high;
       for (int k = 0; k < t.count; k++) begin
-        e = t.word(k);
+        e = t.first_word(k);
+        if (e[33:32] != high) begin
+          high = e[33:32];
+          n++;
+        end
+      end
+      foreach (t.rewritten[m]) begin
+        e = t.word(t.rewritten[m]);
         if (e[33:32] != high) begin
           high = e[33:32];
           n++;
@@ -2112,8 +2127,8 @@ module cmux_tb;
     endtask
 
     function void report_table(cmux_table t);
-      note($sformatf("table %s: %0d entries in slots 0 to %0d, output bits %0d to %0d, %0d past their lane's IQ bits%s%s",
-                     t.name, t.count, t.count - 1, (t.count > 0) ? t.offset[0] : 0, t.last_bit(), t.past_count,
+      note($sformatf("table %s: %0d entries in slots 0 to %0d, output bits %0d to %0d, %0d past their lane's IQ bits, %0d out of order%s%s",
+                     t.name, t.count, t.count - 1, (t.count > 0) ? t.offset[0] : 0, t.last_bit(), t.past_count, t.order_count,
                      t.open_end ? string'(", last clear in every entry") : string'(""),
                      t.well_formed ? string'("") : {", not well formed: ", t.problem}));
     endfunction
@@ -2339,6 +2354,10 @@ module cmux_tb;
     // DR-6: option 3 lanes, frames starting on the falling edge, the master on option 3
     // Lane 1 is left at option 7 while the table is written, then moved to option 3 under the active
     // table. Its entries past bit 480 carry stuffing and raise table_error in every frame.
+    // Entries 1 and 5 are rewritten out of order after the table, so that entries 2 and 6 are caught
+    // at issue. Entry 1 moves into word 4 ahead of entry 3, and caught entry 2 in word 2 issues
+    // between them, so the even word must stay open across a caught entry of another pair. Entry 5
+    // moves onto the first 6 bits of entry 6, whose other 10 bits become stuffing.
     task test_option3();
       int option [LANES] = '{0, 0, 1, 0, 2, 0};
       bit fall [LANES] = '{1, 0, 1, 1, 0, 0};
@@ -2347,15 +2366,28 @@ module cmux_tb;
       int edge_length [8] = '{24, 64, 8, 64, 32, 10, 1, 2};
       int past_source [4] = '{470, 500, 1856, 1919};
       int past_length [4] = '{11, 16, 64, 1};
+      int order_lane [7] = '{0, 3, 5, 2, 4, 0, 3};
+      int order_offset [7] = '{0, 130, 160, 280, 400, 450, 600};
+      int order_length [7] = '{24, 16, 16, 16, 16, 16, 16};
       int write_option [LANES];
       int lanes [$];
       int sources [$];
       int lengths [$];
+      int first_past;
+      int last_order;
+      int last_caught;
       cmux_table t;
       set_lanes(option, fall, lead, 0);
       write_option = option;
       write_option[1] = 2;
       lane_write_option[1] = 2;
+
+      // Entries 0 to 6, two of which are rewritten out of order below
+      t = new("option3");
+      foreach (order_lane[n]) begin
+        t.add(order_lane[n], rng.range(0, iq_bits(option[order_lane[n]]) - order_length[n]), order_length[n],
+              order_offset[n]);
+      end
 
       // Containers at the edges of option 3 frames and across word boundaries
       for (int i = 0; i < LANES; i++) begin
@@ -2378,15 +2410,56 @@ module cmux_tb;
         lengths.push_back(rng.range(1, 40));
         sources.push_back(rng.range(0, iq_bits(option[n % LANES]) - lengths[lengths.size() - 1]));
       end
-      t = spaced_table("option3", lanes, sources, lengths, write_option, rng);
+      add_spaced(t, lanes, sources, lengths, rng);
+      t.check(write_option);
+      t.rewrite(1, 258);
+      t.rewrite(5, 590);
       t.mark(option);
       report_table(t);
       if (!t.well_formed || t.past_count != 4) begin
         fail({"option 3 table is not well formed with four entries past lane 1's IQ bits: ", t.problem});
       end
+      if (t.order_count != 2 || !t.out_of_order[2] || !t.out_of_order[6]) begin
+        fail("option 3 table: the rewrites do not leave entries 2 and 6 out of order");
+      end
       bring_up(t);
       wait_frame(16);
       clear_alarms(ALARM_BITS);
+
+      // Find the slots of the caught entries
+      first_past = t.count;
+      last_order = 0;
+      last_caught = 0;
+      for (int k = 0; k < t.count; k++) begin
+        if (t.past_iq[k] && k < first_past) begin
+          first_past = k;
+        end
+        if (t.out_of_order[k]) begin
+          last_order = k;
+        end
+        if (t.caught(k)) begin
+          last_caught = k;
+        end
+      end
+      if (slot_cycle(first_past) - slot_cycle(last_order) < 30) begin
+        fail("bench plan: the entries out of order issue too close to those past lane 1's IQ bits");
+      end
+
+      // Clear table_error after the last caught entry of frame 17, then read it set early in frame 18,
+      // before the first entry past lane 1's IQ bits issues, so only the order check can have set it
+      wait_until(t0_fs + 17 * frame_fs + longint'(slot_cycle(last_caught) + 12) * core_fs);
+      clear_alarms(32'h1 << ALARM_TABLE_ERROR);
+      expect_read(ADDR_ALARM, 32'h0, 32'h1 << ALARM_TABLE_ERROR, "option3: table_error cleared");
+      if (last_ack_fs > t0_fs + 18 * frame_fs) begin
+        fail("bench plan: the read after the clear of table_error ended in the next frame");
+      end
+      wait_until(t0_fs + 18 * frame_fs + longint'(slot_cycle(last_order) + 10) * core_fs);
+      expect_read(ADDR_ALARM, 32'h1 << ALARM_TABLE_ERROR, 32'h1 << ALARM_TABLE_ERROR,
+                  "option3: table_error from the entries out of order");
+      if (last_ack_fs > t0_fs + 18 * frame_fs + longint'(slot_cycle(first_past)) * core_fs) begin
+        fail("bench plan: the read of table_error ended after the first entry past lane 1's IQ bits");
+      end
+      note("table_error cleared in frame 17, and set again in frame 18 by the entries out of order alone");
       wait_frame(FIRST_VISIBLE + 2);
 
       // No master for a few frames: the master bits are zero, then lane 0 again
