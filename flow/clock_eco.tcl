@@ -71,9 +71,12 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $pulled] clock leaves pulled to their flops"
 
+# Copy the routed layout through when no leaf moved
+# The copy keeps the source's date, so each copy is dated now, or make would see the stage as stale.
 if {[llength $pulled] == 0} {
     foreach suffix {odb def spef} {
         file copy -force $BUILD_DIR/8_route.$suffix $BUILD_DIR/8_clock.$suffix
+        file mtime $BUILD_DIR/8_clock.$suffix [clock seconds]
     }
     puts [format "stage 8_clock done in %d s" [expr {[clock seconds] - $stage_start}]]
     exit
