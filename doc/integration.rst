@@ -34,18 +34,20 @@ that the chip's own drivers are not counted twice.
 Outline and keep-out
 ====================
 
-The block is an L: a 200 um by 200 um bounding box without its northeast corner (x 120 to 200 um,
-y 110 to 200 um). That corner belongs to the hub's timing unit. The block puts no cell, wire, via or
-supply strap there on any layer, and you can route the chip's own signals through it on every layer.
-The outline is fixed at RTL freeze, so treat these figures as the current ones until then.
+The block is an L: a 227.1 um by 227.1 um bounding box without its northeast corner (x 136.08 to
+227.1 um, y 125.01 to 227.1 um), 42,282 um2 in all. That corner belongs to the hub's timing unit. The
+block puts no cell, wire, via or supply strap there on any layer, and you can route the chip's own signals
+through it on every layer. The outline was fixed at the RTL freeze of revision 2 from the measured cell
+area at 52% utilisation.
 
 .. list-table:: Pin sides
    :header-rows: 1
 
    * - Edge
      - Pins
-   * - West, lower 200 um
-     - The six lanes, lane 0 at the north, each in its own 33 um band: rx_clk, rx_data, rx_start, rx_rst_n
+   * - West, the whole 227.1 um
+     - The six lanes, lane 0 at the north, each centred in its own 37.9 um band: rx_clk, rx_data, rx_start,
+       rx_rst_n
    * - East of the lower leg
      - tx_clk, tx_rst_n, tx_data, tx_start, tx_frame_strobe
    * - South edge of the notch
@@ -61,8 +63,9 @@ Supply
 ======
 
 The block draws its current through the M9 straps where the hub's grid crosses them. The specification
-puts those crossings on a 40 um pitch in both directions (21 points for each net). Connect the hub's
-grid at those points. The block's own static drop is held within 3% of the supply at its workload's power.
+puts those crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100 and so on inside the
+L (27 points for each net, listed in the specification's Power section). Connect the hub's grid at those
+points. The block's own static drop is held within 3% of the supply at its workload's power.
 The hub's grid adds its own drop on top of that, so the chip's drop budget must leave the block its 3%.
 The SRAMs are counted at 1.2 mW for each 256x64, 0.6 mW for each 256x34 and 2.0 mW for the 256x128.
 The M9 straps of each net stand 10.8 um apart, the two nets alternating every 5.4 um, so every feed

@@ -163,7 +163,7 @@ divided or generated clock: each lane brings its own forwarded clock to its own 
      - 2.0 ns in shift
      - Chain outputs, tied low in the RTL and connected by scan insertion
 
-The top has one parameter, LANE_FIFO_DEPTH (a power of two from 4 to 16), which synthesis sets.
+The top has one parameter, LANE_FIFO_DEPTH (a power of two from 4 to 16). The block is built at 4.
 
 The register port, lane_alarm and the reset inputs have no clock. Their two-period bound holds because the
 core synchronises reg_req through two flops before it reads reg_write, reg_addr and reg_wdata, and because a

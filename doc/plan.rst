@@ -99,7 +99,11 @@ word index, a control-word flag and a last-word flag.
 
 Each rx_start restarts the lane's count at X = 0. A frame cut short by it is never complete, so it is never
 read. The lane FIFO has LANE_FIFO_DEPTH entries of 79 bits (64 data bits and a 15-bit tag) with Gray
-pointers. Synthesis sets the depth, a power of two from 4 to 16, to come nearest the planned cell count.
+pointers. The depth is a design parameter in the top Makefile, a power of two from 4 to 16, set to come
+nearest the planned 48,000 placed cells. With the output-frame buffers every depth places more than that
+(56,405 cells at depth 4 on the routed trial r13, as sign-off counts them, and synthesis gives 39,743 cells
+at depth 4 against 41,740 at depth 8), so the depth is 4, and the placed count of the signed-off layout
+stands as the corrected size of the block.
 
 Frame buffers
 =============
@@ -569,45 +573,102 @@ hold checks, because no scan chain crosses a domain.
 Floorplan
 =========
 
-The block is an L: a 200 x 200 um square with the northeast notch (x 120 to 200, y 110 to 200, 40% of the
-width and 45% of the height) removed for the hub's timing unit. The notch holds no cell, wire, via or supply
-strap on any layer, and the LEF abstract shows the L.
+The block is an L: a square of side W with the northeast notch removed for the hub's timing unit. The notch
+takes 40% of the width and 45% of the height. Its west edge is rounded to a multiple of 0.432 um (8 sites,
+9 M5 tracks) and its south edge to the 0.27 um row grid, so rows and pin tracks end cleanly at it. The
+notch holds no cell, wire, via or supply strap on any layer, and the LEF abstract shows the L. Every place
+in the layout scripts follows from the one setting DIE_SIDE and from the data flow. The figures below are
+for the frozen side of 227.1 um (see Outline at RTL freeze), with the notch from x 136.08 and y 125.01 to
+the corner.
 
 .. code-block:: text
 
-    y=200 +-------------------------------+- - - - - - - +
-          |L0     | M0  M1  M2    |       | notch (hub    |
-          |L1     |               |       |  timing unit) |
-          |L2     |               |       |alarms         |
-    y=110 |       +---------------+--+----+-reg port-regs-+
-          |L3     | M3  M4  M5    |pg| remapper  framer TX |
-          |L4     |               |pg|  C&M buffer  FIFO   |
-          |L5     |               |  |                    |
-    y=0   +--------------------core_clk, scan------------+
-         x=0     x=30            x=105  x=120          x=200
+    y=227 +-------------------------------+- - - - - - - - +
+          |L0 | M0  M1  M2  |pg|          | notch (hub      |
+          |L1 |             |pg| remapper |  timing unit)   |
+          |L2 |             |  |          |alarms           |
+    y=125 |   | M3  M4  M5  +--+----------+--reg port, regs-+
+          |L3 |             | output-frame buffers | framer |
+          |L4 |             | (six slabs)          | C&M    |
+          |L5 |             |                      | TX FIFO|
+    y=0   +---------------core_clk, scan-------------------+
+         x=0 x=16          x=96      x=136      x=187   x=227
+
+Data flows from west to east. The lanes capture at the west pins and write their banks, the remapper in the
+inner corner of the L reads the banks and writes the output-frame buffers below it, and the emission select
+ends at the framer, which feeds the output FIFO at the east pins.
+
+Regions
+-------
 
 .. list-table:: Regions
    :header-rows: 1
 
    * - Region
-     - Place
-   * - Lane front ends
-     - West strip, x 0 to 30, lane 0 at the north, each lane in its own band of 33.3 um. Capture flops
-       within 5 um of their pins.
-   * - Frame buffers, lanes 0 to 2 (M0 to M2)
-     - Columns at x 36, 62 and 88, y 112 to 198, even bank above odd, pins facing east
-   * - Frame buffers, lanes 3 to 5 (M3 to M5)
-     - The same columns, y 2 to 88
-   * - Map pages (pg)
-     - Stacked at x 110 to 119, y 20 to 106, pins facing the remapper
+     - Units
+     - Box (um)
+   * - Lane strip
+     - u_lane0 to u_lane5
+     - x 0 to 16, one band of W/6 = 37.9 um a lane, lane 0 at the north, 1.08 um between fences
    * - Remapper
-     - x 122 to 160, y 30 to 95, bank address and fetch registers in its north-west part
-   * - Control (cmux_regs)
-     - Under the register-port pins on the notch's south edge, y 95 to 110
-   * - C&M buffer, framer, output FIFO
-     - Lower leg east of x 160, C&M buffer on the south edge
+     - u_remapper
+     - x 107.9 to 135.0, y 113.0 to 173.0, bank address and fetch registers in its west part
+   * - Output-frame buffers
+     - u_output_frame
+     - x 96.0 to 186.0, y 0 to 112.0, in six slabs
+   * - Framer
+     - u_framer, u_tx_fifo
+     - x 187.1 to 227.1, y 0 to 112.0, in six slabs, C&M buffer on the south edge
+   * - Control
+     - u_regs
+     - x 136.1 to 227.1, y 113.0 to 125.0, under the register-port pins
    * - TX stage
-     - Within 10 um of the east pins
+     - Output flops of tx_data and tx_start, the strobe's capture flop
+     - Fixed 4 um inside the east edge, within 10 um of their pins
+
+The lanes at depth 4 fill only about 40% of a 16 um strip, so the strip is narrower than the first plan's
+30 um, and the width goes to the bank channels and the lower leg. The placer keeps every cell out of a
+region that it does not belong to, and the buffers that repair adds belong to none. The output-frame and
+framer regions are therefore cut into slabs of about 19 um with free bands of 1.62 um (6 rows) between
+them, and neighbouring regions stand 1.08 um apart. The buffer trees of the write buses, the word select
+and the output FIFO's read path stand in these bands next to their loads. In a trial at 232 um with one
+unbroken box a region, these buffers stood in the 0.54 um gaps around the regions, cycle c + 5 kept 99 ps
+of slack after placement (237 ps with the slabs), and the output FIFO's read path missed its bound by
+15 ps (173 ps to spare with the slabs).
+
+Macros
+------
+
+.. list-table:: Macro places
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation
+   * - Banks of lanes 0 to 2, one column a lane, even bank above odd
+     - 18.0, 44.0, 70.0
+     - odd 139.1 to 181.1, even 183.1 to 225.1
+     - MY, pins east
+   * - Banks of lanes 3 to 5, in the same columns
+     - 18.0, 44.0, 70.0
+     - odd 43.1 to 85.1, even 87.1 to 129.1
+     - MY, pins east
+   * - Map pages, stacked beside the remapper
+     - 96.0 to 104.9
+     - page 0 115.0 to 157.0, page 1 159.0 to 201.0
+     - MY, pins facing the remapper
+   * - C&M buffer
+     - 191.1 to 207.8
+     - 2.0 to 86.0
+     - MY, pins facing the framer
+
+The columns start at the lane strip's edge plus the 2 um halo and stand 26 um apart, which leaves channels
+of 9.28 um for the bank pins. The macro LEFs have their pins on the west edge (M4), so the banks are
+mirrored to face east. The upper pair of each column ends 2 um under the north edge, and the lower pair
+stands 10 um below it, so the lane strip's wires can cross between the pairs on the lower layers. Soft
+blockages keep logic out of the channel mouths. The pages stand one channel east of the last column, with
+their bottom 2 um above the control band.
 
 Main sizes
 ----------
@@ -619,8 +680,8 @@ Main sizes
      - Size
      - Area
    * - Outline
-     - 200 x 200 um less the 80 x 90 um notch
-     - 32,800 um2
+     - 227.1 x 227.1 um less the 91.02 x 102.09 um notch
+     - 42,282 um2
    * - 12 fakeram_256x64
      - 16.72 x 42.00 um each
      - 8,427 um2
@@ -632,59 +693,55 @@ Main sizes
      - 1,404 um2
    * - All macros
      -
-     - 10,582 um2 (32% of the outline)
-   * - Standard cells and taps at 52% utilisation
-     - 0.52 x 32,800 − 10,582
-     - 6,474 um2
-
-Utilisation here is the area of the cells and macros over the outline. At 48,000 placed instances the
-standard cells then average 0.135 um2 each. The first synthesis measures the real area S, and the outline is
-fixed at RTL freeze to A = (S + 10,582) / 0.52, keeping the L's proportions, so the bounding square's side is
-the square root of A / 0.82.
+     - 10,581 um2 (25% of the outline)
+   * - Standard cells and taps, S (frozen)
+     - measured on the routed trial layout
+     - 11,404 um2
 
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit a487d66 (the SRAM clock gates), and S is measured on the routed layout of the
-sign-off run r12 by ``make freeze-outline`` (``scripts/freeze_outline.tcl``): the standard cells, taps and
-tie cells of the final database, without fill and macros.
+The outline is fixed at RTL freeze from the measured area of the standard cells and taps:
+A = (S + 10,581) / 0.52, with the notch at 40% of the width and 45% of the height, so that the L is 82% of
+its bounding square and the square's side is the square root of A / 0.82. S is measured by ``make
+freeze-outline`` (``scripts/freeze_outline.tcl``) as the standard cells, taps and tie cells of a routed
+database, without fill and macros.
 
-.. list-table:: Outline at RTL freeze (r12)
+The RTL of revision 2 is frozen at commit a3fa37c (the output-frame buffers, the entry checks and
+LANE_FIFO_DEPTH 4). S was measured on the routed trial layout of that RTL at a side of 228 um (run r13),
+after its clock trees and hold repair, because the clock and hold buffers add about 10% to the placed
+area.
+
+.. list-table:: Outline at RTL freeze (r13)
    :header-rows: 1
 
    * - Item
      - Value
    * - Standard cells and taps, S
-     - 8,302 um2 (50,846 instances)
+     - 11,404 um2 (64,798 instances)
    * - Macros
      - 10,581 um2
-   * - Utilisation of the trial L
-     - 57.6% of 32,800 um2
    * - Outline, A = (S + 10,581) / 0.52
-     - 36,314 um2
+     - 42,279 um2
    * - Bounding box, the square root of A / 0.82
-     - 210.4 x 210.4 um
+     - 227.1 x 227.1 um
    * - Notch (northeast), 40% of the width and 45% of the height
-     - 84.2 x 94.7 um, from x 126.3 and y 115.7 to the corner
+     - 90.84 x 102.20 um, from x 136.26 and y 124.91 to the corner, laid out from x 136.08 and y 125.01
+       on the site and row grids
 
-The layout of this release stays on the trial outline of 200 x 200 um less the 80 x 90 um notch, at 57.6%.
-The frozen outline is the one that the next floorplan takes, with the macros and pins in the same order and
-the 10.4 um gained in each direction given to the channels. After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test.
+The layout that is signed off is on this outline (DIE_SIDE 227.1). The first outline frozen at commit
+a487d66 (210.4 um) was measured before the output-frame buffers and no longer holds. After this freeze an
+RTL change needs a reason from a report, a review finding or a failing test.
 
-Each bank column is 16.72 um wide, so the columns at x 36, 62 and 88 end at 52.7, 78.7 and 104.7 um and
-leave channels of 9.3 um for the bank pins, with 2 um halos. Soft blockages keep logic out of the channel
-mouths. A column holds two banks and a 2 um gap in 86 um (y 112 to 198 and 2 to 88). The macro LEFs have
-their pins on the west edge (M4), so the banks are mirrored to face east and the pages to face the
-remapper. The farthest bank pin (lane 0's even bank, x 52.7, y 198) is 69 + 103 = 172 um (Manhattan) from
-the remapper's bank-facing registers near x 122, y 95, inside the 200 um that cycles c + 1 and c + 2 assume.
-The pages at x 110 to 119 sit 3 um from the remapper.
+Region densities and distances
+------------------------------
 
-A lane band is 30 x 33.3 = 1,000 um2. At LANE_FIFO_DEPTH 16 a lane has about 1,400 flops (16 entries of
-79 bits, plus capture, gearbox and pointers). As SDFHx1 scan flops (0.36 um2) they take about 510 um2, and
-with the read multiplexer, clock gates and gearbox logic a lane comes to about 650 um2, which is 65% of its
-band. At depth 8 it is about 40%. These are estimates from cell sizes. The placement run reports the
-density of each band.
+Each region's density is the area of the cells whose centre lies in its boxes over the area of the rows
+inside them, read at global placement. It must stay at or below 65%. The floorplan check also reports the
+largest Manhattan distance from an address, enable or data pin of a fakeram_256x64 bank to the nearest
+remapper register on the other end of its wire (rd_addr_even_q, rd_addr_odd_q, rd_en_q or fetch_q). It
+must stay within the 200 um that cycles c + 1 and c + 2 assume. The figures of the layout that is signed
+off are in its run record.
 
 Pins
 ----
@@ -694,28 +751,26 @@ Pins
 
    * - Edge
      - Pins
-     - Count
-     - Mean pitch
-   * - West, lower and upper leg
-     - rx_clk, rx_data, rx_start, rx_rst_n, 19 per lane in the lane's band, lane 0 at the north
-     - 114
-     - 1.75 um
+     - Place
+   * - West
+     - rx_clk, rx_data, rx_start, rx_rst_n, 19 a lane at a 1.44 um pitch
+     - Centred in the lane's band, lane 0 at the north
    * - East of the lower leg
-     - tx_clk, tx_rst_n, tx_data, tx_start, tx_frame_strobe
-     - 68
-     - 1.6 um
+     - tx_clk, tx_rst_n, tx_data, tx_start, tx_frame_strobe, 68 at a 1.2 um pitch
+     - Centred at half the notch's height, y 22.3 to 102.7
    * - South edge of the notch
-     - Register port
-     - 79
-     - 1.0 um
+     - Register port, 79 at a 0.96 um pitch
+     - Centred on the edge, x 144.1 to 219.0
    * - West edge of the notch
-     - lane_alarm
-     - 6
-     -
+     - lane_alarm at a 2 um pitch
+     - From 2 um above the notch's corner
    * - South
-     - core_clk, core_rst_n, scan_clk, scan_mode, scan_en, scan_in, scan_out
-     - 37
-     - 5.4 um
+     - core_clk, core_rst_n, scan_clk, scan_mode, scan_en
+     - Around the pages' x (96 um), between the banks and the output-frame buffers
+   * - South
+     - scan_in and scan_out
+     - Lane chains from x 3, core chains spread from the first column to the framer, the tx chain 14 um
+       from the east corner
 
 Signals route on M1 to M7. M8 and M9 carry only the supply.
 
@@ -734,8 +789,14 @@ Clock trees
    * - core_clk, tx_clk
      - Insertion within 350 ps, skew within 80 ps over their flops
    * - SRAM clock branch
-     - The 15 macro clock pins within 30 ps of each other, and ahead of the registers that drive their
-       inputs by at least 45 ps at the fast corner after derates
+     - The 15 macro clock pins within 30 ps of each other. At most 250 hold buffers on the macro inputs.
+
+The SRAM branch leaves the core clock mux beside the core_clk pin on its own root buffer. Its trunk runs up
+the channel east of the last bank column to the 10 um gap between the bank pairs, where one buffer drives
+the gates of the lower banks and one those of the upper banks and the pages. Each macro's own clock gate,
+its leaf, stands 3 um from its clock pin. The C&M buffer's gate is driven through a buffer placed on a
+detour north of the root, so that it sees as many stages and about as much wire as the banks' gates: driven
+straight from the root it came 113 ps ahead of them in the first trial at 228 um.
 
 The lane window follows from the pins. Data is valid 0.45 ns before and after each edge, so the input delay
 is 0.45 ns minimum and 2.0345 − 0.45 = 1.5845 ns maximum against the launching edge. With d the data pin to
@@ -793,8 +854,30 @@ pitch the strap between a feed point and its crossing took a large share of the 
 Static IR drop stays within 3% per rail at the workload's power (21 mV at the typical corner's 0.70 V).
 This 3% is the block's share. The hub's grid above the feed points has its own share, because the drops
 add. The block is fed where the hub's straps cross it, not along whole straps. This specification sets
-those crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100, 140 and 180 um inside the
-L, which gives 21 feed points per net, each on the net's nearest M9 strap.
+those crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100 and so on inside the L,
+which gives 27 feed points per net on the 227.1 um outline, each on the net's nearest M9 strap:
+
+.. list-table:: Feed points (x on the net's M9 strap, y at the hub's crossing)
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 20.28, 63.48, 95.88
+     - 20, 60, 100, 140, 180, 220
+   * - VDD
+     - 139.08, 182.28, 214.68
+     - 20, 60, 100
+   * - VSS
+     - 14.88, 58.08, 101.28
+     - 20, 60, 100, 140, 180, 220
+   * - VSS
+     - 144.48, 176.88, 220.08
+     - 20, 60, 100
+
+The placement stage writes the list as it finds the straps (build/flow/reports/feed_NET.csv), and the
+sign-off configuration takes the same points as its supply sources.
 
 .. list-table:: Macro power for the drop
    :header-rows: 1
@@ -834,16 +917,20 @@ chains (scan_in[k] to scan_out[k]), and no chain crosses a clock domain:
 
    * - Chains
      - Domain
+     - Flops each
    * - 0 to 5
      - Lane 0 to lane 5, rx_clk side, falling-edge capture flops first
+     - 421
    * - 6
      - tx_clk
+     - 130
    * - 7 to 15
      - core_clk, balanced by flop count
+     - 1,808 or 1,809
 
 A lane's falling-edge flops come first in its chain, so that a bit moves exactly one flop per scan_clk cycle.
 Clock gates take scan_en on their test pin. The RTL ties scan_out low, and the chains are stitched by
-location after global placement. The chain lengths will be measured there.
+location after global placement, where the floorplan check counted 18,931 scan flops (r14).
 
 SLVT cells stay within 35% of all cells. The flow reports the share after synthesis and after each repair
 step.
