@@ -2,10 +2,11 @@
 Vetluga-CMUX design review of the plan
 ======================================
 
-The plan was reviewed twice before design work, each time by working concrete cases through it: area and
-pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Every finding below comes with the case that fails. The plan was changed for each of
-them, except one that stays open as a limitation of the specification. No requirement was eased.
+The plan was reviewed twice before design work, and its revision 2 twice more before that change reached
+the RTL, each time by working concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every
+finding below comes with the case that fails. The plan was changed for each of them or the reason for no
+change is given. No requirement was eased.
 
 Tests are named as runs of the testbench (bench run test=NAME), checks of the reference model, or the
 project's own scripts and flow runs. The status names the run in which the test passed (the run records
@@ -30,38 +31,43 @@ First review
        containers of 24 bits fell 17 slots behind by entry 84 and lost about 40 containers per frame.
      - High
      - Issue slots are the 240 cycles whose bank read misses the write edge (c mod 7 other than 4).
-     - bench run test=dense_24 (240 entries of 24-bit containers over several frames, every sample
-       checked). The reference model's schedule shows no lateness for that table.
-     - passes in r12
+     - bench run test=strobe (240 entries of 24-bit containers over several frames, every sample
+       checked, last clear in every entry so that the page is read as 240 entries)
+     - passes in r15
    * - DR-2
      - Entries could issue up to 16 slots into the next frame. IQ words 84 to 89 of frame N were then
        complete only in cycles 7 to 22 of frame N + 1, after frame N + 1's control word had left at its
        start, so every frame was misframed. A late entry also took the next frame's lane base.
      - High
-     - No entry issues after slot 239 of its frame, and each entry carries its output frame. Frame N + 1's
-       control word follows IQ word 89 of frame N, on the emission cycles derived in the specification.
-     - bench run test=late_tail (a table whose last entries are 15 slots late, with word order and frame
-       boundaries checked at tx). The reference model's emission schedule.
-     - passes in r12
+     - Revision 2: entry i issues in slot i, so every entry of frame N issues within frame N. Each entry
+       carries its buffer select. Frame N's last fields reach its buffer by cycle 284, and frame N is
+       emitted during frame N + 1, control word first, from cycle 296 of frame N.
+     - bench runs test=swap and test=resets (tables whose last entries issue in slot 239, among them the
+       12-bit pair at 5736 and 5748, with word order and frame boundaries checked at tx). The reference
+       model checks that the first buffer read comes 12 cycles after the last field.
+     - passes in r15
    * - DR-3
      - Two tables each valid alone: A ends with a dense tail that spilled 16 slots into the next frame, and
        B starts dense. After a swap from A to B the head of B was up to 32 slots late and 16 containers of
        frame 0 were lost.
      - High
-     - The rule of DR-2 keeps every entry in its own frame, so a swap never meets a leftover entry.
-     - bench run test=swap (swap between a table that ends at slot 239 and one that starts dense at slot 0,
-       every sample across the swap checked, none lost or repeated)
-     - passes in r12
+     - Revision 2 keeps every entry in its own frame and assembles each frame in its own buffer from the page
+       that was active at its entry 0, so a swap never meets a leftover entry.
+     - bench run test=swap (a table of 240 entries in words 86 to 89 swapped for one that starts dense in
+       word 0, and back, every sample across both swaps checked, none lost or repeated)
+     - passes in r15
    * - DR-4
      - With 16 slots of lateness a word stayed open until 16 slots after its window, while an entry on time
        could write up to 63 bits past its own window. That made 9 live words, 10 with the control words
        waiting to be emitted, against an 8-word window, so bits were ORed into the wrong word or lost.
      - Medium
-     - Lateness is limited to 15 slots. The merge window has 10 words, sized from the emission schedule, in
-       which at most 8 words are live.
-     - bench run test=late_tail (span case: 1-bit entries 15 slots late beside an on-time 64-bit entry).
-       The reference model's check of the largest live span.
-     - passes in r12
+     - Revision 2 has no lateness and no merge window. A field touches at most two adjacent words, one
+       even and one odd, which the two-word merge register writes whole on the even and odd buses in the
+       cycle after it lands, and a word is never touched again once a field lands beyond it.
+     - bench runs test=workload (sixteen 1-bit entries, then a long entry across words 88 and 89, in front
+       of the next frame's entry 0) and test=resets (45 entries of 8 bits at 128k + 60 and 90 entries of
+       64 bits)
+     - passes in r15
    * - DR-5
      - Each reset reached only its own domain. A core reset alone sent the output FIFO's write pointer to
        0, and tx read 11 stale words. A lane reset alone let the ingest write 4 stale entries into the
@@ -73,7 +79,7 @@ First review
        restarts at the next output hyperframe at the planned FIFO level.
      - bench run test=resets (each reset alone in mid-traffic, rx_clk stopped and restarted, an access in
        the first cycle after each reset ends)
-     - passes in r12
+     - passes in r15
    * - DR-6
      - At option 3 the 32-bit control word and the IQ bits shared FIFO words, so a container at source
        offset 0 read control-word bits and the master's C&M entry carried IQ. A frame that began on the
@@ -83,15 +89,14 @@ First review
        entry, and IQ is packed from IQ bit 0.
      - bench run test=option3 (option 3 lane with a container at offset 0, master lane on option 3,
        rx_start on the falling edge)
-     - passes in r12
+     - passes in r15
    * - DR-7
      - The frame-buffer slot was BFN mod 16. BFN changes once every 38,400 basic frames, so 15 of 16 reads
        were stale.
      - Medium
      - The slot is X mod 16, with X counted from rx_start. BFN only numbers the control words.
-     - bench run test=hyperframe (across at least two hyperframe boundaries, different data in every
-       frame)
-     - passes in r12
+     - bench run test=swap (across several hyperframe boundaries, different data in every frame)
+     - passes in r15
    * - DR-8
      - After power-up or a core reset alone the active page held random or half-written entries (all ones
        name lane 7 and output offset 8191). lane_alarm was unknown in four-state simulation, and false
@@ -102,7 +107,7 @@ First review
      - Four-state simulation after reset (no control output unknown). bench run test=page_valid (core
        reset during a page rewrite, no alarm or output before the first swap), also on the netlist from
        random and all-ones memories.
-     - passes in r12 (bench and gate-level runs) and in make xprop-sim
+     - passes in r15 (bench and gate-level runs) and in make xprop-sim
    * - DR-9
      - At the depth that the cell target calls for (16) a lane held about 1,300 scan flops, about 700 um2
        with its logic, in an 18 x 33 um band. That is 115 to 120% full, while the rest of the block sat
@@ -112,7 +117,8 @@ First review
        and 88.
      - Floorplan check. Placement run with the density of each lane band reported, and global route
        without overflow in the strip.
-     - passes: lane bands at 61.2 to 62.1% (r02), no overflow (r04)
+     - passes: lane bands at 61.2 to 62.1% (r02), no overflow (r04). At depth 4 the 16 um strip of the
+       227.1 um outline reads 39.6 to 41.1% (r14).
    * - DR-10
      - An SRAM clock 50 to 80 ps early at the slow corner is only 27 to 44 ps early at the fast corner,
        where the macros' 50 ps hold stays as it is (typical-only view). Hold slack was near zero at the
@@ -124,8 +130,10 @@ First review
        cycle and of the write paths.
      - Routed timing at the fast corner on macro inputs, with the count of hold buffers on them in the run
        record
-     - open: hold at the macro inputs is met with 108 hold buffers (r12), but the branch, each macro behind its
-       own clock gate, leads by -17.4 ps at the fast corner
+     - closed by revision 2: the lead is no longer a target, because a branch over both legs cannot lead by
+       45 ps at the fast corner within the 350 ps insertion limit (r12: −17.4 ps). Hold at the macro inputs
+       is met by repair and checked by sign-off, and the clock report counts the hold buffers on macro
+       inputs against a budget of 250 (207 in r14)
    * - DR-11
      - Two 8.93 um pages side by side at x 100 to 118 left no room for their 2 um halos. One page's pins
        faced the other's blockage or sat 2 um from the notch, and control got 78 um2 for about 270 um2 of
@@ -147,11 +155,11 @@ Two further points were taken into the plan without a severity:
      - Covered by
    * - The kit's SRAM simulation models OR each write into the stored word.
      - The project simulates its own SRAM models behind the wrappers.
-     - Every bench run, which loads the project's own models (passes in r12)
+     - Every bench run, which loads the project's own models (passes in r15)
    * - The radio-frame strobe had no path to the frame timer.
      - A toggle synchroniser brings it to the core. The first strobe after core reset starts the timer,
        and a strobe that moves later raises an alarm.
-     - bench run test=strobe (passes in r12)
+     - bench run test=strobe (passes in r15)
 
 Second review
 =============
@@ -174,33 +182,32 @@ The second review worked cases through the plan as changed above.
      - High
      - Fixed. Output frame X reads source frame X, in slot X mod 16. D is the lead that software expects,
        and the lane's alarm is set when a frame arrives with a lead below D or above 14.
-     - bench run test=hyperframe (different data in every frame shows which source frame is read)
-     - passes in r12
+     - bench run test=swap (different data in every frame shows which source frame is read)
+     - passes in r15
    * - 2
      - Issue pacing rejects tables that the requirements allow. 240 entries of 16 bits at offsets 16k: entry
        46 is 16 slots late. Two 12-bit entries at offsets 5736 and 5748: both have window 239.
      - Medium
-     - Open. The table rule stands. Tables of containers of 24 bits or more always pass, and shorter
-       containers pass while their accumulated lateness stays within 15 slots. The hardware drops late
-       entries with an alarm. A general fix, issuing in table order into two full output-frame buffers,
-       needs two buffers of 5,760 bits (about 11,500 flops), beyond the block's area. It is listed as an
-       open limitation in the specification.
-     - The reference model's table check. bench run test=late_tail (late entries dropped with the alarm).
-     - open
+     - Fixed by revision 2: entries issue in table order into two output-frame buffers of 90 words (about
+       11,500 flops), and the outline grew with them at the second RTL freeze. No table that the
+       requirements allow is dropped.
+     - bench runs test=strobe (240 entries of 16 bits at offsets 16k) and test=resets (two 12-bit entries
+       at offsets 5736 and 5748), every sample checked at tx
+     - passes in r15
    * - 3
      - A reset of the core or of the tx domain alone made a false radio-frame strobe.
      - Medium
      - Fixed. The core's edge detector is loaded from the synchronised toggle during core reset and while
        the tx reset is seen in the core.
      - bench run test=strobe
-     - passes in r12
+     - passes in r15
    * - 4
      - A lane whose clock stopped and restarted came back with stale pointers and frame position.
      - High
      - Fixed. The activity monitor asserts the lane's rx-domain reset, released on rx_clk once activity
        returns, and keeps both FIFO sides in reset. Nothing is written before the next rx_start.
      - bench run test=resets (rx_clk stopped and restarted)
-     - passes in r12
+     - passes in r15
    * - 5
      - The transit delay changed between restarts and after a realignment.
      - Medium
@@ -208,7 +215,7 @@ The second review worked cases through the plan as changed above.
        does not clear. On every reset the FIFO is flushed and writes resume at the next hyperframe.
      - bench run test=resets (transit delay after each restart), bench run test=strobe (after a
        realignment)
-     - passes in r12
+     - passes in r15
    * - 6
      - A shadow write could hang the register port before the first strobe, because a swap waited for a
        hyperframe boundary that never came.
@@ -216,4 +223,136 @@ The second review worked cases through the plan as changed above.
      - Fixed. A swap completes at once while the timer waits for its first strobe, so shadow writes are
        held only while the timer runs.
      - bench run test=page_valid (swap and shadow writes before the first strobe)
-     - passes in r12
+     - passes in r15
+
+Review of revision 2
+====================
+
+Revision 2 answers case 2 of the second review and drops the SRAM branch's lead after the first full pass.
+The revised plan was reviewed once by working cases through it, and it was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - An 8-bit entry at offset 60 leaves words 0 and 1 open, and the next entry, at offset 188, completes
+       both while needing two merge slots itself. A buffer that takes one word a cycle loses a word, and
+       45 entries at offsets 128k + 60 lose about 38 of 90 words. The same happens at the frame boundary.
+     - High
+     - Even-word and odd-word write buses take up to two whole words a cycle. Each entry carries its buffer
+       select, because frame N's last words land in cycles 280 to 284.
+     - bench run test=resets (45 entries of 8 bits at 128k + 60), bench run test=workload (a frame whose
+       last entry straddles words 88 and 89, followed by a dense entry 0), every sample checked
+     - passes in r15
+   * - R2-2
+     - At about 240 um a side, the lower leg under the notch would hold the remapper, control, about
+       6,000 um2 of buffers, the framer and the output FIFO at about 95% density. Scaling the bank columns
+       with the outline would put lane 0's top bank 210 um from the remapper.
+     - High
+     - The macros stay compact and the logic regions take the growth. Each region is placed where its area
+       fits, and its density at global placement is stated and checked (at most about 65%).
+     - Trial placement on the derived outline (r14): output-frame region 57.3%, farthest bank pin
+       179.4 um, cycle c + 5 and the emission select met after placement, global route without overflow
+     - passes in r14
+   * - R2-3
+     - An option 7 entry at source offset 1,900 of 32 bits reads word 0 of the next slot, and at option 3 an
+       entry at source offset 600 reads a word that the lane never writes. Neither raises an alarm.
+     - Medium
+     - The register port rejects such an entry, and an active entry that runs past its lane's present
+       option is caught at issue: no bank read, stuffing, ALARM.table_error.
+     - bench run test=regs (every rejection rule at its boundary), bench run test=option3 (a lane moved
+       from option 7 to option 3 under an active table)
+     - passes in r15
+
+Review of the change
+====================
+
+Before the RTL of revision 2 was written, the revised specification was reviewed again, by a reviewer who
+had no part in it and read only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+     - Status
+   * - R2R-1
+     - The buffers' 11,520 flops (at least 4,212 um2 as SDFHx1) were in neither the area nor the outline:
+       S would be at least 12,514 um2, 63.6% of the first frozen outline.
+     - High
+     - The RTL was frozen again (a3fa37c) and the outline derived from the measured area: 227.1 um.
+     - Floorplan check on the new outline (r14)
+     - passes in r14
+   * - R2R-2
+     - From the page read to the buffer write is six edges, against the five cycles of the requirements.
+     - Medium
+     - No change. The merge register holds the open words of the output frame and is loaded exactly 5
+       cycles after the issuing cycle, which is the latency that the requirements and the plan fix. The
+       buffer write in the sixth cycle only stores finished words for emission.
+     - bench runs (model latency)
+     - no change
+   * - R2R-3
+     - After a realignment the output FIFO holds 5 to 7 words of the stopped stream, which the restarted
+       reads would take first, moving tx_start by 5 to 7 tx cycles.
+     - High
+     - Stated: while it is not reading, the tx side discards one word a cycle outside its start window, so
+       the first word read at a restart is control word 0 of a frame with X = 0.
+     - bench run test=strobe (transit after a realignment), bench run test=resets (after each restart)
+     - passes in r15
+   * - R2R-4
+     - After a tx reset alone, the core and the tx side could pick different hyperframes for the restart.
+     - Medium
+     - The start window (tx frame 1, counts 0 to 6) and the framer's start rule give one hyperframe. The
+       transit delay after every restart is checked.
+     - bench run test=resets (104 tx edges after the first strobe, the tx reset and the core reset)
+     - passes in r15
+   * - R2R-5
+     - With table_error masked while the page is not valid, a rejected write to the first table after reset
+       would go unreported.
+     - Medium
+     - A port rejection sets table_error whether or not the page is valid. Only the alarm of an entry
+       caught at issue is masked.
+     - bench run test=regs
+     - passes in r15
+   * - R2R-6
+     - The port checks against entry k − 1 only, so an entry rewritten out of order can overlap entry k + 1,
+       and both lanes are ORed into the overlapping bits with no alarm.
+     - Medium
+     - The remapper also catches, at issue, an entry whose output offset is not above the last bit of the
+       entry issued before it. It reads no bank and writes nothing, and table_error is set.
+     - bench run test=option3 (two entries rewritten out of order, so two active entries are caught:
+       every sample at tx and table_error checked)
+     - passes at ebf80bd, after r15
+   * - R2R-7
+     - A shadow read could collide with the lookahead at the swap edge.
+     - Medium
+     - No fault: in the swap cycle the lookahead already takes the new active page and the port the other
+       one, so they never share a page. The outcome of a shadow read during a pending swap is stated in the
+       interface specification.
+     - bench run test=workload (shadow read while the swap is pending)
+     - no change
+   * - R2R-8
+     - A realignment while a swap is pending can hold shadow writes for up to two hyperframes, not one.
+     - Low
+     - The bound is stated as two hyperframes in that case.
+     - Specification text
+     - changed
+   * - R2R-9
+     - Text faults: 240 one-bit entries cannot lie in word 0, one entry per core cycle, a misplaced "they",
+       the offset-60 example, the READ_START bounds (100.11, Δmax above 2.59 up to 5.50) and the spread of
+       Δ.
+     - Low
+     - Reworded. The bench takes 240 one-bit entries at offsets 0 to 239 (words 0 to 3).
+     - Specification text
+     - changed
