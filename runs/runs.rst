@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the specification's uncertainty. Before the clock tree they use ideal clocks and estimated
 wires. Overflow is the global router's, DRC the router's marker count. Area is standard-cell area
-including taps, over the L's 32,800 um2. The record of each run is in the file named in the first column.
+including taps unless the row says otherwise. Runs r01 to r12 are on the 200 um trial L (32,800 um2),
+r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). The record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +128,30 @@ including taps, over the L's 32,800 um2. The record of each run is in the file n
      - 0
      - 0 (router), 0 (KLayout)
      - 8,098 (without taps)
+   * - ``r13_trial_228``
+     - bffe0a6
+     - revision 2 routed on a 228 um trial outline; outline measured (S = 11,404 um2, 227.1 um)
+     - +29.3 (flow, SS)
+     - 0
+     - sign-off timing family passed
+     - 0 (42 edges over adjusted capacity, free tracks)
+     - 0 (router)
+     - 11,404 (with taps)
+   * - ``r14_frozen_outline``
+     - 098bdb0
+     - revision 2 on the frozen 227.1 um outline, floorplan check and clock report passed
+     - +68.1 (flow, SS)
+     - 0
+     - −23.9 (flow's two-mode view, not seen by sign-off)
+     - 0 (35 edges over adjusted capacity, free tracks)
+     - 0 (router)
+     - 11,499 (with taps)
+   * - ``r15_signoff``
+     - cb4c5b4
+     - make signoff from a clean clone, figures recorded, SIGNOFF PASS (27 checks passed)
+     - +70.9 (func SS); +51.0 (shift SS)
+     - 0
+     - +3.5 (func and shift FF)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 11,255 (without taps)
