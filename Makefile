@@ -10,6 +10,9 @@ LANE_FIFO_DEPTH ?= 4
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
+# The layout scripts find the kit through the environment
+export FLOW_HOME
+
 PNR_THREADS ?= 6
 FLOW_DIR ?= build/flow
 FLOW_SDC ?= constraints/cmux_func.sdc
