@@ -152,6 +152,20 @@ clock-report-bad: $(FLOW_DIR)/final.gds
 		grep -E "^FAIL" $(FLOW_DIR)/clock_report_bad.log; echo "the clock report failed the tight limit, as it must"; \
 	fi
 
+# Per-lane skew report for the hand-off, from the clock report of run RUN at commit COMMIT
+.PHONY: skew-report
+CLOCK_REPORT ?= $(VIEW_DIR)/clock_report.txt
+skew-report:
+	python3 scripts/skew_report.py --run "$(RUN)" --commit "$(COMMIT)" --out doc/skew_report.rst $(CLOCK_REPORT)
+
+# The skew report must refuse a clock report with a line missing
+.PHONY: skew-report-bad
+skew-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the skew report,tests/cases/skew_report_bad,\
+		python3 scripts/skew_report.py --run bad --commit none --out $(CHECKS_DIR)/skew_report_bad.rst \
+		tests/cases/skew_report_bad/clock_report.txt)
+
 # Sign-off: rebuild from a clean checkout to GDS, then the command and the project's own scripts
 SIGNOFF_OUT ?= build/signoff/cmux
 SIGNOFF_JOBS ?= 8
