@@ -34,80 +34,461 @@ that the chip's own drivers are not counted twice.
 Outline and keep-out
 ====================
 
-The block is an L: a 227.1 um by 227.1 um bounding box without its northeast corner (x 136.08 to
-227.1 um, y 125.01 to 227.1 um), 42,282 um2 in all. That corner belongs to the hub's timing unit. The
-block puts no cell, wire, via or supply strap there on any layer, and you can route the chip's own signals
-through it on every layer. The outline was fixed at the RTL freeze of revision 2 from the measured cell
-area at 52% utilisation.
+The block is an L, a 227.1 um by 227.1 um bounding box without its northeast corner (x 136.08 to
+227.1 um, y 125.01 to 227.1 um), 42,282 um2 in all. The notch is 91.02 um wide and 102.09 um tall, and it
+belongs to the hub's timing unit. The block puts no cell, wire, via or supply strap there on any layer,
+and you can route the chip's own signals through it on every layer. Apart from its pins, the abstract of
+r15 obstructs the whole L on every layer from M1 to Pad. The outline was fixed at the RTL freeze of
+revision 2 from the measured cell area at 52% utilisation, and the signed-off layout (r15) fills 52.2%
+of it.
 
-.. list-table:: Pin sides
+Pins
+====
+
+The signal pins on the west and east edges and on the notch's west edge are on M4, and those on the south
+edge and the notch's south edge are on M5. Each pin is 0.024 um wide along its edge and 0.084 um deep.
+The positions below are pin centres in um, from the routed DEF of r15. Pins that are listed as a range
+stand at an even pitch in the order given.
+
+The 85 pins on the notch's edges are set back 0.1 um into the L (their shapes end at x 135.98 um and at
+y 124.91 um). The router's checker takes the notch as wide metal and wants 72 nm between it and any
+wire, so the block also keeps a 26 nm band along both notch edges free of its own wires.
+
+Each lane's 19 pins are centred in its own band of the west edge, 37.85 um tall, lane 0 at the north.
+
+.. list-table:: West edge, M4, x 0.042 um, 1.44 um pitch
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - West, the whole 227.1 um
-     - The six lanes, lane 0 at the north, each centred in its own 37.9 um band: rx_clk, rx_data, rx_start,
-       rx_rst_n
-   * - East of the lower leg
-     - tx_clk, tx_rst_n, tx_data, tx_start, tx_frame_strobe
-   * - South edge of the notch
-     - Register port
-   * - West edge of the notch
-     - lane_alarm
-   * - South
-     - core_clk, core_rst_n, scan_clk, scan_mode, scan_en, scan_in, scan_out
+   * - Lane
+     - rx_data[16i] to rx_data[16i+7]
+     - rx_rst_n[i]
+     - rx_clk[i]
+     - rx_start[i]
+     - rx_data[16i+8] to rx_data[16i+15]
+   * - 0
+     - 195.228 to 205.308
+     - 206.748
+     - 208.188
+     - 209.628
+     - 211.068 to 221.148
+   * - 1
+     - 157.356 to 167.436
+     - 168.876
+     - 170.316
+     - 171.756
+     - 173.196 to 183.276
+   * - 2
+     - 119.532 to 129.612
+     - 131.052
+     - 132.492
+     - 133.932
+     - 135.372 to 145.452
+   * - 3
+     - 81.660 to 91.740
+     - 93.180
+     - 94.620
+     - 96.060
+     - 97.500 to 107.580
+   * - 4
+     - 43.836 to 53.916
+     - 55.356
+     - 56.796
+     - 58.236
+     - 59.676 to 69.756
+   * - 5
+     - 5.964 to 16.044
+     - 17.484
+     - 18.924
+     - 20.364
+     - 21.804 to 31.884
 
-Signals use M1 to M7. M8 and M9 carry the supply mesh, and the M9 straps are the block's supply pins.
+.. list-table:: East edge of the lower leg, M4, x 227.058 um, 1.2 um pitch
+   :header-rows: 1
+
+   * - Pins, south to north
+     - y (um)
+   * - tx_data[0] to tx_data[31]
+     - 22.284 to 59.484
+   * - tx_rst_n
+     - 60.684
+   * - tx_frame_strobe
+     - 61.884
+   * - tx_clk
+     - 63.084
+   * - tx_start
+     - 64.284
+   * - tx_data[32] to tx_data[63]
+     - 65.484 to 102.684
+
+.. list-table:: South edge of the notch, M5, y 124.868 um, 0.96 um pitch
+   :header-rows: 1
+
+   * - Pins, west to east
+     - x (um)
+   * - reg_req
+     - 144.156
+   * - reg_write
+     - 145.116
+   * - reg_addr[11] to reg_addr[0]
+     - 146.076 to 156.636
+   * - reg_wdata[31], reg_rdata[31], reg_wdata[30] and so on to reg_rdata[0], alternating
+     - 157.596 to 218.076 (reg_wdata[k] at 157.596 + 1.92 (31 − k), reg_rdata[k] 0.96 um east of it)
+   * - reg_ack
+     - 219.036
+
+.. list-table:: West edge of the notch, M4, x 135.938 um
+   :header-rows: 1
+
+   * - Pin
+     - y (um)
+   * - lane_alarm[0] to lane_alarm[5]
+     - 127.020, 128.988, 131.004, 133.020, 134.988, 137.004
+
+.. list-table:: South edge, M5, y 0.042 um
+   :header-rows: 1
+
+   * - Pins, west to east
+     - x (um)
+   * - scan_in[k] and scan_out[k], k = 0 to 5
+     - scan_in[k] at 2.988 + 2.4k, scan_out[k] 1.2 um east of it (up to 16.188)
+   * - scan_in[7], scan_out[7]
+     - 21.996, 23.196
+   * - scan_in[8], scan_out[8]
+     - 44.652, 45.852
+   * - scan_in[9], scan_out[9]
+     - 67.260, 68.460
+   * - scan_in[10], scan_out[10]
+     - 89.916, 91.116
+   * - scan_clk, core_rst_n, core_clk, scan_mode, scan_en
+     - 93.612, 94.812, 96.012, 97.212, 98.412
+   * - scan_in[11], scan_out[11]
+     - 112.572, 113.772
+   * - scan_in[12], scan_out[12]
+     - 135.180, 136.380
+   * - scan_in[13], scan_out[13]
+     - 157.836, 159.036
+   * - scan_in[14], scan_out[14]
+     - 180.444, 181.644
+   * - scan_in[15], scan_out[15]
+     - 203.100, 204.300
+   * - scan_in[6], scan_out[6]
+     - 213.084, 214.284
+
+The block's signals use M1 to M7. M8 and M9 carry only the supply.
 
 Supply
 ======
 
-The block draws its current through the M9 straps where the hub's grid crosses them. The specification
-puts those crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100 and so on inside the
-L (27 points for each net, listed in the specification's Power section). Connect the hub's grid at those
-points. The block's own static drop is held within 3% of the supply at its workload's power.
-The hub's grid adds its own drop on top of that, so the chip's drop budget must leave the block its 3%.
-The SRAMs are counted at 1.2 mW for each 256x64, 0.6 mW for each 256x34 and 2.0 mW for the 256x128.
-The M9 straps of each net stand 10.8 um apart, the two nets alternating every 5.4 um, so every feed
-point lies within 5.4 um of a strap of its net. In the sign-off run r12 the workload drew 42.0 mW (28.5 mW
-in the macros: their views' clock and leakage power plus the figures above) and the drop was 2.11% on VDD
-and 1.78% on VSS. Each SRAM's clock is gated by its chip enable inside the block, so the macros' clock
-power follows their accesses.
+The supply pins are the block's M9 straps, 1.6 um wide. Each net has a strap every 10.8 um and the two
+nets alternate every 5.4 um. The straps west of the notch run the full height, and those east of it end
+under the notch.
 
-Clocks and resets
+.. list-table:: Supply pins (M9 straps, r15)
+   :header-rows: 1
+
+   * - Net
+     - Strap centres, x (um)
+     - y (um)
+   * - VDD
+     - 9.48 to 128.28, 12 straps
+     - 1.071 to 225.999
+   * - VDD
+     - 139.08 to 225.48, 9 straps
+     - 1.071 to 124.01
+   * - VSS
+     - 4.08 to 133.68, 13 straps
+     - 1.071 to 225.999
+   * - VSS
+     - 144.48 to 220.08, 8 straps
+     - 1.071 to 124.01
+
+Below the straps, an M8 mesh of the same width and pitch crosses them, and M5 and M6 stripes (5.4 um
+for each net) and the M1 and M2 rails carry the supply to the cells. The macros' supply pins are on M4
+and connect to the M5 and M6 stripes above them.
+
+The block is fed where the hub's grid crosses it, not along whole straps. The specification puts those
+crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100 and so on inside the L, each on
+the net's nearest M9 strap. That gives 27 feed points for each net, and every one lies within 5.4 um of
+its hub crossing. Connect the hub's grid at these points, which are also the supply sources of the
+sign-off's drop analysis.
+
+.. list-table:: Feed points (x on the net's M9 strap, y at the hub's crossing)
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 20.28, 63.48, 95.88
+     - 20, 60, 100, 140, 180, 220
+   * - VDD
+     - 139.08, 182.28, 214.68
+     - 20, 60, 100
+   * - VSS
+     - 14.88, 58.08, 101.28
+     - 20, 60, 100, 140, 180, 220
+   * - VSS
+     - 144.48, 176.88, 220.08
+     - 20, 60, 100
+
+Power and IR drop
 =================
+
+Power and static IR drop were measured in the sign-off of r15 with the activity of the sustained
+workload, the bench run test=workload. It runs six lanes (three at option 7 or 7A, two at option 5 and
+one at option 3) with two random tables of 240 entries and a page swap. The SRAMs are counted at 1.2 mW
+for each 256x64, 0.6 mW for each 256x34 and 2.0 mW for the 256x128, as the specification sets, on top of
+their views' clock and leakage power. Each SRAM's clock is gated by its chip enable inside the block, so
+the macros' clock power follows their accesses.
+
+.. list-table:: Power and drop with the sustained workload (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - Power
+     - none
+     - 44.3 mW, of which 28.6 mW in the macros
+     - r15
+   * - Static IR drop on VDD, fed at the 27 points
+     - 3% (21 mV at 0.70 V)
+     - 1.61% (11.3 mV)
+     - r15
+   * - Static IR drop on VSS, fed at the 27 points
+     - 3% (21 mV at 0.70 V)
+     - 1.75% (12.3 mV)
+     - r15
+
+These figures are estimates, because they rest on the SRAMs' views, which are typical only, and on the
+specification's macro power. The 3% is the block's own share of the drop. The hub's grid above the feed
+points adds its own drop, so the chip's budget must leave the block its 3%.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - Frequency (period closed at)
      - Source
+     - What the source must provide
    * - core_clk
-     - 1.0752 GHz
+     - 1.0752 GHz (0.930 ns)
      - Chip PLL
+     - Jitter within the 30 ps setup and 10 ps hold uncertainty
    * - rx_clk[5:0]
-     - 245.76, 122.88 or 61.44 MHz, DDR
+     - 245.76, 122.88 or 61.44 MHz for options 7 and 7A, 5 and 3 (4.069 ns)
      - Forwarded by each lane's PCS
+     - Data on both edges, centred in the window given under Timing at the pins. Jitter within 80 ps
+       setup and 10 ps hold uncertainty. The rate must match LANE_CONFIG.option.
    * - tx_clk
-     - 368.64 MHz
+     - 368.64 MHz (2.712 ns)
      - Uplink PHY
+     - Jitter within 80 ps setup and 10 ps hold uncertainty
    * - scan_clk
-     - 200 MHz
-     - Tester, shift only
+     - 200 MHz at most (5.0 ns)
+     - Tester
+     - Shift only, 80 ps setup and 10 ps hold uncertainty
 
 The functional clocks have no fixed phase to each other, but they must be locked in frequency through the
-hub reference, as CPRI requires. The block's FIFOs assume that, so their levels do not drift. A lane whose
-rx_clk stops is detected inside the block, held in reset and alarmed, and it resynchronises at its next
-rx_start.
+hub reference, as CPRI requires. The ratios are then exact (core to tx 35:12, core to a 245.76 MHz lane
+35:8), and the levels of the block's FIFOs do not drift. A lane whose rx_clk stops for 48 core cycles is
+declared dead, held in reset and alarmed. It comes up again after four toggles of its clock and writes
+again from its next rx_start. The insertion of each tree from its pin is given in the Per-lane skew
+report.
 
-Each clock has its own active-low reset (core_rst_n, tx_rst_n, rx_rst_n[5:0]). You can assert a reset
-at any time and for any length. The block synchronises its release to the domain's own clock, so the
-clock must run for two cycles after the release before the domain works. While core_rst_n is asserted the
-register port does not acknowledge, and while core_rst_n or tx_rst_n is asserted tx_data is zero.
+Resets
+======
 
-Timing at the ports
-===================
+Each clock has its own active-low reset. You can assert a reset at any time and for any length, and the
+block synchronises its release to the domain's own clock. The clock must run for two rising edges after
+the release before the domain works. An output takes its reset value at the first edge of its domain's
+clock after the pin is asserted, so an output whose clock is stopped keeps its value until the clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After the release
+   * - core_rst_n
+     - The whole core is reset: the timer stops, the page-valid flag is cleared, every register and alarm
+       returns to its reset value and every lane is disabled. The register port does not acknowledge, and
+       tx_data is zero.
+     - The timer waits for the first strobe, and the lanes stay disabled until you enable them. A request
+       that is still high is served once.
+   * - tx_rst_n
+     - tx_data is zero and tx_start is 0, and the strobe is ignored. The core, the lanes and the register
+       port run on.
+     - The stream restarts at a later hyperframe start with the same transit delay.
+   * - rx_rst_n[i]
+     - Lane i ignores its inputs, and its alarm is held set while it is enabled.
+     - The lane writes from its first rx_start.
+
+The block needs no order between the resets, because each clock-crossing FIFO is reset with either of its
+sides and transfers nothing until both are out of reset. Release core_rst_n and tx_rst_n before the
+strobe that the block is to align to, because a strobe is ignored while either side is in reset, and a
+strobe that is already high when the tx side leaves reset is not a rising edge. Tie scan_mode low in
+functional mode, because scan_mode holds every reset inactive.
+
+Register port
+=============
+
+The register port is a four-phase handshake with no clock:
+
+#. You set reg_write, reg_addr and reg_wdata, then raise reg_req. You may set them in the same cycle
+   as reg_req, and you must hold them while reg_req is high.
+#. The core performs the access once and raises reg_ack. reg_rdata is valid when reg_ack rises and holds
+   until the next access. After a write it is zero.
+#. You drop reg_req.
+#. The core drops reg_ack. You raise reg_req again only after reg_ack has fallen.
+
+The core synchronises reg_req through two flops before it reads the bus, and you must synchronise reg_ack
+before you read reg_rdata. reg_ack rises within 16 core cycles of reg_req and falls within 4 core cycles
+of reg_req falling. It does not rise while core_rst_n is asserted, or while a shadow write is held
+behind a pending swap. Every access is acknowledged, including those to unmapped addresses and
+read-only registers.
+
+.. list-table:: Registers used below (addresses are word addresses)
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Use
+   * - 0x001
+     - CONTROL
+     - master_lane (bits 2:0), realign (bit 8)
+   * - 0x002
+     - STATUS
+     - timer_running, page_valid, swap_pending, realign_pending, tx_running (bits 0 to 4)
+   * - 0x003
+     - SWAP
+     - Write 1 to request a swap. Reads 1 while it is pending.
+   * - 0x004
+     - ALARM
+     - lane (bits 5:0), table_error (8), strobe_moved (9), tx_fifo_error (10), write 1 to clear
+   * - 0x005
+     - ENTRY_HIGH
+     - Bits 33:32 of the next entry written (last, and bit 2 of the source lane)
+   * - 0x010 + i
+     - LANE_CONFIG i
+     - option (1:0), enable (4), delay D (11:8, reset 2)
+   * - 0x018 + i
+     - LANE_STATUS i
+     - up, dead, in_reset (bits 0 to 2), lead (15:8), last_x (23:16)
+   * - 0x100 + k
+     - MAP_ENTRY k
+     - Bits 31:0 of shadow entry k
+
+Mapping table
+=============
+
+A table has up to 240 entries of 34 bits, applied to every output frame. Entry k issues in issue slot k
+of every frame, so every well-formed table is carried whole.
+
+.. list-table:: Mapping entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33
+     - last (the last entry of the table)
+   * - 32:30
+     - Source lane, 0 to 5 (6 and 7 give stuffing)
+   * - 29:19
+     - Source bit offset in the IQ bits of the source frame, 0 to 1919
+   * - 18:13
+     - Length minus one (1 to 64 bits)
+   * - 12:0
+     - Output offset in the IQ bits of the output frame, 0 to 5759
+
+The register port writes and reads only the shadow page. To program a table:
+
+#. Clear ALARM.table_error by writing 1 to bit 8 of ALARM.
+#. For each entry k from 0 up to the last one, in ascending order, write bits 33:32 of the entry to
+   ENTRY_HIGH, then bits 31:0 to MAP_ENTRY k. You can leave ENTRY_HIGH alone while its value stays the
+   same. Set last in the final entry.
+#. Read ALARM. If table_error is set, a write was rejected and the shadow page kept its old entry.
+   Clear the bit, correct the entry and write the entries from there on again.
+#. Write 1 to SWAP.
+#. Wait until SWAP reads 0 before you write the shadow page again.
+
+The port rejects a MAP_ENTRY write, keeps the old shadow entry and sets ALARM.table_error when:
+
+* the entry index k is 240 or more,
+* output offset + length is above 5,760,
+* the source lane is 0 to 5 and source offset + length is above the IQ bits of that lane's option at
+  the time of the write (1,920 for option 7 and 7A, 960 for option 5, 480 for option 3), or
+* k is 1 or more and the output offset is not above the last bit of shadow entry k − 1 as it is stored.
+
+The last rule compares with the entry below, which is why the entries must be written in ascending order.
+Set each lane's option before you write entries that read it.
+
+While the timer is not running (before the first strobe), a swap completes within two core cycles and
+sets STATUS.page_valid. While it runs, the swap takes effect at the next output hyperframe boundary,
+after the last entry of the frame with X = 255 and before entry 0 of the frame with X = 0, so no sample
+is lost or repeated. The request must show in STATUS.swap_pending by cycle 279 of the frame with X = 255,
+or it waits 256 frames for the next boundary. The old active page then becomes the shadow page and still
+holds the old table, so a new table must be written in full. A shadow write made while a swap is pending
+gets no reg_ack until the swap takes effect, which can take one hyperframe (66.7 us), or two when a
+realignment reloads the timer meanwhile.
+
+The page-valid flag is cleared by core reset. While it is clear no entry issues and every IQ word is
+stuffing, so a page that is random after power-up does nothing. The pages themselves are not cleared by
+reset. If you change a lane's option under an active table, entries that then reach past the lane's IQ
+bits are caught at issue, sent as stuffing and flagged in ALARM.table_error.
+
+Bringing the block up
+=====================
+
+#. Tie scan_mode and scan_en low, run the clocks and release the resets.
+#. Configure each lane in LANE_CONFIG (option, enable, and delay D), and set CONTROL.master_lane.
+#. Program a mapping table and request a swap. Before the first strobe the swap completes at once.
+#. Send the first tx_frame_strobe. It starts the frame timer, and the first tx_start follows one
+   hyperframe after it.
+#. Read LANE_STATUS for each lane's lead and set its delay D to it (1 to 14). Then clear ALARM.
+
+A strobe that later arrives away from the end of a radio frame sets ALARM.strobe_moved and leaves the
+timer alone. The block realigns only when you set CONTROL.realign. Every write to CONTROL sets
+master_lane as well, so write it with the current master_lane.
+
+Transit delay
+=============
+
+Output frame N is assembled while the frame timer is in frame N and leaves during frame N + 1. It reads
+the source frame with the same X from every lane, which must be completely written 1 to 14 basic frames
+before output frame N begins. That lead is checked against the lane's delay D. The output is aligned to
+the strobe as below, and the delay is the same after every restart and every realignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - tx cycles
+     - Core cycles
+     - Time
+   * - From the tx_clk edge that first samples the aligning strobe high to the edge that launches
+       tx_start, beyond whole hyperframes
+     - 104
+     - 303.3
+     - 282.1 ns
+   * - Basic frame
+     - 96
+     - 280
+     - 260.417 ns
+   * - Hyperframe
+     - 24,576
+     - 71,680
+     - 66.67 us
+
+The first tx_start after the first strobe comes 24,680 tx cycles after the strobe's edge, one hyperframe
+plus the 104 cycles, as the bench run test=workload of r15 measured.
+
+Timing at the pins
+==================
 
 .. list-table::
    :header-rows: 1
@@ -115,33 +496,66 @@ Timing at the ports
    * - Ports
      - Budget
    * - rx_data, rx_start
-     - Centre-aligned DDR, valid 0.45 ns before and after each rx_clk edge at the pin
+     - Centre-aligned DDR, valid 0.45 ns before and after each rx_clk edge at the pin (input delay 0.45 ns
+       minimum and 1.5845 ns maximum against each edge)
    * - tx_data, tx_start
-     - 1.22 ns output delay to tx_clk
+     - Output delay of 1.22 ns maximum and 0 minimum to tx_clk
    * - tx_frame_strobe
-     - 1.09 ns input delay from tx_clk
-   * - Register port, lane_alarm, resets
-     - Asynchronous, bounded inside the block by two core periods (1.86 ns)
+     - Input delay of 1.09 ns maximum and 0 minimum from tx_clk, high and low for at least one tx cycle
+       each
+   * - Register port, lane_alarm, core_rst_n, tx_rst_n, rx_rst_n
+     - Asynchronous, bounded inside the block by two core periods (1.86 ns), with no hold check
+   * - scan_in, scan_out in functional mode
+     - Bounded inside the block by 1.86 ns
    * - Every port in scan shift
-     - 2.0 ns input and output delay to scan_clk
+     - 2.0 ns input and output delay (0 minimum) to scan_clk
 
-Every input is assumed to be driven by a BUFx4 and every output to see 4 fF. The tx budgets count from
-the mean arrival of tx_clk at the block's registers, so the chip's tx_clk tree must reach the block's
-pin with the insertion that the timing model states.
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to see 4 fF. The tx budgets
+count from the mean arrival of tx_clk at the block's registers, so the chip's tx_clk tree must reach the
+block's pin with the insertion that the timing model states. In scan shift, each port counts from the mean
+arrival of scan_clk at the registers of its own domain (the lane's, the tx side's or the core's), because
+scan_clk reaches every register through its domain's clock mux.
 
-Bringing the block up
-=====================
-
-After the resets are released, software configures each lane (LANE_CONFIG: option, enable and delay),
-writes a mapping table into the shadow page and requests a swap. While the frame timer waits for its first
-radio-frame strobe, the swap takes effect at once. The first tx_frame_strobe then starts the timer, and the
-output stream starts at the next hyperframe. Read LANE_STATUS for each lane's arrival lead and set its
-delay register to it. A strobe that later moves sets the strobe-moved alarm, and the block realigns only
-when software sets CONTROL.realign.
-
-Test
+Scan
 ====
 
-scan_mode selects scan_clk at every clock root and holds the resets inactive. scan_en shifts the 16 chains,
-which never cross a clock domain: chains 0 to 5 belong to the lanes, chain 6 to tx and chains 7 to 15 to
-the core. Tie scan_mode and scan_en low in functional mode.
+scan_mode selects scan_clk at every clock mux and holds the resets inactive, so no reset pin needs to
+change for test. scan_en selects the scan inputs of every flop and enables every clock gate. There are 16
+chains, scan_in[k] to scan_out[k], and no chain crosses a clock domain. Every flop but those of the reset
+synchronisers is on a chain.
+
+.. list-table:: Scan chains (r15)
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - scan_out against scan_in
+   * - 0 to 5
+     - Lane 0 to lane 5 (rx_clk), falling-edge capture flops first
+     - 421
+     - Inverted
+   * - 6
+     - tx_clk
+     - 130
+     - Same
+   * - 7, 8, 10, 11, 13, 14
+     - core_clk
+     - 1,808
+     - Same
+   * - 9, 12, 15
+     - core_clk
+     - 1,809
+     - Inverted
+
+To shift, set scan_mode and scan_en to 1, apply a bit at each scan_in and pulse scan_clk at up to
+200 MHz. A bit applied before a rising edge of scan_clk appears at the scan_out of its chain after n
+rising edges, n being the chain's flop count, so 1,809 cycles load every chain at once. Set scan_en to 0
+for capture. The shift-mode timing of sign-off times the paths within each domain at scan_clk, with
+scan_en as an input, but it drops hold between the domains' copies of scan_clk. Mask the flops that
+capture data from another domain, because their capture is not assured.
+
+The scan shift simulation of r15 shifted all 16 chains at once on the routed netlist for 2,064 cycles,
+which fills every chain and compares at least 256 bits at each scan_out. It found all 18,931 scan flops on
+the chains and passed every chain (17 passed, 0 failed). It held the functional clocks low and the reset
+pins asserted, which shows that scan_mode alone releases every flop for shifting.
