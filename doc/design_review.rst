@@ -356,3 +356,35 @@ had no part in it and read only the requirements and the specification.
      - Reworded. The bench takes 240 one-bit entries at offsets 0 to 239 (words 0 to 3).
      - Specification text
      - changed
+
+Weaknesses found by probes
+==========================
+
+The sign-off mutant check and later probes found these, which no review had raised. They stay listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Weakness
+     - Why no run within reach catches it, or what was done
+     - Status
+   * - Mutant: framer bfn[8] inverted in the radio-frame counter
+     - Bit 8 of BFN first changes after 256 radio frames of 10 ms, 2.56 s of traffic, which is about
+       700,000 output frames. The bench simulates a few hundred frames in under 40 s, so no run can reach
+       it. A run that preloads the counter (a test-only load of BFN, which the design does not have) or a
+       formal check of the counter's carry would catch it.
+     - open, survives in r15
+   * - Mutant: the remapper's pipeline flush on a timer jump stuck off
+     - No port can differ. A jump happens only at timer start, with an empty pipeline, or at a
+       realignment that reloads the timer. The entries in flight then land in their old buffer, but every
+       frame clears its buffer's flags in cycle 0 and the framer sends nothing for a whole hyperframe after
+       a reload. A probe run that realigned mid-frame showed stale buffer writes and identical ports cycle
+       by cycle.
+     - open, survives in r15 (equivalent at the ports)
+   * - Mutant: the even merge word loaded on every cycle
+     - Visible only when an entry caught at issue sits between two fields of one even word.
+     - caught by bench run test=option3 since ebf80bd
+   * - The bench's summed run time reached 40.4 s on a loaded machine in r15, against 40 s
+     - The check passed. Alone the seven runs take 26 to 35 s.
+     - open
