@@ -729,7 +729,8 @@ area.
      - 90.84 x 102.20 um, from x 136.26 and y 124.91 to the corner, laid out from x 136.08 and y 125.01
        on the site and row grids
 
-The layout that is signed off is on this outline (DIE_SIDE 227.1). The first outline frozen at commit
+The layout that is signed off is on this outline (DIE_SIDE 227.1). On it (r15) S is 11,499 um2, so
+the cells, taps and macros take 52.2% of the L. The first outline frozen at commit
 a487d66 (210.4 um) was measured before the output-frame buffers and no longer holds. After this freeze an
 RTL change needs a reason from a report, a review finding or a failing test.
 
