@@ -25,6 +25,11 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = args.lef
     options.lefdef_config.read_lef_with_def = False
+
+    # Leave out the DEF's placement blockages and regions
+    # They are floorplan guides with no mask layer in the kit's map, and one of them covers the notch.
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.top)
