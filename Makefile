@@ -118,26 +118,95 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 	@test -s $@
 
-# Hand-off views: the SDC and LEF once, then Liberty and SPEF in one session a corner
+# Hand-off views, each corner and mode in a session of its own
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
-VIEWS := $(VIEW_DIR)/cmux.lef $(VIEW_DIR)/cmux.sdc $(VIEW_DIR)/cmux.v \
+VIEW_MODES := func shift
+VIEWS := $(VIEW_DIR)/cmux.gds $(VIEW_DIR)/cmux.lef $(VIEW_DIR)/cmux.v \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/cmux_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(corner).lib $(VIEW_DIR)/cmux_$(corner).spef)
 
 views: $(VIEWS)
 
-$(VIEW_DIR)/cmux.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC_SOURCES) $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/cmux.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
-	VIEW_CORNER=abstract $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/abstract.log
+	cp $< $@
 
-$(VIEW_DIR)/cmux.sdc $(VIEW_DIR)/cmux.v: $(VIEW_DIR)/cmux.lef
+$(VIEW_DIR)/cmux.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	VIEW_STEP=abstract $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/abstract.log
+
+$(VIEW_DIR)/cmux.v: $(VIEW_DIR)/cmux.lef
 	@test -s $@
 
-$(VIEW_DIR)/cmux_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux.sdc $(FLOW_DIR)/final.gds
-	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/$*.log
+$(VIEW_DIR)/cmux_%.spef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	VIEW_STEP=parasitics VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/parasitics_$*.log
 
-$(VIEW_DIR)/cmux_%.spef: $(VIEW_DIR)/cmux_%.lib
+$(VIEW_DIR)/cmux_func.sdc $(VIEW_DIR)/cmux_shift.sdc: $(VIEW_DIR)/cmux_%.sdc: flow/views.tcl $(FLOW_COMMON) \
+		$(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(VIEW_DIR)/cmux_slow.spef
+	VIEW_STEP=constraints VIEW_MODE=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/constraints_$*.log
+
+$(VIEW_DIR)/cmux_model.sdc: $(VIEW_DIR)/cmux_func.sdc
 	@test -s $@
+
+$(VIEW_DIR)/cmux_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux_model.sdc $(VIEW_DIR)/cmux_%.spef
+	VIEW_STEP=liberty VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/liberty_$*.log
+
+# Read-back of the hand-off views, as the chip's integrator takes them
+VIEW_CHECK_DIR = $(CHECKS_DIR)/views
+
+# Sign-off's worst slack of r15 in ps, setup then hold, and the gaps allowed
+# Timed on the views, the worst path may move by 10 ps. The views' own extraction, reference pins
+# chosen once at the slow corner and the reconvergence credit, which the router gives no path from
+# a port with a reference pin, moved it by up to 8.4 ps. The timing models are tables of the same
+# timer's delays, so 2 ps covers their interpolation.
+VIEW_REFERENCE_func_slow := 70.9 23.6
+VIEW_REFERENCE_func_fast := 333.4 3.5
+VIEW_REFERENCE_shift_slow := 51.0 23.6
+VIEW_REFERENCE_shift_fast := 158.9 3.5
+VIEW_SLACK_TOLERANCE := 10
+VIEW_LIBERTY_TOLERANCE := 2
+export VIEW_LIBERTY_TOLERANCE VIEW_SLACK_TOLERANCE
+
+# $(call view_check,NAME,COMMAND): run one read-back into its log, print its findings and count it
+view_check = echo "views-check: $(1)"; \
+	if { $(2); } > $(VIEW_CHECK_DIR)/$(1).log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	grep -E "^(ok |FAIL|PASS|largest|miss:|clocks:|[0-9]+ pins have)" $(VIEW_CHECK_DIR)/$(1).log || tail -n 5 $(VIEW_CHECK_DIR)/$(1).log;
+
+# $(call sdc_check,MODE,CORNER,SDC): time one mode's SDC at one corner
+sdc_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_REFERENCE="$(VIEW_REFERENCE_$(1)_$(2))" CHECK_SDC=$(3) \
+	$(PNR) scripts/check_sdc_timing.tcl
+
+# $(call liberty_check,CORNER,LIBERTY,FOLDER): the flat side, then the model against it
+liberty_check = VIEW_CORNER=$(1) CHECK_SIDE=flat CHECK_DIR=$(3) $(PNR) scripts/check_liberty_ports.tcl && \
+	VIEW_CORNER=$(1) CHECK_SIDE=model CHECK_DIR=$(3) CHECK_LIBERTY=$(2) $(PNR) scripts/check_liberty_ports.tcl
+
+.PHONY: views-check views-check-bad
+views-check: $(VIEWS)
+	@mkdir -p $(VIEW_CHECK_DIR); passed=0; failed=0; \
+	$(call view_check,abstract,$(PNR) scripts/check_abstract.tcl) \
+	$(call view_check,gds,$$PYTHON_EXE scripts/check_gds.py --gds $(VIEW_DIR)/cmux.gds --def $(FLOW_DIR)/final.def \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,\
+		$(call view_check,sdc_$(mode)_$(corner),$(call sdc_check,$(mode),$(corner),$(VIEW_DIR)/cmux_$(mode).sdc)))) \
+	$(foreach corner,$(VIEW_CORNERS),\
+		$(call view_check,liberty_$(corner),$(call liberty_check,$(corner),$(VIEW_DIR)/cmux_$(corner).lib,$(VIEW_CHECK_DIR)))) \
+	echo "views-check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each read-back must reject its bad case: a moved pin, a lost clock, a changed arc
+views-check-bad: $(VIEWS)
+	@mkdir -p $(VIEW_CHECK_DIR) $(CHECKS_DIR)/views_bad
+	@sed -f tests/cases/views_moved_pin/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/cmux.lef
+	$(call expect_failure,the abstract check,tests/cases/views_moved_pin,\
+		CHECK_LEF=$(CHECKS_DIR)/views_bad/cmux.lef $(PNR) scripts/check_abstract.tcl)
+	@sed -f tests/cases/views_lost_clock/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(CHECKS_DIR)/views_bad/cmux_func.sdc
+	$(call expect_failure,the constraints check,tests/cases/views_lost_clock,\
+		$(call sdc_check,func,slow,$(CHECKS_DIR)/views_bad/cmux_func.sdc))
+	@sed -f tests/cases/views_changed_arc/edit.sed $(VIEW_DIR)/cmux_slow.lib > $(CHECKS_DIR)/views_bad/cmux_slow.lib
+	$(call expect_failure,the timing model check,tests/cases/views_changed_arc,\
+		($(call liberty_check,slow,$(CHECKS_DIR)/views_bad/cmux_slow.lib,$(CHECKS_DIR)/views_bad)))
 
 # Lane and clock tree report, at the slow and fast corners
 clock-report: $(FLOW_DIR)/final.gds
@@ -178,6 +247,7 @@ signoff:
 	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) views-check || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) freeze-outline || status=1; \
