@@ -155,3 +155,13 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - 0 (router), 0 (KLayout)
      - 11,255 (without taps)
+   * - ``r16_views``
+     - see the record
+     - hand-off views of r15's layout read back in fresh sessions; 9 of 9 checks passed after the GDS
+       merge left out the placement blockages and regions
+     - +68.2 (func SS); +42.6 (shift SS), both on the views
+     - 0
+     - +3.8 (func and shift FF, on the views)
+     - n/a
+     - n/a
+     - 11,255 (without taps, layout of r15)
