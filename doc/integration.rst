@@ -29,7 +29,18 @@ Views
      - The constraints the block was closed with
 
 The timing models are written from constraints without the port driver cells, one session a corner, so
-that the chip's own drivers are not counted twice.
+that the chip's own drivers are not counted twice. They model the functional mode only; time scan shift
+flat with the netlist, ``cmux_shift.sdc`` and the SPEF. Their setup and hold arcs include the 5% derates
+that the block was closed with, but their clock-to-output arcs do not, so apply the same 5% cell derate
+to the instance when you time tx_data, tx_start and the alarms at the chip. The register port's
+inputs, the resets and scan_in have no hold arcs, because the constraints bound them by a maximum delay
+only. Each SDC stands alone: it reads in a fresh timer session with the netlist, the kit's Liberty and
+the SPEF.
+
+``make views-check`` reads every view back in a fresh session (run r16): the LEF and netlist match the
+final DEF's pins and outline, each mode's SDC with the netlist and SPEF reproduces the sign-off slacks
+within 10 ps at the slow and fast corners, and the Liberty's port timing matches flat timing within
+2 ps at every corner.
 
 Outline and keep-out
 ====================
