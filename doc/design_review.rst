@@ -33,7 +33,7 @@ First review
      - Issue slots are the 240 cycles whose bank read misses the write edge (c mod 7 other than 4).
      - bench run test=strobe (240 entries of 24-bit containers over several frames, every sample
        checked, last clear in every entry so that the page is read as 240 entries)
-     - passes in r15
+     - passes in r17
    * - DR-2
      - Entries could issue up to 16 slots into the next frame. IQ words 84 to 89 of frame N were then
        complete only in cycles 7 to 22 of frame N + 1, after frame N + 1's control word had left at its
@@ -45,7 +45,7 @@ First review
      - bench runs test=swap and test=resets (tables whose last entries issue in slot 239, among them the
        12-bit pair at 5736 and 5748, with word order and frame boundaries checked at tx). The reference
        model checks that the first buffer read comes 12 cycles after the last field.
-     - passes in r15
+     - passes in r17
    * - DR-3
      - Two tables each valid alone: A ends with a dense tail that spilled 16 slots into the next frame, and
        B starts dense. After a swap from A to B the head of B was up to 32 slots late and 16 containers of
@@ -55,7 +55,7 @@ First review
        that was active at its entry 0, so a swap never meets a leftover entry.
      - bench run test=swap (a table of 240 entries in words 86 to 89 swapped for one that starts dense in
        word 0, and back, every sample across both swaps checked, none lost or repeated)
-     - passes in r15
+     - passes in r17
    * - DR-4
      - With 16 slots of lateness a word stayed open until 16 slots after its window, while an entry on time
        could write up to 63 bits past its own window. That made 9 live words, 10 with the control words
@@ -67,7 +67,7 @@ First review
      - bench runs test=workload (sixteen 1-bit entries, then a long entry across words 88 and 89, in front
        of the next frame's entry 0) and test=resets (45 entries of 8 bits at 128k + 60 and 90 entries of
        64 bits)
-     - passes in r15
+     - passes in r17
    * - DR-5
      - Each reset reached only its own domain. A core reset alone sent the output FIFO's write pointer to
        0, and tx read 11 stale words. A lane reset alone let the ingest write 4 stale entries into the
@@ -79,7 +79,7 @@ First review
        restarts at the next output hyperframe at the planned FIFO level.
      - bench run test=resets (each reset alone in mid-traffic, rx_clk stopped and restarted, an access in
        the first cycle after each reset ends)
-     - passes in r15
+     - passes in r17
    * - DR-6
      - At option 3 the 32-bit control word and the IQ bits shared FIFO words, so a container at source
        offset 0 read control-word bits and the master's C&M entry carried IQ. A frame that began on the
@@ -89,14 +89,14 @@ First review
        entry, and IQ is packed from IQ bit 0.
      - bench run test=option3 (option 3 lane with a container at offset 0, master lane on option 3,
        rx_start on the falling edge)
-     - passes in r15
+     - passes in r17
    * - DR-7
      - The frame-buffer slot was BFN mod 16. BFN changes once every 38,400 basic frames, so 15 of 16 reads
        were stale.
      - Medium
      - The slot is X mod 16, with X counted from rx_start. BFN only numbers the control words.
      - bench run test=swap (across several hyperframe boundaries, different data in every frame)
-     - passes in r15
+     - passes in r17
    * - DR-8
      - After power-up or a core reset alone the active page held random or half-written entries (all ones
        name lane 7 and output offset 8191). lane_alarm was unknown in four-state simulation, and false
@@ -107,7 +107,7 @@ First review
      - Four-state simulation after reset (no control output unknown). bench run test=page_valid (core
        reset during a page rewrite, no alarm or output before the first swap), also on the netlist from
        random and all-ones memories.
-     - passes in r15 (bench and gate-level runs) and in make xprop-sim
+     - passes in r17 (bench and gate-level runs) and in make xprop-sim
    * - DR-9
      - At the depth that the cell target calls for (16) a lane held about 1,300 scan flops, about 700 um2
        with its logic, in an 18 x 33 um band. That is 115 to 120% full, while the rest of the block sat
@@ -155,11 +155,11 @@ Two further points were taken into the plan without a severity:
      - Covered by
    * - The kit's SRAM simulation models OR each write into the stored word.
      - The project simulates its own SRAM models behind the wrappers.
-     - Every bench run, which loads the project's own models (passes in r15)
+     - Every bench run, which loads the project's own models (passes in r17)
    * - The radio-frame strobe had no path to the frame timer.
      - A toggle synchroniser brings it to the core. The first strobe after core reset starts the timer,
        and a strobe that moves later raises an alarm.
-     - bench run test=strobe (passes in r15)
+     - bench run test=strobe (passes in r17)
 
 Second review
 =============
@@ -183,7 +183,7 @@ The second review worked cases through the plan as changed above.
      - Fixed. Output frame X reads source frame X, in slot X mod 16. D is the lead that software expects,
        and the lane's alarm is set when a frame arrives with a lead below D or above 14.
      - bench run test=swap (different data in every frame shows which source frame is read)
-     - passes in r15
+     - passes in r17
    * - 2
      - Issue pacing rejects tables that the requirements allow. 240 entries of 16 bits at offsets 16k: entry
        46 is 16 slots late. Two 12-bit entries at offsets 5736 and 5748: both have window 239.
@@ -193,21 +193,21 @@ The second review worked cases through the plan as changed above.
        requirements allow is dropped.
      - bench runs test=strobe (240 entries of 16 bits at offsets 16k) and test=resets (two 12-bit entries
        at offsets 5736 and 5748), every sample checked at tx
-     - passes in r15
+     - passes in r17
    * - 3
      - A reset of the core or of the tx domain alone made a false radio-frame strobe.
      - Medium
      - Fixed. The core's edge detector is loaded from the synchronised toggle during core reset and while
        the tx reset is seen in the core.
      - bench run test=strobe
-     - passes in r15
+     - passes in r17
    * - 4
      - A lane whose clock stopped and restarted came back with stale pointers and frame position.
      - High
      - Fixed. The activity monitor asserts the lane's rx-domain reset, released on rx_clk once activity
        returns, and keeps both FIFO sides in reset. Nothing is written before the next rx_start.
      - bench run test=resets (rx_clk stopped and restarted)
-     - passes in r15
+     - passes in r17
    * - 5
      - The transit delay changed between restarts and after a realignment.
      - Medium
@@ -215,7 +215,7 @@ The second review worked cases through the plan as changed above.
        does not clear. On every reset the FIFO is flushed and writes resume at the next hyperframe.
      - bench run test=resets (transit delay after each restart), bench run test=strobe (after a
        realignment)
-     - passes in r15
+     - passes in r17
    * - 6
      - A shadow write could hang the register port before the first strobe, because a swap waited for a
        hyperframe boundary that never came.
@@ -223,7 +223,7 @@ The second review worked cases through the plan as changed above.
      - Fixed. A swap completes at once while the timer waits for its first strobe, so shadow writes are
        held only while the timer runs.
      - bench run test=page_valid (swap and shadow writes before the first strobe)
-     - passes in r15
+     - passes in r17
 
 Review of revision 2
 ====================
@@ -250,7 +250,7 @@ The revised plan was reviewed once by working cases through it, and it was chang
        select, because frame N's last words land in cycles 280 to 284.
      - bench run test=resets (45 entries of 8 bits at 128k + 60), bench run test=workload (a frame whose
        last entry straddles words 88 and 89, followed by a dense entry 0), every sample checked
-     - passes in r15
+     - passes in r17
    * - R2-2
      - At about 240 um a side, the lower leg under the notch would hold the remapper, control, about
        6,000 um2 of buffers, the framer and the output FIFO at about 95% density. Scaling the bank columns
@@ -269,7 +269,7 @@ The revised plan was reviewed once by working cases through it, and it was chang
        option is caught at issue: no bank read, stuffing, ALARM.table_error.
      - bench run test=regs (every rejection rule at its boundary), bench run test=option3 (a lane moved
        from option 7 to option 3 under an active table)
-     - passes in r15
+     - passes in r17
 
 Review of the change
 ====================
@@ -309,14 +309,14 @@ had no part in it and read only the requirements and the specification.
      - Stated: while it is not reading, the tx side discards one word a cycle outside its start window, so
        the first word read at a restart is control word 0 of a frame with X = 0.
      - bench run test=strobe (transit after a realignment), bench run test=resets (after each restart)
-     - passes in r15
+     - passes in r17
    * - R2R-4
      - After a tx reset alone, the core and the tx side could pick different hyperframes for the restart.
      - Medium
      - The start window (tx frame 1, counts 0 to 6) and the framer's start rule give one hyperframe. The
        transit delay after every restart is checked.
      - bench run test=resets (104 tx edges after the first strobe, the tx reset and the core reset)
-     - passes in r15
+     - passes in r17
    * - R2R-5
      - With table_error masked while the page is not valid, a rejected write to the first table after reset
        would go unreported.
@@ -324,7 +324,7 @@ had no part in it and read only the requirements and the specification.
      - A port rejection sets table_error whether or not the page is valid. Only the alarm of an entry
        caught at issue is masked.
      - bench run test=regs
-     - passes in r15
+     - passes in r17
    * - R2R-6
      - The port checks against entry k − 1 only, so an entry rewritten out of order can overlap entry k + 1,
        and both lanes are ORed into the overlapping bits with no alarm.
@@ -333,7 +333,7 @@ had no part in it and read only the requirements and the specification.
        entry issued before it. It reads no bank and writes nothing, and table_error is set.
      - bench run test=option3 (two entries rewritten out of order, so two active entries are caught:
        every sample at tx and table_error checked)
-     - passes at ebf80bd, after r15
+     - passes in r17
    * - R2R-7
      - A shadow read could collide with the lookahead at the swap edge.
      - Medium
@@ -374,17 +374,18 @@ The sign-off mutant check and later probes found these, which no review had rais
        700,000 output frames. The bench simulates a few hundred frames in under 40 s, so no run can reach
        it. A run that preloads the counter (a test-only load of BFN, which the design does not have) or a
        formal check of the counter's carry would catch it.
-     - open, survives in r15
+     - open, survives in r17
    * - Mutant: the remapper's pipeline flush on a timer jump stuck off
      - No port can differ. A jump happens only at timer start, with an empty pipeline, or at a
        realignment that reloads the timer. The entries in flight then land in their old buffer, but every
        frame clears its buffer's flags in cycle 0 and the framer sends nothing for a whole hyperframe after
        a reload. A probe run that realigned mid-frame showed stale buffer writes and identical ports cycle
        by cycle.
-     - open, survives in r15 (equivalent at the ports)
+     - open, survives in r17 (equivalent at the ports)
    * - Mutant: the even merge word loaded on every cycle
      - Visible only when an entry caught at issue sits between two fields of one even word.
-     - caught by bench run test=option3 since ebf80bd
-   * - The bench's summed run time reached 40.4 s on a loaded machine in r15, against 40 s
-     - The check passed. Alone the seven runs take 26 to 35 s.
+     - caught by bench run test=option3 since ebf80bd (r17)
+   * - The bench's summed run time reached 40.4 s on a loaded machine in r15 and 39.0 s in r17, against
+       the 40 s of its entry
+     - The check passed both times. Alone the seven runs take 26 to 35 s.
      - open

@@ -165,3 +165,13 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - n/a
      - n/a
      - 11,255 (without taps, layout of r15)
+   * - ``r17_signoff``
+     - ff846cd
+     - make signoff from a clean clone beside the locked limits, views read back, figures recorded,
+       SIGNOFF PASS (28 checks passed)
+     - +70.9 (func SS); +51.0 (shift SS)
+     - 0
+     - +3.5 (func and shift FF)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 11,255 (without taps)
