@@ -84,3 +84,8 @@ macro_mw.fakeram_256x128 = 2.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 280
+
+# Outline fixed at RTL freeze: the bounding box of the L, 227.1 x 227.1 um, from 52% utilization of the measured area
+[[goal]]
+figure = "die_area_um2"
+max = 51575
