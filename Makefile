@@ -182,6 +182,13 @@ sdc_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_REFERENCE="$(VIEW_REFERENCE_$(1
 liberty_check = VIEW_CORNER=$(1) CHECK_SIDE=flat CHECK_DIR=$(3) $(PNR) scripts/check_liberty_ports.tcl && \
 	VIEW_CORNER=$(1) CHECK_SIDE=model CHECK_DIR=$(3) CHECK_LIBERTY=$(2) $(PNR) scripts/check_liberty_ports.tcl
 
+# $(call hub_check,LEF,FOLDER): the abstract placed in a larger die, fed and routed to as the hub does
+hub_check = mkdir -p $(2) && CHECK_LEF=$(1) CHECK_DIR=$(2) $(PNR) scripts/check_hub_abstract.tcl
+
+# $(call hub_grid_check,SHAPES,FOLDER): the kit's rule deck on the supply shapes of that read-back
+KIT_RULE_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+hub_grid_check = $$PYTHON_EXE scripts/check_hub_grid.py --shapes $(1) --deck $(KIT_RULE_DECK) --out $(2)
+
 .PHONY: views-check views-check-bad
 views-check: $(VIEWS)
 	@mkdir -p $(VIEW_CHECK_DIR); passed=0; failed=0; \
@@ -192,6 +199,8 @@ views-check: $(VIEWS)
 		$(call view_check,sdc_$(mode)_$(corner),$(call sdc_check,$(mode),$(corner),$(VIEW_DIR)/cmux_$(mode).sdc)))) \
 	$(foreach corner,$(VIEW_CORNERS),\
 		$(call view_check,liberty_$(corner),$(call liberty_check,$(corner),$(VIEW_DIR)/cmux_$(corner).lib,$(VIEW_CHECK_DIR)))) \
+	$(call view_check,hub,$(call hub_check,$(VIEW_DIR)/cmux.lef,$(VIEW_CHECK_DIR)/hub)) \
+	$(call view_check,hub_grid,$(call hub_grid_check,$(VIEW_CHECK_DIR)/hub/hub_grid_shapes.txt,$(VIEW_CHECK_DIR)/hub)) \
 	echo "views-check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -207,6 +216,16 @@ views-check-bad: $(VIEWS)
 	@sed -f tests/cases/views_changed_arc/edit.sed $(VIEW_DIR)/cmux_slow.lib > $(CHECKS_DIR)/views_bad/cmux_slow.lib
 	$(call expect_failure,the timing model check,tests/cases/views_changed_arc,\
 		($(call liberty_check,slow,$(CHECKS_DIR)/views_bad/cmux_slow.lib,$(CHECKS_DIR)/views_bad)))
+	@sed -f tests/cases/hub_feed_covered/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/hub_feed.lef
+	$(call expect_failure,the hub read-back,tests/cases/hub_feed_covered,\
+		$(call hub_check,$(CHECKS_DIR)/views_bad/hub_feed.lef,$(CHECKS_DIR)/views_bad/hub_feed))
+	@sed -f tests/cases/hub_pin_covered/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/hub_pin.lef
+	$(call expect_failure,the hub read-back,tests/cases/hub_pin_covered,\
+		$(call hub_check,$(CHECKS_DIR)/views_bad/hub_pin.lef,$(CHECKS_DIR)/views_bad/hub_pin))
+	@sed -f tests/cases/hub_grid_narrow_cut/edit.sed $(CHECKS_DIR)/views_bad/hub_pin/hub_grid_shapes.txt \
+		> $(CHECKS_DIR)/views_bad/hub_grid_shapes.txt
+	$(call expect_failure,the hub grid's rule check,tests/cases/hub_grid_narrow_cut,\
+		$(call hub_grid_check,$(CHECKS_DIR)/views_bad/hub_grid_shapes.txt,$(CHECKS_DIR)/views_bad))
 
 # Lane and clock tree report, at the slow and fast corners
 clock-report: $(FLOW_DIR)/final.gds

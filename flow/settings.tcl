@@ -154,6 +154,11 @@ set LANE_SCAN_PIN_X 3.0
 set CORE_SCAN_PIN_X [list [expr {[lindex $BANK_COLUMN_X 0] + 4.0}] [expr {$OUTPUT_X + 16.0}]]
 set TX_SCAN_PIN_X [expr {$DIE_WIDTH - 14.0}]
 
+# Abstract: the channel left free around each signal pin in the obstruction of its layer. An
+# obstruction counts as wide metal, which M4 and M5 keep 72 nm from; two tracks (96 nm) leave the
+# pin's own track as the only way in.
+set ABSTRACT_PIN_CLEARANCE 0.096
+
 # Floorplan: taps
 set TAPCELL_DISTANCE 25
 
@@ -181,6 +186,20 @@ for {set feed 20} {$feed < $DIE_SIDE} {incr feed 40} {
     lappend PDN_FEED_POINTS $feed
 }
 set PDN_FEED_SIZE 1.6
+# The hub's straps over the block, which the integration notes give: Pad, the layer above M9, in
+# pairs on the feed pitch, VDD below each crossing and VSS above it at Pad's spacing of 2 um
+set HUB_STRAP_LAYER Pad
+set HUB_STRAP_WIDTH 2.0
+set HUB_STRAP_SPACING 2.0
+set HUB_STRAP_PITCH 40.0
+# Vias from the block's M9 straps to the hub's: 40 nm cuts, the only V9 size that the kit's rule
+# deck takes, 120 nm apart (the deck asks 57 nm of space) and 20 nm inside both straps
+set HUB_VIA_CUT 0.04
+set HUB_VIA_PITCH 0.12
+set HUB_VIA_ENCLOSURE 0.02
+# Margin of the hub read-back's die around the block: 5 times 8.64 um, which is a whole number of
+# tracks on every layer, so that the block's pins stay on the die's tracks
+set HUB_TEST_MARGIN 43.2
 
 # Scan
 set SCAN_CHAIN_COUNT 16

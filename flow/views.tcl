@@ -23,27 +23,139 @@ proc corner_libraries {corner} {
     }
 }
 
+# Channel through the obstructions from each signal pin to the edge that it faces
+# The channel is the pin widened by ABSTRACT_PIN_CLEARANCE on every side and carried out to the
+# outline. Pins on the notch's edges stand NOTCH_PIN_INSET back from it, so their channel also
+# crosses that inset.
+proc abstract_pin_channels {block} {
+    set clearance [dbu $::ABSTRACT_PIN_CLEARANCE]
+    set channels [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x1 [$box xMin]
+                set y1 [$box yMin]
+                set x2 [$box xMax]
+                set y2 [$box yMax]
+                # Distance to each edge of the L that the pin can face
+                set gaps [list west $x1 south $y1 east [expr {[dbu $::DIE_WIDTH] - $x2}] \
+                    north [expr {[dbu $::DIE_HEIGHT] - $y2}]]
+                if {$y1 >= [dbu $::NOTCH_Y]} {
+                    lappend gaps notch_east [expr {[dbu $::NOTCH_X] - $x2}]
+                }
+                if {$x1 >= [dbu $::NOTCH_X]} {
+                    lappend gaps notch_north [expr {[dbu $::NOTCH_Y] - $y2}]
+                }
+                set facing ""
+                foreach {edge gap} $gaps {
+                    if {$gap >= 0 && ($facing eq "" || $gap < $best)} {
+                        set facing $edge
+                        set best $gap
+                    }
+                }
+                set cut [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+                    [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+                switch $facing {
+                    west {lset cut 0 0}
+                    south {lset cut 1 0}
+                    east {lset cut 2 [dbu $::DIE_WIDTH]}
+                    north {lset cut 3 [dbu $::DIE_HEIGHT]}
+                    notch_east {lset cut 2 [dbu $::NOTCH_X]}
+                    notch_north {lset cut 3 [dbu $::NOTCH_Y]}
+                }
+                dict lappend channels [[$box getTechLayer] getName] $cut
+            }
+        }
+    }
+    return $channels
+}
+
+# Rectangles that cover PIECES less the box CUT, each piece split at most in four
+proc subtract_box {pieces cut} {
+    lassign $cut cx1 cy1 cx2 cy2
+    set result {}
+    foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        set ix1 [expr {max($x1, $cx1)}]
+        set iy1 [expr {max($y1, $cy1)}]
+        set ix2 [expr {min($x2, $cx2)}]
+        set iy2 [expr {min($y2, $cy2)}]
+        if {$ix1 >= $ix2 || $iy1 >= $iy2} {
+            lappend result $piece
+            continue
+        }
+        if {$ix1 > $x1} {
+            lappend result [list $x1 $y1 $ix1 $y2]
+        }
+        if {$ix2 < $x2} {
+            lappend result [list $ix2 $y1 $x2 $y2]
+        }
+        if {$iy1 > $y1} {
+            lappend result [list $ix1 $y1 $ix2 $iy1]
+        }
+        if {$iy2 < $y2} {
+            lappend result [list $ix1 $iy2 $ix2 $y2]
+        }
+    }
+    return $result
+}
+
 switch $step {
     abstract {
         read_db $BUILD_DIR/final.odb
+        set block [ord::get_db_block]
 
-        # Write the abstract, its blockages cut to the L
-        # The writer blocks each layer over the bounding box, so the notch is taken out of every
-        # blockage and the abstract shows the outline that the integrator must keep clear.
+        # Write the abstract, then its obstructions anew
+        # The writer blocks each layer over the whole bounding box. The obstructions are rebuilt over
+        # the L only: the layers below the supply pins cover it less a channel from each signal pin
+        # to its edge, the supply pins' layer holds the straps alone, and the layers above are left
+        # to the hub's grid.
         write_abstract_lef -bloat_occupied_layers $view_dir/cmux.lef
         set channel [open $view_dir/cmux.lef]
         set text [read $channel]
         close $channel
-        set whole [format "RECT  0 0 %g %g ;" $DIE_WIDTH $DIE_HEIGHT]
-        set legs [format "RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" $DIE_WIDTH $NOTCH_Y $NOTCH_Y $NOTCH_X $DIE_HEIGHT]
-        set cut [regsub -all [string map {. \\.} $whole] $text [subst -nocommands -novariables $legs] text]
-        if {$cut == 0} {
-            utl::error FLW 71 "the abstract has no blockage over the whole outline to cut to the L"
+        if {![regexp -indices {\n  OBS\n.*\n  END\n(?=END cmux)} $text span]} {
+            utl::error FLW 71 "the abstract has no obstruction section to rewrite"
         }
+        set layers [regexp -all -inline {LAYER \S+ ;} [string range $text {*}$span]]
+        set open_layers {}
+        foreach layer [[[ord::get_db] getTech] getLayers] {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= \
+                    [[[[ord::get_db] getTech] findLayer $PDN_PIN_LAYER] getRoutingLevel]} {
+                lappend open_layers [$layer getName]
+            }
+        }
+        set channels [abstract_pin_channels $block]
+        set section "\n  OBS\n"
+        set counts {}
+        foreach entry $layers {
+            set layer [lindex $entry 1]
+            if {$layer in $open_layers} {
+                continue
+            }
+            set pieces [list [list 0 0 [dbu $DIE_WIDTH] [dbu $NOTCH_Y]] \
+                [list 0 [dbu $NOTCH_Y] [dbu $NOTCH_X] [dbu $DIE_HEIGHT]]]
+            if {[dict exists $channels $layer]} {
+                foreach cut [dict get $channels $layer] {
+                    set pieces [subtract_box $pieces $cut]
+                }
+            }
+            append section "    LAYER $layer ;\n"
+            foreach piece $pieces {
+                append section "     RECT  [join [lmap value $piece {um $value}] { }] ;\n"
+            }
+            lappend counts "$layer [llength $pieces]"
+        }
+        append section "  END\n"
+        set text [string replace $text {*}$span $section]
         set channel [open $view_dir/cmux.lef w]
         puts -nonewline $channel $text
         close $channel
-        puts "abstract: $cut blockages cut to the L"
+        puts "abstract: obstructions over the L, rectangles per layer: [join $counts {, }]"
+        puts "abstract: no obstruction on [join $open_layers {, }]"
 
         # Write the netlist without fill and taps
         write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $view_dir/cmux.v

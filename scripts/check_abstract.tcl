@@ -182,34 +182,77 @@ report_check "size" [expr {$dx1 == 0 && $dy1 == 0 && [$master getWidth] == $dx2 
     [format "%.3f x %.3f um against %.3f x %.3f um" [expr {double([$master getWidth]) / $scale}] \
         [expr {double([$master getHeight]) / $scale}] [expr {double($dx2) / $scale}] [expr {double($dy2) / $scale}]]
 
-# Check that each layer's blockages cover the L exactly and leave the notch free
+# Check each layer's blockages
+# Below the supply pins' layer they cover the L, less a channel of ABSTRACT_PIN_CLEARANCE around
+# each signal pin on that layer out to its edge, and touch no signal pin. The supply pins' layer
+# and those above carry no blockage: the straps are pins and the hub's grid runs above them.
+set open_level [[[$db getTech] findLayer $PDN_PIN_LAYER] getRoutingLevel]
+set clearance [expr {round($ABSTRACT_PIN_CLEARANCE * $scale)}]
+set inset [expr {round($NOTCH_PIN_INSET * $scale)}]
+set channel_bound [dict create]
+set signal_boxes [dict create]
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set width [expr {min([$box getDX], [$box getDY])}]
+            set depth [expr {max([$box getDX], [$box getDY])}]
+            set layer [[$box getTechLayer] getName]
+            dict set channel_bound $layer [expr {([dict exists $channel_bound $layer] ? [dict get $channel_bound $layer] : 0.0) + \
+                double($width + 2 * $clearance) * ($depth + $clearance + $inset)}]
+            dict lappend signal_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
 set obstructed [dict create]
 foreach box [$master getObstructions] {
     dict lappend obstructed [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set partial {}
 set intruding {}
+set above {}
+set on_pins {}
 dict for {layer boxes} $obstructed {
+    set tech_layer [[$db getTech] findLayer $layer]
+    if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] >= $open_level} {
+        lappend above $layer
+        continue
+    }
     set area 0.0
     foreach box $boxes {
         set area [expr {$area + [overlap $box $die_box]}]
         if {[in_notch $box] || ![within_box $box]} {
             lappend intruding $layer
         }
+        foreach pin [expr {[dict exists $signal_boxes $layer] ? [dict get $signal_boxes $layer] : {}}] {
+            if {[overlap $box $pin] > 0} {
+                lappend on_pins $layer
+            }
+        }
     }
-    if {abs($area - $outline_area) > 1.0} {
-        lappend partial [format "%s %.1f%%" $layer [expr {100.0 * $area / $outline_area}]]
+    set least [expr {$outline_area - ([dict exists $channel_bound $layer] ? [dict get $channel_bound $layer] : 0.0)}]
+    if {$area > $outline_area + 1.0 || $area < $least - 1.0} {
+        lappend partial [format "%s %.2f%%" $layer [expr {100.0 * $area / $outline_area}]]
     }
 }
 set routing {}
 foreach layer [[$db getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && ![dict exists $obstructed [$layer getName]]} {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $open_level && ![dict exists $obstructed [$layer getName]]} {
         lappend routing [$layer getName]
     }
 }
-report_check "obstructions" [expr {[llength $partial] == 0 && [llength $routing] == 0}] \
-    [expr {[llength $partial] + [llength $routing] ? "cover differs on [first $partial], none on [first $routing]" : \
-        "[dict size $obstructed] layers, each covering the L of [format %.1f [expr {$outline_area / $scale / $scale}]] um2"}]
+set faults {}
+foreach {items text} [list $partial "cover differs on" $routing "none on" $above "blocked from $PDN_PIN_LAYER up:" \
+        [lsort -unique $on_pins] "on signal pins on"] {
+    if {[llength $items]} {
+        lappend faults "$text [first $items]"
+    }
+}
+report_check "obstructions" [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults "; "] : \
+        "[dict size $obstructed] layers below $PDN_PIN_LAYER, each covering the L of [format %.1f [expr {$outline_area / $scale / $scale}]] um2 less the pins' channels; none from $PDN_PIN_LAYER up"}]
 foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
