@@ -272,6 +272,16 @@ signoff:
 	$(MAKE) freeze-outline || status=1; \
 	exit $$status
 
+# Worst setup path of each mode at the slow corner and worst hold path at the fast corner, from the
+# sign-off's timing reports, for the run records
+.PHONY: path-summary
+path-summary:
+	@status=0; \
+	for report in func/SS/setup shift/SS/setup func/FF/hold shift/FF/hold; do \
+		python3 scripts/path_summary.py $(SIGNOFF_OUT)/timing/$$report.rpt || status=1; \
+	done; \
+	exit $$status
+
 # Outline that the specification fixes at RTL freeze, from the routed layout's cell area
 .PHONY: freeze-outline
 freeze-outline: $(FLOW_DIR)/final.gds
