@@ -109,7 +109,13 @@ $(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(SHIFT
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp
 	$(call run_stage,flow/eco.tcl)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/9_eco.odb FORCE
+$(FLOW_DIR)/9_hold.stamp: $(FLOW_COMMON) flow/hold_eco.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/9_eco.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/9_hold.odb: $(FLOW_DIR)/9_hold.stamp
+	$(call run_stage,flow/hold_eco.tcl)
+
+$(FLOW_DIR)/final.stamp: $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $(FLOW_DIR)/9_hold.stamp $(FLOW_DIR)/9_hold.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp

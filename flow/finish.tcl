@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
-read_db $BUILD_DIR/9_eco.odb
+read_db $BUILD_DIR/9_hold.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows

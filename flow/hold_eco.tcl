@@ -1,0 +1,110 @@
+# Hold margin ECO on the routed layout
+#
+# The timing ECO repairs hold in the flow's view of both modes at both corners, and left the fast
+# corner's worst hold, as sign-off times it, at +3.5 ps: scan hops between output-frame words behind
+# different word clock gates. A chip that times the block flat reads hold inside it a few ps worse
+# than the block alone, so this stage gives the block a margin. It times the functional mode alone at
+# the fast corner on the routed parasitics, as sign-off does, and puts one delay buffer in front of
+# each endpoint pin whose hold slack is below HOLD_ECO_TARGET. It leaves alone the macros' pins, whose
+# hold buffers have a budget of their own, and any endpoint whose setup slack at this corner is below
+# HOLD_ECO_MIN_SETUP. Cells already placed stay where they are; only the new buffers are legalised,
+# and only their nets are routed again.
+
+source [file join [file dirname [info script]] common.tcl]
+
+foreach lib $FAST_LIB_FILES {
+    read_liberty $lib
+}
+read_db $BUILD_DIR/9_eco.odb
+set ::clock_tree_built 1
+read_sdc $FLOW_SDC
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+set_propagated_clock [all_clocks]
+read_spef $BUILD_DIR/9_eco.spef
+set block [ord::get_db_block]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+proc worst_slack {side} {
+    with_output_to_variable text {report_worst_slack -$side -digits 2}
+    regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+    return $slack
+}
+puts "fast corner, functional mode, before: setup [worst_slack max] ps, hold [worst_slack min] ps"
+
+# Choose the endpoints
+set chosen {}
+set skipped_macro 0
+set skipped_setup 0
+set ends [find_timing_paths -path_delay min -slack_max $HOLD_ECO_TARGET -group_path_count 100000 \
+    -endpoint_path_count 1]
+foreach path_end $ends {
+    set pin [get_property $path_end endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $MACRO_MASTERS} {
+        incr skipped_macro
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $HOLD_ECO_MIN_SETUP} {
+        incr skipped_setup
+        continue
+    }
+    lappend chosen $pin
+}
+puts [format "%d endpoints below %s ps of hold: %d chosen, %d on macros and %d short of setup left alone" \
+    [llength $ends] $HOLD_ECO_TARGET [llength $chosen] $skipped_macro $skipped_setup]
+if {[llength $chosen] > $HOLD_ECO_MAX_BUFFERS} {
+    utl::error FLW 90 "[llength $chosen] endpoints want a hold buffer, more than HOLD_ECO_MAX_BUFFERS ($HOLD_ECO_MAX_BUFFERS)"
+}
+
+# Insert the buffers, with every placed cell locked while they are legalised
+global_route -start_incremental
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+    }
+}
+set buffers {}
+foreach pin $chosen {
+    lappend buffers [insert_buffer -load_pins $pin -buffer_cell $HOLD_ECO_CELL -buffer_name hold_margin \
+        -net_name hold_margin]
+}
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+
+# Route the nets of the new buffers again
+set touched [dict create]
+foreach buffer $buffers {
+    set inst [expr {[string match "_*" $buffer] || [llength [info commands $buffer]] ? $buffer : [$block findInst $buffer]}]
+    if {$inst eq "NULL"} {
+        utl::error FLW 91 "inserted buffer $buffer not found"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "[llength $buffers] buffers inserted, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $BUILD_DIR/reports/9_hold_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter $DRT_END_ITERATION -verbose 1
+global_connect
+
+# Save, then time the result on new parasitics
+save_stage 9_hold
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $BUILD_DIR/9_hold.spef
+read_spef $BUILD_DIR/9_hold.spef
+puts "fast corner, functional mode, after: setup [worst_slack max] ps, hold [worst_slack min] ps"
