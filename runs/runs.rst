@@ -175,3 +175,14 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - 0 (router), 0 (KLayout)
      - 11,255 (without taps)
+   * - ``r18_abstract``
+     - 90b51c1
+     - make signoff from a clean clone with the rebuilt abstract and the hub read-back; the layout of
+       r17; project checks all passed (views-check 11 of 11), the sign-off command stopped by hand after
+       its placement check, no verdict
+     - +68.2 (func SS); +42.6 (shift SS), both on the views
+     - n/a
+     - +3.8 (func and shift FF, on the views)
+     - n/a
+     - 0 (hub read-back's router)
+     - 11,255 (without taps, layout of r17)
