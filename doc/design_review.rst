@@ -389,3 +389,27 @@ The sign-off mutant check and later probes found these, which no review had rais
        the 40 s of its entry
      - The check passed both times. Alone the seven runs take 26 to 35 s.
      - open
+   * - The abstract of r15 to r17 blocked every layer over the L from M1 to Pad, the M9 supply straps
+       included, and its M4 and M5 blockages covered the signal pins, those on the notch's edges 0.1 um
+       inside it
+     - Found by reading the integration notes against the abstract: a hub that reads it can put no strap
+       over the block and reach no feed point, and its router must break a blockage to reach a notch pin.
+       The global router, given that abstract in a larger die, stopped with congestion at the pins. The
+       views stage now rebuilds the blockages (M9 straps as pins only, Pad free, a channel from each pin
+       to its edge), and the hub read-back of ``make views-check`` places, feeds and routes the block as
+       the hub would.
+     - fixed in 90b51c1; read back in r18
+   * - The router gives no marker for a wire that ends on a pin under the block's own blockage
+     - Seen when an abstract with one pin covered on M4 routed without a marker. The hub read-back
+       therefore reads the routed shapes back from the DEF and lays each against the blockages.
+     - the read-back fails on that abstract (views-check-bad)
+   * - The kit's generated V9 via has 32 nm cuts, and the kit's rule deck accepts only 40 nm
+     - Seen when the hub's grid was first joined to the block with the grid generator's own vias. The
+       read-back draws 40 nm cut arrays, and the integration notes tell the hub to do the same.
+     - the chip's grid must follow the integration notes
+   * - The flow's timing ECO times both modes at both corners in one session, which reports about
+       -24 ps of hold on the lane capture flops' scan enable that sign-off, timing each mode and corner
+       alone, does not see
+     - The ECO adds about 1,000 hold buffers chasing it. Sign-off passes, and the buffers cost area and
+       leakage only.
+     - open

@@ -37,10 +37,11 @@ inputs, the resets and scan_in have no hold arcs, because the constraints bound 
 only. Each SDC stands alone: it reads in a fresh timer session with the netlist, the kit's Liberty and
 the SPEF.
 
-``make views-check`` reads every view back in a fresh session (run r16): the LEF and netlist match the
-final DEF's pins and outline, each mode's SDC with the netlist and SPEF reproduces the sign-off slacks
-within 10 ps at the slow and fast corners, and the Liberty's port timing matches flat timing within
-2 ps at every corner.
+``make views-check`` reads every view back in a fresh session (runs r16 and r18): the LEF and netlist
+match the final DEF's pins and outline, each mode's SDC with the netlist and SPEF reproduces the sign-off
+slacks within 10 ps at the slow and fast corners, and the Liberty's port timing matches flat timing within
+2 ps at every corner. It also places the abstract in a larger die as the hub does, feeds it and routes a
+net to every signal pin (see Supply).
 
 Outline and keep-out
 ====================
@@ -48,8 +49,10 @@ Outline and keep-out
 The block is an L, a 227.1 um by 227.1 um bounding box without its northeast corner (x 136.08 to
 227.1 um, y 125.01 to 227.1 um), 42,282 um2 in all. The notch is 91.02 um wide and 102.09 um tall, and it
 belongs to the hub's timing unit. The block puts no cell, wire, via or supply strap there on any layer,
-and you can route the chip's own signals through it on every layer. Apart from its pins, the abstract of
-r15 obstructs the whole L on every layer from M1 to Pad. The outline was fixed at the RTL freeze of
+and you can route the chip's own signals through it on every layer. Over the L, the abstract obstructs
+every layer from the wells to M8, less a channel from each signal pin to its edge (see Pins). On M9 it
+holds only the supply straps, as pins that no obstruction covers, and on Pad, the layer of the hub's grid,
+it has nothing. The outline was fixed at the RTL freeze of
 revision 2 from the measured cell area at 52% utilisation, and the signed-off layout (r15) fills 52.2%
 of it.
 
@@ -64,6 +67,12 @@ stand at an even pitch in the order given.
 The 85 pins on the notch's edges are set back 0.1 um into the L (their shapes end at x 135.98 um and at
 y 124.91 um). The router's checker takes the notch as wide metal and wants 72 nm between it and any
 wire, so the block also keeps a 26 nm band along both notch edges free of its own wires.
+
+In the abstract, the obstruction of each pin's layer leaves a channel from the pin to its edge: the pin
+widened by 96 nm on every side (two tracks) and carried out to the outline, across the 0.1 um set-back
+for the notch pins. An obstruction counts as wide metal, which M4 and M5 keep 72 nm from, so the pin's
+own track is the only way in. Reach each pin on its own layer and track from outside the L; a via onto
+a pin, or a wire on a neighbouring track inside the channel, breaks the spacing to the obstruction.
 
 Each lane's 19 pins are centred in its own band of the west edge, 37.85 um tall, lane 0 at the north.
 
@@ -222,6 +231,50 @@ crossings on a 40 um pitch in both directions, at x and y of 20, 60, 100 and so 
 the net's nearest M9 strap. That gives 27 feed points for each net, and every one lies within 5.4 um of
 its hub crossing. Connect the hub's grid at these points, which are also the supply sources of the
 sign-off's drop analysis.
+
+What the hub's grid does over the block
+---------------------------------------
+
+The block puts nothing on Pad, and its abstract leaves Pad free over the whole L. Run the hub's grid
+over the block on Pad, as horizontal straps crossing the block's M9 straps:
+
+* a VDD and a VSS strap for each crossing row, at y = 20, 60, 100 um and so on from the block's origin
+  (40 um pitch, the specification's feed pitch), VDD centred 2 um below the crossing and VSS 2 um
+  above it, each 2 um wide and 2 um apart (Pad's minimum spacing);
+* a V9 via array wherever a strap crosses an M9 strap of its own net: at least the crossing that the
+  feed-point table gives for each net and row, and every other crossing of the same net as well, which
+  only lowers the drop;
+* V9 cuts of 40 nm, at least 57 nm apart and 20 nm inside both straps, as the kit's rule deck wants.
+  The kit's generated V9 via has 32 nm cuts, which the deck rejects, so give the grid generator a via
+  of your own (120 nm pitch served in the read-back below).
+
+With the straps 2 um from the crossing, each feed point is 2 um from the point at which the sign-off's
+drop analysis fed it; the other crossings on the same strap feed the block as well. The drop of the hub's
+own grid is not part of the block's 3%.
+
+M9 between the block's straps holds nothing of the block, and its abstract does not block it. The M8
+mesh under the straps is obstructed.
+
+Read-back as the hub takes the block
+------------------------------------
+
+``make views-check`` places the block from its LEF alone at (43.2, 43.2) um in a 313.5 um die (the
+margin is a whole number of tracks on every layer), draws the hub's straps and vias as above over the
+whole die, and routes one net from the die's edge to each signal pin with the router, on M2 to M7
+(``scripts/check_hub_abstract.tcl``). It requires a via within 3 um of every feed point of both nets, no
+obstruction over a supply strap or under a via or a routed shape (read back from the routed DEF), and no
+router marker. ``scripts/check_hub_grid.py`` then runs the kit's KLayout rule deck on the M9, V9 and Pad
+shapes of that die. In r18 both passed: 27 feed points of each net with their vias, 99 VDD and 102 VSS
+via arrays in all, 304 nets routed with no marker and no shape on or beside an obstruction, and no
+finding in the deck's 258 rules. ``make views-check-bad`` shows the read-back failing on an abstract with
+one feed point covered on M9 and on one with a signal pin covered on M4, and the rule check failing on
+a 32 nm cut. The router gives no marker for a wire that ends on a pin under the block's own obstruction,
+which is why the routed shapes are read back.
+
+What the read-back does not show: it routes each pin straight from the die's edge with nothing else
+in the die, so it shows that every pin can be reached, not that a full chip routes. The router checks
+the supply shapes only near the nets that it routes; the rule deck checks them everywhere, but only on
+M9, V9 and Pad. The block's own GDS is not merged into that die.
 
 .. list-table:: Feed points (x on the net's M9 strap, y at the hub's crossing)
    :header-rows: 1
