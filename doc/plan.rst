@@ -818,6 +818,15 @@ become late against the registers, the case in which the first review counted ab
 project's own script reports insertion, skew, the lane windows, the SRAM branch's spread and lead, and the
 hold buffers on macro inputs against that budget.
 
+The block keeps 10 ps of hold at the fast corner on every register input, as sign-off times it, because
+a chip that times it flat reads hold inside a block 4 to 6 ps worse than the block alone. The timing ECO
+repairs hold in a view of both modes at both corners, and left the worst at +3.5 ps (r17): scan hops
+between output-frame words behind different word clock gates, where QN drives the next flop's SI directly
+and the two gates' branches differ by about 30 ps. The hold margin ECO then times the functional mode
+alone at the fast corner and puts one BUFx2 in front of each endpoint below 13 ps, since the flow's
+extraction reads the hops up to 2.6 ps better than sign-off. It leaves the macro inputs to their own
+budget, so that their worst stays at about +8 ps.
+
 Power
 =====
 
