@@ -162,15 +162,18 @@ $(VIEW_DIR)/cmux_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux_model.sdc
 # Read-back of the hand-off views, as the chip's integrator takes them
 VIEW_CHECK_DIR = $(CHECKS_DIR)/views
 
-# Sign-off's worst slack of r15 in ps, setup then hold, and the gaps allowed
+# Sign-off's worst slack of r19 in ps, setup then hold, and the gaps allowed
 # Timed on the views, the worst path may move by 10 ps. The views' own extraction, reference pins
-# chosen once at the slow corner and the reconvergence credit, which the router gives no path from
-# a port with a reference pin, moved it by up to 8.4 ps. The timing models are tables of the same
-# timer's delays, so 2 ps covers their interpolation.
-VIEW_REFERENCE_func_slow := 70.9 23.6
-VIEW_REFERENCE_func_fast := 333.4 3.5
-VIEW_REFERENCE_shift_slow := 51.0 23.6
-VIEW_REFERENCE_shift_fast := 158.9 3.5
+# chosen once at the slow corner and the reconvergence credit, which the timer gives no path from
+# a port with a reference pin, moved it by up to 8.4 ps up to r17. A reference pin counts a port
+# budget from its late arrival for setup and its early one for hold, where sign-off counts from the
+# clock's mean arrival midway between them, so the views read port paths worse than sign-off: in
+# r19 the lane inputs' hold in shift mode by 16.6 ps, which fails this check at the slow corner.
+# The timing models are tables of the same timer's delays, so 2 ps covers their interpolation.
+VIEW_REFERENCE_func_slow := 70.9 36.9
+VIEW_REFERENCE_func_fast := 333.4 8.3
+VIEW_REFERENCE_shift_slow := 49.2 36.9
+VIEW_REFERENCE_shift_fast := 159.1 8.3
 VIEW_SLACK_TOLERANCE := 10
 VIEW_LIBERTY_TOLERANCE := 2
 export VIEW_LIBERTY_TOLERANCE VIEW_SLACK_TOLERANCE
