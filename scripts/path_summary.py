@@ -38,9 +38,10 @@ def parse(block):
     launch_clock = None
     stages = []
     data_started = False
+    start_instance = start.split(" ")[0]
     for row in rows:
         delay, time, _, pin, cell = row.groups()
-        if pin.endswith("/CLK") and not data_started:
+        if pin.rsplit("/", 1)[0] == start_instance and not data_started:
             launch_clock = float(time)
             data_started = True
             continue
@@ -68,7 +69,7 @@ def parse(block):
     edge = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)", capture_half, re.M)
     for line in capture_half.splitlines():
         row = ROW.match(line)
-        if row and row.group(4).endswith("/CLK"):
+        if row and row.group(4).rsplit("/", 1)[0] == end:
             capture_clock = float(row.group(2)) - (float(edge.group(2)) if edge else 0.0)
             break
     return {
