@@ -186,3 +186,14 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - n/a
      - 0 (hub read-back's router)
      - 11,255 (without taps, layout of r17)
+   * - ``r19_hold_margin``
+     - 5566803
+     - make signoff from a clean clone with the hold margin ECO, figures recorded, SIGNOFF PASS (28
+       checks passed); views-check 10 of 11, the shift-mode hold of the lane inputs on the views 16.6 ps
+       under sign-off's
+     - +70.9 (func SS); +49.2 (shift SS)
+     - 0
+     - +8.3 (func and shift FF, a macro data input; registers at least +10.3)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 11,380 (without taps)
