@@ -37,6 +37,13 @@ inputs, the resets and scan_in have no hold arcs, because the constraints bound 
 only. Each SDC stands alone: it reads in a fresh timer session with the netlist, the kit's Liberty and
 the SPEF.
 
+Each port budget in the SDCs counts from a reference pin, the block's register nearest the mean arrival
+of its clock. A timer takes that pin's late arrival for setup and its early arrival for hold, while the
+sign-off counted from the mean arrival midway between them, so the SDCs read port paths somewhat worse
+than the sign-off did. In r19 the shift-mode hold of the lane inputs read 16.6 ps worse at the slow
+corner (+25.0 ps against +41.6 ps on rx_data[76]), and the shift-mode setup of scan_en into the lane
+domains 6.5 ps worse. The functional lane inputs count from the clock pin and are not affected.
+
 ``make views-check`` reads every view back in a fresh session (runs r16 and r18): the LEF and netlist
 match the final DEF's pins and outline, each mode's SDC with the netlist and SPEF reproduces the sign-off
 slacks within 10 ps at the slow and fast corners, and the Liberty's port timing matches flat timing within
