@@ -197,3 +197,13 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - 0 (router), 0 (KLayout)
      - 11,380 (without taps)
+   * - ``r20_release``
+     - 6b741c1
+     - release 1.0: make signoff from a clean clone, figures recorded, then signoff --release on the same
+       build, SIGNOFF PASS (29 checks passed, record included); views-check 10 of 11 as in r19
+     - +70.9 (func SS); +49.2 (shift SS)
+     - 0
+     - +8.3 (func and shift FF, a macro data input; registers at least +10.3)
+     - 0
+     - 0 (router), 0 (KLayout)
+     - 11,380 (without taps)
