@@ -374,14 +374,14 @@ The sign-off mutant check and later probes found these, which no review had rais
        700,000 output frames. The bench simulates a few hundred frames in under 40 s, so no run can reach
        it. A run that preloads the counter (a test-only load of BFN, which the design does not have) or a
        formal check of the counter's carry would catch it.
-     - open, survives in r17
+     - open, survives in r17 and r20
    * - Mutant: the remapper's pipeline flush on a timer jump stuck off
      - No port can differ. A jump happens only at timer start, with an empty pipeline, or at a
        realignment that reloads the timer. The entries in flight then land in their old buffer, but every
        frame clears its buffer's flags in cycle 0 and the framer sends nothing for a whole hyperframe after
        a reload. A probe run that realigned mid-frame showed stale buffer writes and identical ports cycle
        by cycle.
-     - open, survives in r17 (equivalent at the ports)
+     - open, survives in r17 and r20 (equivalent at the ports)
    * - Mutant: the even merge word loaded on every cycle
      - Visible only when an entry caught at issue sits between two fields of one even word.
      - caught by bench run test=option3 since ebf80bd (r17)
@@ -407,6 +407,14 @@ The sign-off mutant check and later probes found these, which no review had rais
      - Seen when the hub's grid was first joined to the block with the grid generator's own vias. The
        read-back draws 40 nm cut arrays, and the integration notes tell the hub to do the same.
      - the chip's grid must follow the integration notes
+   * - The SDC views read port paths worse than sign-off: the lane inputs' hold in shift mode by 16.6 ps
+       at the slow corner (r19, r20)
+     - A reference pin counts a port budget from its early arrival for hold and its late one for setup;
+       sign-off counts from the mean arrival midway between them. The view read-back compares the worst
+       slacks, and up to r17 the worst paths were internal on both sides. Moving each budget by half the
+       reference pin's spread, one SDC a corner, matched the lane inputs but read scan_en into the lane
+       domains 18 ps better than sign-off, and was dropped. The integration notes give the gap.
+     - open; views-check fails on it
    * - The flow's timing ECO times both modes at both corners in one session, which reports about
        -24 ps of hold on the lane capture flops' scan enable that sign-off, timing each mode and corner
        alone, does not see
