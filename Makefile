@@ -145,9 +145,15 @@ $(VIEW_DIR)/cmux.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.gds
 $(VIEW_DIR)/cmux.v: $(VIEW_DIR)/cmux.lef
 	@test -s $@
 
-$(VIEW_DIR)/cmux_%.spef: flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.gds
-	@mkdir -p $(@D)
-	VIEW_STEP=parasitics VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/parasitics_$*.log
+# The open extractor and timer stand in where the router's differ from sign-off's (tools/README.rst)
+EXTRACT := openroad -no_splash -threads $(PNR_THREADS) -exit
+STA := sta -no_splash -exit
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(corner).spef) &: flow/views.tcl $(FLOW_COMMON) \
+		$(FLOW_DIR)/final.def
+	@mkdir -p $(VIEW_DIR)
+	VIEW_STEP=parasitics $(EXTRACT) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/parasitics.log
+	@grep -q "^views: parasitics done" $(VIEW_DIR)/parasitics.log
 
 $(VIEW_DIR)/cmux_func.sdc $(VIEW_DIR)/cmux_shift.sdc: $(VIEW_DIR)/cmux_%.sdc: flow/views.tcl $(FLOW_COMMON) \
 		$(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(VIEW_DIR)/cmux_slow.spef
@@ -162,20 +168,13 @@ $(VIEW_DIR)/cmux_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux_model.sdc
 # Read-back of the hand-off views, as the chip's integrator takes them
 VIEW_CHECK_DIR = $(CHECKS_DIR)/views
 
-# Sign-off's worst slack of r19 in ps, setup then hold, and the gaps allowed
-# Timed on the views, the worst path may move by 10 ps. The views' own extraction, reference pins
-# chosen once at the slow corner and the reconvergence credit, which the timer gives no path from
-# a port with a reference pin, moved it by up to 8.4 ps up to r17. A reference pin counts a port
-# budget from its late arrival for setup and its early one for hold, where sign-off counts from the
-# clock's mean arrival midway between them, so the views read port paths worse than sign-off: in
-# r19 the lane inputs' hold in shift mode by 16.6 ps, which fails this check at the slow corner.
-# The timing models are tables of the same timer's delays, so 2 ps covers their interpolation.
-VIEW_REFERENCE_func_slow := 70.9 36.9
-VIEW_REFERENCE_func_fast := 333.4 8.3
-VIEW_REFERENCE_shift_slow := 49.2 36.9
-VIEW_REFERENCE_shift_fast := 159.1 8.3
+# Read-back of each mode's SDC against sign-off's figures for the same mode and corner
+# The worst setup and hold slack, and those of each port group, may move by 10 ps. The timing
+# models are tables of the same timer's delays, so 2 ps covers their interpolation.
 VIEW_SLACK_TOLERANCE := 10
 VIEW_LIBERTY_TOLERANCE := 2
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
 export VIEW_LIBERTY_TOLERANCE VIEW_SLACK_TOLERANCE
 
 # $(call view_check,NAME,COMMAND): run one read-back into its log, print its findings and count it
@@ -184,8 +183,8 @@ view_check = echo "views-check: $(1)"; \
 	grep -E "^(ok |FAIL|PASS|largest|miss:|clocks:|[0-9]+ pins have)" $(VIEW_CHECK_DIR)/$(1).log || tail -n 5 $(VIEW_CHECK_DIR)/$(1).log;
 
 # $(call sdc_check,MODE,CORNER,SDC): time one mode's SDC at one corner
-sdc_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_REFERENCE="$(VIEW_REFERENCE_$(1)_$(2))" CHECK_SDC=$(3) \
-	$(PNR) scripts/check_sdc_timing.tcl
+sdc_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_SDC=$(3) \
+	SIGNOFF_FACTS=$(SIGNOFF_OUT)/timing/$(1)/$(SIGNOFF_CORNER_$(2))/sta.tsv $(STA) scripts/check_sdc_timing.tcl
 
 # $(call liberty_check,CORNER,LIBERTY,FOLDER): the flat side, then the model against it
 liberty_check = VIEW_CORNER=$(1) CHECK_SIDE=flat CHECK_DIR=$(3) $(PNR) scripts/check_liberty_ports.tcl && \
@@ -213,7 +212,7 @@ views-check: $(VIEWS)
 	echo "views-check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Each read-back must reject its bad case: a moved pin, a lost clock, a changed arc
+# Each read-back must reject its bad case: a moved pin, a lost clock, a moved budget, a changed arc
 views-check-bad: $(VIEWS)
 	@mkdir -p $(VIEW_CHECK_DIR) $(CHECKS_DIR)/views_bad
 	@sed -f tests/cases/views_moved_pin/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/cmux.lef
@@ -222,6 +221,9 @@ views-check-bad: $(VIEWS)
 	@sed -f tests/cases/views_lost_clock/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(CHECKS_DIR)/views_bad/cmux_func.sdc
 	$(call expect_failure,the constraints check,tests/cases/views_lost_clock,\
 		$(call sdc_check,func,slow,$(CHECKS_DIR)/views_bad/cmux_func.sdc))
+	@sed -f tests/cases/views_port_budget/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(CHECKS_DIR)/views_bad/cmux_func_budget.sdc
+	$(call expect_failure,the constraints check,tests/cases/views_port_budget,\
+		$(call sdc_check,func,slow,$(CHECKS_DIR)/views_bad/cmux_func_budget.sdc))
 	@sed -f tests/cases/views_changed_arc/edit.sed $(VIEW_DIR)/cmux_slow.lib > $(CHECKS_DIR)/views_bad/cmux_slow.lib
 	$(call expect_failure,the timing model check,tests/cases/views_changed_arc,\
 		($(call liberty_check,slow,$(CHECKS_DIR)/views_bad/cmux_slow.lib,$(CHECKS_DIR)/views_bad)))

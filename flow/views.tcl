@@ -161,19 +161,28 @@ switch $step {
         write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $view_dir/cmux.v
     }
     parasitics {
-        set corner $::env(VIEW_CORNER)
-        foreach lib [corner_libraries $corner] {
-            read_liberty $lib
+        # Extract from the DEF in the open extractor, as sign-off does
+        # The router's own extractor read up to 14% more capacitance on a net than sign-off's in r20,
+        # which moved scan_en's paths into the core by 32 ps.
+        read_lef $TECH_LEF
+        foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
+            read_lef $lef
         }
-        read_db $BUILD_DIR/final.odb
+        read_def $BUILD_DIR/final.def
 
-        # Extract the corner's parasitics with its cells loaded
-        # Without Liberty the extractor splits the wires otherwise, and the slow setup slack read
-        # 7 ps better than on the flow's own extraction. The kit has one set of rules, so the
-        # corners' files differ only where the cells' pins do.
-        source $SET_RC_TCL
+        # Set the cut resistances in ohms, which the technology LEF leaves out
+        # They are the platform's RC settings, which give V9 none, so V9 takes V8's.
+        set via_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+        foreach {layer ohms} $via_resistance {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+        define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $RCX_RULES
-        write_spef $view_dir/cmux_$corner.spef
+
+        # Give every corner the same file, as the kit has one set of extraction rules
+        foreach corner {slow typical fast} {
+            write_spef $view_dir/cmux_$corner.spef
+        }
     }
     constraints {
         set mode $::env(VIEW_MODE)

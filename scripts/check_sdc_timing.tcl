@@ -5,20 +5,59 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/fl
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$view_dir/cmux_$mode.sdc"}]
-lassign $::env(VIEW_REFERENCE) reference_setup reference_hold
+set facts_file $::env(SIGNOFF_FACTS)
 set tolerance $::env(VIEW_SLACK_TOLERANCE)
 set libraries [dict create slow $LIB_FILES typical $TYPICAL_LIB_FILES fast $FAST_LIB_FILES]
 set failures 0
 set checks 0
 puts "timing $sdc_file at the $corner corner on $view_dir/cmux.v and cmux_$corner.spef"
+puts "sign-off's figures from $facts_file"
 
 proc report_check {name ok detail} {
     incr ::checks
     if {$ok} {
-        puts [format "ok    %-20s %s" $name $detail]
+        puts [format "ok    %-28s %s" $name $detail]
     } else {
-        puts [format "FAIL  %-20s %s" $name $detail]
+        puts [format "FAIL  %-28s %s" $name $detail]
         incr ::failures
+    }
+}
+
+proc give_up {reason} {
+    puts "FAIL constraints $::mode $::corner: $reason"
+    exit 1
+}
+
+# Read sign-off's worst slacks and each endpoint's worst path, in ns
+# Rows: slack SIDE CHECK PORT SLACK ENDPOINT STARTPOINT, and worst SIDE SLACK.
+if {![file readable $facts_file]} {
+    give_up "sign-off's timing figures $facts_file are missing"
+}
+set signoff_worst [dict create]
+set signoff_ends {max {} min {}}
+set channel [open $facts_file]
+while {[gets $channel line] >= 0} {
+    set fields [split $line "\t"]
+    switch [lindex $fields 0] {
+        worst {
+            if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+                give_up "unreadable line in $facts_file: $line"
+            }
+            dict set signoff_worst [lindex $fields 1] [expr {1000.0 * [lindex $fields 2]}]
+        }
+        slack {
+            lassign $fields - side role - slack endpoint startpoint
+            if {[llength $fields] != 7 || $side ni {max min} || ![string is double -strict $slack]} {
+                give_up "unreadable line in $facts_file: $line"
+            }
+            dict lappend signoff_ends $side [list [expr {1000.0 * $slack}] $endpoint $startpoint]
+        }
+    }
+}
+close $channel
+foreach side {max min} {
+    if {![dict exists $signoff_worst $side] || [llength [dict get $signoff_ends $side]] == 0} {
+        give_up "$facts_file has no $side slack"
     }
 }
 
@@ -47,37 +86,116 @@ foreach lib [dict get $libraries $corner] {
 read_verilog $view_dir/cmux.v
 link_design cmux
 read_spef $view_dir/cmux_$corner.spef
-utl::teeStringBegin
-set read_fault [catch {read_sdc $sdc_file} message]
-set log [utl::teeStringEnd]
+sta::redirect_string_begin
+set read_fault [catch {read_sdc -echo $sdc_file} message]
+set log [sta::redirect_string_end]
 set unmatched [regexp -all -line {(not found|does nothing|matches nothing|no .* match|left out)} $log]
 report_check "read" [expr {!$read_fault && $unmatched == 0}] \
     [expr {$read_fault ? "stopped: $message" : "$unmatched warnings of objects that match nothing"}]
 if {$read_fault} {
-    puts "FAIL constraints $mode $corner: the SDC does not read"
-    exit 1
+    give_up "the SDC does not read"
 }
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 puts "clocks: [join $clocks {, }]"
 
 # Compare the worst setup and hold slack with sign-off's
-proc worst_slack {side} {
-    with_output_to_variable text {report_worst_slack -$side -digits 2}
-    if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
-        return ""
-    }
-    return $slack
-}
-foreach side {max min} label {setup hold} reference [list $reference_setup $reference_hold] {
-    set slack [worst_slack $side]
-    if {$slack eq ""} {
-        report_check "$label slack" 0 "no $label path timed"
-        continue
-    }
+foreach side {max min} label {setup hold} {
+    set slack [expr {[sta::time_sta_ui [sta::worst_slack_cmd $side]]}]
+    set reference [dict get $signoff_worst $side]
     set gap [expr {$slack - $reference}]
     report_check "$label slack" [expr {abs($gap) <= $tolerance}] \
         [format "%+.1f ps against sign-off's %+.1f ps (%+.1f, limit %s)" $slack $reference $gap $tolerance]
 }
+
+# Find each endpoint's worst path, as sign-off lists them
+set view_ends {max {} min {}}
+foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10000000] {
+        dict lappend view_ends $side [list [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
+            [get_full_name [get_property $end startpoint]]]
+    }
+}
+
+# Clock of each register, for scan_en's domains
+set register_clock [dict create]
+foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set register_clock [get_full_name $cell] [get_name $clock]
+    }
+}
+proc endpoint_clock {endpoint} {
+    set cell [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    if {[dict exists $::register_clock $cell]} {
+        return [dict get $::register_clock $cell]
+    }
+    return ""
+}
+
+# Port groups: name, the end of a path that the port is, the ports, the capture clock
+proc port_names {patterns} {
+    lsort [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set groups {}
+foreach lane {0 1 2 3 4 5} {
+    set patterns [list "rx_start\[$lane\]"]
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+        lappend patterns "rx_data\[$bit\]"
+    }
+    lappend groups [list "lane $lane inputs" start [port_names $patterns] ""]
+}
+lappend groups [list "tx outputs" end [port_names {tx_data[*] tx_start}] ""]
+lappend groups [list "tx strobe" start [port_names {tx_frame_strobe}] ""]
+lappend groups [list "register inputs" start [port_names {reg_req reg_write reg_addr[*] reg_wdata[*]}] ""]
+lappend groups [list "register outputs" end [port_names {reg_ack reg_rdata[*]}] ""]
+lappend groups [list "reset inputs" start [port_names {core_rst_n tx_rst_n rx_rst_n[*]}] ""]
+lappend groups [list "lane alarms" end [port_names {lane_alarm[*]}] ""]
+lappend groups [list "scan inputs" start [port_names {scan_in[*]}] ""]
+lappend groups [list "scan outputs" end [port_names {scan_out[*]}] ""]
+if {$mode eq "shift"} {
+    foreach clock $clocks {
+        if {$clock ne "scan_clk"} {
+            lappend groups [list "scan_en to $clock" start {scan_en} $clock]
+        }
+    }
+}
+
+# Worst slack of each group on either side, and the gap
+proc group_worst {rows kind names clock} {
+    set worst ""
+    foreach row $rows {
+        lassign $row slack endpoint startpoint
+        set port [expr {$kind eq "start" ? $startpoint : $endpoint}]
+        if {$port ni $names} {
+            continue
+        }
+        if {$clock ne "" && [endpoint_clock $endpoint] ne $clock} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+foreach group $groups {
+    lassign $group name kind names clock
+    foreach side {max min} label {setup hold} {
+        set view [group_worst [dict get $view_ends $side] $kind $names $clock]
+        set signoff [group_worst [dict get $signoff_ends $side] $kind $names $clock]
+        if {$view eq "" && $signoff eq ""} {
+            puts [format "none  %-28s no path on either side" "$name $label"]
+        } elseif {$view eq "" || $signoff eq ""} {
+            report_check "$name $label" 0 [format "timed on one side only (views %s, sign-off %s)" \
+                [expr {$view eq "" ? "none" : [format %+.1f $view]}] \
+                [expr {$signoff eq "" ? "none" : [format %+.1f $signoff]}]]
+        } else {
+            set gap [expr {$view - $signoff}]
+            report_check "$name $label" [expr {abs($gap) <= $tolerance}] \
+                [format "%+.1f ps against sign-off's %+.1f ps (%+.1f)" $view $signoff $gap]
+        }
+    }
+}
+
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
