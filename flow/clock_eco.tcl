@@ -1,15 +1,10 @@
-# Clock leaf ECO on the routed layout
-#
-# The tree builder can leave a leaf buffer far from its flops where the flops' band is full, and
-# the estimate of the clock tree stage reads such a wire too short. The r11 sign-off found
-# 83.6 ps at TT on the 32 flops behind one lane entry's clock gate (limit 60 ps), whose buffer
-# stood 77 um away, outside the lane's band. This stage times the routed layout's extracted
-# parasitics at the slow corner, moves each leaf whose flops see more than CLOCK_LEAF_SLEW to the
-# centroid of those flops, and routes the nets that the move touches again. The timing ECO that
-# follows then repairs on parasitics extracted after the move.
+# Clock leaf ECO
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Time the routed layout on its extracted parasitics at the slow corner
+# The clock tree stage's estimate reads a leaf wire too short where the tree builder left the buffer
+# far from its flops. In r11 such a leaf, 77 um out of its lane's band, gave 83.6 ps of slew at TT.
 define_corners slow
 foreach lib $LIB_FILES {
     read_liberty -corner slow $lib
@@ -29,7 +24,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Leaves whose flops see a slow edge
+# Move each leaf whose flops see more than CLOCK_LEAF_SLEW to the centroid of those flops
 set pulled {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $CTS_BUFFERS} {
@@ -109,6 +104,7 @@ detailed_route -output_drc $BUILD_DIR/reports/8_clock_drc.rpt -bottom_routing_la
 global_connect
 
 # Save before extraction, which drops the router's patches
+# The timing ECO that follows repairs on the parasitics extracted here, after the move.
 save_stage 8_clock
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $BUILD_DIR/8_clock.spef

@@ -1,17 +1,10 @@
-# Hold margin ECO on the routed layout
-#
-# The timing ECO repairs hold in the flow's view of both modes at both corners, and left the fast
-# corner's worst hold, as sign-off times it, at +3.5 ps: scan hops between output-frame words behind
-# different word clock gates. A chip that times the block flat reads hold inside it a few ps worse
-# than the block alone, so this stage gives the block a margin. It times the functional mode alone at
-# the fast corner on the routed parasitics, as sign-off does, and puts one delay buffer in front of
-# each endpoint pin whose hold slack is below HOLD_ECO_TARGET. It leaves alone the macros' pins, whose
-# hold buffers have a budget of their own, and any endpoint whose setup slack at this corner is below
-# HOLD_ECO_MIN_SETUP. Cells already placed stay where they are; only the new buffers are legalised,
-# and only their nets are routed again.
+# Hold margin ECO
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Time the functional mode alone at the fast corner on the routed parasitics
+# The timing ECO repairs hold in the flow's two-mode view and left +3.5 ps at this corner as sign-off
+# times it. A chip that times the block flat reads hold a few ps worse, so this stage adds margin.
 foreach lib $FAST_LIB_FILES {
     read_liberty $lib
 }
@@ -32,7 +25,9 @@ proc worst_slack {side} {
 }
 puts "fast corner, functional mode, before: setup [worst_slack max] ps, hold [worst_slack min] ps"
 
-# Choose the endpoints
+# Choose the endpoints below HOLD_ECO_TARGET
+# Macro pins are left to their own hold buffer budget, and endpoints short of HOLD_ECO_MIN_SETUP are
+# left alone, as one buffer would cost them setup.
 set chosen {}
 set skipped_macro 0
 set skipped_setup 0
@@ -58,7 +53,7 @@ if {[llength $chosen] > $HOLD_ECO_MAX_BUFFERS} {
     utl::error FLW 90 "[llength $chosen] endpoints want a hold buffer, more than HOLD_ECO_MAX_BUFFERS ($HOLD_ECO_MAX_BUFFERS)"
 }
 
-# Insert the buffers, with every placed cell locked while they are legalised
+# Insert the buffers, with every placed cell locked so that only the new ones move
 global_route -start_incremental
 set placed {}
 foreach inst [$block getInsts] {

@@ -1,10 +1,4 @@
-# Read-back of the abstract as the hub takes it
-#
-# The block is placed from its LEF alone inside a larger die. The hub's supply straps cross it on
-# the layer and pitch that the integration notes give, joined to the block's M9 straps by the grid
-# generator, and one net from the die's edge is routed to each signal pin. The check passes when
-# every feed point has its via, no obstruction of the abstract touches a supply pin or a feed via,
-# and the router reaches every signal pin with no marker.
+# Abstract read-back in a hub
 
 source flow/settings.tcl
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/views"}]
@@ -35,6 +29,7 @@ proc overlaps {a b} {
 }
 
 # Read the kit and the abstract, and make a top with one instance of the block
+# The block comes in from its LEF alone, as the hub sees it, inside a larger die.
 read_lef $TECH_LEF
 foreach lef $SC_LEF {
     read_lef $lef
@@ -167,8 +162,8 @@ foreach {name type} {VDD POWER VSS GROUND} {
 }
 
 # Join the hub's straps to the block's straps of the same net wherever they cross
-# The kit's generated V9 has 32 nm cuts, and the kit's rule deck takes only 40 nm. Each crossing gets an array of 40 nm cuts on a 120 nm
-# pitch, 20 nm inside both straps.
+# The kit's generated V9 has 32 nm cuts, which its rule deck rejects, so each crossing gets an array
+# of 40 nm cuts on a 120 nm pitch, 20 nm inside both straps.
 set pin_layer [$tech findLayer $PDN_PIN_LAYER]
 set cut_layer [$pin_layer getUpperLayer]
 set cut [dbu $HUB_VIA_CUT]
@@ -443,6 +438,7 @@ report_check "routes clear" [expr {[llength $on_obstruction] == 0 && [llength $u
         "[llength $on_obstruction] shapes on or beside an obstruction: [first $on_obstruction]; [llength $unread_lines] parts unread: [first $unread_lines]" : \
         "$wire_shapes routed shapes, none on or beside an obstruction"}]
 
+# Pass only with every feed via, no obstruction on a supply pin or feed via, and clean routes
 if {$failures > 0} {
     puts "FAIL hub read-back: $failures of $checks checks failed"
     exit 1

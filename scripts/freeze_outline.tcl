@@ -1,10 +1,4 @@
 # Outline at RTL freeze
-#
-# Measures the standard-cell area S of a layout (cells, taps and tie cells; no fill and no
-# macros) and derives the outline that the specification fixes at RTL freeze (see the
-# specification, Floorplan, Main sizes): A = (S + macro area) / 0.52, the L keeping the trial
-# outline's proportions, so the bounding square's side is the square root of A / 0.82 and the
-# notch takes 40% of the width and 45% of the height.
 
 set settings [expr {[info exists ::env(OUTLINE_SETTINGS)] ? $::env(OUTLINE_SETTINGS) : "flow/settings.tcl"}]
 set db_file [expr {[info exists ::env(OUTLINE_DB)] ? $::env(OUTLINE_DB) : "build/flow/final.odb"}]
@@ -13,6 +7,7 @@ read_db $db_file
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
+# Measure the standard-cell area S, taps and tie cells included, fill and macros left out
 set cells 0
 set cell_area 0.0
 set macros 0
@@ -36,6 +31,9 @@ if {$macros != 15 || $cells == 0} {
     exit 1
 }
 
+# Derive the outline as the specification fixes it at RTL freeze (Floorplan, Main sizes)
+# A = (S + macro area) / 0.52, and the L keeps the trial outline's proportions: the bounding square's
+# side is the square root of A / 0.82, and the notch takes 40% of the width and 45% of the height.
 set utilization 0.52
 set l_share 0.82
 set notch_width_share 0.40
