@@ -280,6 +280,7 @@ signoff:
 	$(MAKE) views-check || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) bfn-carry-sim || status=1; \
 	$(MAKE) freeze-outline || status=1; \
 	exit $$status
 
@@ -367,7 +368,13 @@ define expect_failure
 	fi
 endef
 
-.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad
+# $(call bfn_carry_sim,FOLDER,EDIT,FILE): the bench across the radio-frame carries, FILE edited in a copy
+define bfn_carry_sim
+	BFN_DIR=$(1) BFN_EDIT=$(2) BFN_EDIT_FILE=$(3) \
+		BFN_SIM="$(call SIM_RUN,$(1)/files.f,cmux_tb,+test=swap)" scripts/bfn_carry_sim.sh
+endef
+
+.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad bfn-carry-sim bfn-carry-sim-bad
 
 scan-sim: $(SCAN_DB)
 	@$(call scan_sim,$(CHECKS_DIR)/scan,)
@@ -384,3 +391,11 @@ xprop-sim-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,the four-state simulation,tests/cases/xprop_page_valid,\
 		$(call xprop_sim,$(CHECKS_DIR)/xprop_bad,tests/cases/xprop_page_valid/edit.sed,rtl/cmux_map_pages.v))
+
+bfn-carry-sim:
+	@$(call bfn_carry_sim,$(CHECKS_DIR)/bfn_carry,,)
+
+bfn-carry-sim-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the carry simulation,tests/cases/bfn_carry_mutant,\
+		$(call bfn_carry_sim,$(CHECKS_DIR)/bfn_carry_bad,tests/cases/bfn_carry_mutant/edit.sed,rtl/cmux_framer.v))

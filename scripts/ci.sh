@@ -67,6 +67,11 @@ else
     tail -n 25 build/ci/function.log
 fi
 
+# Radio-frame carries with the frame timer loaded, and the bfn[8] mutant that they catch
+# They run after the function checks, whose bench has a time limit.
+step bfn_carry make bfn-carry-sim
+step bfn_carry_bad make bfn-carry-sim-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
