@@ -369,12 +369,15 @@ The sign-off mutant check and later probes found these, which no review had rais
    * - Weakness
      - Why no run within reach catches it, or what was done
      - Status
-   * - Mutant: framer bfn[8] inverted in the radio-frame counter
-     - Bit 8 of BFN first changes after 256 radio frames of 10 ms, 2.56 s of traffic, which is about
-       700,000 output frames. The bench simulates a few hundred frames in under 40 s, so no run can reach
-       it. A run that preloads the counter (a test-only load of BFN, which the design does not have) or a
-       formal check of the counter's carry would catch it.
-     - open, survives in r17 and r20
+   * - Mutant: framer bfn[8] inverted at the input of the radio-frame counter's increment
+     - The mutant shows at the first radio-frame end, 10.75 million core cycles (10 ms) after the timer
+       starts, and again at every later one. A bench run covers about 83 us, and the sign-off bench may
+       not reach inside the design to load the timer, so the sign-off mutant check cannot catch it.
+       ``make bfn-carry-sim`` binds a module into the unchanged testbench that loads the framer's Z and
+       BFN ten cycles before a radio-frame end and moves the bench's frame count to match, and the
+       bench's own checks then compare the BFN control words and FRAME reads across four carries. On a
+       copy of the framer with the mutation it fails all four runs (``make bfn-carry-sim-bad``).
+     - caught by bfn-carry-sim since 8d774e1; still counted as a survivor by the sign-off mutant check
    * - Mutant: the remapper's pipeline flush on a timer jump stuck off
      - No port can differ. A jump happens only at timer start, with an empty pipeline, or at a
        realignment that reloads the timer. The entries in flight then land in their old buffer, but every
@@ -409,12 +412,14 @@ The sign-off mutant check and later probes found these, which no review had rais
      - the chip's grid must follow the integration notes
    * - The SDC views read port paths worse than sign-off: the lane inputs' hold in shift mode by 16.6 ps
        at the slow corner (r19, r20)
-     - A reference pin counts a port budget from its early arrival for hold and its late one for setup;
-       sign-off counts from the mean arrival midway between them. The view read-back compares the worst
-       slacks, and up to r17 the worst paths were internal on both sides. Moving each budget by half the
-       reference pin's spread, one SDC a corner, matched the lane inputs but read scan_en into the lane
-       domains 18 ps better than sign-off, and was dropped. The integration notes give the gap.
-     - open; views-check fails on it
+     - The two reports of rx_data[76] part at the clock reconvergence line: sign-off credits 18.4 ps at
+       the lane's clock mux, the router's timer gives no credit to a path that starts at a reference pin.
+       OpenSTA, on the same SDC and SPEF, read +43.1 ps against sign-off's +41.6 ps. The router's
+       extractor also read up to 14% more capacitance on a net than sign-off's, which put scan_en into
+       the core 32 ps off. The read-back now times in OpenSTA on a SPEF extracted as sign-off extracts,
+       and compares each port group as well as the worst paths. On the r19 layout every group came
+       within 2.8 ps at both corners.
+     - fixed in e9d2867; views-check-bad moves one group's budget by 20 ps and fails
    * - The flow's timing ECO times both modes at both corners in one session, which reports about
        -24 ps of hold on the lane capture flops' scan enable that sign-off, timing each mode and corner
        alone, does not see

@@ -37,18 +37,25 @@ inputs, the resets and scan_in have no hold arcs, because the constraints bound 
 only. Each SDC stands alone: it reads in a fresh timer session with the netlist, the kit's Liberty and
 the SPEF.
 
-Each port budget in the SDCs counts from a reference pin, the block's register nearest the mean arrival
-of its clock. A timer takes that pin's late arrival for setup and its early arrival for hold, while the
-sign-off counted from the mean arrival midway between them, so the SDCs read port paths somewhat worse
-than the sign-off did. In r19 the shift-mode hold of the lane inputs read 16.6 ps worse at the slow
-corner (+25.0 ps against +41.6 ps on rx_data[76]), and the shift-mode setup of scan_en into the lane
-domains 6.5 ps worse. The functional lane inputs count from the clock pin and are not affected.
+The SPEF is extracted from the routed DEF with the platform's extraction rules and cut resistances, the
+way sign-off extracts it. The kit has one set of rules, so the three corners' files are the same
+extraction.
 
-``make views-check`` reads every view back in a fresh session (runs r16 and r18): the LEF and netlist
-match the final DEF's pins and outline, each mode's SDC with the netlist and SPEF reproduces the sign-off
-slacks within 10 ps at the slow and fast corners, and the Liberty's port timing matches flat timing within
-2 ps at every corner. It also places the abstract in a larger die as the hub does, feeds it and routes a
-net to every signal pin (see Supply).
+Each port budget in the SDCs counts from a reference pin, the block's register nearest the mean arrival
+of its clock, as in sign-off. Your timer must give a path that starts at such a port the same clock
+reconvergence credit as a path between registers, for the part of the clock tree that the reference pin
+shares with the capturing register. OpenSTA does. A timer that gives none reads the port paths worse by
+up to the clock's spread at the common point: in r20 the shift-mode hold of the lane inputs read +25.0 ps
+instead of +41.6 ps on rx_data[76], where sign-off credits 18.4 ps at the lane's clock mux. The
+functional lane inputs count from the clock pin and are not affected.
+
+``make views-check`` reads every view back in a fresh session: the LEF and netlist match the final DEF's
+pins and outline, and the Liberty's port timing matches flat timing within 2 ps at every corner. Each
+mode's SDC, timed with the netlist and SPEF alone, must reproduce sign-off's worst setup and hold slack,
+and those of each port group, within 10 ps at the slow and fast corners. The groups are each lane's
+inputs, the TX outputs, the radio-frame strobe, the register port's inputs and outputs, the resets, the
+alarms, the scan ports, and in shift mode scan_en into each clock domain. The read-back also places the
+abstract in a larger die as the hub does, feeds it and routes a net to every signal pin (see Supply).
 
 Outline and keep-out
 ====================
