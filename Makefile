@@ -124,7 +124,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 	@test -s $@
 
-# Hand-off views, each corner and mode in a session of its own
+# Hand-off views, each corner and mode timed in a session of its own
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
