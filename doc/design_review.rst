@@ -417,8 +417,8 @@ The sign-off mutant check and later probes found these, which no review had rais
        OpenSTA, on the same SDC and SPEF, read +43.1 ps against sign-off's +41.6 ps. The router's
        extractor also read up to 14% more capacitance on a net than sign-off's, which put scan_en into
        the core 32 ps off. The read-back now times in OpenSTA on a SPEF extracted as sign-off extracts,
-       and compares each port group as well as the worst paths. On the r19 layout every group came
-       within 2.8 ps at both corners.
+       and compares each port group as well as the worst paths. In r21 every group came within 5.7 ps
+       at both corners.
      - fixed in e9d2867; views-check-bad moves one group's budget by 20 ps and fails
    * - The flow's timing ECO times both modes at both corners in one session, which reports about
        -24 ps of hold on the lane capture flops' scan enable that sign-off, timing each mode and corner

@@ -207,3 +207,15 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - 0 (router), 0 (KLayout)
      - 11,380 (without taps)
+   * - ``r21_release``
+     - 1eb49f5
+     - release 1.0.1: make signoff from a clean clone (exit 0, views-check 11 of 11 with every port group
+       within 5.7 ps of sign-off, carry simulation 4 of 4), figures recorded, then signoff --release on
+       the same build, SIGNOFF PASS (29 checks passed, record included); final DEF equal to r20's; drc
+       with ten further seeds on the r20 layout, 317 of 529 windows in all
+     - +70.9 (func SS); +49.2 (shift SS)
+     - 0
+     - +8.3 (func and shift FF, a macro data input; registers at least +10.3)
+     - 0
+     - 0 (router), 0 (KLayout, judged rules)
+     - 11,380 (without taps)
