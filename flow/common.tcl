@@ -58,6 +58,40 @@ proc read_constraints {} {
     return $misses
 }
 
+# Add the shift mode at both corners
+# Its scenes must stand before its SDC is read, because the port budgets take their reference pin
+# from the mode's own clock arrivals. Read first, they found none and were timed from the ideal
+# clock edge, which put every shift-mode input about 230 ps short of hold, and repair padded them.
+proc read_shift_mode {} {
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty $::LIB_FILES
+    define_scene shift_fast -mode shift -liberty $::FAST_LIB_FILES
+    set_mode func
+    read_sdc -mode shift $::SHIFT_SDC
+}
+
+# Leave the lane capture paths that repair must not or cannot change out of it
+# The router's timer gives no clock reconvergence credit to a path launched at an input delay's
+# reference pin, and reads the lane inputs' shift-mode hold up to 18 ps short of sign-off, which
+# meets it. Repair padded each input differently and broke the 50 ps band. scan_en reaches the
+# capture flops over its own dont-touch branch, whose 110 um trunk placement estimates read 70 ps
+# slower than extraction (139.6 against 67.8 ps), so repair resized 6,000 cells chasing a shift-mode
+# setup miss that it cannot mend. Sign-off times both groups.
+proc exclude_lane_capture_paths {} {
+    set capture_enables {}
+    foreach pattern {u_lane*/rx_data_* u_lane*/rx_start_*} {
+        foreach inst [find_insts $pattern] {
+            if {[$inst findITerm SE] ne "NULL"} {
+                lappend capture_enables [plain_name $inst]/SE
+            }
+        }
+    }
+    set_mode shift
+    set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
+    set_false_path -setup -from [get_ports scan_en] -to [get_pins $capture_enables]
+    set_mode func
+}
+
 proc load_stage {name} {
     read_libraries
     read_db $::BUILD_DIR/$name.odb

@@ -481,20 +481,13 @@ set_propagated_clock [all_clocks]
 # Add the shift mode at both corners
 # Its scan clocks are generated on the mux outputs, which the tree builder refuses, so the mode
 # joins only once the trees stand.
-read_sdc -mode shift $SHIFT_SDC
-define_scene shift_slow -mode shift -liberty $LIB_FILES
-define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+read_shift_mode
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 
-# Leave the lane inputs' shift-mode hold out of repair
-# With both modes in one session the lane inputs read about 30 ps short of hold in shift mode, where
-# shift mode timed alone, as sign-off times it, meets them. Repair padded each input differently
-# and broke the 50 ps band of the capture flops.
-set_mode shift
-set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
-set_mode func
+# Leave the lane capture paths out of repair
+exclude_lane_capture_paths
 estimate_parasitics -placement
 report_clock_slack
 

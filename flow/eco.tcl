@@ -13,11 +13,9 @@ foreach lib $FAST_LIB_FILES {
 read_db $BUILD_DIR/8_clock.odb
 set ::clock_tree_built 1
 read_sdc -mode func $FLOW_SDC
-read_sdc -mode shift $SHIFT_SDC
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
-define_scene shift_slow -mode shift -liberty $LIB_FILES
-define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+read_shift_mode
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach mode {shift func} {
@@ -25,13 +23,8 @@ foreach mode {shift func} {
     set_propagated_clock [all_clocks]
 }
 
-# Leave the lane inputs' shift-mode hold out of repair
-# With both modes in one session the lane inputs read about 30 ps short of hold in shift mode, where
-# shift mode timed alone, as sign-off times it, meets them. Repair padded each input differently
-# and broke the 50 ps band of the capture flops.
-set_mode shift
-set_false_path -hold -from [get_ports {rx_data[*] rx_start[*]}]
-set_mode func
+# Leave the lane capture paths out of repair
+exclude_lane_capture_paths
 read_spef $BUILD_DIR/8_clock.spef
 
 proc worst_slack {side} {
