@@ -43,18 +43,56 @@ proc clock_domain {inst} {
     return ""
 }
 
-# Order flops up one column and down the next, columns of the given width
-proc snake_order {flops x_min column_width} {
-    set keyed {}
+# Clock gate in front of a flop, or "" when the flop hangs on the free tree
+proc clock_gate {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm GCLK] ne "NULL"} {
+            return [expr {$driver eq "" ? "" : [plain_name $driver]}]
+        }
+        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+
+# Order flops gate by gate, so that a chain leaves a gated leaf only once
+# The flops behind one clock gate share its leaves, whose arrivals lie within a few ps, while two
+# gates' leaves can be 30 ps apart, which a direct Q to SI hop cannot cover at the fast corner.
+# Free flops are grouped by tile, as the tree builder clusters them by place. Groups follow one
+# another up one strip of the die and down the next, and each group is ordered along its rows.
+proc gate_order {flops} {
+    set groups [dict create]
     foreach inst $flops {
         lassign [$inst getLocation] x y
-        set column [expr {int(([um $x] - $x_min) / $column_width)}]
-        set key [expr {$column % 2 == 0 ? $y : -$y}]
-        lappend keyed [list $column $key $x $inst]
+        set gate [clock_gate $inst]
+        if {$gate eq ""} {
+            set gate [format "free %d %d" [expr {int([um $x] / $::SCAN_FREE_TILE)}] [expr {int([um $y] / $::SCAN_FREE_TILE)}]]
+        }
+        dict lappend groups $gate [list $x $y $inst]
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+        set strip [expr {int([um $x] / $::SCAN_GROUP_STRIP)}]
+        lappend keyed [list $strip [expr {$strip % 2 == 0 ? $y : -$y}] [lmap member $members {lindex $member 2}]]
     }
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-        lappend ordered [lindex $item 3]
+        lappend ordered {*}[row_order [lindex $item 2]]
     }
     return $ordered
 }
@@ -216,31 +254,21 @@ foreach chain $SCAN_LANE_CHAINS lane [lsort -integer [dict keys $lane_flops]] {
             lappend rising $inst
         }
     }
-    set order [concat [row_order $capture] [row_order $falling] [row_order $rising]]
+    set order [concat [row_order $capture] [gate_order $falling] [gate_order $rising]]
     dict set chains $chain [list u_lane$lane [safe_end $order]]
 }
 
 # The tx chain
 lassign [split_by_edge $tx_flops] falling rising
-dict set chains $SCAN_TX_CHAIN [list u_tx_fifo [safe_end [concat [row_order $falling] [row_order $rising]]]]
+dict set chains $SCAN_TX_CHAIN [list u_tx_fifo [safe_end [concat [gate_order $falling] [gate_order $rising]]]]
 
-# Core chains, balanced, as slices from west to east that snake up and down
-set by_x {}
-foreach inst $core_flops {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
-}
-set by_x [lsort -integer -index 0 $by_x]
+# Core chains, balanced cuts of one gate-ordered sequence
+lassign [split_by_edge $core_flops] falling rising
+set sequence [concat [gate_order $falling] [gate_order $rising]]
 set count [llength $SCAN_CORE_CHAINS]
-set total [llength $by_x]
+set total [llength $sequence]
 for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
-    set last [expr {($k + 1) * $total / $count - 1}]
-    set slice [lmap item [lrange $by_x $first $last] {lindex $item 1}]
-    set x_min [um [lindex [lindex $by_x $first] 0]]
-    set x_max [um [lindex [lindex $by_x $last] 0]]
-    set width [expr {max(($x_max - $x_min) / 2.0, 1.0)}]
-    lassign [split_by_edge $slice] falling rising
-    set order [concat [snake_order $falling $x_min $width] [snake_order $rising $x_min $width]]
+    set order [lrange $sequence [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
     dict set chains [lindex $SCAN_CORE_CHAINS $k] [list u_core [safe_end $order]]
 }
 

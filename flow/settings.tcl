@@ -209,6 +209,8 @@ set SCAN_CORE_CHAINS {7 8 9 10 11 12 13 14 15}
 set SCAN_SWAP {DFFHQNx SDFHx DFFLQNx SDFLx}
 set SCAN_EXCLUDE {*reset_sync/*}
 set SCAN_BIN_HEIGHT 2.7
+set SCAN_GROUP_STRIP 20.0
+set SCAN_FREE_TILE 15.0
 
 # Global placement
 # At 0.60 the logic between the third bank column, the pages and the remapper (x 100 to 120,
