@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew and load with a margin, then setup and hold where they fail
+# Repair slew and load with a margin, setup where it fails and hold below its margin
 # Sign-off extracts the layout afresh, so slew and load keep a margin even where nothing fails here.
 # They are repaired with the test controls' case analysis lifted, because sign-off judges slew on
 # the scan_mode and scan_en trees although both modes hold them constant.
@@ -61,7 +61,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0 -max_utilization $MAX_REPAIR_UTILIZATION
 }
-if {$hold < 0} {
+if {$hold < $ECO_HOLD_MARGIN} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 }
 detailed_placement

@@ -371,15 +371,18 @@ foreach vt {R L SL} {
 }
 
 # ECO on the routed layout
-set ECO_HOLD_MARGIN 2
+# Hold is repaired to 12 ps in both modes at both corners on the routed layout's extraction, so that
+# the hold margin ECO, which times the functional mode alone, finds few endpoints left.
+set ECO_HOLD_MARGIN 12
 set ECO_SLEW_MARGIN 20
 
 # Hold margin ECO: a delay buffer in front of each endpoint below 13 ps of hold at the fast corner,
 # timed as sign-off times it but on the flow's own extraction, which read the scan hops up to 2.6 ps
 # better than sign-off (r18 trial). A chip that times the block flat reads hold inside it 4 to 6 ps
-# worse than the block alone, and 10 ps at sign-off leaves that. Endpoints with less than 500 ps of setup at that corner are left alone, so
-# that the buffer's 25 ps or so at the slow corner cannot cost a critical path.
+# worse than the block alone, and 10 ps at sign-off leaves that. Endpoints with less than 500 ps of
+# setup at that corner are left alone, so that the buffer's 25 ps or so at the slow corner cannot cost
+# a critical path. More than 200 buffers here would mean that a cause of hold misses is back.
 set HOLD_ECO_TARGET 13
 set HOLD_ECO_MIN_SETUP 500
 set HOLD_ECO_CELL BUFx2_ASAP7_75t_R
-set HOLD_ECO_MAX_BUFFERS 2500
+set HOLD_ECO_MAX_BUFFERS 200
