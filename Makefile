@@ -25,7 +25,7 @@ export FLOW_BUILD_DIR := $(FLOW_DIR)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 .PHONY: floorplan pdn scan place-global place check-floorplan check-floorplan-bad layout-picture FORCE
-.PHONY: cts route eco finish views clock-report clock-report-bad signoff
+.PHONY: cts route eco recover finish views clock-report clock-report-bad signoff
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -35,6 +35,7 @@ place: $(FLOW_DIR)/6_place.odb runs/layout_place.png
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
 eco: $(FLOW_DIR)/9_eco.odb
+recover: $(FLOW_DIR)/9_recover.odb
 finish: $(FLOW_DIR)/final.gds runs/layout_final.png
 
 # Content stamps
@@ -109,7 +110,13 @@ $(FLOW_DIR)/9_eco.stamp: $(FLOW_COMMON) flow/eco.tcl $(FLOW_SDC_SOURCES) $(SHIFT
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.stamp
 	$(call run_stage,flow/eco.tcl)
 
-$(FLOW_DIR)/9_hold.stamp: $(FLOW_COMMON) flow/hold_eco.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/9_eco.odb FORCE
+$(FLOW_DIR)/9_recover.stamp: $(FLOW_COMMON) flow/recover.tcl $(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(FLOW_DIR)/9_eco.stamp $(FLOW_DIR)/9_eco.odb FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/9_recover.odb: $(FLOW_DIR)/9_recover.stamp
+	$(call run_stage,flow/recover.tcl)
+
+$(FLOW_DIR)/9_hold.stamp: $(FLOW_COMMON) flow/hold_eco.tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/9_recover.stamp $(FLOW_DIR)/9_recover.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/9_hold.odb: $(FLOW_DIR)/9_hold.stamp

@@ -3,18 +3,19 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Time the functional mode alone at the fast corner on the routed parasitics
-# The timing ECO repairs hold in the flow's two-mode view and left +3.5 ps at this corner as sign-off
-# times it. A chip that times the block flat reads hold a few ps worse, so this stage adds margin.
+# The timing ECO pads hold to 12 ps in the flow's two-mode view, and the recovery stage's smaller cells
+# take some of it back. A chip that times the block flat reads hold a few ps worse, so this last stage
+# restores the margin as sign-off times it.
 foreach lib $FAST_LIB_FILES {
     read_liberty $lib
 }
-read_db $BUILD_DIR/9_eco.odb
+read_db $BUILD_DIR/9_recover.odb
 set ::clock_tree_built 1
 read_sdc $FLOW_SDC
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 set_propagated_clock [all_clocks]
-read_spef $BUILD_DIR/9_eco.spef
+read_spef $BUILD_DIR/9_recover.spef
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 

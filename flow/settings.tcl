@@ -386,3 +386,14 @@ set HOLD_ECO_TARGET 13
 set HOLD_ECO_MIN_SETUP 500
 set HOLD_ECO_CELL BUFx2_ASAP7_75t_R
 set HOLD_ECO_MAX_BUFFERS 200
+
+# Size and threshold recovery on the routed layout
+# The release keeps 20 ps of setup at the slow corner, as the SRAM views are typical-only estimates.
+# After the swaps sign-off read the worst path 4 ps below the flow (21.5 against 25.4 ps in an r22
+# trial), so the swaps stop at 30 ps.
+set RECOVER_SETUP_MARGIN 30
+# Sizing aims 20 ps further, as routing the resized cells' nets again took 10 ps from its aim of 30 ps
+# (r22 trial). The hold margin ECO after this stage mends the hold that smaller loads take.
+set RECOVER_SIZE_MARGIN 50
+# Slack beyond the margin that a cell needs in each pass, largest first
+set RECOVER_PASS_DELTAS {120 60 30 15}
