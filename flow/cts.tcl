@@ -236,7 +236,8 @@ foreach inst [find_insts *_clock_mux/u_and_or] {
 detailed_placement
 
 # Build the trees
-clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW \
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -sink_clustering_buffer $CTS_SINK_BUFFERS \
+    -max_skew $CTS_MAX_SKEW \
     -max_slew $CTS_MAX_SLEW -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

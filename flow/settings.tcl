@@ -270,6 +270,11 @@ set CAPTURE_PORT_BUFFER_X 5.0
 set CTS_WIRE_LAYER M5
 set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+# The cells that drive the sink clusters are LVT, and may be as small as BUFx6f. In SLVT BUFx12f the
+# leaves took 1.9 mW of internal power, the largest share of the clock's 5.2 mW. LVT BUFx12f leaves
+# saved 0.26 mW for about 6 ps more insertion, and sizes down to BUFx6f about 1.0 mW more (r22 trials).
+set CTS_SINK_BUFFERS {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx24_ASAP7_75t_L}
 set CLOCK_GATE_MASTER ICGx4_ASAP7_75t_SL
 set CLOCK_MUX_MASTER AO22x2_ASAP7_75t_SL
 set CTS_MAX_SKEW 60
