@@ -289,6 +289,8 @@ signoff:
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) bfn-carry-sim || status=1; \
 	$(MAKE) freeze-outline || status=1; \
+	$(MAKE) cell-breakdown || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
 # Worst setup path of each mode at the slow corner and worst hold path at the fast corner, from the
@@ -305,6 +307,35 @@ path-summary:
 .PHONY: freeze-outline
 freeze-outline: $(FLOW_DIR)/final.gds
 	OUTLINE_DB=$(FLOW_DIR)/final.odb $(PNR) scripts/freeze_outline.tcl 2>&1 | tee $(FLOW_DIR)/freeze_outline.log
+
+# Cells from synthesis to sign-off's placed count, and sign-off's power by class, unit and threshold
+.PHONY: cell-breakdown cell-breakdown-bad power-breakdown power-breakdown-bad
+cell-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_breakdown.py --flow $(FLOW_DIR) --synth $(SYNTH_NETLIST) \
+		--signoff $(SIGNOFF_OUT)/report.json --out $(CHECKS_DIR)/cell_breakdown.rst
+
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --def $(FLOW_DIR)/final.def \
+		--out $(CHECKS_DIR)/power_breakdown.rst
+
+# The cell breakdown must refuse a placed count one higher, the power breakdown a lost row
+cell-breakdown-bad:
+	@mkdir -p $(CHECKS_DIR)/cell_breakdown_bad
+	@python3 tests/cases/cell_count_off_by_one/edit.py $(SIGNOFF_OUT)/report.json $(CHECKS_DIR)/cell_breakdown_bad/report.json
+	$(call expect_failure,the cell breakdown,tests/cases/cell_count_off_by_one,\
+		python3 scripts/cell_breakdown.py --flow $(FLOW_DIR) --synth $(SYNTH_NETLIST) \
+		--signoff $(CHECKS_DIR)/cell_breakdown_bad/report.json --out $(CHECKS_DIR)/cell_breakdown_bad/cell_breakdown.rst)
+
+power-breakdown-bad:
+	@mkdir -p $(CHECKS_DIR)/power_breakdown_bad/power
+	@cp $(SIGNOFF_OUT)/report.json $(CHECKS_DIR)/power_breakdown_bad/report.json
+	@sed -f tests/cases/power_lost_row/edit.sed $(SIGNOFF_OUT)/power/instances.tsv \
+		> $(CHECKS_DIR)/power_breakdown_bad/power/instances.tsv
+	$(call expect_failure,the power breakdown,tests/cases/power_lost_row,\
+		python3 scripts/power_breakdown.py --signoff $(CHECKS_DIR)/power_breakdown_bad --def $(FLOW_DIR)/final.def \
+		--out $(CHECKS_DIR)/power_breakdown_bad/power_breakdown.rst)
 
 # Layout picture
 runs/layout_place.png: scripts/layout_picture.tcl $(FLOW_DIR)/6_place.odb
