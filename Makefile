@@ -293,12 +293,13 @@ signoff:
 	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
-# Worst setup path of each mode at the slow corner and worst hold path at the fast corner, from the
-# sign-off's timing reports, for the run records
+# Worst setup and hold path of each mode at the slow and fast corners, from the sign-off's timing
+# reports, for the run records
 .PHONY: path-summary
 path-summary:
 	@status=0; \
-	for report in func/SS/setup shift/SS/setup func/FF/hold shift/FF/hold; do \
+	for report in func/SS/setup shift/SS/setup func/FF/setup shift/FF/setup \
+			func/SS/hold shift/SS/hold func/FF/hold shift/FF/hold; do \
 		python3 scripts/path_summary.py $(SIGNOFF_OUT)/timing/$$report.rpt || status=1; \
 	done; \
 	exit $$status

@@ -107,3 +107,12 @@ reason = "lane FIFO words, read only at entries that the synchronised write poin
 scheme = "qualified"
 from = ["reg_write", "reg_wdata", "reg_addr"]
 reason = "register port address, data and direction are held by the requester while reg_req is high, and are captured only after the synchronised request"
+
+# Release 1.1 targets: power with the sustained workload, and placed cells as sign-off counts them
+[[goal]]
+figure = "power_mw"
+max = 43.4
+
+[[goal]]
+figure = "placed_cells"
+max = 57000
