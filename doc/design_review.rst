@@ -423,6 +423,17 @@ The sign-off mutant check and later probes found these, which no review had rais
    * - The flow's timing ECO times both modes at both corners in one session, which reports about
        -24 ps of hold on the lane capture flops' scan enable that sign-off, timing each mode and corner
        alone, does not see
-     - The ECO adds about 1,000 hold buffers chasing it. Sign-off passes, and the buffers cost area and
-       leakage only.
-     - open
+     - The stages read the shift SDC before the shift scenes existed, so its port budgets found no
+       clock arrivals for their reference pins and were timed from the ideal clock edge. Every
+       shift-mode input read about 230 ps short of hold, and repair padded scan_en, scan_in and the
+       register port. The shift scenes are now defined first. scan_en's setup into the lane capture
+       flops, which placement estimates read 70 ps slow on its dont-touch branch, and the lane inputs'
+       shift-mode hold, which the router's timer reads without reconvergence credit, stay out of repair
+       with their reasons, and sign-off times them.
+     - fixed in a70c330; the timing ECO added 1,020 hold buffers in r21 and adds a few hundred only
+       where hold is below its 12 ps margin, with the counts by stage in the release record
+   * - Scan chains ordered by place alone cross between word clock gates on most hops
+     - 13,128 of 18,187 hops ran from one gate's flops to another's, whose leaves can be 30 ps apart,
+       and repair put 10,171 hold buffers on scan-in pins (r21). The chains are now stitched gate by
+       gate.
+     - fixed in 5e0bf5e; the scan shift simulation passes every chain on the routed netlist

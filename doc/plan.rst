@@ -819,13 +819,25 @@ project's own script reports insertion, skew, the lane windows, the SRAM branch'
 hold buffers on macro inputs against that budget.
 
 The block keeps 10 ps of hold at the fast corner on every register input, as sign-off times it, because
-a chip that times it flat reads hold inside a block 4 to 6 ps worse than the block alone. The timing ECO
-repairs hold in a view of both modes at both corners, and left the worst at +3.5 ps (r17): scan hops
-between output-frame words behind different word clock gates, where QN drives the next flop's SI directly
-and the two gates' branches differ by about 30 ps. The hold margin ECO then times the functional mode
-alone at the fast corner and puts one BUFx2 in front of each endpoint below 13 ps, since the flow's
-extraction reads the hops up to 2.6 ps better than sign-off. It leaves the macro inputs to their own
-budget, so that their worst stays at about +8 ps.
+a chip that times it flat reads hold inside a block 4 to 6 ps worse than the block alone. Repair after the
+tree and on the global routes pads hold to 5 ps in a view of both modes at both corners, and the timing
+ECO pads it to 12 ps on the routed layout's extraction. The hold margin ECO is the last step. It times the
+functional mode alone at the fast corner and puts one BUFx2 in front of each endpoint below 13 ps, since
+the flow's extraction read the scan hops up to 2.6 ps better than sign-off (r18), and it may add at most
+200 buffers. It leaves the macro inputs to their own budget.
+
+The flow's view must read hold as sign-off does, or repair pads paths that sign-off meets:
+
+* The shift mode's SDC is read only once the mode's scenes exist. Its port budgets take their reference
+  pin from the mode's own clock arrivals, and read earlier they found none, so every shift-mode input was
+  timed from the ideal clock edge and read about 230 ps short of hold.
+* The lane inputs' shift-mode hold stays out of repair. The router's timer gives a path launched at an
+  input delay's reference pin no clock reconvergence credit, and reads it up to 18 ps short of sign-off.
+* scan_en's setup into the lane capture flops in shift mode stays out of repair. It runs on its own
+  dont-touch branch, whose 110 um trunk placement estimates read 70 ps slower than extraction.
+
+Sign-off times all of these paths. Before these fixes the flow added 11,454 hold buffers, 10,171 of them
+on scan hops (r21).
 
 Power
 =====
@@ -913,7 +925,14 @@ sign-off configuration takes the same points as its supply sources.
      -
      - 17.6 mW
 
-The standard-cell power will be measured on the routed netlist with the activity of the sustained workload.
+The standard-cell power is measured on the routed netlist with the activity of the sustained workload,
+and must stay at or below 43.4 mW for the whole block, macros included, from release 1.1. The clock
+takes the largest share after the macros and the flops. Its sink clusters are therefore driven by LVT
+buffers from BUFx6f up, while the levels above them stay SLVT to keep the core insertion within 350 ps.
+On the routed layout a recovery stage sizes cells down where setup slack exceeds 50 ps, and then moves
+cells from SLVT to LVT to RVT while the worst setup slack at the slow corner stays at 30 ps or more in
+each mode. It leaves the clock networks, the registers, the lane capture flops and their port buffers as
+they are, so the lane windows do not move.
 
 Scan and cell mix
 =================
@@ -939,8 +958,18 @@ chains (scan_in[k] to scan_out[k]), and no chain crosses a clock domain:
      - 1,808 or 1,809
 
 A lane's falling-edge flops come first in its chain, so that a bit moves exactly one flop per scan_clk cycle.
-Clock gates take scan_en on their test pin. The RTL ties scan_out low, and the chains are stitched by
-location after global placement, where the floorplan check counted 18,931 scan flops (r14).
+Clock gates take scan_en on their test pin. The RTL ties scan_out low, and the chains are stitched after
+global placement, where the floorplan check counted 18,931 scan flops (r14).
+
+The chains are ordered by clock gate. A scan hop runs from one flop's QN straight to the next flop's SI,
+so its hold slack at the fast corner is the flop's clock-to-output less the difference between the two
+clock arrivals. Flops behind one gate share its leaves, whose arrivals lie within a few ps, while two
+gates' leaves can be 30 ps apart. The stitch therefore takes the flops of each gate together, orders the
+groups up one 20 um strip of the die and down the next, and the flops within a group along their rows.
+Free flops are grouped by 15 um tile, as the tree builder clusters them by place. The core chains are
+balanced cuts of one such sequence. Of the 18,304 hops between flops, 124 pass from one gate's flops to
+another's, against 13,128 when the chains were ordered by place alone (r21). The lane chains keep their
+capture flops at the head.
 
 SLVT cells stay within 35% of all cells. The flow reports the share after synthesis and after each repair
 step.
