@@ -67,8 +67,8 @@ and you can route the chip's own signals through it on every layer. Over the L, 
 every layer from the wells to M8, less a channel from each signal pin to its edge (see Pins). On M9 it
 holds only the supply straps, as pins that no obstruction covers, and on Pad, the layer of the hub's grid,
 it has nothing. The outline was fixed at the RTL freeze of
-revision 2 from the measured cell area at 52% utilisation, and the signed-off layout (r15) fills 52.2%
-of it.
+revision 2 from the measured cell area at 52% utilisation. The layout of r15 filled 52.2% of it, and
+that of release 1.1 (r23), with fewer buffers, fills 49.5%.
 
 Pins
 ====
@@ -312,7 +312,7 @@ M9, V9 and Pad. The block's own GDS is not merged into that die.
 Power and IR drop
 =================
 
-Power and static IR drop were measured in the sign-off of r15 with the activity of the sustained
+Power and static IR drop were measured in the sign-off of r23 with the activity of the sustained
 workload, the bench run test=workload. It runs six lanes (three at option 7 or 7A, two at option 5 and
 one at option 3) with two random tables of 240 entries and a page swap. The SRAMs are counted at 1.2 mW
 for each 256x64, 0.6 mW for each 256x34 and 2.0 mW for the 256x128, as the specification sets, on top of
@@ -327,17 +327,17 @@ the macros' clock power follows their accesses.
      - Measured
      - Run
    * - Power
-     - none
-     - 44.3 mW, of which 28.6 mW in the macros
-     - r15
+     - at most 43.4 mW from release 1.1
+     - 42.5 mW, of which 28.5 mW in the macros
+     - r23
    * - Static IR drop on VDD, fed at the 27 points
      - 3% (21 mV at 0.70 V)
-     - 1.61% (11.3 mV)
-     - r15
+     - 1.25% (8.7 mV)
+     - r23
    * - Static IR drop on VSS, fed at the 27 points
      - 3% (21 mV at 0.70 V)
-     - 1.75% (12.3 mV)
-     - r15
+     - 1.37% (9.6 mV)
+     - r23
 
 These figures are estimates, because they rest on the SRAMs' views, which are typical only, and on the
 specification's macro power. The 3% is the block's own share of the drop. The hub's grid above the feed
@@ -602,7 +602,7 @@ change for test. scan_en selects the scan inputs of every flop and enables every
 chains, scan_in[k] to scan_out[k], and no chain crosses a clock domain. Every flop but those of the reset
 synchronisers is on a chain.
 
-.. list-table:: Scan chains (r15)
+.. list-table:: Scan chains (r15 and r23)
    :header-rows: 1
 
    * - Chains
@@ -633,7 +633,7 @@ for capture. The shift-mode timing of sign-off times the paths within each domai
 scan_en as an input, but it drops hold between the domains' copies of scan_clk. Mask the flops that
 capture data from another domain, because their capture is not assured.
 
-The scan shift simulation of r15 shifted all 16 chains at once on the routed netlist for 2,064 cycles,
+The scan shift simulation of r23 shifted all 16 chains at once on the routed netlist for 2,064 cycles,
 which fills every chain and compares at least 256 bits at each scan_out. It found all 18,931 scan flops on
 the chains and passed every chain (17 passed, 0 failed). It held the functional clocks low and the reset
 pins asserted, which shows that scan_mode alone releases every flop for shifting.

@@ -219,3 +219,26 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - 0 (router), 0 (KLayout, judged rules)
      - 11,380 (without taps)
+   * - ``r22_trials``
+     - working tree, landed as a70c330 to 5c8fea8
+     - six flow trials from the floorplan to GDS with sign-off's placement, slack and power checks: scan
+       chains by clock gate, the shift scenes before the shift SDC, the lane capture exceptions, ECO hold
+       margin 12 ps, LVT sink drivers and the size and threshold recovery; the last trial (F) is the
+       layout of r23
+     - +30.6 (func SS, F); +36.7 (shift SS, F)
+     - 0
+     - +12.1 (func and shift FF, F)
+     - 0
+     - 0 (router)
+     - 10,100 (without taps, F)
+   * - ``r23_release``
+     - b381c25
+     - release 1.1: make signoff from a clean clone (exit 0, views-check 11 of 11, scan shift 17 of 17,
+       cell and power breakdowns), figures recorded, then signoff --release on the same build,
+       SIGNOFF PASS (29 checks passed, record and four goals included); 42.47 mW and 48,278 placed cells (goals at most 43.4 mW and 57,000)
+     - +30.6 (func SS); +36.7 (shift SS)
+     - 0
+     - +12.1 (func and shift FF, every input)
+     - 0
+     - 0 (router), 0 (KLayout, judged rules)
+     - 10,100 (without taps)
