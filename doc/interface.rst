@@ -428,7 +428,7 @@ ALARM (0x004)
      - 0
      - The output FIFO overflowed or underflowed. A realignment does not set it.
 
-Every bit is sticky until you write 1 to it. lane_alarm[i] follows bit i. The lead alarm counts only while
+Every bit is sticky until you write 1 to it. Writing 1 to bit i also clears LANE_STATUS i errors. lane_alarm[i] follows bit i. The lead alarm counts only while
 the timer runs. The table-error alarm of an issued entry and the alarm for a frame that was not ready are
 masked while STATUS.page_valid is 0. A rejected write always sets table_error. Apart from the held lane bits, a reset never sets an alarm.
 
@@ -544,6 +544,22 @@ LANE_STATUS i (0x018 + i)
      - RO
      - 0
      - X of the last completed source frame
+   * - 31:24
+     - errors
+     - RO
+     - 0
+     - Output basic frames in which lane i had an error, saturating at 255. An error is a completed
+       source frame whose lead was outside D to 14, or an overflow of the lane's FIFO.
+
+An error belongs to the output basic frame (the 280 core cycles in which FRAME.x holds one value) in which
+it sets ALARM bit i. A frame counts once however many errors of the lane it holds, and errors count only
+while the timer runs, as the lead alarm does. Reads of a frame that was not ready set the alarm bit but do
+not count. They follow either from a late frame, which the lead check counts, or from a lane that is
+disabled, dead, in reset or not yet synchronised, which bits 2:0 and the held alarm show.
+
+Writing 1 to ALARM bit i clears the counter and re-arms the frame in progress, so an error in the cycle of
+that write, or later in the same frame, leaves the counter at 1. Core reset clears every counter. A lane's
+rx reset, the reset of its read side and a stopped rx_clk neither clear nor advance it.
 
 MAP_ENTRY k (0x100 + k)
 -----------------------
@@ -665,6 +681,21 @@ Where requests meet
      - Each sets its own bit. Several events of one lane set that lane's one bit.
    * - Alarm event in the cycle of a write 1 to clear the same bit
      - The bit stays set
+   * - Lane error in the cycle of the ALARM write that clears bit i
+     - The bit stays set, and LANE_STATUS i errors reads 1
+   * - Second error of lane i later in the frame in which bit i was cleared
+     - errors stays at 1, because the clear re-armed that frame and its first error counted
+   * - Further errors of lane i in a frame that has counted
+     - No change. A lead error and an overflow in one frame count once.
+   * - LANE_STATUS i read in the cycle in which a count is made
+     - Returns the count before it. The next read shows the new count.
+   * - Error of lane i while errors is 255
+     - errors stays at 255 until bit i of ALARM is cleared
+   * - Access in the first cycle after core reset ends, with a count made before the reset
+     - Performed on the reset values: every errors field reads 0
+   * - tx reset, or a lane's rx reset, read-side reset or stopped rx_clk, in mid-traffic
+     - errors keeps its count, and the reset itself counts nothing. Errors of the lane after the lane
+       is up again count as usual.
    * - Write to ID, STATUS, FRAME or LANE_STATUS
      - Ignored and acknowledged, reg_rdata zero
    * - CONTROL.master_lane written while frames run
