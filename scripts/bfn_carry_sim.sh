@@ -7,6 +7,7 @@ folder=${BFN_DIR:-build/checks/bfn_carry}
 edit=${BFN_EDIT:-}
 edit_file=${BFN_EDIT_FILE:-}
 simulator=${BFN_SIM:-}
+design=${BFN_DESIGN:-design.json}
 limit_s=${BFN_TIMEOUT:-180}
 carries="000 0FE 0FF FFF"
 runs=$(echo $carries | wc -w)
@@ -32,15 +33,18 @@ give_up() {
 }
 
 [ -n "$simulator" ] || give_up "no simulator command given (BFN_SIM)"
-for file in tb/cmux_tb.sv model/cmux_model.sv tests/bfn_carry/bfn_preload.sv; do
+[ -f "$design" ] || give_up "$design is missing"
+
+# Take the RTL and the bench from the design description
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || give_up "$design has no file list"
+bench=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || give_up "$design has no bench"
+for file in $bench tests/bfn_carry/bfn_preload.sv; do
     [ -f "$file" ] || give_up "$file is missing"
 done
 mkdir -p "$folder"
 rm -f "$folder"/files.f "$folder"/run_*.log
-
-# Take the RTL list from design.json
-sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || give_up "design.json has no file list"
 
 # Edit a copy of one RTL file for the bad case
 if [ -n "$edit" ]; then
@@ -63,8 +67,7 @@ fi
     echo sim/fakeram_256x64.v
     echo sim/fakeram7_256x34.v
     echo sim/fakeram_256x128.v
-    echo model/cmux_model.sv
-    echo tb/cmux_tb.sv
+    echo "$bench"
     echo tests/bfn_carry/bfn_preload.sv
 } > "$folder/files.f"
 

@@ -7,6 +7,7 @@ folder=${XPROP_DIR:-build/checks/xprop}
 edit=${XPROP_EDIT:-}
 edit_file=${XPROP_EDIT_FILE:-}
 simulator=${XPROP_SIM:-}
+design=${XPROP_DESIGN:-design.json}
 phases=10
 started=$EPOCHREALTIME
 
@@ -33,9 +34,9 @@ give_up() {
 mkdir -p "$folder"
 rm -f "$folder"/{files.f,sim.log}
 
-# Take the RTL list from design.json
-sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || give_up "design.json has no file list"
+# Take the RTL list from the design description
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || give_up "$design has no file list"
 
 # Edit a copy of one RTL file for the bad case
 if [ -n "$edit" ]; then
