@@ -135,9 +135,11 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/fin
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(mode)_$(corner).lib))
 VIEWS := $(VIEW_DIR)/cmux.gds $(VIEW_DIR)/cmux.lef $(VIEW_DIR)/cmux.v \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/cmux_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(corner).lib $(VIEW_DIR)/cmux_$(corner).spef)
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/cmux_$(mode).sdc) $(VIEW_MODELS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(corner).spef)
+export VIEW_DIR
 
 views: $(VIEWS)
 
@@ -162,40 +164,53 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cmux_$(corner).spef) &: flow/views.
 	VIEW_STEP=parasitics $(EXTRACT) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/parasitics.log
 	@grep -q "^views: parasitics done" $(VIEW_DIR)/parasitics.log
 
+# Each mode's SDC, and a copy without drivers for its timing models
 $(VIEW_DIR)/cmux_func.sdc $(VIEW_DIR)/cmux_shift.sdc: $(VIEW_DIR)/cmux_%.sdc: flow/views.tcl $(FLOW_COMMON) \
 		$(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(VIEW_DIR)/cmux_slow.spef
 	VIEW_STEP=constraints VIEW_MODE=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/constraints_$*.log
 
-$(VIEW_DIR)/cmux_model.sdc: $(VIEW_DIR)/cmux_func.sdc
+$(VIEW_DIR)/cmux_func_model.sdc $(VIEW_DIR)/cmux_shift_model.sdc: $(VIEW_DIR)/cmux_%_model.sdc: $(VIEW_DIR)/cmux_%.sdc
 	@test -s $@
 
-$(VIEW_DIR)/cmux_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux_model.sdc $(VIEW_DIR)/cmux_%.spef
-	VIEW_STEP=liberty VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/liberty_$*.log
+# $(call liberty_rule,MODE): the timing models of one mode, cmux_MODE_CORNER.lib
+define liberty_rule
+$(VIEW_DIR)/cmux_$(1)_%.lib: flow/views.tcl $(FLOW_COMMON) $(VIEW_DIR)/cmux_$(1)_model.sdc $(VIEW_DIR)/cmux_%.spef
+	VIEW_STEP=liberty VIEW_MODE=$(1) VIEW_CORNER=$$* $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/liberty_$(1)_$$*.log
+	@grep -q "^views: liberty done" $(VIEW_DIR)/liberty_$(1)_$$*.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call liberty_rule,$(mode))))
 
 # Read-back of the hand-off views, as the chip's integrator takes them
-VIEW_CHECK_DIR = $(CHECKS_DIR)/views
+VIEW_CHECK_DIR = $(FLOW_DIR)/checks/views
+VIEW_CHECK_BAD_DIR = $(FLOW_DIR)/checks/views_bad
 
-# Read-back of each mode's SDC against sign-off's figures for the same mode and corner
-# The worst setup and hold slack, and those of each port group, may move by 10 ps. The timing
-# models are tables of the same timer's delays, so 2 ps covers their interpolation.
+# Read-back of each mode's SDC, and of each mode's models under its port budgets, against sign-off's
+# figures for the same mode and corner. The worst setup and hold slack, and those of each port
+# group, may move by 10 ps. The timing models are tables of the same timer's delays, so 2 ps covers
+# their interpolation against flat timing.
 VIEW_SLACK_TOLERANCE := 10
 VIEW_LIBERTY_TOLERANCE := 2
 SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_typical := TT
 SIGNOFF_CORNER_fast := FF
 export VIEW_LIBERTY_TOLERANCE VIEW_SLACK_TOLERANCE
 
 # $(call view_check,NAME,COMMAND): run one read-back into its log, print its findings and count it
 view_check = echo "views-check: $(1)"; \
 	if { $(2); } > $(VIEW_CHECK_DIR)/$(1).log 2>&1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	grep -E "^(ok |FAIL|PASS|largest|miss:|clocks:|[0-9]+ pins have)" $(VIEW_CHECK_DIR)/$(1).log || tail -n 5 $(VIEW_CHECK_DIR)/$(1).log;
+	grep -E "^(ok |FAIL|PASS|largest|miss:|clocks:|skip:|[0-9]+ pins have)" $(VIEW_CHECK_DIR)/$(1).log || tail -n 5 $(VIEW_CHECK_DIR)/$(1).log;
 
 # $(call sdc_check,MODE,CORNER,SDC): time one mode's SDC at one corner
 sdc_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_SDC=$(3) \
 	SIGNOFF_FACTS=$(SIGNOFF_OUT)/timing/$(1)/$(SIGNOFF_CORNER_$(2))/sta.tsv $(STA) scripts/check_sdc_timing.tcl
 
-# $(call liberty_check,CORNER,LIBERTY,FOLDER): the flat side, then the model against it
-liberty_check = VIEW_CORNER=$(1) CHECK_SIDE=flat CHECK_DIR=$(3) $(PNR) scripts/check_liberty_ports.tcl && \
-	VIEW_CORNER=$(1) CHECK_SIDE=model CHECK_DIR=$(3) CHECK_LIBERTY=$(2) $(PNR) scripts/check_liberty_ports.tcl
+# $(call liberty_check,MODE,CORNER,LIBERTY,FOLDER): the flat side, then the model against it
+liberty_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_SIDE=flat CHECK_DIR=$(4) $(PNR) scripts/check_liberty_ports.tcl && \
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_SIDE=model CHECK_DIR=$(4) CHECK_LIBERTY=$(3) $(PNR) scripts/check_liberty_ports.tcl
+
+# $(call model_check,MODE,CORNER,LIBERTY,FOLDER): the model under the mode's port budgets, after the flat side
+model_check = VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_DIR=$(4) CHECK_LIBERTY=$(3) \
+	SIGNOFF_FACTS=$(SIGNOFF_OUT)/timing/$(1)/$(SIGNOFF_CORNER_$(2))/sta.tsv $(PNR) scripts/check_model_budgets.tcl
 
 # $(call hub_check,LEF,FOLDER): the abstract placed in a larger die, fed and routed to as the hub does
 hub_check = mkdir -p $(2) && CHECK_LEF=$(1) CHECK_DIR=$(2) $(PNR) scripts/check_hub_abstract.tcl
@@ -207,43 +222,58 @@ hub_grid_check = $$PYTHON_EXE scripts/check_hub_grid.py --shapes $(1) --deck $(K
 .PHONY: views-check views-check-bad
 views-check: $(VIEWS)
 	@mkdir -p $(VIEW_CHECK_DIR); passed=0; failed=0; \
-	$(call view_check,abstract,$(PNR) scripts/check_abstract.tcl) \
+	$(call view_check,abstract,CHECK_DEF=$(FLOW_DIR)/final.def $(PNR) scripts/check_abstract.tcl) \
 	$(call view_check,gds,$$PYTHON_EXE scripts/check_gds.py --gds $(VIEW_DIR)/cmux.gds --def $(FLOW_DIR)/final.def \
 		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,\
 		$(call view_check,sdc_$(mode)_$(corner),$(call sdc_check,$(mode),$(corner),$(VIEW_DIR)/cmux_$(mode).sdc)))) \
-	$(foreach corner,$(VIEW_CORNERS),\
-		$(call view_check,liberty_$(corner),$(call liberty_check,$(corner),$(VIEW_DIR)/cmux_$(corner).lib,$(VIEW_CHECK_DIR)))) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		$(call view_check,liberty_$(mode)_$(corner),\
+			$(call liberty_check,$(mode),$(corner),$(VIEW_DIR)/cmux_$(mode)_$(corner).lib,$(VIEW_CHECK_DIR))) \
+		$(call view_check,model_$(mode)_$(corner),\
+			$(call model_check,$(mode),$(corner),$(VIEW_DIR)/cmux_$(mode)_$(corner).lib,$(VIEW_CHECK_DIR))))) \
 	$(call view_check,hub,$(call hub_check,$(VIEW_DIR)/cmux.lef,$(VIEW_CHECK_DIR)/hub)) \
 	$(call view_check,hub_grid,$(call hub_grid_check,$(VIEW_CHECK_DIR)/hub/hub_grid_shapes.txt,$(VIEW_CHECK_DIR)/hub)) \
 	echo "views-check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Each read-back must reject its bad case: a moved pin, a lost clock, a moved budget, a changed arc
+# Each read-back must reject its bad case: a moved pin, a lost clock, a moved budget, a changed arc,
+# a model without derates, a model with a late output
 views-check-bad: $(VIEWS)
-	@mkdir -p $(VIEW_CHECK_DIR) $(CHECKS_DIR)/views_bad
-	@sed -f tests/cases/views_moved_pin/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/cmux.lef
+	@mkdir -p $(CHECKS_DIR) $(VIEW_CHECK_BAD_DIR)
+	@sed -f tests/cases/views_moved_pin/edit.sed $(VIEW_DIR)/cmux.lef > $(VIEW_CHECK_BAD_DIR)/cmux.lef
 	$(call expect_failure,the abstract check,tests/cases/views_moved_pin,\
-		CHECK_LEF=$(CHECKS_DIR)/views_bad/cmux.lef $(PNR) scripts/check_abstract.tcl)
-	@sed -f tests/cases/views_lost_clock/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(CHECKS_DIR)/views_bad/cmux_func.sdc
+		CHECK_LEF=$(VIEW_CHECK_BAD_DIR)/cmux.lef CHECK_DEF=$(FLOW_DIR)/final.def $(PNR) scripts/check_abstract.tcl)
+	@sed -f tests/cases/views_lost_clock/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(VIEW_CHECK_BAD_DIR)/cmux_func.sdc
 	$(call expect_failure,the constraints check,tests/cases/views_lost_clock,\
-		$(call sdc_check,func,slow,$(CHECKS_DIR)/views_bad/cmux_func.sdc))
-	@sed -f tests/cases/views_port_budget/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(CHECKS_DIR)/views_bad/cmux_func_budget.sdc
+		$(call sdc_check,func,slow,$(VIEW_CHECK_BAD_DIR)/cmux_func.sdc))
+	@sed -f tests/cases/views_port_budget/edit.sed $(VIEW_DIR)/cmux_func.sdc > $(VIEW_CHECK_BAD_DIR)/cmux_func_budget.sdc
 	$(call expect_failure,the constraints check,tests/cases/views_port_budget,\
-		$(call sdc_check,func,slow,$(CHECKS_DIR)/views_bad/cmux_func_budget.sdc))
-	@sed -f tests/cases/views_changed_arc/edit.sed $(VIEW_DIR)/cmux_slow.lib > $(CHECKS_DIR)/views_bad/cmux_slow.lib
+		$(call sdc_check,func,slow,$(VIEW_CHECK_BAD_DIR)/cmux_func_budget.sdc))
+	@sed -f tests/cases/views_changed_arc/edit.sed $(VIEW_DIR)/cmux_func_slow.lib > $(VIEW_CHECK_BAD_DIR)/cmux_func_slow.lib
 	$(call expect_failure,the timing model check,tests/cases/views_changed_arc,\
-		($(call liberty_check,slow,$(CHECKS_DIR)/views_bad/cmux_slow.lib,$(CHECKS_DIR)/views_bad)))
-	@sed -f tests/cases/hub_feed_covered/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/hub_feed.lef
+		($(call liberty_check,func,slow,$(VIEW_CHECK_BAD_DIR)/cmux_func_slow.lib,$(VIEW_CHECK_BAD_DIR))))
+	@sed -f tests/cases/views_shift_changed_arc/edit.sed $(VIEW_DIR)/cmux_shift_fast.lib \
+		> $(VIEW_CHECK_BAD_DIR)/cmux_shift_fast.lib
+	$(call expect_failure,the timing model check,tests/cases/views_shift_changed_arc,\
+		($(call liberty_check,shift,fast,$(VIEW_CHECK_BAD_DIR)/cmux_shift_fast.lib,$(VIEW_CHECK_BAD_DIR))))
+	@python3 tests/cases/views_no_derate/edit.py $(VIEW_DIR)/cmux_func_slow.lib $(VIEW_CHECK_BAD_DIR)/cmux_func_slow_nominal.lib
+	$(call expect_failure,the timing model check,tests/cases/views_no_derate,\
+		($(call liberty_check,func,slow,$(VIEW_CHECK_BAD_DIR)/cmux_func_slow_nominal.lib,$(VIEW_CHECK_BAD_DIR))))
+	@python3 tests/cases/views_late_output/edit.py $(VIEW_DIR)/cmux_shift_slow.lib $(VIEW_CHECK_BAD_DIR)/cmux_shift_slow.lib
+	$(call expect_failure,the model check under the port budgets,tests/cases/views_late_output,\
+		($(call liberty_check,shift,slow,$(VIEW_DIR)/cmux_shift_slow.lib,$(VIEW_CHECK_BAD_DIR)) > /dev/null && \
+		$(call model_check,shift,slow,$(VIEW_CHECK_BAD_DIR)/cmux_shift_slow.lib,$(VIEW_CHECK_BAD_DIR))))
+	@sed -f tests/cases/hub_feed_covered/edit.sed $(VIEW_DIR)/cmux.lef > $(VIEW_CHECK_BAD_DIR)/hub_feed.lef
 	$(call expect_failure,the hub read-back,tests/cases/hub_feed_covered,\
-		$(call hub_check,$(CHECKS_DIR)/views_bad/hub_feed.lef,$(CHECKS_DIR)/views_bad/hub_feed))
-	@sed -f tests/cases/hub_pin_covered/edit.sed $(VIEW_DIR)/cmux.lef > $(CHECKS_DIR)/views_bad/hub_pin.lef
+		$(call hub_check,$(VIEW_CHECK_BAD_DIR)/hub_feed.lef,$(VIEW_CHECK_BAD_DIR)/hub_feed))
+	@sed -f tests/cases/hub_pin_covered/edit.sed $(VIEW_DIR)/cmux.lef > $(VIEW_CHECK_BAD_DIR)/hub_pin.lef
 	$(call expect_failure,the hub read-back,tests/cases/hub_pin_covered,\
-		$(call hub_check,$(CHECKS_DIR)/views_bad/hub_pin.lef,$(CHECKS_DIR)/views_bad/hub_pin))
-	@sed -f tests/cases/hub_grid_narrow_cut/edit.sed $(CHECKS_DIR)/views_bad/hub_pin/hub_grid_shapes.txt \
-		> $(CHECKS_DIR)/views_bad/hub_grid_shapes.txt
+		$(call hub_check,$(VIEW_CHECK_BAD_DIR)/hub_pin.lef,$(VIEW_CHECK_BAD_DIR)/hub_pin))
+	@sed -f tests/cases/hub_grid_narrow_cut/edit.sed $(VIEW_CHECK_BAD_DIR)/hub_pin/hub_grid_shapes.txt \
+		> $(VIEW_CHECK_BAD_DIR)/hub_grid_shapes.txt
 	$(call expect_failure,the hub grid's rule check,tests/cases/hub_grid_narrow_cut,\
-		$(call hub_grid_check,$(CHECKS_DIR)/views_bad/hub_grid_shapes.txt,$(CHECKS_DIR)/views_bad))
+		$(call hub_grid_check,$(VIEW_CHECK_BAD_DIR)/hub_grid_shapes.txt,$(VIEW_CHECK_BAD_DIR)))
 
 # Lane and clock tree report, at the slow and fast corners
 clock-report: $(FLOW_DIR)/final.gds

@@ -19,8 +19,8 @@ Views
      - Layout, with the kit's cells and the SRAM macros as instances
    * - ``cmux.lef``
      - Abstract for the chip's floorplan and router, with the L outline
-   * - ``cmux_<corner>.lib``
-     - Timing model at the slow, typical and fast corners, one file a corner
+   * - ``cmux_func_<corner>.lib``, ``cmux_shift_<corner>.lib``
+     - Timing models of functional mode and of scan shift at the slow, typical and fast corners
    * - ``cmux.v``
      - Routed netlist, scan chains included
    * - ``cmux_<corner>.spef``
@@ -28,14 +28,23 @@ Views
    * - ``cmux_func.sdc``, ``cmux_shift.sdc``
      - The constraints the block was closed with
 
-The timing models are written from constraints without the port driver cells, one session a corner, so
-that the chip's own drivers are not counted twice. They model the functional mode only; time scan shift
-flat with the netlist, ``cmux_shift.sdc`` and the SPEF. Their setup and hold arcs include the 5% derates
-that the block was closed with, but their clock-to-output arcs do not, so apply the same 5% cell derate
-to the instance when you time tx_data, tx_start and the alarms at the chip. The register port's
-inputs, the resets and scan_in have no hold arcs, because the constraints bound them by a maximum delay
-only. Each SDC stands alone: it reads in a fresh timer session with the netlist, the kit's Liberty and
-the SPEF.
+Each mode has its own timing models, written from that mode's SDC without the port driver cells, in a
+session for each corner, so that the chip's own drivers are not counted twice. Use
+``cmux_func_<corner>.lib`` for functional timing and ``cmux_shift_<corner>.lib`` for scan shift, with
+scan_mode held at 1. In the shift models every arc is related to scan_clk, because the block generates
+its shift clocks from scan_clk at its own clock muxes.
+
+The setup, hold and clock-to-output arcs of the models carry the 5% early and late derate that the block
+was closed with. The clock-to-output arcs are given twice. The copy with an ``sdf_cond`` holds the early
+delays and the other copy the late ones, so your timer takes the early copy for hold and the late one
+for setup. Leave the instance out of your own design-wide derate, or it is counted twice. Set its cell
+derate to 1.0 instead, with ``set_timing_derate -early 1.0 -cell_delay`` and
+``set_timing_derate -late 1.0 -cell_delay`` on the instance. The clock tree latency arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) are not derated.
+
+In functional mode the register port's inputs, the resets and scan_in have no hold arcs, because the
+constraints bound them by a maximum delay only. Each SDC stands alone: it reads in a fresh timer
+session with the netlist, the kit's Liberty and the SPEF.
 
 The SPEF is extracted from the routed DEF with the platform's extraction rules and cut resistances, the
 way sign-off extracts it. The kit has one set of rules, so the three corners' files are the same
@@ -50,12 +59,24 @@ instead of +41.6 ps on rx_data[76], where sign-off credits 18.4 ps at the lane's
 functional lane inputs count from the clock pin and are not affected.
 
 ``make views-check`` reads every view back in a fresh session: the LEF and netlist match the final DEF's
-pins and outline, and the Liberty's port timing matches flat timing within 2 ps at every corner. Each
-mode's SDC, timed with the netlist and SPEF alone, must reproduce sign-off's worst setup and hold slack,
-and those of each port group, within 10 ps at the slow and fast corners. The groups are each lane's
-inputs, the TX outputs, the radio-frame strobe, the register port's inputs and outputs, the resets, the
-alarms, the scan ports, and in shift mode scan_en into each clock domain. The read-back also places the
-abstract in a larger die as the hub does, feeds it and routes a net to every signal pin (see Supply).
+pins and outline, and each mode's timing model matches flat timing of the same ports, derated as
+sign-off derates, within 2 ps at every corner. Each mode's SDC, timed with the netlist and SPEF alone,
+must reproduce sign-off's worst setup and hold slack, and those of each port group, within 10 ps at the
+slow and fast corners. The groups are each lane's inputs, the TX outputs, the radio-frame strobe, the
+register port's inputs and outputs, the resets, the alarms, the scan ports, and in shift mode scan_en
+into each clock domain.
+
+Each mode's timing model must also reproduce sign-off's slack of each port group within 10 ps at every
+corner, when it is placed under a top with that mode's port budgets. The model has no inner pins, so each
+budget that counts from a reference pin counts from the port instead, with that pin's late arrival
+added for ``-max`` and its early arrival for ``-min``. An input budget on a clock generated inside the
+block keeps the reconvergence credit that the timer gives it at the clock's mux. In shift mode scan_en
+is one group, since the model relates all of its arcs to scan_clk. A group whose ports a maximum delay
+bounds without clock latency is left out, because the model's arcs include the clock's latency. In
+functional mode that applies to the register port, the resets, the alarms and the scan ports.
+
+The read-back also places the abstract in a larger die as the hub does, feeds it and routes a net to
+every signal pin (see Supply).
 
 Outline and keep-out
 ====================

@@ -23,6 +23,140 @@ proc corner_libraries {corner} {
     }
 }
 
+# Design-wide early and late derates of an SDC, as {early FACTOR late FACTOR}
+# Only a derate that covers cells and nets, clock and data paths and both edges alike lets a
+# whole arc scale by it, so any other kind of design-wide derate stops the step.
+proc design_derates {sdc} {
+    set channel [open $sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set factors [dict create]
+    foreach line $lines {
+        if {![regexp {^\s*set_timing_derate\s+(.*)$} $line -> words] || [string match {*\[get_*} $words]} {
+            continue
+        }
+        if {![regexp {(^|\s)-(early|late)\s} "$words " -> - side]
+                || ![regexp {(?:^|\s)([0-9.]+)\s*$} $words -> factor]} {
+            utl::error FLW 74 "unreadable derate in $sdc: $line"
+        }
+        if {[regexp {(^|\s)-(clock|data|rise|fall|cell_check)(\s|$)} $words]} {
+            utl::error FLW 75 "the models can only carry a derate of whole paths: $line"
+        }
+        set kinds {}
+        foreach kind {cell_delay net_delay} {
+            if {[string match "*-$kind*" $words]} {
+                lappend kinds $kind
+            }
+        }
+        if {$kinds eq ""} {
+            set kinds {cell_delay net_delay}
+        }
+        foreach kind $kinds {
+            dict set factors $side $kind $factor
+        }
+    }
+    set result [dict create]
+    foreach side {early late} {
+        if {![dict exists $factors $side]} {
+            dict set result $side 1.0
+            continue
+        }
+        set cell [expr {[dict exists $factors $side cell_delay] ? [dict get $factors $side cell_delay] : 1.0}]
+        set net [expr {[dict exists $factors $side net_delay] ? [dict get $factors $side net_delay] : 1.0}]
+        if {$cell != $net} {
+            utl::error FLW 76 "the $side derate differs on cells ($cell) and nets ($net)"
+        }
+        dict set result $side $cell
+    }
+    return $result
+}
+
+# Scale the delay tables of a model's delay arcs, early arcs by EARLY and late arcs by LATE
+# The writer gives each delay arc twice and marks the early copy with an sdf_cond. Checks, clock
+# tree latencies and slews are left as they are. Returns the text and the counts of late and
+# early arcs.
+proc derate_delay_arcs {text early late} {
+    set delay_types {rising_edge falling_edge combinational combinational_rise combinational_fall
+        three_state_enable three_state_disable clear preset}
+    set result {}
+    set group {}
+    set depth 0
+    set pin ""
+    set pairs [dict create]
+    set counts {late 0 early 0}
+    foreach line [split $text "\n"] {
+        if {$depth == 0} {
+            regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
+            if {[regexp {^\s*timing\s*\(\s*\)\s*\{\s*$} $line]} {
+                set group [list $line]
+                set depth 1
+            } else {
+                lappend result $line
+            }
+            continue
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth > 0} {
+            continue
+        }
+
+        # Scale the values of cell_rise and cell_fall in one timing group
+        set body [join $group "\n"]
+        set type combinational
+        regexp {timing_type\s*:\s*(\w+)\s*;} $body -> type
+        if {$type ni $delay_types} {
+            lappend result {*}$group
+            continue
+        }
+        set related ""
+        regexp {related_pin\s*:\s*"([^"]+)"} $body -> related
+        set side [expr {[regexp {sdf_cond\s*:} $body] ? "early" : "late"}]
+        set factor [expr {$side eq "early" ? $early : $late}]
+        dict incr counts $side
+        dict incr pairs [list $pin $related $type] [expr {$side eq "early" ? 1 : -1}]
+        set table ""
+        set in_values 0
+        foreach entry $group {
+            if {[regexp {^\s*(\w+)\s*\([^)]*\)\s*\{} $entry -> word]} {
+                set table $word
+            }
+            if {$table in {cell_rise cell_fall} && [string match "*values(*" $entry]} {
+                set in_values 1
+            }
+            if {$in_values} {
+                set scaled ""
+                set rest $entry
+                while {[regexp -indices {"([^"]*)"} $rest whole inner]} {
+                    append scaled [string range $rest 0 [lindex $whole 0]]
+                    set numbers [split [string range $rest {*}$inner] ","]
+                    append scaled [join [lmap number $numbers {
+                        string trimright [string trimright [format %.3f [expr {$number * $factor}]] 0] .
+                    }] ","]
+                    append scaled "\""
+                    set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
+                }
+                set entry "$scaled$rest"
+                if {[string match "*)*" $rest]} {
+                    set in_values 0
+                }
+            }
+            lappend result $entry
+        }
+    }
+
+    # Stop unless every delay arc came as an early and a late copy
+    dict for {arc balance} $pairs {
+        if {$balance != 0} {
+            utl::error FLW 77 "the model has no early and late copy of the arc [join $arc { }]"
+        }
+    }
+    set note "  /* Delay arcs carry the constraints' derates: early $early, late $late. */"
+    set at [lsearch -regexp $result {^\s*library\s*\(}]
+    set result [linsert $result [expr {$at + 1}] $note]
+    return [list [join $result "\n"] [dict get $counts late] [dict get $counts early]]
+}
+
 # Channel through the obstructions from each signal pin to the edge that it faces
 # The channel is the pin widened by ABSTRACT_PIN_CLEARANCE on every side and carried out to the
 # outline. Pins on the notch's edges stand NOTCH_PIN_INSET back from it, so their channel also
@@ -206,35 +340,53 @@ switch $step {
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1
 
-        # Copy the functional SDC without input drivers for the timing models
+        # Copy the SDC without input drivers for the timing models
         # The models must not carry the drivers, or the integrator counts the driving cell twice.
-        if {$mode eq "func"} {
-            set source [open $view_dir/cmux_func.sdc]
-            set model [open $view_dir/cmux_model.sdc w]
-            set dropped 0
-            foreach line [split [read $source] "\n"] {
-                if {[string match set_driving_cell* [string trim $line]]} {
-                    incr dropped
-                    continue
-                }
-                puts $model $line
+        set source [open $view_dir/cmux_$mode.sdc]
+        set model [open $view_dir/cmux_${mode}_model.sdc w]
+        set dropped 0
+        foreach line [split [read $source] "\n"] {
+            if {[string match set_driving_cell* [string trim $line]]} {
+                incr dropped
+                continue
             }
-            close $source
-            close $model
-            puts "model SDC written without $dropped set_driving_cell lines"
+            puts $model $line
         }
+        close $source
+        close $model
+        puts "$mode model SDC written without $dropped set_driving_cell lines"
     }
     liberty {
-        # Time the corner alone on its own parasitics and the model SDC
+        # Time the mode and corner alone on its own parasitics and the mode's model SDC
         # With several corners loaded, the fast model takes the slow clock-to-output delays.
+        set mode $::env(VIEW_MODE)
         set corner $::env(VIEW_CORNER)
+        set name cmux_${mode}_$corner
+        set model_sdc $view_dir/cmux_${mode}_model.sdc
         foreach lib [corner_libraries $corner] {
             read_liberty $lib
         }
         read_db $BUILD_DIR/final.odb
         read_spef $view_dir/cmux_$corner.spef
-        read_sdc $view_dir/cmux_model.sdc
-        write_timing_model -library_name cmux_$corner -cell_name cmux $view_dir/cmux_$corner.lib
+        read_sdc $model_sdc
+        set derates [design_derates $model_sdc]
+        puts "$name: derates early [dict get $derates early], late [dict get $derates late]"
+        write_timing_model -library_name $name -cell_name cmux $view_dir/$name.raw
+
+        # Derate the delay arcs, which the writer leaves at nominal
+        # The writer derates the setup and hold arcs but not the clock-to-output arcs, early or late.
+        # The constraints derate every cell and net of those paths by the same factor, so the whole
+        # arc scales by it. An SRAM on such a path, with its own 10%, would show as a gap in the
+        # read-back against flat timing.
+        set channel [open $view_dir/$name.raw]
+        set text [read $channel]
+        close $channel
+        lassign [derate_delay_arcs $text [dict get $derates early] [dict get $derates late]] text late early
+        set channel [open $view_dir/$name.lib w]
+        puts -nonewline $channel $text
+        close $channel
+        file delete $view_dir/$name.raw
+        puts "$name: $late late and $early early delay arcs derated"
     }
     default {
         utl::error FLW 73 "no view step $step"

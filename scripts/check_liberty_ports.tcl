@@ -1,25 +1,36 @@
 # Timing model read-back against the flat netlist
 
 source flow/settings.tcl
-set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/views"}]
-set work_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks/views"}]
+source scripts/view_timing.tcl
+set view_dir $::env(VIEW_DIR)
+set work_dir $::env(CHECK_DIR)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set side $::env(CHECK_SIDE)
-set liberty [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$view_dir/cmux_$corner.lib"}]
+set name ${mode}_$corner
+set liberty [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$view_dir/cmux_$name.lib"}]
 set netlist $view_dir/cmux.v
-set context_file $work_dir/liberty_context_$corner.sdc
-set flat_table $work_dir/liberty_${corner}_flat.tsv
+set context_file $work_dir/liberty_context_$name.sdc
+set flat_table $work_dir/liberty_${name}_flat.tsv
+set references_file $work_dir/liberty_references_$name.tsv
 file mkdir $work_dir
 set libraries [dict create slow $LIB_FILES typical $TYPICAL_LIB_FILES fast $FAST_LIB_FILES]
 
+proc read_text {file} {
+    set channel [open $file]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    return $text
+}
+
 # Read the flat netlist and write the constraints that both sides share
 if {$side eq "flat"} {
-    puts "flat netlist at the $corner corner, constrained from the pins of $view_dir/cmux_$corner.lib"
+    puts "flat netlist in $mode mode at the $corner corner, constrained from the pins of $view_dir/cmux_$name.lib"
 
     # Collect each pin's direction and the clocks and edges of its arcs from the model's text
     set directions [dict create]
     set arcs [dict create]
-    set channel [open $view_dir/cmux_$corner.lib]
+    set channel [open $view_dir/cmux_$name.lib]
     set pin ""
     set related ""
     while {[gets $channel line] >= 0} {
@@ -50,12 +61,15 @@ if {$side eq "flat"} {
     }
     puts "model: [dict size $directions] pins, [dict size $arcs] with clocked arcs; none on [join $untimed {, }]"
 
-    # Keep the clocks, case analysis, loads and derates of the model's constraints
+    # Sort the lines of the mode's model constraints into shared and flat only
     # The exceptions are left out, as they bound paths without clock latency, which a model
-    # cannot tell apart. The SRAMs' own derates apply on the flat side only, where the SRAMs are.
-    set channel [open $view_dir/cmux_model.sdc]
-    set text [string map [list "\\\n" " "] [read $channel]]
-    close $channel
+    # cannot tell apart. The clocks generated on inner pins and every derate apply on the flat
+    # side only, since the model's arcs already relate to the source port and carry the derates.
+    set text [read_text $view_dir/cmux_${mode}_model.sdc]
+    set generated {}
+    foreach {match clock} [regexp -all -inline -line {^create_generated_clock -name (\S+) } $text] {
+        lappend generated $clock
+    }
     set shared {}
     set flat_only {}
     set clock_of [dict create]
@@ -69,14 +83,24 @@ if {$side eq "flat"} {
         if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]} $line -> clock port]} {
             dict set clock_of $port $clock
         }
-        if {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_case_analysis|set_load) } $line]} {
-            lappend shared $line
-        } elseif {[string match "set_timing_derate *get_lib_cells*" $line]} {
+        set names [regexp -all -inline {[^\s\{\}\[\]]+} $line]
+        set inner 0
+        foreach clock $generated {
+            if {$clock in $names} {
+                set inner 1
+            }
+        }
+        if {[regexp {^(create_generated_clock|set_timing_derate) } $line]} {
             lappend flat_only $line
-        } elseif {[string match "set_timing_derate *" $line]} {
-            lappend shared $line
+        } elseif {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_case_analysis|set_load) } $line]} {
+            if {$inner} {
+                lappend flat_only $line
+            } else {
+                lappend shared $line
+            }
         }
     }
+    puts "constraints: [llength $shared] lines on both sides, [llength $flat_only] on the flat side only"
 
     # Time every clocked pin from or to its clock's edge at zero delay
     # The same constraints serve both sides, so each pin's slack holds only what the model and the
@@ -111,9 +135,9 @@ if {$side eq "flat"} {
         eval $line
     }
 } else {
-    puts "timing model $liberty at the $corner corner, under a top of the netlist's ports"
+    puts "timing model $liberty in $mode mode at the $corner corner, under a top of the netlist's ports"
     if {![file exists $context_file] || ![file exists $flat_table]} {
-        puts "FAIL liberty $corner: no flat timing in $work_dir; run the flat side first"
+        puts "FAIL liberty $name: no flat timing in $work_dir; run the flat side first"
         exit 1
     }
     set channel [open $context_file]
@@ -121,25 +145,8 @@ if {$side eq "flat"} {
     close $channel
 
     # Instantiate the model in a top that has the netlist's ports
-    read_liberty $liberty
-    set channel [open $netlist]
-    set header {}
-    while {[gets $channel line] >= 0 && ![regexp {^\s*wire } $line]} {
-        lappend header $line
-    }
-    close $channel
-    set header [regsub {^module cmux } [join $header "\n"] "module cmux_top "]
-    set connections {}
-    foreach {match port} [regexp -all -inline -line {^\s*(?:input|output|inout)\s*(?:\[[^\]]*\])?\s*(\w+);} $header] {
-        lappend connections ".$port\($port\)"
-    }
-    set top_file $work_dir/liberty_top_$corner.v
-    set channel [open $top_file w]
-    puts $channel "$header\n cmux u_cmux ([join $connections {, }]);\nendmodule"
-    close $channel
-    read_verilog $top_file
-    if {[catch {link_design cmux_top} message]} {
-        puts "FAIL liberty $corner: the model does not link under the netlist's ports: $message"
+    if {[catch {link_model_top $liberty $netlist $work_dir/liberty_top_$name.v} message]} {
+        puts "FAIL liberty $name: the model does not link under the netlist's ports: $message"
         exit 1
     }
     read_sdc $context_file
@@ -159,14 +166,61 @@ foreach pin [lsort $timed] {
     set port [get_ports $pin]
     dict set slacks $pin [list [slack_text $port slack_max] [slack_text $port slack_min]]
 }
-set table $work_dir/liberty_${corner}_$side.tsv
+set table $work_dir/liberty_${name}_$side.tsv
 set channel [open $table w]
 dict for {pin values} $slacks {
     puts $channel [join [concat $pin $values] "\t"]
 }
 close $channel
 puts "wrote the slack of [dict size $slacks] pins to $table"
+
+# Measure the clock arrival at each reference pin of the mode's port budgets
+# The timer counts a -max budget from the pin's late arrival and a -min budget from its early one,
+# with the port drivers in place. An input budget on a generated clock also earns the spread of
+# that clock's source latency as reconvergence credit, at the pin where the clock is generated.
+# The model read-back under the budgets adds them, since the model has no inner pins.
 if {$side eq "flat"} {
+    set text [read_text $view_dir/cmux_$mode.sdc]
+    set sources [dict create]
+    foreach line [split $text "\n"] {
+        if {[string match "set_driving_cell *" $line]} {
+            eval $line
+        }
+        if {[regexp {^create_generated_clock -name (\S+) .*\[get_pins \{([^\}]+)\}\]\s*$} $line -> clock pin]} {
+            dict set sources $clock $pin
+        }
+    }
+    set references [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+                $line -> - clock pin]} {
+            continue
+        }
+        set edge [expr {[string match "* -clock_fall *" $line] ? "fall" : "rise"}]
+        if {[dict exists $references $pin $edge]} {
+            continue
+        }
+        set waveform [[get_clocks $clock] waveform]
+        set edge_time [expr {1e12 * [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]}]
+        set object [get_pins $pin]
+        set late [expr {[get_property $object arrival_max_$edge] - $edge_time}]
+        set early [expr {[get_property $object arrival_min_$edge] - $edge_time}]
+        set credit 0.0
+        if {[dict exists $sources $clock]} {
+            set source [get_pins [dict get $sources $clock]]
+            set credit [expr {[get_property $source arrival_max_$edge] - [get_property $source arrival_min_$edge]}]
+        }
+        dict set references $pin $edge [list $late $early $credit]
+    }
+    set channel [open $references_file w]
+    dict for {pin edges} $references {
+        dict for {edge arrivals} $edges {
+            lassign $arrivals late early credit
+            puts $channel [format "%s\t%s\t%.3f\t%.3f\t%.3f" $pin $edge $late $early $credit]
+            puts [format "reference %s %s: late %.1f ps, early %.1f ps, credit %.1f ps" $pin $edge $late $early $credit]
+        }
+    }
+    close $channel
     exit 0
 }
 
@@ -217,7 +271,7 @@ foreach miss [lrange $misses 0 9] {
     puts "miss: $miss"
 }
 if {[llength $misses] > 0 || $compared == 0} {
-    puts "FAIL liberty $corner: [llength $misses] of $compared slacks off by more than $tolerance ps"
+    puts "FAIL liberty $name: [llength $misses] of $compared slacks off by more than $tolerance ps"
     exit 1
 }
-puts "PASS liberty $corner: $compared slacks of [dict size $slacks] pins within $tolerance ps"
+puts "PASS liberty $name: $compared slacks of [dict size $slacks] pins within $tolerance ps"

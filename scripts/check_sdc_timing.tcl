@@ -1,7 +1,8 @@
 # Constraints read-back with the netlist and parasitics
 
 source flow/settings.tcl
-set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/views"}]
+source scripts/view_timing.tcl
+set view_dir $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$view_dir/cmux_$mode.sdc"}]
@@ -28,38 +29,12 @@ proc give_up {reason} {
     exit 1
 }
 
-# Read sign-off's worst slacks and each endpoint's worst path, in ns
-# Rows: slack SIDE CHECK PORT SLACK ENDPOINT STARTPOINT, and worst SIDE SLACK.
-if {![file readable $facts_file]} {
-    give_up "sign-off's timing figures $facts_file are missing"
+# Read sign-off's worst slacks and each endpoint's worst path
+if {[catch {read_signoff_facts $facts_file} facts]} {
+    give_up $facts
 }
-set signoff_worst [dict create]
-set signoff_ends {max {} min {}}
-set channel [open $facts_file]
-while {[gets $channel line] >= 0} {
-    set fields [split $line "\t"]
-    switch [lindex $fields 0] {
-        worst {
-            if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
-                give_up "unreadable line in $facts_file: $line"
-            }
-            dict set signoff_worst [lindex $fields 1] [expr {1000.0 * [lindex $fields 2]}]
-        }
-        slack {
-            lassign $fields - side role - slack endpoint startpoint
-            if {[llength $fields] != 7 || $side ni {max min} || ![string is double -strict $slack]} {
-                give_up "unreadable line in $facts_file: $line"
-            }
-            dict lappend signoff_ends $side [list [expr {1000.0 * $slack}] $endpoint $startpoint]
-        }
-    }
-}
-close $channel
-foreach side {max min} {
-    if {![dict exists $signoff_worst $side] || [llength [dict get $signoff_ends $side]] == 0} {
-        give_up "$facts_file has no $side slack"
-    }
-}
+set signoff_worst [dict get $facts worst]
+set signoff_ends [dict get $facts ends]
 
 # Look for what a timer outside this project lacks
 # The file must carry its own values, without procedures, sourced files, paths or variables. Names
@@ -131,26 +106,8 @@ proc endpoint_clock {endpoint} {
     return ""
 }
 
-# Port groups: name, the end of a path that the port is, the ports, the capture clock
-proc port_names {patterns} {
-    lsort [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-set groups {}
-foreach lane {0 1 2 3 4 5} {
-    set patterns [list "rx_start\[$lane\]"]
-    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
-        lappend patterns "rx_data\[$bit\]"
-    }
-    lappend groups [list "lane $lane inputs" start [port_names $patterns] ""]
-}
-lappend groups [list "tx outputs" end [port_names {tx_data[*] tx_start}] ""]
-lappend groups [list "tx strobe" start [port_names {tx_frame_strobe}] ""]
-lappend groups [list "register inputs" start [port_names {reg_req reg_write reg_addr[*] reg_wdata[*]}] ""]
-lappend groups [list "register outputs" end [port_names {reg_ack reg_rdata[*]}] ""]
-lappend groups [list "reset inputs" start [port_names {core_rst_n tx_rst_n rx_rst_n[*]}] ""]
-lappend groups [list "lane alarms" end [port_names {lane_alarm[*]}] ""]
-lappend groups [list "scan inputs" start [port_names {scan_in[*]}] ""]
-lappend groups [list "scan outputs" end [port_names {scan_out[*]}] ""]
+# Port groups, and in shift mode scan_en into each clock domain
+set groups [lmap group [port_groups] {concat $group {""}}]
 if {$mode eq "shift"} {
     foreach clock $clocks {
         if {$clock ne "scan_clk"} {
@@ -159,24 +116,6 @@ if {$mode eq "shift"} {
     }
 }
 
-# Worst slack of each group on either side, and the gap
-proc group_worst {rows kind names clock} {
-    set worst ""
-    foreach row $rows {
-        lassign $row slack endpoint startpoint
-        set port [expr {$kind eq "start" ? $startpoint : $endpoint}]
-        if {$port ni $names} {
-            continue
-        }
-        if {$clock ne "" && [endpoint_clock $endpoint] ne $clock} {
-            continue
-        }
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
 foreach group $groups {
     lassign $group name kind names clock
     foreach side {max min} label {setup hold} {
