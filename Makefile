@@ -54,6 +54,10 @@ define run_stage
 endef
 
 # Stages
+# A make that only checks a finished layout, such as the ECO's, sets LAYOUT_RULES=0, so that its
+# layout is never rebuilt by these rules.
+LAYOUT_RULES ?= 1
+ifeq ($(LAYOUT_RULES),1)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
 	$(update_stamp)
 
@@ -130,6 +134,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 	@test -s $@
+endif
 
 # Hand-off views, each corner and mode timed in a session of its own
 VIEW_DIR := $(FLOW_DIR)/views
@@ -420,8 +425,11 @@ define scan_sim
 endef
 
 # $(call xprop_sim,FOLDER,EDIT,FILE): four-state run of the RTL, FILE edited in a copy
+XPROP_DESIGN ?= design.json
+BFN_DESIGN ?= design.json
+
 define xprop_sim
-	XPROP_DIR=$(1) XPROP_EDIT=$(2) XPROP_EDIT_FILE=$(3) \
+	XPROP_DIR=$(1) XPROP_EDIT=$(2) XPROP_EDIT_FILE=$(3) XPROP_DESIGN=$(XPROP_DESIGN) \
 		XPROP_SIM="$(call SIM_RUN,$(1)/files.f,xprop_tb,)" scripts/xprop_sim.sh
 endef
 
@@ -439,7 +447,7 @@ endef
 
 # $(call bfn_carry_sim,FOLDER,EDIT,FILE): the bench across the radio-frame carries, FILE edited in a copy
 define bfn_carry_sim
-	BFN_DIR=$(1) BFN_EDIT=$(2) BFN_EDIT_FILE=$(3) \
+	BFN_DIR=$(1) BFN_EDIT=$(2) BFN_EDIT_FILE=$(3) BFN_DESIGN=$(BFN_DESIGN) \
 		BFN_SIM="$(call SIM_RUN,$(1)/files.f,cmux_tb,+test=swap)" scripts/bfn_carry_sim.sh
 endef
 
@@ -468,3 +476,156 @@ bfn-carry-sim-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,the carry simulation,tests/cases/bfn_carry_mutant,\
 		$(call bfn_carry_sim,$(CHECKS_DIR)/bfn_carry_bad,tests/cases/bfn_carry_mutant/edit.sed,rtl/cmux_framer.v))
+
+# Release 1.2: lane error counters, an ECO on release 1.1's routed database
+# Release 1.1's sources stay as they are. The patches apply to a copy, bench and model first,
+# and a hunk that does not apply exactly to the frozen files stops the build.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PATCHES := eco/bench.patch eco/rtl.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_PREFIX := eco1_
+ECO_COPIED := design.json $(SYNTH_RTL) tb/cmux_tb.sv model/cmux_model.sv
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL))
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+			|| { echo "$$patch does not apply to the release 1.1 sources"; exit 1; }; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks in $(ECO_SRC)"; exit 1; fi
+	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
+
+eco-synth: $(ECO_DIR)/cones.tcl
+
+# Changed registers: the counters, their frame flags and the read data that now carries them
+ECO_REGISTERS := 'u_regs/error_count\[[0-9]+\].*' 'u_regs/error_counted\[[0-5]\].*' \
+	'u_regs/reg_rdata\[(2[4-9]|3[01])\].*'
+
+# Synthesize the patched copy, then take the changed registers' cones from its netlist
+# Gates equal to those of release 1.1's layout netlist are shared rather than copied. Both steps rewrite
+# their outputs only when the content changes.
+$(ECO_DIR)/cones.tcl: $(ECO_DESIGN) $(FLOW_DIR)/final.v scripts/eco_cones.py FORCE
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
+	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_DIR)/cmux.v --base $(FLOW_DIR)/final.v \
+		$(addprefix --lef ,$(SYNTH_LEFS)) \
+		$(addprefix --register ,$(ECO_REGISTERS)) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO stage on the routed database of release 1.1
+.PHONY: eco-layout
+eco-layout: $(ECO_FLOW_DIR)/final.gds
+
+ifeq ($(LAYOUT_RULES),1)
+$(ECO_FLOW_DIR)/eco.stamp: $(FLOW_COMMON) flow/eco_lane_errors.tcl flow/eco_settings.tcl flow/merge_gds.py \
+		$(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(ECO_DIR)/cones.tcl $(FLOW_DIR)/final.stamp FORCE \
+		| $(FLOW_DIR)/final.gds
+	$(update_stamp)
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco.stamp
+	@echo "running the ECO stage with $(PNR_THREADS) threads"
+	@mkdir -p $(ECO_FLOW_DIR)
+	ECO_BASE_DIR=$(FLOW_DIR) ECO_CONE_FILE=$(ECO_DIR)/cones.tcl FLOW_BUILD_DIR=$(ECO_FLOW_DIR) \
+		/usr/bin/time -v -o $(ECO_FLOW_DIR)/eco.time $(PNR) flow/eco_lane_errors.tcl 2>&1 | tee $(ECO_FLOW_DIR)/eco.log
+	@grep -E "Elapsed|Maximum resident" $(ECO_FLOW_DIR)/eco.time
+
+$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/final.gds
+	@test -s $@
+endif
+
+# ECO sign-off: its layout and views, the command with the ECO's configuration, and the project's
+# checks on the ECO's layout, each in folders of its own
+ECO_SIGNOFF_OUT ?= build/signoff/cmux_eco1
+ECO_CHECKS := LAYOUT_RULES=0 FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_DIR)/checks
+
+.PHONY: eco-signoff
+eco-signoff:
+	@status=0; \
+	$(MAKE) eco-layout || status=1; \
+	$(MAKE) views $(ECO_CHECKS) || status=1; \
+	signoff run signoff/cmux_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-floorplan $(ECO_CHECKS) CHECK_STAGE=final || status=1; \
+	$(MAKE) clock-report $(ECO_CHECKS) || status=1; \
+	$(MAKE) views-check $(ECO_CHECKS) || status=1; \
+	$(MAKE) scan-sim $(ECO_CHECKS) SCAN_STAGE=final || status=1; \
+	$(MAKE) xprop-sim $(ECO_CHECKS) XPROP_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) bfn-carry-sim $(ECO_CHECKS) BFN_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) freeze-outline $(ECO_CHECKS) || status=1; \
+	$(MAKE) eco-capture-check || status=1; \
+	$(MAKE) eco-capture-check-bad || status=1; \
+	$(MAKE) eco-cell-breakdown || status=1; \
+	$(MAKE) power-breakdown $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# Cells of the ECO's layout, from release 1.1's stages and the ECO stage, against its sign-off count
+.PHONY: eco-cell-breakdown
+eco-cell-breakdown:
+	@mkdir -p $(ECO_DIR)/checks
+	python3 scripts/cell_breakdown.py --flow $(FLOW_DIR) --synth $(SYNTH_NETLIST) --eco $(ECO_FLOW_DIR)/final.def \
+		--signoff $(ECO_SIGNOFF_OUT)/report.json --out $(ECO_DIR)/checks/cell_breakdown.rst
+
+# Lane capture flops of the ECO's layout against release 1.1's: D and CLK arrivals at both corners,
+# each layout timed on its own sign-off parasitics
+ECO_CAPTURE_DIR := $(ECO_DIR)/checks/capture
+capture_arrivals = CAPTURE_CORNER=$(1) CAPTURE_DB=$(2) CAPTURE_SPEF=$(3) CAPTURE_OUT=$(4) \
+	$(PNR) scripts/capture_arrivals.tcl
+
+.PHONY: eco-capture-check eco-capture-check-bad
+eco-capture-check:
+	@mkdir -p $(ECO_CAPTURE_DIR); status=0; \
+	for corner in slow fast; do \
+		spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+		$(call capture_arrivals,$$corner,$(FLOW_DIR)/final.odb,$(SIGNOFF_OUT)/parasitics/$$spef.spef,$(ECO_CAPTURE_DIR)/base_$$corner.tsv) \
+			> $(ECO_CAPTURE_DIR)/base_$$corner.log 2>&1 || { tail -n 5 $(ECO_CAPTURE_DIR)/base_$$corner.log; status=1; }; \
+		$(call capture_arrivals,$$corner,$(ECO_FLOW_DIR)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/$$spef.spef,$(ECO_CAPTURE_DIR)/eco_$$corner.tsv) \
+			> $(ECO_CAPTURE_DIR)/eco_$$corner.log 2>&1 || { tail -n 5 $(ECO_CAPTURE_DIR)/eco_$$corner.log; status=1; }; \
+		echo "capture check: $$corner corner"; \
+		python3 scripts/compare_arrivals.py --base $(ECO_CAPTURE_DIR)/base_$$corner.tsv \
+			--changed $(ECO_CAPTURE_DIR)/eco_$$corner.tsv || status=1; \
+	done; \
+	exit $$status
+
+# The comparison must refuse one capture arrival moved by 0.001 ps
+eco-capture-check-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@awk -F '\t' -v OFS='\t' 'NR == 1 { $$2 = sprintf("%.4f", $$2 + 0.001) } { print }' \
+		$(ECO_CAPTURE_DIR)/base_slow.tsv > $(CHECKS_DIR)/capture_moved.tsv
+	$(call expect_failure,the capture comparison,tests/cases/capture_moved,\
+		python3 scripts/compare_arrivals.py --base $(ECO_CAPTURE_DIR)/base_slow.tsv --changed $(CHECKS_DIR)/capture_moved.tsv)
+
+# Mutants of the counter logic, each run on the patched bench, which must catch every one
+.PHONY: eco-mutants eco-bench-base
+eco-mutants: $(ECO_DESIGN)
+	ECO_MUTANT_DIR=$(ECO_DIR)/checks/mutants ECO_SIM="$(call SIM_RUN,@FILES@,cmux_tb,)" \
+		scripts/eco_mutants.sh $(ECO_SRC)
+
+# The patched bench's errors run on release 1.1's RTL, which has no counter, must fail on a count
+ECO_BASE_BENCH_DIR := $(ECO_DIR)/checks/bench_base
+eco-bench-base: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BASE_BENCH_DIR)
+	@{ echo "--timescale 1ns/1fs"; \
+		for file in $(SYNTH_RTL) sim/asap7_cells.v sim/fakeram_256x64.v sim/fakeram7_256x34.v sim/fakeram_256x128.v \
+			$(ECO_SRC)/model/cmux_model.sv $(ECO_SRC)/tb/cmux_tb.sv; do echo $$file; done; \
+	} > $(ECO_BASE_BENCH_DIR)/files.f
+	@echo "running the patched bench's errors run on release 1.1's RTL, which must fail"
+	@$(call SIM_RUN,$(ECO_BASE_BENCH_DIR)/files.f,cmux_tb,+test=errors) > $(ECO_BASE_BENCH_DIR)/sim.log 2>&1; \
+	if grep -q "^BENCH PASS" $(ECO_BASE_BENCH_DIR)/sim.log || ! grep -q "errors, expected" $(ECO_BASE_BENCH_DIR)/sim.log; then \
+		tail -n 5 $(ECO_BASE_BENCH_DIR)/sim.log; echo "the errors run did not fail on a count"; exit 1; \
+	fi; \
+	grep -m 3 "errors, expected" $(ECO_BASE_BENCH_DIR)/sim.log; \
+	echo "the errors run failed on release 1.1's RTL, as it must"
+
+# Layout picture of the ECO, its new cells marked in red
+runs/layout_eco1.png: scripts/layout_picture.tcl scripts/mark_picture.py $(ECO_FLOW_DIR)/final.def
+	PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_FILE=$(ECO_FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(ECO_FLOW_DIR)/layout_picture.log
+	python3 scripts/mark_picture.py --png $(ECO_FLOW_DIR)/layout.png --def $(ECO_FLOW_DIR)/final.def \
+		--mark '$(ECO_PREFIX).*' --mark 'u_regs/error_count.*' --out $@
