@@ -307,7 +307,8 @@ skew-report-bad:
 		python3 scripts/skew_report.py --run bad --commit none --out $(CHECKS_DIR)/skew_report_bad.rst \
 		tests/cases/skew_report_bad/clock_report.txt)
 
-# Sign-off: rebuild from a clean checkout to GDS, then the command and the project's own scripts
+# Sign-off: rebuild release 1.1 from a clean checkout to GDS, then the command and the project's own
+# scripts, then the same for the ECO of release 1.2 on that database
 SIGNOFF_OUT ?= build/signoff/cmux
 SIGNOFF_JOBS ?= 8
 # For example SIGNOFF_ARGS=--record, which writes the figures to runs/signoff.csv
@@ -326,6 +327,7 @@ signoff:
 	$(MAKE) freeze-outline || status=1; \
 	$(MAKE) cell-breakdown || status=1; \
 	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Worst setup and hold path of each mode at the slow and fast corners, from the sign-off's timing
@@ -550,9 +552,12 @@ ECO_CHECKS := LAYOUT_RULES=0 FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_
 eco-signoff:
 	@status=0; \
 	$(MAKE) eco-layout || status=1; \
+	$(MAKE) runs/layout_eco1.png || status=1; \
+	$(MAKE) eco-bench-base || status=1; \
+	$(MAKE) eco-mutants || status=1; \
 	$(MAKE) views $(ECO_CHECKS) || status=1; \
 	signoff run signoff/cmux_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-floorplan $(ECO_CHECKS) CHECK_STAGE=final || status=1; \
+	$(MAKE) check-floorplan $(ECO_CHECKS) CHECK_STAGE=eco_place || status=1; \
 	$(MAKE) clock-report $(ECO_CHECKS) || status=1; \
 	$(MAKE) views-check $(ECO_CHECKS) || status=1; \
 	$(MAKE) scan-sim $(ECO_CHECKS) SCAN_STAGE=final || status=1; \

@@ -477,7 +477,7 @@ read-only registers.
      - option (1:0), enable (4), delay D (11:8, reset 2)
    * - 0x018 + i
      - LANE_STATUS i
-     - up, dead, in_reset (bits 0 to 2), lead (15:8), last_x (23:16)
+     - up, dead, in_reset (bits 0 to 2), lead (15:8), last_x (23:16), errors (31:24, from release 1.2)
    * - 0x100 + k
      - MAP_ENTRY k
      - Bits 31:0 of shadow entry k
@@ -549,6 +549,12 @@ Bringing the block up
 #. Send the first tx_frame_strobe. It starts the frame timer, and the first tx_start follows one
    hyperframe after it.
 #. Read LANE_STATUS for each lane's lead and set its delay D to it (1 to 14). Then clear ALARM.
+
+From release 1.2, LANE_STATUS i bits 31:24 count the output basic frames in which lane i had a lead
+error or a FIFO overflow, up to 255. A lane that slipped once reads 1, a lane that errs in every frame
+climbs by one a frame. Writing 1 to ALARM bit i clears the count with the sticky bit, and a core reset
+clears every count. Lane resets and stopped lane clocks leave the counts alone, so read them before you
+clear ALARM after a lane has been brought back. In release 1.1 these bits read 0.
 
 A strobe that later arrives away from the end of a radio frame sets ALARM.strobe_moved and leaves the
 timer alone. The block realigns only when you set CONTROL.realign. Every write to CONTROL sets

@@ -128,10 +128,10 @@ puts "eco: $fillers fillers removed"
 
 # Hold every start cell in place until the layout is written
 # Repair and legalization then move only new cells.
+set start_status [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-    }
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus FIRM
 }
 
 # Find the register block's flops, their centroid, clock leaves and scan enables
@@ -685,12 +685,15 @@ read_spef $BUILD_DIR/eco_2.spef
 report_modes "repaired"
 report_clock_slack $BUILD_DIR/reports/eco_slack.rpt
 
-# Release the start cells, then fill the rows again and check that none keeps a gap
+# Give the start cells back their own status, and save the layout before fill for the floorplan check
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus PLACED
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $start_status [$inst getName]]
     }
 }
+save_stage eco_place
+
+# Fill the rows again and check that none keeps a gap
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose -report_file_name $BUILD_DIR/reports/eco_placement.rpt

@@ -289,12 +289,23 @@ foreach inst [$block getInsts] {
     if {![regexp {^u_lane\d+/rx_(data|start)_(rise|fall)_q} $name]} {
         continue
     }
+    # Look through the port buffer, which the routed layouts have in front of D
     set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL" || [llength [[$data getNet] getBTerms]] == 0} {
+    set net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
+    for {set depth 0} {$depth < 2 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set net [expr {$buffer eq "" ? "NULL" : [[$buffer findITerm A] getNet]}]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
         lappend far "$name not on its pin"
         continue
     }
-    lassign [box_um [[lindex [[lindex [[$data getNet] getBTerms] 0] getBPins] 0] getBBox]] px1 py1 px2 py2
+    lassign [box_um [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]] px1 py1 px2 py2
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     set distance [expr {abs(($x1 + $x2) / 2 - ($px1 + $px2) / 2) + abs(($y1 + $y2) / 2 - ($py1 + $py2) / 2)}]
     if {$distance > $CAPTURE_MAX_DISTANCE} {
