@@ -357,6 +357,73 @@ had no part in it and read only the requirements and the specification.
      - Specification text
      - changed
 
+Review of revision 3
+====================
+
+Revision 3 adds the lane error counters of LANE_STATUS bits 31:24 as an ECO on the routed database of
+release 1.1. Its plan was reviewed once by working cases through it before the patches were written, and
+it was changed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+     - Status
+   * - R3-1
+     - The counter counted cycles with an event, and a read of a frame that was not ready raises one event
+       for each issued entry that names the lane. One late frame of a lane that 30 entries name read 30,
+       as much as a lead wrong for 30 frames, and nine slips saturated it.
+     - High
+     - The field counts output basic frames with an error, once a frame, and counts only lead errors and
+       FIFO overflows while the timer runs.
+     - bench run test=errors: one late frame read by 60 entries reads 1, a lead wrong for 3 frames reads
+       3, several overflows in one frame read 1, 255 holds; mutants per_event and late_reads_counted
+     - passes with the patched RTL; fails on release 1.1's RTL (make eco-bench-base)
+   * - R3-2
+     - With not-ready reads counted, an rx reset of a lane that the table names raised an event for every
+       entry in every frame until the lane synchronised again, so every routine lane reset read 255.
+     - Medium
+     - Not-ready reads are not counted, and the specification states that a lane's rx reset, read-side
+       reset or stopped clock neither clears nor advances its counter.
+     - bench run test=errors: rx resets of lanes 0 and 5, a stopped rx_clk of lane 2, a tx reset and a
+       core reset, each alone in mid-traffic with an access in the first cycle after; mutants
+       lane_reset_clears and core_reset_keeps
+     - passes with the patched RTL
+   * - R3-3
+     - reg_rdata[31:24] already carry ID, FRAME and MAP_ENTRY data, so importing their new cones leaves
+       old gates dead. Removing them, or resizing a start cell in repair, fails the frozen placement keep,
+       and the plan's except list named only the new clock sinks.
+     - High
+     - The except list names the start cells that the change removes and the new clock sinks, each group
+       with its reason, and nothing else. Repair touches no start cell: it may only buffer a start net
+       that gained loads.
+     - the ECO's sign-off run: frozen with the except list, and cells added, removed, resized and moved
+       and nets rerouted in the run record
+     - see the ECO's run record
+   * - R3-4
+     - Bounds on cells added and nets rerouted taken from the cone alone are exceeded by the nets outside
+       the cone that must change, by hold buffers on new scan hops and by the router's rip-up, and a
+       missed bound cannot be relaxed.
+     - Medium
+     - The bounds were derived before the first ECO run from the cone, the named nets, hold buffers at
+       release 1.1's rates and a stated rip-up allowance (the plan, Bounds of the ECO).
+     - the ECO's sign-off goals, against each bound in the run record
+     - see the ECO's run record
+   * - R3-5
+     - One patch for the RTL, model and testbench lets the RTL's author write the bench that signs the
+       change off, so an error in the plan (R3-1) would be written into all three and pass every check.
+     - Medium
+     - Two patches. The testbench and model patch was written from the revised interface document,
+       separately from the RTL patch, and committed ahead of it (9909649, then 6e61521).
+     - the bench patch's errors run fails on release 1.1's RTL, and make eco-mutants catches 12 of 12
+       mutants of the counter logic
+     - passes
+
 Weaknesses found by probes
 ==========================
 

@@ -973,3 +973,129 @@ capture flops at the head.
 
 SLVT cells stay within 35% of all cells. The flow reports the share after synthesis and after each repair
 step.
+
+Revision 3: lane error counters
+===============================
+
+LANE_STATUS i bits 31:24 count the output basic frames in which lane i had a lead error or a FIFO
+overflow, as the ports and registers document states. The counters live in the register block and take
+their events from signals already in the core domain: each ingest unit's lead alarm, each lane's overflow
+pulse and the frame timer's cycle count. Nothing else changes, so no port, crossing or other unit is
+touched.
+
+The change is made as an ECO on the routed database of release 1.1. Release 1.1's RTL, testbench,
+reference model, constraints and flow scripts stay as they are, and make rebuilds that database from
+them. Two patches in eco/ are applied by make to a copy of the sources under build/eco/src, the testbench
+and model patch first. A hunk that does not apply exactly stops the build. The patched RTL is synthesized
+with the unchanged synthesis script, and its netlist is the reference of the ECO's sign-off.
+
+ECO stage
+---------
+
+flow/eco_lane_errors.tcl edits release 1.1's final database in these steps:
+
+#. Take the fan-in cones of the changed registers from the new netlist, by register name. The changed
+   registers are the 48 counter bits, their six frame flags and reg_rdata[31:24], whose cones already
+   carry ID, FRAME and MAP_ENTRY data. A cone ends at a register, an SRAM output or a gate that computes
+   the same function of the same registers in release 1.1's layout netlist (scripts/eco_cones.py). The
+   first patched netlist gives 295 gates and 54 flops, 24 gates fewer than a copy of the whole cones.
+#. Take each leaf signal from the net of its buffer tree, of its own polarity, whose driver is nearest
+   the register block. The new wires then start beside the block, and the nets of distant units keep
+   their wiring. The lanes' overflow flags, for one, run beside the lanes' capture clocks.
+#. Give each such net with less than 120 ps of setup slack one isolating buffer beside its driver,
+   which carries all of its new loads. Loads hung straight on these nets slowed old paths by up to
+   150 ps, which repair could not mend without touching start cells.
+#. Create the cone's gates and flops, move reg_rdata[31:24] onto their new data nets and remove the gates
+   that then drive nothing.
+#. Place the new cells at the mean of the cells that they connect, within 40 um of the register block
+   and off the SRAMs. Each joins the group of the region around it, or the register block's own region,
+   because the legalizer keeps cells out of a region whose group they are not in. Every start cell is
+   held in place and keeps its placement status.
+#. Hang the new flops on the register block's clock leaves and scan enable nets, nearest first, with at
+   most six new clock pins and eight new enable pins on one net. Stitch them, in nearest-neighbour order,
+   into the scan hop between two register block flops that lies nearest to them.
+#. Route every net that is new or whose pins changed, extract, and repair slew, setup (20 ps margin) and
+   hold (12 ps margin) on the new cells and on the start nets that gained or lost pins. Start cells are
+   neither resized nor moved.
+#. Route the repaired nets, save the layout before fill for the floorplan check, fill the rows and write
+   the database, DEF, netlist and GDS.
+
+What the ECO may change
+-----------------------
+
+The ECO's sign-off configuration compares the final layout with release 1.1's final DEF. Ports, pins,
+pin order, outline, the placement of every start cell, the clock tree and the supply layers M8 and M9
+must stay. The only exceptions are the gates that the change leaves dead, which the stage removes, and
+the new flops, which are new sinks of the clock tree. Each is listed with its reason. No start cell may
+be resized: repair reaches old paths only by buffering a start net that gained loads.
+
+Bounds of the ECO
+-----------------
+
+The bounds were derived before the first ECO run, from the cones of the first patched netlist and from
+release 1.1's rates (r23).
+
+.. list-table:: Cells added
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Derivation
+   * - Cones
+     - 373
+     - 319 gates and 54 flops of the changed registers' cones
+   * - Repair
+     - 41
+     - 10.9% of the cones, as 4,265 setup and slew cells over 39,255 logic cells
+   * - Hold on new scan hops
+     - 2
+     - 55 hops at 0.0247 buffers a flop (467 over 18,931)
+   * - Hold on new data endpoints
+     - 3
+     - 62 endpoints at 0.0366 (693 over 18,931)
+   * - Leaf buffers
+     - 2
+     - in case the new sinks need them
+   * - Total
+     - 421
+     - bound 425
+
+.. list-table:: Nets rerouted
+   :header-rows: 1
+
+   * - Part
+     - Nets
+     - Derivation
+   * - Cone leaves on start flops
+     - 65
+     - gain loads
+   * - Clock leaves
+     - 15
+     - 54 new sinks, at most six on one leaf, nearest first
+   * - Scan enables
+     - 15
+     - 54 new SE pins, at most eight on one net
+   * - Chain hop
+     - 1
+     - split for the new flops
+   * - Old data nets of reg_rdata[31:24]
+     - 8
+     - moved onto new data
+   * - Inputs of the old cones
+     - 30
+     - lose loads
+   * - Rip-up
+     - 134
+     - the router's reroutes of neighbouring nets, allowed as many again
+   * - Total
+     - 268
+     - bound 270
+
+Note that this count leaves out the nets of the new cells themselves, about one for each of the 373
+cells, which sign-off counts as rerouted too. The first ECO layout that sign-off judged rerouted 688 nets,
+so the bound cannot be met by any layout of this change. It was not raised after the miss, and it stands
+as an open item (the README and the ECO's run record).
+
+Release 1.1's goals of power (43.4 mW with the sustained workload) and placed cells (57,000) carry over.
+Setup at the slow corner must keep 20 ps in each mode, and hold at the fast corner 10 ps at every register
+input. The lane capture flops, their falling-edge halves and their trees are not touched.
