@@ -242,3 +242,14 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - 0 (router), 0 (KLayout, judged rules)
      - 10,100 (without taps)
+   * - ``r24_eco_trials``
+     - 899d78f
+     - release 1.2's ECO stage on r23's routed database, four trials (A to C on drafts of the stage, D
+       on this commit's); trial C judged by sign-off's logic, timing and layout groups: 390 cells added,
+       17 removed, 0 start cells moved, 688 nets rerouted against the bound of 270
+     - +30.3 (func SS); +36.3 (shift SS), trial C under sign-off
+     - 0
+     - +10.85 (func and shift FF, trial C)
+     - 0
+     - n/a
+     - n/a
