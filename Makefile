@@ -570,6 +570,31 @@ eco-signoff:
 	$(MAKE) power-breakdown $(ECO_CHECKS) || status=1; \
 	exit $$status
 
+# Rule deck windows of the ECO's layout: those that hold an ECO cell or a rerouted net
+# (scripts/eco_windows.py) against those that the ECO's sign-off and its further draws judged.
+# A further draw: make eco-drc-seed SEED=N, in a folder of its own; list the seeds in ECO_DRC_SEEDS.
+ECO_DRC_SEEDS ?=
+ECO_DRC_RUNS = $(ECO_SIGNOFF_OUT) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/cmux_eco1_drc_seed$(seed))
+
+.PHONY: eco-drc-seed eco-drc-windows eco-drc-windows-bad
+eco-drc-seed:
+	@test -n "$(SEED)" || { echo "eco-drc-seed: give SEED=N"; exit 1; }
+	signoff run signoff/cmux_eco1.toml --only drc --seed $(SEED) -j $(SIGNOFF_JOBS) \
+		--out build/signoff/cmux_eco1_drc_seed$(SEED)
+
+eco-drc-windows:
+	@mkdir -p $(ECO_DIR)/checks
+	python3 scripts/eco_windows.py --base $(FLOW_DIR)/final.def --eco $(ECO_FLOW_DIR)/final.def \
+		--out $(ECO_DIR)/checks/eco_windows.json
+	python3 scripts/drc_windows.py --need $(ECO_DIR)/checks/eco_windows.json \
+		--cache $(ECO_DIR)/checks/drc_windows_cache.json --out $(ECO_DIR)/checks/drc_windows.txt $(ECO_DRC_RUNS)
+
+eco-drc-windows-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the window coverage,tests/cases/drc_windows_all,\
+		python3 scripts/drc_windows.py --need tests/cases/drc_windows_all/need.json \
+		--cache $(ECO_DIR)/checks/drc_windows_cache.json --out $(CHECKS_DIR)/drc_windows_all.txt $(ECO_SIGNOFF_OUT))
+
 # Cells of the ECO's layout, from release 1.1's stages and the ECO stage, against its sign-off count
 .PHONY: eco-cell-breakdown
 eco-cell-breakdown:

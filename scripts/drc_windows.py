@@ -66,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cache", help="JSON file that keeps each folder's located windows")
     parser.add_argument("--out", required=True, help="text report")
+    parser.add_argument("--need", help="JSON list of [column, row] windows that must be judged "
+                        "(scripts/eco_windows.py); any left out fails")
     parser.add_argument("folders", nargs="+", help="sign-off output folders that ran drc")
     args = parser.parse_args()
 
@@ -101,12 +103,40 @@ def main():
         with open(args.cache, "w") as handle:
             json.dump(cache, handle)
 
-    # Map of the union, north up: X checked, . not checked, blank in the notch
+    # Windows that must be judged
+    needed = set()
+    if args.need:
+        try:
+            with open(args.need) as handle:
+                needed = {tuple(cell) for cell in json.load(handle)}
+        except (OSError, ValueError, TypeError) as error:
+            print(f"drc windows: cannot read {args.need}: {error}")
+            failed = True
+        if args.need and not needed:
+            print(f"drc windows: {args.need} names no window")
+            failed = True
+        missing = sorted(needed - covered)
+        need_line = (f"needed windows: {len(needed)}, judged {len(needed) - len(missing)}, "
+                     f"not judged {len(missing)}" + (f": {' '.join(f'{c},{r}' for c, r in missing)}" if missing else ""))
+        print(need_line)
+        lines.append(need_line)
+        if missing:
+            failed = True
+    else:
+        missing = []
+
+    # Map of the union, north up: X checked, . not checked, blank in the notch; with --need, E needed
+    # and checked, o needed and not checked
+    def mark(column, row):
+        if (column, row) in needed:
+            return "E" if (column, row) in covered else "o"
+        return "X" if (column, row) in covered else " " if in_notch(column, row) else "."
+
     lines.append("")
-    lines.append(f"windows of {PITCH:.3f} um, north at the top, X checked by at least one run")
+    lines.append(f"windows of {PITCH:.3f} um, north at the top, X checked by at least one run"
+                 + (", E needed and checked, o needed and not checked" if needed else ""))
     for row in reversed(range(GRID)):
-        lines.append("".join("X" if (column, row) in covered else " " if in_notch(column, row) else "."
-                             for column in range(GRID)))
+        lines.append("".join(mark(column, row) for column in range(GRID)))
     outline = [(column, row) for column in range(GRID) for row in range(GRID) if not in_notch(column, row)]
     on_outline = len(covered & set(outline))
     summary = (f"drc windows: {len(covered)} of {GRID * GRID} covered ({100.0 * len(covered) / (GRID * GRID):.1f}%), "
@@ -115,6 +145,9 @@ def main():
     print(summary)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.need:
+        print("drc windows: FAIL, needed windows left unjudged" if missing or failed
+              else "drc windows: every needed window judged")
     return 1 if failed else 0
 
 
