@@ -654,7 +654,7 @@ foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_mode scan_en}]
 }
-repair_design -case_ports
+repair_design -case_ports -slew_margin $ECO_REPAIR_SLEW_MARGIN -cap_margin $ECO_REPAIR_SLEW_MARGIN
 set_mode shift
 set_case_analysis 1 [get_ports scan_mode]
 set_mode func

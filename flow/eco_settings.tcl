@@ -20,3 +20,8 @@ set ECO_ISOLATE_CELL BUFx2_ASAP7_75t_R
 set ECO_SETUP_MARGIN 20
 set ECO_HOLD_MARGIN 12
 set ECO_HOLD_CELL BUFx2_ASAP7_75t_R
+
+# Slew and capacitance margin of the repair, in percent, as in release 1.1's routing and timing ECO
+# stages: without it a start net that gained a load read 0.3211 ns of slew in sign-off's extraction,
+# against 0.32 ns, where the ECO's own reading was under the limit
+set ECO_REPAIR_SLEW_MARGIN 20
