@@ -1014,9 +1014,9 @@ flow/eco_lane_errors.tcl edits release 1.1's final database in these steps:
 #. Hang the new flops on the register block's clock leaves and scan enable nets, nearest first, with at
    most six new clock pins and eight new enable pins on one net. Stitch them, in nearest-neighbour order,
    into the scan hop between two register block flops that lies nearest to them.
-#. Route every net that is new or whose pins changed, extract, and repair slew, setup (20 ps margin) and
-   hold (12 ps margin) on the new cells and on the start nets that gained or lost pins. Start cells are
-   neither resized nor moved.
+#. Route every net that is new or whose pins changed, extract, and repair slew and capacitance (20%
+   margin, as in release 1.1's routing stage), setup (20 ps margin) and hold (12 ps margin) on the new
+   cells and on the start nets that gained or lost pins. Start cells are neither resized nor moved.
 #. Route the repaired nets, save the layout before fill for the floorplan check, fill the rows and write
    the database, DEF, netlist and GDS.
 
