@@ -404,7 +404,8 @@ it was changed for each finding.
        that gained loads.
      - the ECO's sign-off run: frozen with the except list, and cells added, removed, resized and moved
        and nets rerouted in the run record
-     - see the ECO's run record
+     - passes in r25: frozen 9 of 9 with 15 removed cells and 54 new clock sinks excepted, 0 cells
+       resized, 0 start cells moved
    * - R3-4
      - Bounds on cells added and nets rerouted taken from the cone alone are exceeded by the nets outside
        the cone that must change, by hold buffers on new scan hops and by the router's rip-up, and a
@@ -413,7 +414,8 @@ it was changed for each finding.
      - The bounds were derived before the first ECO run from the cone, the named nets, hold buffers at
        release 1.1's rates and a stated rip-up allowance (the plan, Bounds of the ECO).
      - the ECO's sign-off goals, against each bound in the run record
-     - see the ECO's run record
+     - cells added 411 against at most 425, met; nets rerouted 698 against at most 270, missed (r25).
+       The derivation left out the new cells' own nets; the bound stays and the goal is pending
    * - R3-5
      - One patch for the RTL, model and testbench lets the RTL's author write the bench that signs the
        change off, so an error in the plan (R3-1) would be written into all three and pass every check.

@@ -13,3 +13,17 @@ cmux,setup_slack_ns,0.030555
 cmux,synth_cells,39743
 cmux,timed_endpoints,98017
 cmux,wire_length_um,708476
+cmux_eco1,bench_frame_cycles,280
+cmux_eco1,cell_area_um2,10151.3
+cmux_eco1,core_area_um2,50584.5
+cmux_eco1,die_area_um2,51574.4
+cmux_eco1,excepted_endpoints,4442
+cmux_eco1,exceptions,31
+cmux_eco1,hold_slack_ns,0.011094
+cmux_eco1,max_delays_ns,2.79
+cmux_eco1,period_ns,0.93
+cmux_eco1,power_mw,42.5816
+cmux_eco1,setup_slack_ns,0.029802
+cmux_eco1,synth_cells,40040
+cmux_eco1,timed_endpoints,98287
+cmux_eco1,wire_length_um,712977
