@@ -253,3 +253,16 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 0
      - n/a
      - n/a
+   * - ``r25_release``
+     - e3ab090
+     - release 1.2: make signoff from a clean clone (exit 0), release 1.1 rebuilt byte for byte and
+       SIGNOFF PASS, the ECO SIGNOFF OPEN (28 passed, frozen included; nets rerouted 698 against 270
+       open); 411 cells added (at most 425), 42.58 mW, 48,674 placed cells; then on the same build --release: release 1.1 SIGNOFF PASS (29 passed), release 1.2
+       SIGNOFF FAIL on the nets goal alone (29 passed); 101 of the 102 windows that the ECO touched
+       judged by the rule deck over seven draws
+     - +29.8 (func SS); +35.7 (shift SS)
+     - 0
+     - +11.1 (func and shift FF, every register input)
+     - 13 gcell edges over the adjusted capacity, all with free tracks (the ECO's incremental route)
+     - 0 (router), 0 (KLayout, judged rules)
+     - 10,151 (without taps)
