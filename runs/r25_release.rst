@@ -380,13 +380,21 @@ differs only in the structures' dates.
      - 8
      - 101
      - 300 (56.7%)
+   * - seed 2567
+     - pass
+     - 0
+     - 5
+     - 101
+     - 305 (57.7%)
 
-Over the seven draws, ``make eco-drc-windows`` found 101 of the 102 needed windows judged, with no
+Over the eight draws, ``make eco-drc-windows`` found 101 of the 102 needed windows judged, with no
 marker in a judged rule; window (8, 12), at x 79 to 89 um and y 118 to 128 um, was not drawn, so the
-check fails. Stock-rule markers, which the deck does not judge, numbered 49,056 to 52,658 a draw. Its
+check fails. Stock-rule markers, which the deck does not judge, numbered 49,056 to 52,799 a draw. Its
 bad case, a list of every window of the grid, failed as it must ("drc windows: FAIL, needed windows
-left unjudged"). A further draw, seed 2567, which the estimate puts first on that window,
-was started on the same layout and had not finished when this record was written: the window stays
+left unjudged"). Seed 2567, which the estimate put first on that window, did not bring it
+either. The locator gives each window file the grid square that holds most of its shape centres, and
+the deck cuts every shape near a window whole, so a window beside the SRAM columns can be located on
+a neighbour; whether the deck drew (8, 12) under another square was not examined, and the window stays
 listed as not judged.
 
 Release runs

@@ -259,7 +259,7 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
        SIGNOFF PASS, the ECO SIGNOFF OPEN (28 passed, frozen included; nets rerouted 698 against 270
        open); 411 cells added (at most 425), 42.58 mW, 48,674 placed cells; then on the same build --release: release 1.1 SIGNOFF PASS (29 passed), release 1.2
        SIGNOFF FAIL on the nets goal alone (29 passed); 101 of the 102 windows that the ECO touched
-       judged by the rule deck over seven draws
+       judged by the rule deck over eight draws
      - +29.8 (func SS); +35.7 (shift SS)
      - 0
      - +11.1 (func and shift FF, every register input)
