@@ -54,10 +54,6 @@ define run_stage
 endef
 
 # Stages
-# A make that only checks a finished layout, such as the ECO's, sets LAYOUT_RULES=0, so that its
-# layout is never rebuilt by these rules.
-LAYOUT_RULES ?= 1
-ifeq ($(LAYOUT_RULES),1)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST) FORCE
 	$(update_stamp)
 
@@ -134,7 +130,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 	@test -s $@
-endif
 
 # Hand-off views, each corner and mode timed in a session of its own
 VIEW_DIR := $(FLOW_DIR)/views
@@ -307,8 +302,7 @@ skew-report-bad:
 		python3 scripts/skew_report.py --run bad --commit none --out $(CHECKS_DIR)/skew_report_bad.rst \
 		tests/cases/skew_report_bad/clock_report.txt)
 
-# Sign-off: rebuild release 1.1 from a clean checkout to GDS, then the command and the project's own
-# scripts, then the same for the ECO of release 1.2 on that database
+# Sign-off: rebuild from a clean checkout to GDS, then the command and the project's own scripts
 SIGNOFF_OUT ?= build/signoff/cmux
 SIGNOFF_JOBS ?= 8
 # For example SIGNOFF_ARGS=--record, which writes the figures to runs/signoff.csv
@@ -327,7 +321,6 @@ signoff:
 	$(MAKE) freeze-outline || status=1; \
 	$(MAKE) cell-breakdown || status=1; \
 	$(MAKE) power-breakdown || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Worst setup and hold path of each mode at the slow and fast corners, from the sign-off's timing
@@ -479,157 +472,10 @@ bfn-carry-sim-bad:
 	$(call expect_failure,the carry simulation,tests/cases/bfn_carry_mutant,\
 		$(call bfn_carry_sim,$(CHECKS_DIR)/bfn_carry_bad,tests/cases/bfn_carry_mutant/edit.sed,rtl/cmux_framer.v))
 
-# Release 1.2: lane error counters, an ECO on release 1.1's routed database
-# Release 1.1's sources stay as they are. The patches apply to a copy, bench and model first,
-# and a hunk that does not apply exactly to the frozen files stops the build.
+# Patched copy that the counter mutants read
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PATCHES := eco/bench.patch eco/rtl.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_PREFIX := eco1_
-ECO_COPIED := design.json $(SYNTH_RTL) tb/cmux_tb.sv model/cmux_model.sv
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL))
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch"; \
-		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
-			|| { echo "$$patch does not apply to the release 1.1 sources"; exit 1; }; \
-	done
-	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks in $(ECO_SRC)"; exit 1; fi
-	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
-
-eco-synth: $(ECO_DIR)/cones.tcl
-
-# Changed registers: the counters, their frame flags and the read data that now carries them
-ECO_REGISTERS := 'u_regs/error_count\[[0-9]+\].*' 'u_regs/error_counted\[[0-5]\].*' \
-	'u_regs/reg_rdata\[(2[4-9]|3[01])\].*'
-
-# Synthesize the patched copy, then take the changed registers' cones from its netlist
-# Gates equal to those of release 1.1's layout netlist are shared rather than copied. Both steps rewrite
-# their outputs only when the content changes.
-$(ECO_DIR)/cones.tcl: $(ECO_DESIGN) $(FLOW_DIR)/final.v scripts/eco_cones.py FORCE
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
-	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_DIR)/cmux.v --base $(FLOW_DIR)/final.v \
-		$(addprefix --lef ,$(SYNTH_LEFS)) \
-		$(addprefix --register ,$(ECO_REGISTERS)) --out $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# ECO stage on the routed database of release 1.1
-.PHONY: eco-layout
-eco-layout: $(ECO_FLOW_DIR)/final.gds
-
-ifeq ($(LAYOUT_RULES),1)
-$(ECO_FLOW_DIR)/eco.stamp: $(FLOW_COMMON) flow/eco_lane_errors.tcl flow/eco_settings.tcl flow/merge_gds.py \
-		$(FLOW_SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(ECO_DIR)/cones.tcl $(FLOW_DIR)/final.stamp FORCE \
-		| $(FLOW_DIR)/final.gds
-	$(update_stamp)
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco.stamp
-	@echo "running the ECO stage with $(PNR_THREADS) threads"
-	@mkdir -p $(ECO_FLOW_DIR)
-	ECO_BASE_DIR=$(FLOW_DIR) ECO_CONE_FILE=$(ECO_DIR)/cones.tcl FLOW_BUILD_DIR=$(ECO_FLOW_DIR) \
-		/usr/bin/time -v -o $(ECO_FLOW_DIR)/eco.time $(PNR) flow/eco_lane_errors.tcl 2>&1 | tee $(ECO_FLOW_DIR)/eco.log
-	@grep -E "Elapsed|Maximum resident" $(ECO_FLOW_DIR)/eco.time
-
-$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/final.gds
-	@test -s $@
-endif
-
-# ECO sign-off: its layout and views, the command with the ECO's configuration, and the project's
-# checks on the ECO's layout, each in folders of its own
-ECO_SIGNOFF_OUT ?= build/signoff/cmux_eco1
-ECO_CHECKS := LAYOUT_RULES=0 FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_DIR)/checks
-
-.PHONY: eco-signoff
-eco-signoff:
-	@status=0; \
-	$(MAKE) eco-layout || status=1; \
-	$(MAKE) runs/layout_eco1.png || status=1; \
-	$(MAKE) eco-bench-base || status=1; \
-	$(MAKE) eco-mutants || status=1; \
-	$(MAKE) views $(ECO_CHECKS) || status=1; \
-	signoff run signoff/cmux_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-floorplan $(ECO_CHECKS) CHECK_STAGE=eco_place || status=1; \
-	$(MAKE) clock-report $(ECO_CHECKS) || status=1; \
-	$(MAKE) views-check $(ECO_CHECKS) || status=1; \
-	$(MAKE) scan-sim $(ECO_CHECKS) SCAN_STAGE=final || status=1; \
-	$(MAKE) xprop-sim $(ECO_CHECKS) XPROP_DESIGN=$(ECO_DESIGN) || status=1; \
-	$(MAKE) bfn-carry-sim $(ECO_CHECKS) BFN_DESIGN=$(ECO_DESIGN) || status=1; \
-	$(MAKE) freeze-outline $(ECO_CHECKS) || status=1; \
-	$(MAKE) eco-capture-check || status=1; \
-	$(MAKE) eco-capture-check-bad || status=1; \
-	$(MAKE) eco-cell-breakdown || status=1; \
-	$(MAKE) power-breakdown $(ECO_CHECKS) || status=1; \
-	exit $$status
-
-# Rule deck windows of the ECO's layout: those that hold an ECO cell or a rerouted net
-# (scripts/eco_windows.py) against those that the ECO's sign-off and its further draws judged.
-# A further draw: make eco-drc-seed SEED=N, in a folder of its own; list the seeds in ECO_DRC_SEEDS.
-ECO_DRC_SEEDS ?=
-ECO_DRC_RUNS = $(ECO_SIGNOFF_OUT) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/cmux_eco1_drc_seed$(seed))
-
-.PHONY: eco-drc-seed eco-drc-windows eco-drc-windows-bad
-eco-drc-seed:
-	@test -n "$(SEED)" || { echo "eco-drc-seed: give SEED=N"; exit 1; }
-	signoff run signoff/cmux_eco1.toml --only drc --seed $(SEED) -j $(SIGNOFF_JOBS) \
-		--out build/signoff/cmux_eco1_drc_seed$(SEED)
-
-eco-drc-windows:
-	@mkdir -p $(ECO_DIR)/checks
-	python3 scripts/eco_windows.py --base $(FLOW_DIR)/final.def --eco $(ECO_FLOW_DIR)/final.def \
-		--out $(ECO_DIR)/checks/eco_windows.json
-	python3 scripts/drc_windows.py --need $(ECO_DIR)/checks/eco_windows.json \
-		--cache $(ECO_DIR)/checks/drc_windows_cache.json --out $(ECO_DIR)/checks/drc_windows.txt $(ECO_DRC_RUNS)
-
-eco-drc-windows-bad:
-	@mkdir -p $(CHECKS_DIR)
-	$(call expect_failure,the window coverage,tests/cases/drc_windows_all,\
-		python3 scripts/drc_windows.py --need tests/cases/drc_windows_all/need.json \
-		--cache $(ECO_DIR)/checks/drc_windows_cache.json --out $(CHECKS_DIR)/drc_windows_all.txt $(ECO_SIGNOFF_OUT))
-
-# Cells of the ECO's layout, from release 1.1's stages and the ECO stage, against its sign-off count
-.PHONY: eco-cell-breakdown
-eco-cell-breakdown:
-	@mkdir -p $(ECO_DIR)/checks
-	python3 scripts/cell_breakdown.py --flow $(FLOW_DIR) --synth $(SYNTH_NETLIST) --eco $(ECO_FLOW_DIR)/final.def \
-		--signoff $(ECO_SIGNOFF_OUT)/report.json --out $(ECO_DIR)/checks/cell_breakdown.rst
-
-# Lane capture flops of the ECO's layout against release 1.1's: D and CLK arrivals at both corners,
-# each layout timed on its own sign-off parasitics
-ECO_CAPTURE_DIR := $(ECO_DIR)/checks/capture
-capture_arrivals = CAPTURE_CORNER=$(1) CAPTURE_DB=$(2) CAPTURE_SPEF=$(3) CAPTURE_OUT=$(4) \
-	$(PNR) scripts/capture_arrivals.tcl
-
-.PHONY: eco-capture-check eco-capture-check-bad
-eco-capture-check:
-	@mkdir -p $(ECO_CAPTURE_DIR); status=0; \
-	for corner in slow fast; do \
-		spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
-		$(call capture_arrivals,$$corner,$(FLOW_DIR)/final.odb,$(SIGNOFF_OUT)/parasitics/$$spef.spef,$(ECO_CAPTURE_DIR)/base_$$corner.tsv) \
-			> $(ECO_CAPTURE_DIR)/base_$$corner.log 2>&1 || { tail -n 5 $(ECO_CAPTURE_DIR)/base_$$corner.log; status=1; }; \
-		$(call capture_arrivals,$$corner,$(ECO_FLOW_DIR)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/$$spef.spef,$(ECO_CAPTURE_DIR)/eco_$$corner.tsv) \
-			> $(ECO_CAPTURE_DIR)/eco_$$corner.log 2>&1 || { tail -n 5 $(ECO_CAPTURE_DIR)/eco_$$corner.log; status=1; }; \
-		echo "capture check: $$corner corner"; \
-		python3 scripts/compare_arrivals.py --base $(ECO_CAPTURE_DIR)/base_$$corner.tsv \
-			--changed $(ECO_CAPTURE_DIR)/eco_$$corner.tsv || status=1; \
-	done; \
-	exit $$status
-
-# The comparison must refuse one capture arrival moved by 0.001 ps
-eco-capture-check-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@awk -F '\t' -v OFS='\t' 'NR == 1 { $$2 = sprintf("%.4f", $$2 + 0.001) } { print }' \
-		$(ECO_CAPTURE_DIR)/base_slow.tsv > $(CHECKS_DIR)/capture_moved.tsv
-	$(call expect_failure,the capture comparison,tests/cases/capture_moved,\
-		python3 scripts/compare_arrivals.py --base $(ECO_CAPTURE_DIR)/base_slow.tsv --changed $(CHECKS_DIR)/capture_moved.tsv)
 
 # Mutants of the counter logic, each run on the patched bench, which must catch every one
 .PHONY: eco-mutants eco-bench-base
@@ -652,10 +498,3 @@ eco-bench-base: $(ECO_DESIGN)
 	fi; \
 	grep -m 3 "errors, expected" $(ECO_BASE_BENCH_DIR)/sim.log; \
 	echo "the errors run failed on release 1.1's RTL, as it must"
-
-# Layout picture of the ECO, its new cells marked in red
-runs/layout_eco1.png: scripts/layout_picture.tcl scripts/mark_picture.py $(ECO_FLOW_DIR)/final.def
-	PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_FILE=$(ECO_FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | tee $(ECO_FLOW_DIR)/layout_picture.log
-	python3 scripts/mark_picture.py --png $(ECO_FLOW_DIR)/layout.png --def $(ECO_FLOW_DIR)/final.def \
-		--mark '$(ECO_PREFIX).*' --mark 'u_regs/error_count.*' --out $@

@@ -24,8 +24,6 @@ COUNTED = [
     ("rebuilt", "rebuilt logic"),
     ("hold", "hold buffers"),
     ("hold_sram", "hold buffers on SRAM inputs"),
-    ("eco_cone", "ECO cones, gates and flops"),
-    ("eco_isolate", "ECO isolating buffers"),
     ("other", "other"),
 ]
 NOT_COUNTED = [("tap", "tap cells (not counted)"), ("macro", "SRAM macros (not counted)"),
@@ -37,7 +35,6 @@ OUTPUT_PIN = re.compile(r"^(Y|QN|Q|GCLK|H|L|CON|SN|rd_out\[\d+\])$")
 BUFFER = re.compile(r"^(BUF|INV|CKINV)")
 CLOCK_NAME = re.compile(r"^clkbuf_|^(sram|scan)_clock_|capture_clock_|^core_tree_delay|_split$")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
-ECO_PREFIX = "eco1_"
 
 
 def plain(name):
@@ -159,11 +156,6 @@ def kind_of(name, master, stage, layout):
         return "tie"
     if stage == "synthesis":
         return "gate" if master.startswith("ICG") else "logic"
-    if stage == "eco":
-        if name.startswith(ECO_PREFIX + "isolate_"):
-            return "eco_isolate"
-        if name.startswith(ECO_PREFIX) or master.startswith("SDF"):
-            return "eco_cone"
     if re.match(r"(input|output)\d+$", name):
         return "port"
     if stage == "8_clock" or CLOCK_NAME.search(name):
@@ -203,27 +195,18 @@ def main():
     parser.add_argument("--flow", default="build/flow", help="folder of the stage DEFs")
     parser.add_argument("--synth", default="build/synth/cmux.v", help="mapped netlist of synthesis")
     parser.add_argument("--signoff", default="build/signoff/cmux/report.json", help="sign-off's report.json")
-    parser.add_argument("--eco", help="final DEF of an ECO on the flow's final layout, counted as one more stage")
     parser.add_argument("--out", help="RST file to write")
     args = parser.parse_args()
 
     # Find the stages
     stages = []
-    paths = {}
     for stage in STAGES:
         path = os.path.join(args.flow, stage + ".def")
         if os.path.exists(path):
             stages.append(stage)
-            paths[stage] = path
         elif stage not in OPTIONAL_STAGES:
             print("FAIL cell breakdown: %s has no %s.def" % (args.flow, stage))
             return 1
-    if args.eco:
-        if not os.path.exists(args.eco):
-            print("FAIL cell breakdown: %s is missing" % args.eco)
-            return 1
-        stages.append("eco")
-        paths["eco"] = args.eco
 
     # Read sign-off's count
     with open(args.signoff) as handle:
@@ -243,7 +226,7 @@ def main():
     # Follow each stage, classing a removed cell on the layout it last stood in
     previous = None
     for stage in stages:
-        layout = Layout(paths[stage])
+        layout = Layout(os.path.join(args.flow, stage + ".def"))
         for name in [name for name in live if name not in layout.cells]:
             master, added = live.pop(name)
             kind = kind_of(name, master, added, previous)
@@ -297,8 +280,7 @@ def main():
                      + [sum(sum(counter.values()) for counter in hold_ends.values())])
 
     text = [
-        ".. Written by scripts/cell_breakdown.py from %s, %s%s and %s."
-        % (args.synth, args.flow, " and " + args.eco if args.eco else "", args.signoff),
+        ".. Written by scripts/cell_breakdown.py from %s, %s and %s." % (args.synth, args.flow, args.signoff),
         "",
         "Cell breakdown",
         "==============",

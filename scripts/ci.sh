@@ -53,14 +53,6 @@ step placed_netlist env NETLIST_DB=build/flow/5_gplace.odb NETLIST_OUT=build/flo
     make run-script SCRIPT=scripts/write_netlist.tcl
 step equivalence make equiv EQUIV_NETLIST=build/flow/5_gplace.v
 
-# Start the ECO's function checks on the patched copy beside the early sign-off
-step eco_sources make eco-sources
-echo "ci: eco_function ... (in the background)"
-eco_started=$SECONDS
-signoff run signoff/cmux_eco1.toml -j "$jobs" --out build/signoff/ci_eco_function --only lock,design,bench \
-    > build/ci/eco_function.log 2>&1 &
-eco_pid=$!
-
 # Early sign-off on the placed layout
 step early signoff_step build/signoff/ci_early --early build/flow/5_gplace.def
 
@@ -73,17 +65,6 @@ else
     failures+=("function")
     echo "ci: function FAILED in $((SECONDS - function_started)) s; last lines:"
     tail -n 25 build/ci/function.log
-fi
-
-# Collect the ECO's function checks
-if wait "$eco_pid"; then
-    passed=$((passed + 1))
-    echo "ci: eco_function passed in $((SECONDS - eco_started)) s"
-else
-    failed=$((failed + 1))
-    failures+=("eco_function")
-    echo "ci: eco_function FAILED in $((SECONDS - eco_started)) s; last lines:"
-    tail -n 25 build/ci/eco_function.log
 fi
 
 # Radio-frame carries with the frame timer loaded, and the bfn[8] mutant that they catch

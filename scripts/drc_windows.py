@@ -66,8 +66,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cache", help="JSON file that keeps each folder's located windows")
     parser.add_argument("--out", required=True, help="text report")
-    parser.add_argument("--need", help="JSON list of [column, row] windows that must be judged "
-                        "(scripts/eco_windows.py); any left out fails")
+    parser.add_argument("--need", help="JSON list of [column, row] windows that must be judged; "
+                        "any left out fails")
     parser.add_argument("folders", nargs="+", help="sign-off output folders that ran drc")
     args = parser.parse_args()
 
