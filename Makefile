@@ -368,6 +368,47 @@ power-breakdown-bad:
 		python3 scripts/power_breakdown.py --signoff $(CHECKS_DIR)/power_breakdown_bad --def $(FLOW_DIR)/final.def \
 		--out $(CHECKS_DIR)/power_breakdown_bad/power_breakdown.rst)
 
+# Rule deck coverage
+# Each sign-off run judges the deck's rules in a draw of its 529 windows. drc-seed draws again on the same
+# layout in a folder of its own (about half an hour), and drc-coverage adds the seeds listed in DRC_SEEDS
+# to the sign-off's own draw. The floor is the union that release 1.0's layout reached over eleven
+# draws (r21).
+DRC_SEEDS ?=
+DRC_MIN_WINDOWS := 317
+DRC_RUNS = $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff/cmux_drc_seed$(seed))
+DRC_MACRO_LEFS := $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+
+# $(call drc_windows,FLOOR,DEF,FOLDERS): the windows that the folders' draws judged together
+drc_windows = python3 scripts/drc_windows.py --min-judged $(1) --def $(2) $(addprefix --macro-lef ,$(DRC_MACRO_LEFS))
+
+.PHONY: drc-seed drc-coverage drc-coverage-bad
+drc-seed:
+	@test -n "$(SEED)" || { echo "drc-seed: give SEED=N"; exit 1; }
+	signoff run signoff/cmux.toml -j 4 --only drc --seed $(SEED) --out build/signoff/cmux_drc_seed$(SEED)
+
+drc-coverage:
+	@mkdir -p $(CHECKS_DIR)
+	$(call drc_windows,$(DRC_MIN_WINDOWS),$(FLOW_DIR)/final.def) --cache $(CHECKS_DIR)/drc_windows_cache.json \
+		--out $(CHECKS_DIR)/drc_windows.txt $(DRC_RUNS)
+
+# The coverage must pass fabricated draws at their own count, and refuse them against a floor of every
+# window and when one draw holds a judged marker
+DRC_CASES_DIR = $(CHECKS_DIR)/drc_cases
+
+drc-coverage-bad:
+	@rm -rf $(DRC_CASES_DIR) && mkdir -p $(DRC_CASES_DIR)
+	python3 tests/drc_windows/make_draws.py --draws tests/drc_windows/draws.txt --out $(DRC_CASES_DIR)/good
+	python3 tests/drc_windows/make_draws.py --draws tests/cases/drc_windows_marker/draws.txt --out $(DRC_CASES_DIR)/marker
+	@echo "the window coverage on tests/drc_windows, which must pass"
+	@$(call drc_windows,6,tests/drc_windows/macros.def) --out $(DRC_CASES_DIR)/good.txt $(DRC_CASES_DIR)/good/* \
+		| tee $(DRC_CASES_DIR)/good.log
+	@grep -E "^(unjudged|drc coverage):" $(DRC_CASES_DIR)/good.log | diff - tests/drc_windows/expected.txt \
+		|| { echo "the window coverage gave other figures than tests/drc_windows/expected.txt"; exit 1; }
+	$(call expect_failure,the window coverage,tests/cases/drc_windows_all,\
+		$(call drc_windows,529,tests/drc_windows/macros.def) --out $(DRC_CASES_DIR)/all.txt $(DRC_CASES_DIR)/good/*)
+	$(call expect_failure,the window coverage,tests/cases/drc_windows_marker,\
+		$(call drc_windows,1,tests/drc_windows/macros.def) --out $(DRC_CASES_DIR)/marker.txt $(DRC_CASES_DIR)/marker/*)
+
 # Layout picture
 runs/layout_place.png: scripts/layout_picture.tcl $(FLOW_DIR)/6_place.odb
 	@mkdir -p runs

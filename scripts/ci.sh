@@ -72,6 +72,9 @@ fi
 step bfn_carry make bfn-carry-sim
 step bfn_carry_bad make bfn-carry-sim-bad
 
+# Rule deck coverage on fabricated draws
+step drc_coverage_bad make drc-coverage-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
