@@ -412,7 +412,8 @@ it was changed for each finding.
        missed bound cannot be relaxed.
      - Medium
      - The bounds were derived before the first ECO run from the cone, the named nets, hold buffers at
-       release 1.1's rates and a stated rip-up allowance (the plan, Bounds of the ECO).
+       release 1.1's rates and a stated rip-up allowance (the specification at commit e3ab090, section
+       Bounds of the ECO).
      - the ECO's sign-off goals, against each bound in the run record
      - cells added 411 against at most 425, met; nets rerouted 698 against at most 270, missed (r25).
        The derivation left out the new cells' own nets; the bound stays and the goal is pending

@@ -5,6 +5,24 @@ Vetluga-CMUX is delivered as a hard block for the radio hub, one instance for ea
 This page tells you what the block needs from the chip around it. The behaviour at the ports and the
 registers is specified in the interface description, and the design itself in the specification.
 
+Release 2.0
+===========
+
+Release 2.0 replaces release 1.2 in the hub. Its ports, outline, pin places and supply pins come from the
+same floorplan settings as those of release 1.1, so the hub's floorplan, grid and routes to the block
+stay as they are. For the hub these things change:
+
+* The LANE_STATUS errors field (bits 31:24) is part of the block, built from the RTL instead of added to
+  release 1.1's layout. It reads as in release 1.2 (see Bringing the block up), and the hub's software
+  needs no change from release 1.2.
+* The layout is new, so every view is new. Take the GDS, abstract, netlist, SPEF and timing models of
+  release 2.0 together, and drop those of release 1.2.
+* The timing models come for two modes, func and shift, each at the slow, typical and fast corners, with
+  the 5% derate in their arcs (see Views). Time functional paths with the func models and scan shift with
+  the shift models.
+
+The measured figures on this page name the run that gave them, all of release 1.1 or earlier.
+
 Views
 =====
 
@@ -477,7 +495,7 @@ read-only registers.
      - option (1:0), enable (4), delay D (11:8, reset 2)
    * - 0x018 + i
      - LANE_STATUS i
-     - up, dead, in_reset (bits 0 to 2), lead (15:8), last_x (23:16), errors (31:24, from release 1.2)
+     - up, dead, in_reset (bits 0 to 2), lead (15:8), last_x (23:16), errors (31:24)
    * - 0x100 + k
      - MAP_ENTRY k
      - Bits 31:0 of shadow entry k
@@ -550,11 +568,12 @@ Bringing the block up
    hyperframe after it.
 #. Read LANE_STATUS for each lane's lead and set its delay D to it (1 to 14). Then clear ALARM.
 
-From release 1.2, LANE_STATUS i bits 31:24 count the output basic frames in which lane i had a lead
-error or a FIFO overflow, up to 255. A lane that slipped once reads 1, a lane that errs in every frame
-climbs by one a frame. Writing 1 to ALARM bit i clears the count with the sticky bit, and a core reset
-clears every count. Lane resets and stopped lane clocks leave the counts alone, so read them before you
-clear ALARM after a lane has been brought back. In release 1.1 these bits read 0.
+LANE_STATUS i bits 31:24 (errors) count the output basic frames in which lane i had a lead error or a
+FIFO overflow, up to 255. A lane that slipped once reads 1, and a lane that errs in every frame climbs by
+one a frame, so it reaches 255 within 255 frames (66.4 us). Writing 1 to ALARM bit i clears the count
+with the sticky bit, and a core reset clears every count. Lane resets and stopped lane clocks leave the counts alone, so read them before you
+clear ALARM after a lane has been brought back. Releases 1.2 and 2.0 have the field, and in release 1.1
+these bits read 0.
 
 A strobe that later arrives away from the end of a radio frame sets ALARM.strobe_moved and leaves the
 timer alone. The block realigns only when you set CONTROL.realign. Every write to CONTROL sets

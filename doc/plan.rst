@@ -15,7 +15,8 @@ buffers, shifts them into place and merges them into one of two output-frame buf
 entry covers carry stuffing (zeros). In the next frame period a framer sends the control word and then the
 finished buffer, and the frame leaves toward the uplink PHY at 64 bits per
 tx_clk cycle. Software writes the table through a register port into a shadow page and swaps it in at an
-output hyperframe boundary.
+output hyperframe boundary. The register block also counts, for each lane, the output frames in which
+the lane had a lead error or a FIFO overflow.
 
 The block is built flat in ASAP7 at a core clock of 1.0752 GHz (0.930 ns at the slow corner, 0.63 V and
 100 C), with about 48,000 placed cell instances and 15 SRAM macros. What is seen at the ports and registers
@@ -974,128 +975,66 @@ capture flops at the head.
 SLVT cells stay within 35% of all cells. The flow reports the share after synthesis and after each repair
 step.
 
-Revision 3: lane error counters
-===============================
+Lane error counters
+===================
 
-LANE_STATUS i bits 31:24 count the output basic frames in which lane i had a lead error or a FIFO
-overflow, as the ports and registers document states. The counters live in the register block and take
-their events from signals already in the core domain: each ingest unit's lead alarm, each lane's overflow
-pulse and the frame timer's cycle count. Nothing else changes, so no port, crossing or other unit is
-touched.
+LANE_STATUS i bits 31:24 count the output basic frames in which lane i had an error, as the ports and
+registers document states. An error is a lead alarm from the lane's ingest unit (a completed source
+frame whose lead lies outside D to 14) or an overflow pulse from the lane's FIFO, and it counts only
+while the frame timer runs. Each counter has 8 bits and stops at 255, and a frame flag beside it records
+that the lane has counted in the current output frame. The flag is cleared at cycle 0 of every frame,
+so a lane counts at most once in a frame however many errors it has. Writing 1 to ALARM bit i clears the
+counter and re-arms the frame in progress, so an error in the cycle of that write, or later in the same
+frame, leaves the counter at 1. Core reset clears every counter, and a lane's resets and a stopped
+rx_clk neither clear nor advance it.
 
-The change is made as an ECO on the routed database of release 1.1. Release 1.1's RTL, testbench,
-reference model, constraints and flow scripts stay as they are, and make rebuilds that database from
-them. Two patches in eco/ are applied by make to a copy of the sources under build/eco/src, the testbench
-and model patch first. A hunk that does not apply exactly stops the build. The patched RTL is synthesized
-with the unchanged synthesis script, and its netlist is the reference of the ECO's sign-off.
+Reads of a frame that was not ready set the lane's alarm but are not counted. One late frame read by
+every entry that names the lane would otherwise count once per entry, and a routine lane reset would
+count in every frame until the lane came up again. The late frame is counted once by the lead check.
 
-ECO stage
----------
+The counters and their flags (54 flops) stand in the register block (u_regs), in the control band at the
+notch, under the register-port pins on the notch's south edge. They take their events from signals that
+are already in the core domain: each ingest unit's lead alarm, each lane's overflow pulse and the frame
+timer's cycle count. No port, crossing or other unit changes. The counters need about 300 gates beside
+their flops (295 in the cones that the ECO of release 1.2 added), about 0.5% of the placed area, so the
+outline frozen at RTL freeze holds. The ECO's layout, with the counters, used 49.6% of the L (r25).
 
-flow/eco_lane_errors.tcl edits release 1.1's final database in these steps:
+Release 1.2 delivered the counters as an ECO on the routed database of release 1.1, with the RTL and the
+testbench of release 1.1 left as they were. It is not signed off. Its goal of at most 270 nets rerouted
+was missed with 698, because the bound's derivation left out the new cells' own nets. The ECO's stage
+and sign-off configuration build from commit e3ab090, and run record r25 describes them with the bounds.
 
-#. Take the fan-in cones of the changed registers from the new netlist, by register name. The changed
-   registers are the 48 counter bits, their six frame flags and reg_rdata[31:24], whose cones already
-   carry ID, FRAME and MAP_ENTRY data. A cone ends at a register, an SRAM output or a gate that computes
-   the same function of the same registers in release 1.1's layout netlist (scripts/eco_cones.py). The
-   first patched netlist gives 295 gates and 54 flops, 24 gates fewer than a copy of the whole cones.
-#. Take each leaf signal from the net of its buffer tree, of its own polarity, whose driver is nearest
-   the register block. The new wires then start beside the block, and the nets of distant units keep
-   their wiring. The lanes' overflow flags, for one, run beside the lanes' capture clocks.
-#. Give each such net with less than 120 ps of setup slack one isolating buffer beside its driver,
-   which carries all of its new loads. Loads hung straight on these nets slowed old paths by up to
-   150 ps, which repair could not mend without touching start cells.
-#. Create the cone's gates and flops, move reg_rdata[31:24] onto their new data nets and remove the gates
-   that then drive nothing.
-#. Place the new cells at the mean of the cells that they connect, within 40 um of the register block
-   and off the SRAMs. Each joins the group of the region around it, or the register block's own region,
-   because the legalizer keeps cells out of a region whose group they are not in. Every start cell is
-   held in place and keeps its placement status.
-#. Hang the new flops on the register block's clock leaves and scan enable nets, nearest first, with at
-   most six new clock pins and eight new enable pins on one net. Stitch them, in nearest-neighbour order,
-   into the scan hop between two register block flops that lies nearest to them.
-#. Route every net that is new or whose pins changed, extract, and repair slew and capacitance (20%
-   margin, as in release 1.1's routing stage), setup (20 ps margin) and hold (12 ps margin) on the new
-   cells and on the start nets that gained or lost pins. Start cells are neither resized nor moved.
-#. Route the repaired nets, save the layout before fill for the floorplan check, fill the rows and write
-   the database, DEF, netlist and GDS.
+Release 2.0
+===========
 
-What the ECO may change
------------------------
+Release 2.0 has the counters in the RTL and is rebuilt from synthesis on the frozen outline (the L of
+227.1 um, 51,574 um2 of bounding box) with the flow of release 1.1. Nothing is carried over from a
+routed database. Its sign-off is signoff/cmux.toml, and its targets are these:
 
-The ECO's sign-off configuration compares the final layout with release 1.1's final DEF. Ports, pins,
-pin order, outline, the placement of every start cell, the clock tree and the supply layers M8 and M9
-must stay. The only exceptions are the gates that the change leaves dead, which the stage removes, and
-the new flops, which are new sinks of the clock tree. Each is listed with its reason. No start cell may
-be resized: repair reaches old paths only by buffering a start net that gained loads.
-
-Bounds of the ECO
------------------
-
-The bounds were derived before the first ECO run, from the cones of the first patched netlist and from
-release 1.1's rates (r23).
-
-.. list-table:: Cells added
+.. list-table:: Targets of release 2.0
    :header-rows: 1
 
-   * - Part
-     - Cells
-     - Derivation
-   * - Cones
-     - 373
-     - 319 gates and 54 flops of the changed registers' cones
-   * - Repair
-     - 41
-     - 10.9% of the cones, as 4,265 setup and slew cells over 39,255 logic cells
-   * - Hold on new scan hops
-     - 2
-     - 55 hops at 0.0247 buffers a flop (467 over 18,931)
-   * - Hold on new data endpoints
-     - 3
-     - 62 endpoints at 0.0366 (693 over 18,931)
-   * - Leaf buffers
-     - 2
-     - in case the new sinks need them
-   * - Total
-     - 421
-     - bound 425
+   * - Target
+     - Limit
+   * - Sign-off with signoff/cmux.toml
+     - SIGNOFF PASS
+   * - Power with the sustained workload
+     - at most 43.4 mW
+   * - Placed cells, as sign-off counts them
+     - at most 57,000
+   * - Output basic frame period, in the bench
+     - at most 280 core cycles
+   * - Die area (bounding box)
+     - at most 51,575 um2
+   * - Setup at the slow corner
+     - at least +20 ps in each mode
+   * - Hold at the fast corner
+     - at least +10 ps at every register input, in both modes
+   * - Hold buffers, by scripts/cell_breakdown.py
+     - at most 1,400
 
-.. list-table:: Nets rerouted
-   :header-rows: 1
-
-   * - Part
-     - Nets
-     - Derivation
-   * - Cone leaves on start flops
-     - 65
-     - gain loads
-   * - Clock leaves
-     - 15
-     - 54 new sinks, at most six on one leaf, nearest first
-   * - Scan enables
-     - 15
-     - 54 new SE pins, at most eight on one net
-   * - Chain hop
-     - 1
-     - split for the new flops
-   * - Old data nets of reg_rdata[31:24]
-     - 8
-     - moved onto new data
-   * - Inputs of the old cones
-     - 30
-     - lose loads
-   * - Rip-up
-     - 134
-     - the router's reroutes of neighbouring nets, allowed as many again
-   * - Total
-     - 268
-     - bound 270
-
-Note that this count leaves out the nets of the new cells themselves, about one for each of the 373
-cells, which sign-off counts as rerouted too. The first ECO layout that sign-off judged rerouted 688 nets,
-so the bound cannot be met by any layout of this change. It was not raised after the miss, and it stands
-as an open item (the README and the ECO's run record).
-
-Release 1.1's goals of power (43.4 mW with the sustained workload) and placed cells (57,000) carry over.
-Setup at the slow corner must keep 20 ps in each mode, and hold at the fast corner 10 ps at every register
-input. The lane capture flops, their falling-edge halves and their trees are not touched.
+The hold buffer bound starts from release 1.1's 1,386 (r23). The ECO of release 1.2 put 2 more on the
+scan hops of the 54 counter flops (r25), and the bound leaves room for a dozen more. A count well above it
+means that hold is again repaired away from its causes. The setup target is the margin that the ECO of
+release 1.2 kept, below the 30 ps at which the recovery stage stops (see Power). The hold target is the
+10 ps that the block keeps for the chip's flat timing (see Clock trees).
