@@ -426,3 +426,21 @@ What was not checked
 Leakage by threshold at the slow corner is the flow's reading, not sign-off's. The ECO's coverage and
 mutants ran in make signoff, not in CI. The counter's frame at a realignment, which cuts a frame short,
 is not tested.
+
+Open items of release 1.2
+-------------------------
+
+These stood in the README while release 1.2 was the latest release. They belong to the ECO, which
+release 2.0 retires, and are kept here with its record:
+
+* The goal of at most 270 nets rerouted cannot be met. It was derived from the start nets that must
+  change and a rip-up allowance, but sign-off also counts the nets of every new cell (688 in the trial
+  r24 C, 698 here). It was not raised after the miss and stood in the pending list, so release 1.2 is
+  not signed off.
+* The ECO's worst hold path at the fast corner is +11.1 ps, 1.1 ps above the 10 ps target, on a start
+  path between two framer flops whose clock leaves took new sinks.
+* The ECO adds the errors run to the bench, and the runs together took 40 to 49 s under load against
+  the 40 s of the bench's entry, which gives a note.
+* The rule deck judged 101 of the 102 windows that hold an ECO cell or a rerouted net over the eight
+  draws above, with no marker in a judged rule. Window (8, 12) was not drawn, so the window check of
+  the ECO fails.
