@@ -49,7 +49,8 @@
       "+test=option3",
       "+test=page_valid",
       "+test=strobe",
-      "+test=regs"
+      "+test=regs",
+      "+test=errors"
     ],
     "timescale": "1ns/1fs"
   },

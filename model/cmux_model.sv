@@ -443,6 +443,89 @@ package cmux_model_pkg;
     endfunction
   endclass
 
+
+  // LANE_STATUS errors of one lane
+  // An error is kept with the output frame it belongs to and the window of core edges in which it
+  // is counted. A read returns the number of frames that hold an error counted at or after the
+  // lane's last clear and before the read's own edge, at most 255. Sure errors bound the read from
+  // below, possible ones only from above.
+  localparam int ERRORS_MAX = 255;
+
+  typedef struct {
+    longint frame;
+    longint t_lo;
+    longint t_hi;
+    bit sure;
+  } lane_error_t;
+
+  class cmux_error_counter;
+    lane_error_t errors [$];
+    longint clear_lo;
+    longint clear_hi;
+
+    function new();
+      clear_lo = 0;
+      clear_hi = 0;
+    endfunction
+
+    function void add(longint frame, longint t_lo, longint t_hi, bit sure);
+      lane_error_t e;
+      e.frame = frame;
+      e.t_lo = t_lo;
+      e.t_hi = t_hi;
+      e.sure = sure;
+      errors.push_back(e);
+    endfunction
+
+    // An ALARM write of the lane's bit, or a core reset, at an edge in [t_lo, t_hi]
+    function void clear(longint t_lo, longint t_hi);
+      for (int n = errors.size() - 1; n >= 0; n--) begin
+        if (errors[n].t_hi < t_lo) begin
+          errors.delete(n);
+        end
+      end
+      clear_lo = t_lo;
+      clear_hi = t_hi;
+    endfunction
+
+    // A core reset, which holds the count at zero and stops the timer from t on
+    function void reset(longint t);
+      errors.delete();
+      clear_lo = t;
+      clear_hi = t;
+    endfunction
+
+    // Frames counted by a read that samples at edge s_lo, or s_hi
+    function int lowest(longint s_lo);
+      longint frames [$];
+      foreach (errors[n]) begin
+        if (errors[n].sure && errors[n].t_lo >= clear_hi && errors[n].t_hi < s_lo) begin
+          add_frame(frames, errors[n].frame);
+        end
+      end
+      return (frames.size() > ERRORS_MAX) ? ERRORS_MAX : frames.size();
+    endfunction
+
+    function int highest(longint s_hi);
+      longint frames [$];
+      foreach (errors[n]) begin
+        if (errors[n].t_hi >= clear_lo && errors[n].t_lo < s_hi) begin
+          add_frame(frames, errors[n].frame);
+        end
+      end
+      return (frames.size() > ERRORS_MAX) ? ERRORS_MAX : frames.size();
+    endfunction
+
+    function void add_frame(ref longint frames [$], input longint frame);
+      foreach (frames[n]) begin
+        if (frames[n] == frame) begin
+          return;
+        end
+      end
+      frames.push_back(frame);
+    endfunction
+  endclass
+
   // Output frame built from lane frames
   // The model keeps each lane's contribution apart (lane_mask), so that a lane whose source frame
   // was not ready can be checked for stuffing while the other lanes are checked for data. Every word
