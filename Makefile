@@ -513,6 +513,22 @@ bfn-carry-sim-bad:
 	$(call expect_failure,the carry simulation,tests/cases/bfn_carry_mutant,\
 		$(call bfn_carry_sim,$(CHECKS_DIR)/bfn_carry_bad,tests/cases/bfn_carry_mutant/edit.sed,rtl/cmux_framer.v))
 
+# $(call bench_case,CASE,FILE,RUNS,ERROR): bench runs on a copy of FILE edited by CASE/edit.sed, each
+# of which must fail with a first error that matches ERROR
+define bench_case
+	CASE_DIR=$(CHECKS_DIR)/$(notdir $(1)) CASE_EDIT=$(1)/edit.sed CASE_EDIT_FILE=$(2) CASE_RUNS="$(3)" \
+		CASE_MATCH='$(4)' CASE_SIM="$(call SIM_RUN,$(CHECKS_DIR)/$(notdir $(1))/files.f,cmux_tb,)" \
+		scripts/bench_case.sh
+endef
+
+# Lane 3's lead errors left out of its count, which only the errors after the resets run's re-plan show
+.PHONY: bench-epoch-bad
+bench-epoch-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the resets run,tests/cases/replan_lane3_uncounted,\
+		$(call bench_case,tests/cases/replan_lane3_uncounted,rtl/cmux_regs.v,resets,\
+		LANE_STATUS 3 read 0x[0-9a-f]+. 0 errors. expected 2))
+
 # Patched copy that the counter mutants read
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src

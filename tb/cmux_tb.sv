@@ -379,6 +379,69 @@ module cmux_tb;
     bit sure;
   } cm_write_t;
 
+  typedef struct {
+    longint k;
+    longint offset;
+  } warp_point_t;
+
+  typedef struct {
+    longint t_from;
+    longint t_to;
+  } lead_window_t;
+
+  // Plan of one lane: its epochs, warped edges, lost frames and windows of a wrong D
+  // Every queue is a member of the lane's own object and grows only through its methods. Verilator
+  // loses the earlier items of a queue when a class method pushes onto it through an array index.
+  class cmux_lane_plan;
+    epoch_t epochs [$];
+    warp_point_t warps [$];
+    longint lost [$];
+    lead_window_t lead_wrong [$];
+    int judge_epoch;
+    longint judge_frame;
+
+    function new();
+      judge_epoch = 0;
+      judge_frame = 0;
+    endfunction
+
+    function int newest();
+      return epochs.size() - 1;
+    endfunction
+
+    function void add_epoch(epoch_t e);
+      epochs.push_back(e);
+    endfunction
+
+    function void add_warp(longint k, longint offset);
+      warp_point_t p;
+      p.k = k;
+      p.offset = offset;
+      warps.push_back(p);
+    endfunction
+
+    function void add_lost(longint k);
+      lost.push_back(k);
+    endfunction
+
+    function void open_lead_window(longint t_from);
+      lead_window_t w;
+      w.t_from = t_from;
+      w.t_to = OPEN;
+      lead_wrong.push_back(w);
+    endfunction
+
+    function void close_lead_window(longint t_to);
+      if (lead_wrong.size() > 0 && lead_wrong[lead_wrong.size() - 1].t_to == OPEN) begin
+        lead_wrong[lead_wrong.size() - 1].t_to = t_to;
+      end
+    endfunction
+
+    function void clear_lead_windows();
+      lead_wrong.delete();
+    endfunction
+  endclass
+
   // Ports
   logic [5:0] rx_clk = 6'd0;
   logic [95:0] rx_data = 96'd0;
@@ -457,7 +520,7 @@ module cmux_tb;
   bit lane_enabled [LANES];
   bit lane_stopped [LANES];
   longint lane_edge_now [LANES];
-  epoch_t lane_epochs [LANES][$];
+  cmux_lane_plan lane_plans [LANES];
   int epoch_ids = 0;
   int master_lane = 0;
   master_change_t master_changes [$];
@@ -496,17 +559,8 @@ module cmux_tb;
   longint alarm_last_clear [11];
   bit lane_hold [LANES];
 
-  // LANE_STATUS errors, lane alarm edges and warped lane edges
-  // The queues of one lane are copied out, changed and written back, because Verilator's push_back
-  // on an element of an array of queues inside a class method keeps only the last item.
-  typedef struct {
-    longint k;
-    longint offset;
-  } warp_point_t;
-
+  // LANE_STATUS errors and lane alarm edges
   cmux_error_counter lane_errors [LANES];
-  warp_point_t lane_warps [LANES][$];
-  longint lane_lost [LANES][$];
   longint lane_error_edge [LANES];
   longint lane_error_warp [LANES];
   longint timer_stop_fs = OPEN;
@@ -514,14 +568,6 @@ module cmux_tb;
   longint lane_alarm_rise [LANES];
   longint lane_alarm_fall [LANES];
   longint timer_edge_fs = 0;
-
-  typedef struct {
-    longint t_from;
-    longint t_to;
-  } lead_window_t;
-
-  lead_window_t lane_lead_wrong [LANES][$];
-  longint lane_errors_next [LANES];
 
   // Output monitor
   monitor_mode_t monitor_mode = MON_OFF;
@@ -656,17 +702,17 @@ module cmux_tb;
       int n;
       warp_point_t a;
       warp_point_t b;
-      n = lane_warps[i].size();
-      if (n == 0 || k <= lane_warps[i][0].k) begin
-        return (n == 0) ? 0 : lane_warps[i][0].offset;
+      n = lane_plans[i].warps.size();
+      if (n == 0 || k <= lane_plans[i].warps[0].k) begin
+        return (n == 0) ? 0 : lane_plans[i].warps[0].offset;
       end
-      if (k >= lane_warps[i][n - 1].k) begin
-        return lane_warps[i][n - 1].offset;
+      if (k >= lane_plans[i].warps[n - 1].k) begin
+        return lane_plans[i].warps[n - 1].offset;
       end
       for (int m = n - 1; m > 0; m--) begin
-        if (lane_warps[i][m - 1].k <= k) begin
-          a = lane_warps[i][m - 1];
-          b = lane_warps[i][m];
+        if (lane_plans[i].warps[m - 1].k <= k) begin
+          a = lane_plans[i].warps[m - 1];
+          b = lane_plans[i].warps[m];
           return a.offset + (b.offset - a.offset) * (k - a.k) / (b.k - a.k);
         end
       end
@@ -681,31 +727,23 @@ module cmux_tb;
     // Move the edges of lane i by shift, reached linearly from edge a to edge b, and back by edge c
     // unless c is below b. The lane's data stays with its edges.
     function void warp_lane(int i, longint a, longint b, longint shift, longint c);
-      warp_point_t points [$];
-      warp_point_t p;
+      cmux_lane_plan plan;
       longint base;
-      points = lane_warps[i];
+      plan = lane_plans[i];
       base = lane_warp_fs(i, a);
-      if (points.size() > 0 && points[points.size() - 1].k > a) begin
+      if (plan.warps.size() > 0 && plan.warps[plan.warps.size() - 1].k > a) begin
         fail($sformatf("bench plan: warps of lane %0d overlap", i));
       end
       if (lane_time_fs(i, a) < now_fs() + 20 * core_fs) begin
         fail($sformatf("bench plan: warp of lane %0d planned too late", i));
       end
-      p.k = a;
-      p.offset = base;
-      points.push_back(p);
-      p.k = b;
-      p.offset = base + shift;
-      points.push_back(p);
+      plan.add_warp(a, base);
+      plan.add_warp(b, base + shift);
       if (c > b) begin
-        p.k = c;
-        p.offset = base;
-        points.push_back(p);
+        plan.add_warp(c, base);
       end else begin
         lane_error_edge[i] = 0;
       end
-      lane_warps[i] = points;
     endfunction
 
     function longint edge_at_or_after(int i, longint t, int parity);
@@ -718,8 +756,8 @@ module cmux_tb;
     endfunction
 
     function int epoch_at(int i, longint k);
-      for (int e = lane_epochs[i].size() - 1; e >= 0; e--) begin
-        if (lane_epochs[i][e].k_switch <= k) begin
+      for (int e = lane_plans[i].newest(); e >= 0; e--) begin
+        if (lane_plans[i].epochs[e].k_switch <= k) begin
           return e;
         end
       end
@@ -727,18 +765,18 @@ module cmux_tb;
     endfunction
 
     function longint epoch_end_edge(int i, int e);
-      if (e + 1 < lane_epochs[i].size()) begin
-        return lane_epochs[i][e + 1].k_switch;
+      if (e + 1 < lane_plans[i].epochs.size()) begin
+        return lane_plans[i].epochs[e + 1].k_switch;
       end
       return OPEN;
     endfunction
 
     function longint frame_edge(int i, int e, longint q);
-      return lane_epochs[i][e].k0 + q * lane_hpf[i];
+      return lane_plans[i].epochs[e].k0 + q * lane_hpf[i];
     endfunction
 
     function longint frame_id(int i, int e, longint q);
-      return longint'(lane_epochs[i][e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
+      return longint'(lane_plans[i].epochs[e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
     endfunction
 
     // Half word and start flag of lane edge k
@@ -751,7 +789,7 @@ module cmux_tb;
       if (e < 0) begin
         return 17'd0;
       end
-      hw = k - lane_epochs[i][e].k0;
+      hw = k - lane_plans[i].epochs[e].k0;
       q = floor_div(hw, lane_hpf[i]);
       h = int'(hw - q * lane_hpf[i]);
       return {(h == 0) && (floor_mod(q, HYPERFRAME) == 0), stream_halfword(i, frame_id(i, e, q), lane_option[i], h)};
@@ -825,7 +863,7 @@ module cmux_tb;
       longint done_hi;
       longint margin;
       k_sync = frame_edge(i, e, floor_div(q, HYPERFRAME) * HYPERFRAME);
-      if (k_sync < lane_epochs[i][e].k_switch) begin
+      if (k_sync < lane_plans[i].epochs[e].k_switch) begin
         return FS_NOT_READY;
       end
       if (frame_edge(i, e, q + 1) > epoch_end_edge(i, e)) begin
@@ -865,15 +903,15 @@ module cmux_tb;
       longint wire_end;
       frame_state_t st;
       id = 0;
-      for (int e = lane_epochs[i].size() - 1; e >= 0; e--) begin
-        q_hi = floor_div(t_out - frame_fs / 10 - lane_edge_fs(i, lane_epochs[i][e].k0), frame_fs) - 1;
+      for (int e = lane_plans[i].newest(); e >= 0; e--) begin
+        q_hi = floor_div(t_out - frame_fs / 10 - lane_edge_fs(i, lane_plans[i].epochs[e].k0), frame_fs) - 1;
         q = q_hi - floor_mod(q_hi - x, HYPERFRAME);
         s = lane_edge_fs(i, frame_edge(i, e, q));
         wire_end = s + frame_fs;
         if (wire_end < t_out - 14 * frame_fs - 9 * frame_fs / 10) begin
           continue;
         end
-        if (frame_edge(i, e, q) < lane_epochs[i][e].k_switch || frame_edge(i, e, q + 1) > epoch_end_edge(i, e)) begin
+        if (frame_edge(i, e, q) < lane_plans[i].epochs[e].k_switch || frame_edge(i, e, q + 1) > epoch_end_edge(i, e)) begin
           continue;
         end
         st = written_state(i, e, q, frame_fs);
@@ -973,12 +1011,12 @@ module cmux_tb;
       // Writes into the entry, newest first
       for (int l = 0; l < LANES; l++) begin
         cw_fs = (cw_bits(lane_option[l]) / 16) * lane_half_fs[l];
-        for (int e = lane_epochs[l].size() - 1; e >= 0; e--) begin
-          q = floor_div(t_read - cw_fs - 40 * core_fs - lane_edge_fs(l, lane_epochs[l][e].k0), frame_fs);
+        for (int e = lane_plans[l].epochs.size() - 1; e >= 0; e--) begin
+          q = floor_div(t_read - cw_fs - 40 * core_fs - lane_edge_fs(l, lane_plans[l].epochs[e].k0), frame_fs);
           q = q - floor_mod(q - x, HYPERFRAME);
           for (int j = 0; j < 3; j++) begin
             s = lane_edge_fs(l, frame_edge(l, e, q));
-            if (frame_edge(l, e, q) < lane_epochs[l][e].k_switch || s < last_core_reset_fs) begin
+            if (frame_edge(l, e, q) < lane_plans[l].epochs[e].k_switch || s < last_core_reset_fs) begin
               break;
             end
             cw_done = s + cw_fs + 20 * core_fs;
@@ -1148,41 +1186,31 @@ module cmux_tb;
     endfunction
 
     function void lead_wrong(int i, longint t_from);
-      lead_window_t windows [$];
-      lead_window_t w;
-      windows = lane_lead_wrong[i];
-      w.t_from = t_from;
-      w.t_to = OPEN;
-      windows.push_back(w);
-      lane_lead_wrong[i] = windows;
+      lane_plans[i].open_lead_window(t_from);
     endfunction
 
     function void lead_right(int i, longint t_to);
-      lead_window_t windows [$];
-      windows = lane_lead_wrong[i];
-      if (windows.size() > 0 && windows[windows.size() - 1].t_to == OPEN) begin
-        windows[windows.size() - 1].t_to = t_to;
-      end
-      lane_lead_wrong[i] = windows;
+      lane_plans[i].close_lead_window(t_to);
     endfunction
 
     function bit frame_lost(int i, int e, longint q);
-      foreach (lane_lost[i][n]) begin
-        if (lane_lost[i][n] == frame_edge(i, e, q)) begin
+      foreach (lane_plans[i].lost[n]) begin
+        if (lane_plans[i].lost[n] == frame_edge(i, e, q)) begin
           return 1'b1;
         end
       end
       return 1'b0;
     endfunction
 
-    // Edges at which source frame q of lane i can complete
+    // Edges at which source frame q of lane i's epoch e, by default the newest, can complete
     // A measured error edge gives the exact edge in every frame whose last entries came unwarped.
-    function void completion_window(int i, longint q, output longint lo, output longint hi);
-      int e;
+    function void completion_window(int i, longint q, output longint lo, output longint hi, input int e = -1);
       longint k_end;
       longint t_end;
       longint n;
-      e = lane_epochs[i].size() - 1;
+      if (e < 0) begin
+        e = lane_plans[i].newest();
+      end
       k_end = frame_edge(i, e, q + 1);
       t_end = lane_time_fs(i, k_end);
       lo = core_edge_fs(t_end + COMPLETE_MIN * core_fs);
@@ -1196,25 +1224,36 @@ module cmux_tb;
     endfunction
 
     // Judge the leads of every source frame that completes before limit, once the timer has started
+    // An epoch's frames are judged up to the frame that the next epoch's switch cuts, so a re-plan
+    // leaves none of them out.
     function void update_errors(longint limit);
+      cmux_lane_plan plan;
       longint lo;
       longint hi;
       int e;
+      longint q;
       if (t0_fs == 0) begin
         return;
       end
       for (int i = 0; i < LANES; i++) begin
-        if (lane_epochs[i].size() == 0) begin
+        plan = lane_plans[i];
+        if (plan.epochs.size() == 0) begin
           continue;
         end
-        e = lane_epochs[i].size() - 1;
         forever begin
-          completion_window(i, lane_errors_next[i], lo, hi);
+          e = plan.judge_epoch;
+          q = plan.judge_frame;
+          if (e < plan.newest() && frame_edge(i, e, q + 1) > epoch_end_edge(i, e)) begin
+            plan.judge_epoch++;
+            plan.judge_frame = 0;
+            continue;
+          end
+          completion_window(i, q, lo, hi, e);
           if (lo >= limit) begin
             break;
           end
-          judge_lead(i, e, lane_errors_next[i], lo, hi);
-          lane_errors_next[i]++;
+          judge_lead(i, e, q, lo, hi);
+          plan.judge_frame++;
         end
       end
     endfunction
@@ -1232,11 +1271,11 @@ module cmux_tb;
       end
       sure = 1'b0;
       maybe = 1'b0;
-      foreach (lane_lead_wrong[i][n]) begin
-        if (lo >= lane_lead_wrong[i][n].t_from && hi <= lane_lead_wrong[i][n].t_to) begin
+      foreach (lane_plans[i].lead_wrong[n]) begin
+        if (lo >= lane_plans[i].lead_wrong[n].t_from && hi <= lane_plans[i].lead_wrong[n].t_to) begin
           sure = 1'b1;
         end
-        if (hi >= lane_lead_wrong[i][n].t_from && lo <= lane_lead_wrong[i][n].t_to) begin
+        if (hi >= lane_plans[i].lead_wrong[n].t_from && lo <= lane_plans[i].lead_wrong[n].t_to) begin
           maybe = 1'b1;
         end
       end
@@ -1941,8 +1980,7 @@ module cmux_tb;
         if (lane_edge_fs(i, e.k0) < now_fs() + 300 * core_fs) begin
           fail($sformatf("lane %0d: planned start is too close", i));
         end
-        lane_epochs[i].push_back(e);
-        lane_errors_next[i] = 0;
+        lane_plans[i].add_epoch(e);
       end
     endtask
 
@@ -2045,7 +2083,6 @@ module cmux_tb;
     endtask
 
     task core_reset_begin();
-      lead_window_t no_windows [$];
       update_errors(now_fs() + 2 * core_fs + 1000);
       timer_stop_fs = now_fs() + 2 * core_fs + 1000;
       set_pin(PIN_CORE_RESET, 0, 1'b0);
@@ -2079,7 +2116,7 @@ module cmux_tb;
         lane_hold[i] = 1'b0;
         open_disruption(i);
         lane_errors[i].reset(now_fs());
-        lane_lead_wrong[i] = no_windows;
+        lane_plans[i].clear_lead_windows();
         lane_error_edge[i] = 0;
       end
     endtask
@@ -2117,9 +2154,9 @@ module cmux_tb;
       if (tight) begin
 
         // Next rx_start far enough ahead for the whole reset pulse
-        e = lane_epochs[i].size() - 1;
+        e = lane_plans[i].newest();
         k_start = edge_at_or_after(i, now_fs() + length_fs + 20 * core_fs + 6 * lane_half_fs[i], -1);
-        k_start = frame_edge(i, e, (floor_div(k_start - lane_epochs[i][e].k0 - 1, HYPERFRAME * lane_hpf[i]) + 1)
+        k_start = frame_edge(i, e, (floor_div(k_start - lane_plans[i].epochs[e].k0 - 1, HYPERFRAME * lane_hpf[i]) + 1)
                                    * HYPERFRAME);
         k_release = k_start - 6 + floor_mod(k_start, 2);
         t_release = lane_edge_fs(i, k_release) + 300000;
@@ -2385,8 +2422,8 @@ module cmux_tb;
       int e;
       longint first_start;
       for (int i = 0; i < LANES; i++) begin
-        e = lane_epochs[i].size() - 1;
-        first_start = lane_edge_fs(i, lane_epochs[i][e].k0);
+        e = lane_plans[i].newest();
+        first_start = lane_edge_fs(i, lane_plans[i].epochs[e].k0);
         if (lane_down_at(i, first_start - 6 * lane_period_fs(i))) begin
           fail($sformatf("bench plan (%s): lane %0d enabled too late for its first rx_start", what, i));
         end
@@ -2703,6 +2740,18 @@ module cmux_tb;
       // Restart with lane 2 as the master, and the stream back a hyperframe after the new strobe
       master_lane = 2;
       restart_after_core_reset(pairs, 1'b1);
+
+      // Lead errors in every lane's first epoch after the re-plan, counted from the new strobe
+      for (int i = 0; i < LANES; i++) begin
+        lead_error_frames(i, 2);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        expect_errors(i, 2, "resets, two lead errors in the first epoch after the re-plan");
+      end
+      clear_alarms(32'h3F);
+      for (int i = 0; i < LANES; i++) begin
+        expect_errors(i, 0, "resets, cleared after the re-plan");
+      end
       wait_frame(FIRST_VISIBLE + 4);
       read_alarms("resets, after the restart");
       check_status("resets, reading again");
@@ -3267,8 +3316,8 @@ module cmux_tb;
     // Source frame of lane i's newest epoch whose edges hold time t, as planned
     function longint source_frame_at(int i, longint t);
       int e;
-      e = lane_epochs[i].size() - 1;
-      return floor_div(t - lane_edge_fs(i, lane_epochs[i][e].k0), frame_fs);
+      e = lane_plans[i].newest();
+      return floor_div(t - lane_edge_fs(i, lane_plans[i].epochs[e].k0), frame_fs);
     endfunction
 
     // Completion window of lane i's first source frame that completes after t
@@ -3289,19 +3338,16 @@ module cmux_tb;
     // The FIFO takes fifteen entries in 44 core cycles while the ingest pops about six, so several
     // entries of the source frame that holds edge a are lost and that frame never completes.
     function void overflow_burst(int i, longint a, bit counts);
-      longint lost [$];
       int e;
       longint q;
-      e = lane_epochs[i].size() - 1;
-      q = floor_div(a - lane_epochs[i][e].k0, lane_hpf[i]);
+      e = lane_plans[i].newest();
+      q = floor_div(a - lane_plans[i].epochs[e].k0, lane_hpf[i]);
       if (a - frame_edge(i, e, q) < 8 || frame_edge(i, e, q + 1) - a < BURST_FAST + 8) begin
         fail($sformatf("bench plan: overflow burst of lane %0d not inside one source frame", i));
       end
       warp_lane(i, a, a + BURST_FAST, -longint'(BURST_FAST) * (lane_half_fs[i] - lane_half_fs[i] / 3),
                 a + BURST_FAST + BURST_SLOW);
-      lost = lane_lost[i];
-      lost.push_back(frame_edge(i, e, q));
-      lane_lost[i] = lost;
+      lane_plans[i].add_lost(frame_edge(i, e, q));
       if (counts) begin
         add_error(i, core_edge_fs(lane_time_fs(i, a)), core_edge_fs(lane_time_fs(i, a + BURST_FAST) + 12 * core_fs), 1'b1);
       end
@@ -3313,7 +3359,7 @@ module cmux_tb;
       longint q;
       longint lo;
       longint hi;
-      e = lane_epochs[i].size() - 1;
+      e = lane_plans[i].newest();
       q = next_completion(i, t_done - 1, lo, hi);
       if (lo > t_done || hi < t_done) begin
         fail($sformatf("bench plan: no source frame of lane %0d completes at cycle %0d of frame %0d", i,
@@ -3325,9 +3371,27 @@ module cmux_tb;
     // Hold back the second half of lane i's source frame q by shift, and win the time back over frame q + 1
     function void delay_frame(int i, longint q, longint shift);
       int e;
-      e = lane_epochs[i].size() - 1;
+      e = lane_plans[i].newest();
       warp_lane(i, frame_edge(i, e, q) + lane_hpf[i] / 2, frame_edge(i, e, q + 1), shift, frame_edge(i, e, q + 2) - 4);
     endfunction
+
+    // Lead errors in n source frames of lane i from a D of 15, written halfway between two completions
+    task lead_error_frames(int i, int n);
+      longint lo;
+      longint hi;
+      longint at;
+      int d;
+      d = lane_delay[i];
+      void'(next_completion(i, now_fs() + 20 * core_fs, lo, hi));
+      at = (lo + hi) / 2 + frame_fs / 2;
+      allow_alarm(i, at + longint'(n + 1) * frame_fs);
+      wait_until(at - 10 * core_fs);
+      set_delay(i, 15);
+      lead_wrong(i, access_edge());
+      wait_until(at + longint'(n) * frame_fs - 10 * core_fs);
+      set_delay(i, d);
+      lead_right(i, access_edge());
+    endtask
 
     task set_delay(int i, int d);
       reg_write_word(ADDR_LANE_CONFIG + 12'(i), 32'(lane_option[i]) | 32'h10 | (32'(d) << 8));
@@ -3463,10 +3527,10 @@ module cmux_tb;
       // Overflow of lane 3 before the strobe, which counts nothing
       fork
         begin
-          while (lane_epochs[3].size() == 0) begin
+          while (lane_plans[3].epochs.size() == 0) begin
             wait_cycles(8);
           end
-          overflow_burst(3, lane_epochs[3][lane_epochs[3].size() - 1].k0 + 40, 1'b0);
+          overflow_burst(3, lane_plans[3].epochs[lane_plans[3].newest()].k0 + 40, 1'b0);
         end
       join_none
       bring_up(t);
@@ -3517,7 +3581,7 @@ module cmux_tb;
 
       // Lane 3: several overflows in one frame
       clear_alarms(32'h8);
-      e = lane_epochs[3].size() - 1;
+      e = lane_plans[3].newest();
       q = source_frame_at(3, now_fs() + frame_fs / 2) + 1;
       overflow_burst(3, frame_edge(3, e, q) + 40, 1'b1);
       wait_until(lane_time_fs(3, frame_edge(3, e, q + 1)) + frame_fs / 2);
@@ -3581,7 +3645,7 @@ module cmux_tb;
       end
 
       // Lane 2's clock stopped, restarting 30 periods before its second rx_start
-      e = lane_epochs[2].size() - 1;
+      e = lane_plans[2].newest();
       k_start = frame_edge(2, e, HYPERFRAME);
       wait_until(lane_edge_fs(2, k_start - 122));
       stop_lane_clock(2, 30);
@@ -3741,7 +3805,7 @@ module cmux_tb;
         lane_write_option[i] = -1;
         reg_option[i] = 0;
         lane_errors[i] = new();
-        lane_errors_next[i] = 0;
+        lane_plans[i] = new();
         lane_error_edge[i] = 0;
         lane_error_warp[i] = 0;
         lane_alarm_was[i] = 1'b0;
