@@ -517,7 +517,7 @@ bfn-carry-sim-bad:
 # of which must fail with a first error that matches ERROR
 define bench_case
 	CASE_DIR=$(CHECKS_DIR)/$(notdir $(1)) CASE_EDIT=$(1)/edit.sed CASE_EDIT_FILE=$(2) CASE_RUNS="$(3)" \
-		CASE_MATCH='$(4)' CASE_SIM="$(call SIM_RUN,$(CHECKS_DIR)/$(notdir $(1))/files.f,cmux_tb,)" \
+		CASE_MATCH='$(strip $(4))' CASE_SIM="$(call SIM_RUN,$(CHECKS_DIR)/$(notdir $(1))/files.f,cmux_tb,)" \
 		scripts/bench_case.sh
 endef
 
@@ -528,6 +528,14 @@ bench-epoch-bad:
 	$(call expect_failure,the resets run,tests/cases/replan_lane3_uncounted,\
 		$(call bench_case,tests/cases/replan_lane3_uncounted,rtl/cmux_regs.v,resets,\
 		LANE_STATUS 3 read 0x[0-9a-f]+. 0 errors. expected 2))
+
+# Error counter frames that end only after cycle 279, which the errors run's realignment shows
+.PHONY: bench-realign-bad
+bench-realign-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the errors run,tests/cases/realign_frame_merged,\
+		$(call bench_case,tests/cases/realign_frame_merged,rtl/cmux_regs.v,errors,\
+		the cut frame and the frame after it count one each: LANE_STATUS 0 read 0x[0-9a-f]+. 1 errors. expected 2))
 
 # Patched copy that the counter mutants read
 ECO_DIR := build/eco

@@ -551,8 +551,8 @@ LANE_STATUS i (0x018 + i)
      - Output basic frames in which lane i had an error, saturating at 255. An error is a completed
        source frame whose lead was outside D to 14, or an overflow of the lane's FIFO.
 
-An error belongs to the output basic frame (the 280 core cycles in which FRAME.x holds one value) in which
-it sets ALARM bit i. A frame counts once however many errors of the lane it holds, and errors count only
+An error belongs to the output basic frame (the core cycles in which FRAME.x holds one value) in which it
+sets ALARM bit i. A frame counts once however many errors of the lane it holds, and errors count only
 while the timer runs, as the lead alarm does. Reads of a frame that was not ready set the alarm bit but do
 not count. They follow either from a late frame, which the lead check counts, or from a lane that is
 disabled, dead, in reset or not yet synchronised, which bits 2:0 and the held alarm show.
@@ -560,6 +560,14 @@ disabled, dead, in reset or not yet synchronised, which bits 2:0 and the held al
 Writing 1 to ALARM bit i clears the counter and re-arms the frame in progress, so an error in the cycle of
 that write, or later in the same frame, leaves the counter at 1. Core reset clears every counter. A lane's
 rx reset, the reset of its read side and a stopped rx_clk neither clear nor advance it.
+
+A frame lasts 280 core cycles unless a realignment reloads the timer. The frame in progress then ends
+with the cycle in which the timer is reloaded, and the next cycle is cycle 0 of frame X = 0. The frame
+that is cut short counts as any frame does, once if it holds an error, and frame X = 0 counts its own
+error, even though it starts less than 280 cycles after the cut frame did. A lane with an error in every
+frame therefore adds 1 for the cut frame and 1 for frame X = 0.
+
+The counters were first delivered in release 1.2 as an ECO on the layout of release 1.1 (run record r25).
 
 MAP_ENTRY k (0x100 + k)
 -----------------------

@@ -1137,25 +1137,27 @@ module cmux_tb;
     endfunction
 
     // Core edges and output frames
-    // Edges are named by their time. Frame k holds the errors counted at the edges that end its
-    // cycles 0 to 279, found from the edge that loaded the timer once find_timer_edge has run.
+    // Edges are named by their time. Frame k of the present alignment holds the errors counted at
+    // the edges that end its cycles 0 to 279, found from the edge that loaded the timer once
+    // find_timer_edge has run, and from the strobe until then.
     function longint core_edge_fs(longint t);
       return floor_div(t - core_fs / 2 + core_fs - 1, core_fs) * core_fs + core_fs / 2;
     endfunction
 
+    function longint load_edge();
+      return (timer_edge_fs != 0) ? timer_edge_fs : t0_fs - core_fs;
+    endfunction
+
     function longint cycle_edge(longint k, int j);
-      return timer_edge_fs + (longint'(FRAME_CYCLES) * k + j + 1) * core_fs;
+      return load_edge() + (longint'(FRAME_CYCLES) * k + j + 1) * core_fs;
     endfunction
 
     function longint frame_of_edge(longint t);
-      if (timer_edge_fs == 0) begin
-        return floor_div(t - t0_fs, frame_fs);
-      end
-      return floor_div(t - timer_edge_fs - core_fs, frame_fs);
+      return floor_div(t - load_edge() - core_fs, frame_fs);
     endfunction
 
     function int cycle_of_edge(longint t);
-      return int'(floor_div(t - timer_edge_fs - core_fs, core_fs) - frame_of_edge(t) * FRAME_CYCLES);
+      return int'(floor_div(t - load_edge() - core_fs, core_fs) - frame_of_edge(t) * FRAME_CYCLES);
     endfunction
 
     function longint frame_key(longint k);
@@ -1991,6 +1993,10 @@ module cmux_tb;
     endfunction
 
     function void start_alignment(longint t_s, longint n_s, bit realign);
+
+      // Judge the errors before the new timer by the frames of the old one
+      update_errors(t_s + STROBE_TO_TIMER * core_fs);
+      timer_edge_fs = 0;
       align_generation++;
       t0_fs = t_s + STROBE_TO_TIMER * core_fs;
       align_strobe_fs = t_s;
@@ -3496,6 +3502,10 @@ module cmux_tb;
       longint k_start;
       int e;
       int count;
+      int error_cycle;
+      int cut;
+      longint cut_error;
+      longint cut_start;
       set_lanes(option, fall, lead, 3);
       for (int i = 0; i < LANES; i++) begin
         lane_phi_fs[i] = longint'(phi[i]) * core_fs;
@@ -3684,6 +3694,35 @@ module cmux_tb;
       clear_alarms(32'h1);
       expect_errors(0, 0, "cleared at saturation");
       expect_settled(0, "counting again after the clear", count);
+
+      // Realignment that cuts frame k short
+      // The clear re-arms frame k before lane 0's error, and the timer is reloaded about 140 cycles
+      // after that error. Lane 0's next error then comes in frame 0 of the new alignment, which
+      // counts again although less than a frame has passed.
+      measure_error_edges(6'b000001, cycle_edge(frame_of_edge(now_fs()) + 1, 200));
+      k = frame_of_edge(now_fs()) + 2;
+      error_cycle = cycle_of_edge(lane_error_edge[0]);
+      cut = (error_cycle + 140 < 270) ? error_cycle + 140 : 270;
+      if (error_cycle < 50 || cut < error_cycle + 20) begin
+        fail($sformatf("bench plan: lane 0 errs at cycle %0d, too near a frame boundary for the cut", error_cycle));
+      end
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+      clear_alarms_at(32'h1, cycle_edge(k, error_cycle - 40));
+      cut_error = error_edge(0, k);
+      cut_start = cycle_edge(k, 0);
+      errors_at(0, cut_error + 40 * core_fs, 1, "the error of the frame that the realignment cuts");
+      send_strobe(cycle_edge(k, cut) - STROBE_TO_TIMER * core_fs, "cutting");
+      errors_at(0, cut_error + frame_fs + 40 * core_fs, 2, "the cut frame and the frame after it count one each");
+      errors_at(0, cut_error + 2 * frame_fs + 40 * core_fs, 3, "and the next frame one more");
+
+      // Check the cut against the edge that reloaded the timer
+      find_timer_edge();
+      cut = int'((timer_edge_fs - cut_start) / core_fs);
+      note($sformatf("frame %0d cut after its cycle %0d, lane 0's error in its cycle %0d", k, cut, error_cycle));
+      if (cut < error_cycle || cut >= FRAME_CYCLES - 1) begin
+        fail("bench plan: the realignment did not cut the frame after lane 0's error");
+      end
 
       // Core reset with a LANE_STATUS read pending across it
       note("core reset with a LANE_STATUS read pending");
