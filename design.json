@@ -41,7 +41,7 @@
     "files": ["model/cmux_model.sv", "tb/cmux_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 50,
     "plusargs": [
       "+test=workload",
       "+test=swap",
