@@ -513,6 +513,12 @@ bfn-carry-sim-bad:
 	$(call expect_failure,the carry simulation,tests/cases/bfn_carry_mutant,\
 		$(call bfn_carry_sim,$(CHECKS_DIR)/bfn_carry_bad,tests/cases/bfn_carry_mutant/edit.sed,rtl/cmux_framer.v))
 
+# Mutants of the LANE_STATUS error counter, each of which the bench must catch
+.PHONY: counter-mutants
+counter-mutants:
+	COUNTER_MUTANT_DIR=$(CHECKS_DIR)/counter_mutants COUNTER_SIM="$(call SIM_RUN,@FILES@,cmux_tb,)" \
+		scripts/counter_mutants.sh
+
 # $(call bench_case,CASE,FILE,RUNS,ERROR): bench runs on a copy of FILE edited by CASE/edit.sed, each
 # of which must fail with a first error that matches ERROR
 define bench_case
@@ -537,29 +543,3 @@ bench-realign-bad:
 		$(call bench_case,tests/cases/realign_frame_merged,rtl/cmux_regs.v,errors,\
 		the cut frame and the frame after it count one each: LANE_STATUS 0 read 0x[0-9a-f]+. 1 errors. expected 2))
 
-# Patched copy that the counter mutants read
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-
-# Mutants of the counter logic, each run on the patched bench, which must catch every one
-.PHONY: eco-mutants eco-bench-base
-eco-mutants: $(ECO_DESIGN)
-	ECO_MUTANT_DIR=$(ECO_DIR)/checks/mutants ECO_SIM="$(call SIM_RUN,@FILES@,cmux_tb,)" \
-		scripts/eco_mutants.sh $(ECO_SRC)
-
-# The patched bench's errors run on release 1.1's RTL, which has no counter, must fail on a count
-ECO_BASE_BENCH_DIR := $(ECO_DIR)/checks/bench_base
-eco-bench-base: $(ECO_DESIGN)
-	@mkdir -p $(ECO_BASE_BENCH_DIR)
-	@{ echo "--timescale 1ns/1fs"; \
-		for file in $(SYNTH_RTL) sim/asap7_cells.v sim/fakeram_256x64.v sim/fakeram7_256x34.v sim/fakeram_256x128.v \
-			$(ECO_SRC)/model/cmux_model.sv $(ECO_SRC)/tb/cmux_tb.sv; do echo $$file; done; \
-	} > $(ECO_BASE_BENCH_DIR)/files.f
-	@echo "running the patched bench's errors run on release 1.1's RTL, which must fail"
-	@$(call SIM_RUN,$(ECO_BASE_BENCH_DIR)/files.f,cmux_tb,+test=errors) > $(ECO_BASE_BENCH_DIR)/sim.log 2>&1; \
-	if grep -q "^BENCH PASS" $(ECO_BASE_BENCH_DIR)/sim.log || ! grep -q "errors, expected" $(ECO_BASE_BENCH_DIR)/sim.log; then \
-		tail -n 5 $(ECO_BASE_BENCH_DIR)/sim.log; echo "the errors run did not fail on a count"; exit 1; \
-	fi; \
-	grep -m 3 "errors, expected" $(ECO_BASE_BENCH_DIR)/sim.log; \
-	echo "the errors run failed on release 1.1's RTL, as it must"

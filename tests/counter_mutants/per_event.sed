@@ -1,2 +1,2 @@
-# deliberate test bug: every error counts, not once per output frame
+# Every error counts, not once per output frame
 s/if (lane_error\[i\] & (frame_start | ~error_counted\[i\]) & /if (lane_error[i] \& /

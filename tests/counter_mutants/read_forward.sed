@@ -1,4 +1,4 @@
-# deliberate test bug: a read in the cycle of a count already shows the new count
+# A read in the cycle of a count already shows the new count
 /^    wire        frame_start = /d
 /^    wire \[5:0\]  lane_error = /d
 s/^    \/\/ Select the read value$/    wire        frame_start = (frame_cycle == 9'd0);\

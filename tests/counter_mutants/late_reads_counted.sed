@@ -1,2 +1,2 @@
-# deliberate test bug: reads of a frame that was not ready count as errors
+# Reads of a frame that was not ready count as errors
 s/(lane_lead_alarm | lane_overflow)/(lane_lead_alarm | lane_overflow | lane_events)/

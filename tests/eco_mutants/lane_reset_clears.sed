@@ -1,2 +1,0 @@
-# deliberate test bug: a lane whose read side is in reset, or dead, loses its count
-s/if (error_clear\[i\]) begin/if (error_clear[i] | lane_in_reset[i]) begin/

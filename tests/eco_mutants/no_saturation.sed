@@ -1,2 +1,0 @@
-# deliberate test bug: the counter wraps from 255 to 0
-s/ & (error_count\[8\*i +: 8\] != 8'd255)//
