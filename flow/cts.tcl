@@ -471,6 +471,106 @@ puts "$split clock leaves split"
 detailed_placement
 estimate_parasitics -placement
 
+# Delay the clock of the registers that feed only macro inputs
+# The flop tree reaches them up to 30 ps before the SRAM branch at the fast corner, and most write
+# data bits then took a hold buffer at their macro. A buffer in front of each leaf's share of them
+# moves them later, kept within the core insertion budget at the slow corner.
+proc feeds_only_macros {register} {
+    set frontier [list [[output_iterm $register] getNet]]
+    set macro_loads 0
+    set seen 0
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [incr seen] > 256} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                incr macro_loads
+            } elseif {[$load findITerm CLK] ne "NULL"} {
+                if {$load ne $register && [[$iterm getMTerm] getName] ne "SI"} {
+                    return 0
+                }
+            } else {
+                lappend frontier [[output_iterm $load] getNet]
+            }
+        }
+    }
+    return [expr {$macro_loads > 0}]
+}
+
+set driving_names [dict create]
+foreach pin $driving {
+    dict set driving_names [get_full_name $pin] 1
+}
+lassign [sram_lead fast] lead_fast first_fast last_fast
+set leaf_shares [dict create]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![dict exists $driving_names "[plain_name $inst]/CLK"] || ![feeds_only_macros $inst]} {
+        continue
+    }
+    if {[lindex [clock_arrival [get_pins [plain_name $inst]/CLK] fast] 0] < $last_fast} {
+        dict lappend leaf_shares [[$clock_pin getNet] getName] $clock_pin
+    }
+}
+set delays {}
+foreach {leaf pins} $leaf_shares {
+    set net [$block findNet $leaf]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        $pin disconnect
+    }
+    set name sram_driver_delay[llength $delays]
+    add_branch_buffer $net $pins $name [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+        [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] [lindex $SRAM_DRIVER_DELAY_BUFFERS 0]
+    lappend delays [list [$block findInst $name] $net $pins]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Step each delay to a faster cell, or take it out, until its registers meet the budget
+set kept 0
+foreach delay $delays {
+    lassign $delay buffer net pins
+    foreach master $SRAM_DRIVER_DELAY_BUFFERS {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set late 0.0
+        foreach pin $pins {
+            set late [expr {max($late, [lindex [clock_arrival [get_pins [plain_name [$pin getInst]]/CLK] slow] 1])}]
+        }
+        if {$late <= $SRAM_DRIVER_INSERTION_BUDGET} {
+            break
+        }
+    }
+    if {$late > $SRAM_DRIVER_INSERTION_BUDGET} {
+        set output [[$buffer findITerm Y] getNet]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        continue
+    }
+    incr kept
+    puts [format "%s: %d registers, %s, %.1f ps at slow" [plain_name $buffer] [llength $pins] \
+        [[$buffer getMaster] getName] $late]
+}
+puts "[llength $delays] leaves hold registers that feed only macro inputs ahead of the SRAM branch, $kept delayed"
+detailed_placement
+estimate_parasitics -placement
+
 # Time port budgets against the built tree
 # The SDC takes the mean arrival at the registers once the tree is marked built.
 set ::clock_tree_built 1
