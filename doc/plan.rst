@@ -813,6 +813,12 @@ branch that spans both legs of the L could not lead them by 45 ps at the fast co
 insertion limit (the first full pass, r12, measured −17.4 ps), and hold repair met the 50 ps there with 108
 buffers. Hold at the macro inputs is therefore met by hold repair and checked by sign-off at every corner.
 
+The registers whose logic ends only at macro inputs, such as the ingest units' write data, are moved later
+instead. Once the tree stands, each leaf's share of them is put behind one buffer of its own, as long as
+they stay within 340 ps of insertion at the slow corner. The routed tree comes out below the tree stage's
+estimate (321.2 ps routed against 329.1 ps estimated in r26), so the 350 ps limit still holds. In r26 the
+first layout of release 2.0 took 300 hold buffers on macro inputs without these buffers and 125 with them.
+
 Hold buffers on macro inputs are budgeted at 250. Each one adds about 15 ps at the slow corner to cycle
 c + 1 or to a bank write path, and a count well above the first pass's 108 means that the SRAM branch has
 become late against the registers, the case in which the first review counted about 1,800 buffers. The
