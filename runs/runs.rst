@@ -266,3 +266,14 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 13 gcell edges over the adjusted capacity, all with free tracks (the ECO's incremental route)
      - 0 (router), 0 (KLayout, judged rules)
      - 10,151 (without taps)
+   * - ``r26_trials``
+     - e78cdb0, e723610
+     - release 2.0 from synthesis, four trials: release 1.1's flow met timing but took 300 hold buffers
+       on macro inputs (budget 250); chains restitched by leaf took more hold buffers and were not kept;
+       the macro drivers delayed within 340 ps of insertion took 125 and 1,411 in all, 42.91 mW
+     - +38.6 (func SS); +44.8 (shift SS), trial D
+     - 0
+     - +12.7 (func and shift FF, trial D)
+     - n/a
+     - n/a
+     - n/a
