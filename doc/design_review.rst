@@ -382,8 +382,10 @@ it was changed for each finding.
      - The field counts output basic frames with an error, once a frame, and counts only lead errors and
        FIFO overflows while the timer runs.
      - bench run test=errors: one late frame read by 60 entries reads 1, a lead wrong for 3 frames reads
-       3, several overflows in one frame read 1, 255 holds; mutants per_event and late_reads_counted
-     - passes with the patched RTL; fails on release 1.1's RTL (make eco-bench-base)
+       3, several overflows in one frame read 1, 255 holds; ``make counter-mutants``, mutants per_event and
+       late_reads_counted
+     - passes on release 2.0's RTL (r27); in r25 the patched bench failed on release 1.1's RTL, as it
+       must
    * - R3-2
      - With not-ready reads counted, an rx reset of a lane that the table names raised an event for every
        entry in every frame until the lane synchronised again, so every routine lane reset read 255.
@@ -391,9 +393,10 @@ it was changed for each finding.
      - Not-ready reads are not counted, and the specification states that a lane's rx reset, read-side
        reset or stopped clock neither clears nor advances its counter.
      - bench run test=errors: rx resets of lanes 0 and 5, a stopped rx_clk of lane 2, a tx reset and a
-       core reset, each alone in mid-traffic with an access in the first cycle after; mutants
-       lane_reset_clears and core_reset_keeps
-     - passes with the patched RTL
+       core reset, each alone in mid-traffic with an access in the first cycle after; bench run
+       test=resets, every lane's errors in its first epoch after a re-plan; mutants lane_reset_clears and
+       core_reset_keeps (``make counter-mutants``), and ``make bench-epoch-bad``
+     - passes on release 2.0's RTL (r27)
    * - R3-3
      - reg_rdata[31:24] already carry ID, FRAME and MAP_ENTRY data, so importing their new cones leaves
        old gates dead. Removing them, or resizing a start cell in repair, fails the frozen placement keep,
@@ -405,7 +408,8 @@ it was changed for each finding.
      - the ECO's sign-off run: frozen with the except list, and cells added, removed, resized and moved
        and nets rerouted in the run record
      - passes in r25: frozen 9 of 9 with 15 removed cells and 54 new clock sinks excepted, 0 cells
-       resized, 0 start cells moved
+       resized, 0 start cells moved. Release 2.0 is rebuilt from synthesis and freezes nothing, so this
+       applies to release 1.2's ECO only
    * - R3-4
      - Bounds on cells added and nets rerouted taken from the cone alone are exceeded by the nets outside
        the cone that must change, by hold buffers on new scan hops and by the router's rip-up, and a
@@ -416,16 +420,18 @@ it was changed for each finding.
        Bounds of the ECO).
      - the ECO's sign-off goals, against each bound in the run record
      - cells added 411 against at most 425, met; nets rerouted 698 against at most 270, missed (r25).
-       The derivation left out the new cells' own nets; the bound stays and the goal is pending
+       The derivation left out the new cells' own nets; the bound stays and release 1.2 is not signed
+       off. Release 2.0 is rebuilt from synthesis and has no ECO bound
    * - R3-5
      - One patch for the RTL, model and testbench lets the RTL's author write the bench that signs the
        change off, so an error in the plan (R3-1) would be written into all three and pass every check.
      - Medium
      - Two patches. The testbench and model patch was written from the revised interface document,
        separately from the RTL patch, and committed ahead of it (9909649, then 6e61521).
-     - the bench patch's errors run fails on release 1.1's RTL, and make eco-mutants catches 12 of 12
-       mutants of the counter logic
-     - passes
+     - the bench patch's errors run fails on release 1.1's RTL (r25); in release 2.0 the bench and
+       model took the patch in commits of their own, apart from the RTL merge, and
+       ``make counter-mutants`` catches 12 of 12 mutants of the counter logic
+     - passes (r25, and r27 for release 2.0)
 
 Weaknesses found by probes
 ==========================
