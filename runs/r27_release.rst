@@ -410,7 +410,7 @@ markers) and the rule deck on the hub grid's supply shapes passed.
 Rule deck windows
 -----------------
 
-Beside the make signoff's own draw (the release run drew the same 106 windows), six further draws of
+Beside the make signoff's own draw (the release run drew the same 106 windows), seven further draws of
 the same layout ran on r26's trial D (``signoff run signoff/cmux.toml --only drc --seed N``, each with its
 own ``--out``). The seeds were chosen by an estimate of the deck's draw from each window's wiring, which
 matched the first two draws in 103 and 106 of their 106 windows. ``make drc-coverage`` counted them:
@@ -424,12 +424,13 @@ matched the first two draws in 103 and 106 of their 106 windows. ``make drc-cove
    cmux_drc_seed1282: drc pass, 106 windows, 0 without shapes, 24 new, judged markers 0, stock markers 50609; union 298 of 529 (56.3%)
    cmux_drc_seed1496: drc pass, 106 windows, 0 without shapes, 15 new, judged markers 0, stock markers 49818; union 313 of 529 (59.2%)
    cmux_drc_seed3475: drc pass, 106 windows, 0 without shapes, 10 new, judged markers 0, stock markers 48372; union 323 of 529 (61.1%)
-   drc windows: 323 of 529 judged (61.1%), 323 of the 439 that reach into the L (73.6%)
-   unjudged: 206 of 529, 116 of them in the L, 76 of those more than half over an SRAM
-   drc coverage: PASS, 323 of 529 windows judged (at least 317), no judged marker
+   cmux_drc_seed827: drc pass, 106 windows, 0 without shapes, 13 new, judged markers 0, stock markers 49280; union 336 of 529 (63.5%)
+   drc windows: 336 of 529 judged (63.5%), 336 of the 439 that reach into the L (76.5%)
+   unjudged: 193 of 529, 103 of them in the L, 69 of those more than half over an SRAM
+   drc coverage: PASS, 336 of 529 windows judged (at least 317), no judged marker
 
-No draw found a marker in a judged rule. 206 windows stay unjudged: 90 lie in the notch, outside the
-block, and of the 116 in the L, 76 lie more than half over an SRAM.
+No draw found a marker in a judged rule. 193 windows stay unjudged: 90 lie in the notch, outside the
+block, and of the 103 in the L, 69 lie more than half over an SRAM.
 
 What was not checked
 --------------------

@@ -281,7 +281,7 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - c746867
      - release 2.0: make signoff from a clean clone (exit 0, SIGNOFF PASS), then --release on the same
        build: SIGNOFF PASS, 29 checks; 42.91 mW, 49,371 placed cells, 1,411 hold buffers (125 on macro
-       inputs); the rule deck judged 323 of 529 windows over seven draws
+       inputs); the rule deck judged 336 of 529 windows over eight draws
      - +38.6 (func SS); +44.8 (shift SS)
      - 0
      - +12.7 (func and shift FF, every register input)
