@@ -1014,8 +1014,8 @@ Release 2.0
 ===========
 
 Release 2.0 has the counters in the RTL and is rebuilt from synthesis on the frozen outline (the L of
-227.1 um, 51,574 um2 of bounding box) with the flow of release 1.1. Nothing is carried over from a
-routed database. Its sign-off is signoff/cmux.toml, and its targets are these:
+227.1 um, 51,574 um2 of bounding box) with the flow of release 1.1 and the macro drivers' delay buffers
+(see Clock trees). Nothing is carried over from a routed database. Its sign-off is signoff/cmux.toml, and its targets are these:
 
 .. list-table:: Targets of release 2.0
    :header-rows: 1
@@ -1041,6 +1041,7 @@ routed database. Its sign-off is signoff/cmux.toml, and its targets are these:
 
 The hold buffer bound starts from release 1.1's 1,386 (r23). The ECO of release 1.2 put 2 more on the
 scan hops of the 54 counter flops (r25), and the bound leaves room for a dozen more. A count well above it
-means that hold is again repaired away from its causes. The setup target is the margin that the ECO of
+means that hold is again repaired away from its causes. Release 2.0 measured 1,411 (r27), and its
+record says where they grew. The setup target is the margin that the ECO of
 release 1.2 kept, below the 30 ps at which the recovery stage stops (see Power). The hold target is the
 10 ps that the block keeps for the chip's flat timing (see Clock trees).
