@@ -72,7 +72,7 @@ $(FLOW_DIR)/4_scan.stamp: $(FLOW_COMMON) flow/scan_insert.tcl $(FLOW_DIR)/3_pdn.
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.stamp
 	$(call run_stage,flow/scan_insert.tcl)
 
-$(FLOW_DIR)/5_gplace.stamp: $(FLOW_COMMON) flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_SDC_SOURCES) \
+$(FLOW_DIR)/5_gplace.stamp: $(FLOW_COMMON) flow/place_global.tcl flow/spares.tcl flow/spare_cover.py flow/scan_stitch.tcl $(FLOW_SDC_SOURCES) \
 		$(FLOW_DIR)/4_scan.stamp $(FLOW_DIR)/4_scan.odb FORCE
 	$(update_stamp)
 
@@ -312,7 +312,7 @@ signoff:
 	@status=0; \
 	$(MAKE) finish views || status=1; \
 	signoff run signoff/cmux.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
@@ -437,6 +437,19 @@ check-floorplan-bad:
 	else \
 		echo "the floorplan check rejected the bad case, as it must"; \
 	fi
+
+# The spare check must reject a moved spare flop and a spare output on a working net
+SPARE_CASES := spare_moved_flop spare_output_net
+
+.PHONY: check-spares-bad
+check-spares-bad: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(SPARE_CASES); do python3 tests/cases/$$case/edit.py $(FLOW_DIR)/$(CHECK_STAGE).def \
+		$(CHECKS_DIR)/$$case.def || exit 1; done
+	$(call expect_failure,the floorplan check,tests/cases/spare_moved_flop,\
+		CHECK_DEF=$(CHECKS_DIR)/spare_moved_flop.def $(PNR) scripts/check_floorplan.tcl)
+	$(call expect_failure,the floorplan check,tests/cases/spare_output_net,\
+		CHECK_DEF=$(CHECKS_DIR)/spare_output_net.def $(PNR) scripts/check_floorplan.tcl)
 
 FORCE:
 

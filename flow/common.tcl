@@ -216,3 +216,20 @@ proc lane_band {lane} {
     set bottom [expr {$::LANE_BAND_BOTTOM + ($::LANE_COUNT - 1 - $lane) * $::LANE_BAND_HEIGHT}]
     return [list $bottom [expr {$bottom + $::LANE_BAND_HEIGHT}]]
 }
+
+# Keep the spare flops out of repair
+# They carry no dont-touch of their own, which the tree builder refuses, so each repair step marks
+# them by name first and clears the mark after.
+proc hold_spare_flops {} {
+    set flops [get_cells -quiet spare_g*_flop_*]
+    if {[llength $flops] > 0} {
+        set_dont_touch $flops
+    }
+}
+
+proc release_spare_flops {} {
+    set flops [get_cells -quiet spare_g*_flop_*]
+    if {[llength $flops] > 0} {
+        unset_dont_touch $flops
+    }
+}

@@ -595,6 +595,7 @@ report_clock_slack
 # Repair slew and load with the test controls' case analysis lifted
 # Sign-off judges slew on the scan_mode and scan_en trees although both modes hold them constant,
 # and repair does not see a constant net.
+hold_spare_flops
 foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -610,6 +611,7 @@ repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCEN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement
 optimize_mirroring
+release_spare_flops
 global_connect
 
 # Check placement and report the trees and timing

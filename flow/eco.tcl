@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
 # They are repaired with the test controls' case analysis lifted, because sign-off judges slew on
 # the scan_mode and scan_en trees although both modes hold them constant.
 global_route -start_incremental
+hold_spare_flops
 foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -65,6 +66,7 @@ if {$hold < $ECO_HOLD_MARGIN} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 }
 detailed_placement
+release_spare_flops
 
 # Find the nets of every new, moved or resized cell
 set touched [dict create]

@@ -37,6 +37,9 @@ set ends [find_timing_paths -path_delay min -slack_max $HOLD_ECO_TARGET -group_p
 foreach path_end $ends {
     set pin [get_property $path_end endpoint]
     set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]]} {
+        continue
+    }
     if {[get_property $cell ref_name] in $MACRO_MASTERS} {
         incr skipped_macro
         continue

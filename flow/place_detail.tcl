@@ -10,6 +10,7 @@ estimate_parasitics -placement
 
 # Repair slew, load and fanout
 # Ports under case analysis are buffered too, which gives scan_en and scan_mode their trees.
+hold_spare_flops
 repair_design -case_ports
 repair_tie_fanout [join $TIELO_CELL_AND_PORT /]
 repair_tie_fanout [join $TIEHI_CELL_AND_PORT /]
@@ -23,6 +24,7 @@ report_clock_slack
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement
 optimize_mirroring
+release_spare_flops
 global_connect
 
 # Check placement and supplies

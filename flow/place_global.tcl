@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
 
+# Place and fix the spare groups first, so the logic places around them
+source [file join [file dirname [info script]] spares.tcl]
+
 # Place by wire length alone to order the scan chains
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED -skip_routability
 

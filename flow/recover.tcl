@@ -177,9 +177,11 @@ foreach inst [$block getInsts] {
     dict set sized_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set_dont_touch [concat $capture_flops $port_buffers]
+hold_spare_flops
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $RECOVER_SIZE_MARGIN -skip_vt_swap
 unset_dont_touch [concat $capture_flops $port_buffers]
+release_spare_flops
 
 # Legalise with every unchanged cell locked
 set locked {}
@@ -244,7 +246,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [plain_name $inst]
-    if {[regexp {^(TAPCELL|TIE|ICG)} [$master getName]] || [$inst isDoNotTouch]
+    if {[regexp {^(TAPCELL|TIE|ICG)} [$master getName]] || [$inst isDoNotTouch] || [string match spare_* $name]
             || [regexp {(^|/)(scan_enable_|capture_clock_|sram_clock_|scan_clock_|core_tree_delay)} $name]
             || [string match *_clock_mux/* $name]} {
         dict incr left_alone named

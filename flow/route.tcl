@@ -79,6 +79,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # Slew and load are repaired with the test controls' case analysis lifted, because sign-off judges
 # slew on the scan_mode and scan_en trees although both modes hold them constant.
 global_route -start_incremental
+hold_spare_flops
 foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -91,6 +92,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -repair_tns $TNS_END_PERCENT -max_utilization $MAX_REPAIR_UTILIZATION
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_utilization $MAX_REPAIR_UTILIZATION
 detailed_placement
+release_spare_flops
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing

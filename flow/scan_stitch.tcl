@@ -217,7 +217,7 @@ set tx_flops {}
 set core_flops {}
 set strays {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
         continue
     }
     set domain [clock_domain $inst]

@@ -212,6 +212,27 @@ set SCAN_BIN_HEIGHT 2.7
 set SCAN_GROUP_STRIP 20.0
 set SCAN_FREE_TILE 15.0
 
+# Spare cells
+# Every group holds one scan flop and the gates of a small fix, tied low by its own tie cell, in
+# the logic's threshold. A spare gate 20 um from the net that it mends drives about 4 fF of wire,
+# some 40 ps at SS, which is as far as a fix on a path with the usual slack can reach.
+set SPARE_REACH 20.0
+set SPARE_REACH_MARGIN 0.5
+set SPARE_CELLS {
+    flop  SDFHx1_ASAP7_75t_R  1
+    nand2 NAND2x2_ASAP7_75t_R 2
+    nor2  NOR2x2_ASAP7_75t_R  2
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    xor2  XOR2x2_ASAP7_75t_R  1
+    inv   INVx2_ASAP7_75t_R   2
+    buf   BUFx2_ASAP7_75t_R   2
+    tie   TIELOx1_ASAP7_75t_R 1
+}
+set SPARE_TIE_PIN L
+set SPARE_CANDIDATE_STEP 2.16
+set SPARE_SAMPLE_STEP 1.08
+
 # Global placement
 # At 0.60 the logic between the third bank column, the pages and the remapper (x 100 to 120,
 # y 40 to 120) packed so that global routing detoured the ingest's status paths by up to 160 ps.

@@ -15,12 +15,15 @@ set tech [[ord::get_db] getTech]
 set scale [$block getDbUnitsPerMicron]
 set failures 0
 
+set failed_checks {}
+
 proc report_check {name ok detail} {
     if {$ok} {
         puts [format "ok    %-28s %s" $name $detail]
     } else {
         puts [format "FAIL  %-28s %s" $name $detail]
         incr ::failures
+        lappend ::failed_checks $name
     }
 }
 
@@ -126,8 +129,15 @@ report_check "notch obstructed" [expr {[llength $open_layers] == 0}] \
 # Utilisation of the L
 set cell_area 0.0
 set macros {}
+proc is_filler {inst} {
+    return [expr {[lsearch -exact $::FILL_CELLS [[$inst getMaster] getName]] >= 0}]
+}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_filler $inst]} {
+        continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -375,7 +385,7 @@ report_check "tx stage at pins" [expr {$stage > 0 && [llength $far] == 0}] \
 # Lane band density
 set band_area [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [is_filler $inst]} {
         continue
     }
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
@@ -405,7 +415,7 @@ proc overlap {a1 a2 b1 b2} {
 set row_boxes [lmap row [$block getRows] {box_um [$row getBBox]}]
 set placed_cells {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![is_filler $inst]} {
         lassign [box_um [$inst getBBox]] x1 y1 x2 y2
         lappend placed_cells [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [expr {($x2 - $x1) * ($y2 - $y1)}]]
     }
@@ -535,7 +545,7 @@ proc clock_domain {inst} {
 
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL" && ![string match spare_* [$inst getName]]} {
         dict set scan_flops $inst 0
     }
 }
@@ -652,8 +662,152 @@ report_check "scan chains" [expr {[llength $chain_faults] == 0}] \
     [expr {[llength $chain_faults] ? "[llength $chain_faults]: [lrange $chain_faults 0 3]" : "[dict size $scan_flops] flops"}]
 puts "chains (index:domain:flops): [join $chain_lines { }]"
 
+# Spare groups: kinds, places, ties and reach
+set spare_reference [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "build/flow/spares.txt"}]
+set kind_master [dict create]
+set kind_count [dict create]
+foreach {kind master count} $SPARE_CELLS {
+    dict set kind_master $kind $master
+    dict set kind_count $kind $count
+}
+set spare_faults {}
+set groups [dict create]
+set by_kind [dict create]
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp {^spare_(g\d+)_([a-z0-9]+)_(\d+)$} $name -> group kind index] || ![dict exists $kind_master $kind]} {
+        lappend spare_faults "$name is no spare kind"
+        continue
+    }
+    dict lappend groups $group $inst
+    dict incr by_kind $kind
+    if {[[$inst getMaster] getName] ne [dict get $kind_master $kind]} {
+        lappend spare_faults "$name changed to [[$inst getMaster] getName]"
+    }
+}
+
+# Compare with the places that the spare step wrote
+set listed 0
+if {[catch {open $spare_reference} reference]} {
+    lappend spare_faults "no spare list $spare_reference"
+} else {
+    while {[gets $reference line] >= 0} {
+        lassign $line name master x y orient
+        incr listed
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend spare_faults "$name is gone"
+            continue
+        }
+        lassign [$inst getLocation] now_x now_y
+        if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+            lappend spare_faults [format "%s moved from %.3f %.3f %s to %.3f %.3f %s" $name [um $x] [um $y] $orient \
+                [um $now_x] [um $now_y] [$inst getOrient]]
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend spare_faults "$name is [[$inst getMaster] getName], listed as $master"
+        }
+        if {![$inst isFixed]} {
+            lappend spare_faults "$name is not fixed"
+        }
+    }
+    close $reference
+}
+set found [tcl::mathop::+ 0 {*}[dict values $by_kind]]
+if {$listed != $found} {
+    lappend spare_faults "$found spare cells in the layout, $listed listed"
+}
+
+# Tie every input of a group to its own tie net and leave the outputs open
+dict for {group members} $groups {
+    set kinds [dict create]
+    foreach inst $members {
+        regexp {^spare_g\d+_([a-z0-9]+)_} [plain_name $inst] -> kind
+        dict incr kinds $kind
+    }
+    dict for {kind count} $kind_count {
+        if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $count} {
+            lappend spare_faults "group $group holds [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}] $kind, not $count"
+        }
+    }
+    set tie_name spare_${group}_tie
+    foreach inst $members {
+        set flop [[$inst getMaster] isSequential]
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type eq "POWER" || $type eq "GROUND"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [plain_name $net]}]
+            set tie_output [expr {[string match *_tie_* [plain_name $inst]] && [$iterm isOutputSignal]}]
+            if {[$iterm isInputSignal] || $tie_output} {
+                if {$net_name ne $tie_name} {
+                    if {$flop && $pin eq "CLK"} {
+                        lappend spare_faults "spare flop [plain_name $inst] is on clock net $net_name"
+                    } elseif {$flop && $pin eq "SI"} {
+                        lappend spare_faults "spare flop [plain_name $inst] is on a chain at $net_name"
+                    } else {
+                        lappend spare_faults "[plain_name $inst]/$pin is on $net_name, not $tie_name"
+                    }
+                }
+            } elseif {$net_name ne ""} {
+                lappend spare_faults [expr {$flop ? "spare flop [plain_name $inst] drives $net_name" \
+                    : "spare output [plain_name $inst]/$pin drives $net_name"}]
+            }
+        }
+    }
+    set tie_net [$block findNet $tie_name]
+    if {$tie_net eq "NULL"} {
+        lappend spare_faults "group $group has no net $tie_name"
+        continue
+    }
+    if {[llength [$tie_net getBTerms]] > 0} {
+        lappend spare_faults "$tie_name reaches a port"
+    }
+    foreach iterm [$tie_net getITerms] {
+        if {![string match spare_${group}_* [plain_name [$iterm getInst]]]} {
+            lappend spare_faults "$tie_name reaches [plain_name [$iterm getInst]]"
+        }
+    }
+}
+
+# Measure the reach from every row site, the capture flops' row parts aside
+file mkdir build/checks
+set reach_file build/checks/[file rootname [file tail $def_file]]_spare_reach.txt
+set out [open $reach_file w]
+puts $out "site [um [[[lindex [$block getRows] 0] getSite] getWidth]]"
+foreach row [$block getRows] {
+    puts $out "row [box_um [$row getBBox]]"
+}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[regexp {^u_lane\d+/rx_(data|start)_(rise|fall)_q} $name]} {
+        puts $out "capture [box_um [$inst getBBox]]"
+    } elseif {[regexp {^spare_(g\d+)_} $name -> group]} {
+        puts $out "group $group [box_um [$inst getBBox]]"
+    }
+}
+close $out
+set reach_status [catch {exec python3 flow/spare_cover.py reach --layout $reach_file --limit $SPARE_REACH 2>@1} reach_log]
+puts $reach_log
+set largest [expr {[regexp {largest distance ([0-9.]+) um} $reach_log -> distance] ? $distance : ""}]
+if {$largest eq ""} {
+    lappend spare_faults "no reach figure"
+} elseif {$reach_status != 0 || $largest > $SPARE_REACH} {
+    lappend spare_faults "a row site lies $largest um from the nearest group"
+}
+set counts [lmap kind [dict keys $kind_count] {format "%s %d" $kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]}]
+report_check "spare groups" [expr {[llength $spare_faults] == 0 && [dict size $groups] > 0}] \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults]: [lrange $spare_faults 0 3]" \
+        : [format "%d groups (%s), largest distance %s um (limit %.0f um)" [dict size $groups] [join $counts {, }] $largest $SPARE_REACH]}]
+
 if {$failures > 0} {
-    puts "floorplan check: $failures failed"
+    puts "floorplan check: $failures failed: [join $failed_checks {, }]"
     exit 1
 }
 puts "floorplan check: all passed"

@@ -47,6 +47,7 @@ function_pid=$!
 step place_global make place-global
 step floorplan_check make check-floorplan CHECK_STAGE=5_gplace
 step floorplan_check_bad make check-floorplan-bad
+step spares_check_bad make check-spares-bad CHECK_STAGE=5_gplace
 
 # Equivalence of the placed netlist with the RTL
 step placed_netlist env NETLIST_DB=build/flow/5_gplace.odb NETLIST_OUT=build/flow/5_gplace.v \
