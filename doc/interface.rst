@@ -565,7 +565,9 @@ A frame lasts 280 core cycles unless a realignment reloads the timer. The frame 
 with the cycle in which the timer is reloaded, and the next cycle is cycle 0 of frame X = 0. The frame
 that is cut short counts as any frame does, once if it holds an error, and frame X = 0 counts its own
 error, even though it starts less than 280 cycles after the cut frame did. A lane with an error in every
-frame therefore adds 1 for the cut frame and 1 for frame X = 0.
+frame therefore adds 1 for the cut frame and 1 for frame X = 0. An error of lane i in the reload cycle
+counts for the cut frame, and you see its count in a read in cycle 0. An error in cycle 0 counts for
+frame X = 0, even when the lane had one in the reload cycle too, so errors in both cycles add 2.
 
 The counters were first delivered in release 1.2 as an ECO on the layout of release 1.1 (run record r25).
 
@@ -697,6 +699,11 @@ Where requests meet
      - No change. A lead error and an overflow in one frame count once.
    * - LANE_STATUS i read in the cycle in which a count is made
      - Returns the count before it. The next read shows the new count.
+   * - Error of lane i in the cycle in which a realignment reloads the timer
+     - Counts for the frame that the realignment cuts short, once with any earlier error of the lane in
+       that frame
+   * - Error of lane i in cycle 0 of frame X = 0 after a realignment
+     - Counts for frame X = 0, also when the reload cycle held an error of the lane
    * - Error of lane i while errors is 255
      - errors stays at 255 until bit i of ALARM is cleared
    * - Access in the first cycle after core reset ends, with a count made before the reset
