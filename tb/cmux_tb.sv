@@ -568,6 +568,8 @@ module cmux_tb;
   longint lane_alarm_rise [LANES];
   longint lane_alarm_fall [LANES];
   longint timer_edge_fs = 0;
+  longint timer_edge_planned = 0;
+  longint count_from_fs = 0;
 
   // Output monitor
   monitor_mode_t monitor_mode = MON_OFF;
@@ -1264,7 +1266,7 @@ module cmux_tb;
       frame_state_t st;
       bit sure;
       bit maybe;
-      if (lo < t0_fs + core_fs || lo > timer_stop_fs || frame_lost(i, e, q)) begin
+      if (lo < count_from_fs || lo > timer_stop_fs || frame_lost(i, e, q)) begin
         return;
       end
       st = written_state(i, e, q, frame_fs);
@@ -1995,10 +1997,17 @@ module cmux_tb;
     function void start_alignment(longint t_s, longint n_s, bit realign);
 
       // Judge the errors before the new timer by the frames of the old one
-      update_errors(t_s + STROBE_TO_TIMER * core_fs);
-      timer_edge_fs = 0;
+      // A planned reload edge still belongs to the old timer's frame, which it ends.
+      update_errors((timer_edge_planned != 0) ? timer_edge_planned + 1 : t_s + STROBE_TO_TIMER * core_fs);
+      timer_edge_fs = timer_edge_planned;
+      timer_edge_planned = 0;
       align_generation++;
       t0_fs = t_s + STROBE_TO_TIMER * core_fs;
+
+      // Count errors from the first cycle of a stopped timer, and across a realignment without a gap
+      if (!realign) begin
+        count_from_fs = t0_fs + core_fs;
+      end
       align_strobe_fs = t_s;
       align_strobe_count = n_s;
       timer_expected = 1'b1;
@@ -3437,6 +3446,22 @@ module cmux_tb;
       note($sformatf("timer loaded at the core edge %0d cycles after the strobe", (timer_edge_fs - align_strobe_fs) / core_fs));
     endtask
 
+    // Edge at which a strobe at t would reload the timer, or 0 when the strobe's toggle comes
+    // within margin of a core edge
+    // The toggle changes at the second tx edge after the strobe and is taken at the next core edge.
+    // The core edges from there to the reload are counted from the last alignment, whose reload edge
+    // was measured.
+    function longint reload_edge_after(longint t, longint margin);
+      longint toggle;
+      longint last;
+      toggle = t - 400000 + 2 * tx_fs;
+      if (floor_mod(toggle - 12 * u_fs + margin, core_fs) < 2 * margin) begin
+        return 0;
+      end
+      last = core_edge_after(align_strobe_fs - 400000 + 2 * tx_fs) * core_fs + 12 * u_fs;
+      return core_edge_after(toggle) * core_fs + 12 * u_fs + (timer_edge_fs - last);
+    endfunction
+
     // Edges of the next errors of the lanes in mask, after a clear of their alarm bits at edge at_fs
     task measure_error_edges(bit [5:0] mask, longint at_fs);
       clear_alarms_at(32'(mask), at_fs);
@@ -3451,6 +3476,61 @@ module cmux_tb;
         lane_error_edge[i] = lane_alarm_rise[i];
         lane_error_warp[i] = lane_warp_fs(i, lane_edge_now[i]);
         note($sformatf("lane %0d errors at cycle %0d of every frame", i, cycle_of_edge(lane_error_edge[i])));
+      end
+    endtask
+
+    // LANE_STATUS read at edge at_fs, whose errors field the model must know exactly
+    task errors_from(int i, longint at_fs, output int count, input string what);
+      bit [31:0] v;
+      reg_access_at(1'b0, ADDR_LANE_STATUS + 12'(i), 32'd0, v, at_fs);
+      check_errors(i, v, at_fs, what);
+      count = int'(v[31:24]);
+      check_plan(i, count, at_fs, what);
+      note($sformatf("LANE_STATUS %0d errors %0d at cycle %0d of frame %0d, %s", i, count, cycle_of_edge(at_fs),
+                     frame_of_edge(at_fs), what));
+    endtask
+
+    // Move the errors of the lanes in mask onto their target cycles for good
+    // The measure after each warp clears the lanes' alarms at clear_cycle, which must be none of
+    // the targets. A move is measured and repeated up to twice, because a lead error can only come
+    // in a cycle 6 mod 7 and a target off that grid is missed.
+    task move_errors(bit [5:0] mask, int target [LANES], int clear_cycle);
+      longint shift;
+      longint a;
+      longint settled;
+      for (int n = 0; n < 3; n++) begin
+        settled = 0;
+        for (int i = 0; i < LANES; i++) begin
+          if (!mask[i]) begin
+            continue;
+          end
+          shift = target[i] - cycle_of_edge(lane_error_edge[i]);
+          if (shift > FRAME_CYCLES / 2) begin
+            shift = shift - FRAME_CYCLES;
+          end else if (shift < -FRAME_CYCLES / 2) begin
+            shift = shift + FRAME_CYCLES;
+          end
+          if (shift == 0) begin
+            continue;
+          end
+          note($sformatf("lane %0d moved by %0d core cycles", i, shift));
+          a = lane_edge_now[i] + 40;
+          warp_lane(i, a, a + 4 * lane_hpf[i], shift * core_fs, -1);
+          if (lane_time_fs(i, a + 4 * lane_hpf[i]) > settled) begin
+            settled = lane_time_fs(i, a + 4 * lane_hpf[i]);
+          end
+        end
+        if (settled == 0) begin
+          break;
+        end
+        wait_until(settled + frame_fs);
+        measure_error_edges(mask, cycle_edge(frame_of_edge(now_fs()) + 1, clear_cycle));
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (mask[i] && cycle_of_edge(lane_error_edge[i]) != target[i]) begin
+          fail($sformatf("bench plan: lane %0d errs at cycle %0d, not moved to cycle %0d", i,
+                         cycle_of_edge(lane_error_edge[i]), target[i]));
+        end
       end
     endtask
 
@@ -3477,7 +3557,9 @@ module cmux_tb;
     // hyperframe. Lane 1 takes exact clears and reads around its errors, lane 2 a lead wrong for
     // three frames, lane 3 overflow bursts before and after the timer starts, lane 4 a late frame
     // that sixty entries read, and lane 5 a lead error in the last cycle of a frame. Each reset then
-    // comes alone near the lanes' second hyperframe, with an access right after it.
+    // comes alone near the lanes' second hyperframe, with an access right after it. Three
+    // realignments follow: one after lane 0's error, one in the cycle of lane 1's error, and one in
+    // the cycle before lane 5's error.
     task test_errors();
       int option [LANES] = '{2, 2, 3, 2, 1, 2};
       bit fall [LANES] = '{0, 1, 0, 1, 0, 1};
@@ -3506,6 +3588,13 @@ module cmux_tb;
       int cut;
       longint cut_error;
       longint cut_start;
+      int first_cycle;
+      int target [LANES] = '{0, 0, 0, 0, 0, 0};
+      longint reload_edge;
+      longint reload_start;
+      longint second_edge;
+      longint second_strobe;
+      longint error_edge_5;
       set_lanes(option, fall, lead, 3);
       for (int i = 0; i < LANES; i++) begin
         lane_phi_fs[i] = longint'(phi[i]) * core_fs;
@@ -3724,6 +3813,104 @@ module cmux_tb;
         fail("bench plan: the realignment did not cut the frame after lane 0's error");
       end
 
+      // Realignments with errors in the reload cycle and in cycle 0 of frame X = 0
+      // Lead errors come only in cycles 6 mod 7 of the write phase, which restarts with the timer, so
+      // one realignment cannot hold lead errors both in its reload cycle and in cycle 0 after it. The
+      // first reload ends a cycle 6 mod 7. A strobe whole frames plus a multiple of 35 core cycles
+      // after the last one gives it, because it meets core_clk and tx_clk at the same phases. The
+      // second reload ends a cycle 5 mod 7, from a strobe at another phase that reload_edge_after
+      // picks. Lane 1 is moved onto the first reload cycle and lane 5 onto the cycle after the
+      // second reload. Both moves come first, because after the first realignment the lanes' frames
+      // are too far ahead to be read and every lane alarm rises in every frame. The measures clear
+      // the alarms in cycle 44, which is 2 mod 7, so that no lead error meets a clear.
+      measure_error_edges(6'b100010, cycle_edge(frame_of_edge(now_fs()) + 1, 44));
+      first_cycle = 35 * ((cycle_of_edge(lane_error_edge[1]) + 18) / 35) - 1;
+      if (first_cycle < 34) begin
+        first_cycle = 34;
+      end else if (first_cycle > 244) begin
+        first_cycle = 244;
+      end
+      second_strobe = strobe_time_after(cycle_edge(frame_of_edge(now_fs()) + 1, 0));
+      second_edge = 0;
+      for (int n = 0; n < 36 && second_edge == 0; n++) begin
+        if (reload_edge_after(second_strobe, 2 * u_fs) != 0
+            && cycle_of_edge(reload_edge_after(second_strobe, 2 * u_fs)) % 7 == 5) begin
+          second_edge = reload_edge_after(second_strobe, 2 * u_fs);
+        end else begin
+          second_strobe = second_strobe + tx_fs;
+        end
+      end
+      if (second_edge == 0) begin
+        fail("bench plan: no strobe reloads the timer at the end of a cycle 5 mod 7");
+      end
+      target[1] = first_cycle;
+      target[5] = cycle_of_edge(second_edge) + 1;
+      move_errors(6'b100010, target, 44);
+
+      // Plan the first reload and clear lane 1 after its error of frame k - 1
+      k = frame_of_edge(now_fs()) + 1;
+      while (cycle_edge(k, first_cycle) - 270 * core_fs < now_fs() + 60 * core_fs) begin
+        k++;
+      end
+      reload_edge = cycle_edge(k, first_cycle);
+      reload_start = cycle_edge(k, 0);
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+      clear_alarms_at(32'h2, reload_edge - 270 * core_fs);
+      errors_at(1, reload_edge - 230 * core_fs, 0, "lane 1 before the reload cycle");
+
+      // Reload, then read lane 1 in cycle 0 and after its error in frame X = 0
+      // The count of an error in the reload cycle is made at the end of that cycle, so a read in
+      // cycle 0 shows it. A counter that gave it to frame X = 0 would show it one read later.
+      timer_edge_planned = reload_edge;
+      fork
+        send_strobe(align_strobe_fs + (reload_edge - timer_edge_fs), "first reload");
+      join_none
+      errors_at(1, reload_edge + core_fs, 1, "an error in the reload cycle counts for the cut frame");
+      errors_at(1, reload_edge + longint'(FRAME_CYCLES + 40) * core_fs, 2,
+                "frame X = 0 counts its own error after the reload cycle's");
+
+      // Check the first reload and lane 1's error against the plan
+      find_timer_edge();
+      note($sformatf("frame %0d cut after its cycle %0d, lane 1's error in its cycle %0d", k,
+                     (timer_edge_fs - reload_start) / core_fs, (lane_alarm_rise[1] - reload_start) / core_fs));
+      if (timer_edge_fs != reload_edge) begin
+        fail($sformatf("bench plan: the timer reloaded %0d cycles after the planned edge", (timer_edge_fs - reload_edge) / core_fs));
+      end
+      if (lane_alarm_rise[1] != reload_edge) begin
+        fail("bench plan: lane 1's error after its clear was not in the reload cycle");
+      end
+
+      // Plan the second reload whole frames on, where lane 5 errs in the cycle after it
+      shift = floor_div(now_fs() + 300 * core_fs - second_edge, frame_fs) + 1;
+      second_edge = second_edge + shift * frame_fs;
+      second_strobe = second_strobe + shift * frame_fs;
+      k = frame_of_edge(second_edge);
+      reload_start = cycle_edge(k, 0);
+      error_edge_5 = lane_error_edge[5] + floor_div(second_edge - lane_error_edge[5] + frame_fs / 2, frame_fs) * frame_fs;
+      if (error_edge_5 != second_edge + core_fs || lane_warp_fs(5, lane_edge_now[5]) != lane_error_warp[5]) begin
+        fail("bench plan: lane 5 does not err in the cycle after the second reload");
+      end
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+      errors_from(5, second_edge - 230 * core_fs, count, "lane 5 before the second reload");
+
+      // Reload, then read lane 5 in cycle 0, which returns the count before its error, and after it
+      timer_edge_planned = second_edge;
+      fork
+        send_strobe(second_strobe, "second reload");
+      join_none
+      errors_at(5, second_edge + core_fs, count, "read in cycle 0 of frame X = 0, before the count of its error");
+      errors_at(5, second_edge + 40 * core_fs, count + 1, "an error in cycle 0 counts for frame X = 0");
+
+      // Check the second reload and lane 5's error against the plan
+      find_timer_edge();
+      note($sformatf("frame %0d cut after its cycle %0d, lane 5's error in cycle %0d of frame X = %0d", k,
+                     (timer_edge_fs - reload_start) / core_fs, cycle_of_edge(error_edge_5), frame_of_edge(error_edge_5)));
+      if (timer_edge_fs != second_edge) begin
+        fail($sformatf("bench plan: the timer reloaded %0d cycles after the planned edge", (timer_edge_fs - second_edge) / core_fs));
+      end
+
       // Core reset with a LANE_STATUS read pending across it
       note("core reset with a LANE_STATUS read pending");
       core_reset_begin();
@@ -3865,7 +4052,7 @@ module cmux_tb;
         "resets": limit = 860;
         "strobe": limit = 600;
         "regs": limit = 200;
-        "errors": limit = 300;
+        "errors": limit = 340;
         default: limit = 330;
       endcase
       fork
