@@ -543,3 +543,19 @@ bench-realign-bad:
 		$(call bench_case,tests/cases/realign_frame_merged,rtl/cmux_regs.v,errors,\
 		the cut frame and the frame after it count one each: LANE_STATUS 0 read 0x[0-9a-f]+. 1 errors. expected 2))
 
+# An error in the reload cycle counted for frame X = 0, which the errors run's read in cycle 0 shows
+.PHONY: bench-reload-bad
+bench-reload-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the errors run,tests/cases/realign_reload_cycle_next_frame,\
+		$(call bench_case,tests/cases/realign_reload_cycle_next_frame,rtl/cmux_regs.v,errors,\
+		an error in the reload cycle counts for the cut frame: LANE_STATUS 1 read 0x[0-9a-f]+. 0 errors. expected 1))
+
+# An error in cycle 0 after a reload lost, which the errors run's second reload shows
+.PHONY: bench-cycle0-bad
+bench-cycle0-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the errors run,tests/cases/realign_cycle0_dropped,\
+		$(call bench_case,tests/cases/realign_cycle0_dropped,rtl/cmux_regs.v,errors,\
+		an error in cycle 0 counts for frame X = 0: LANE_STATUS 5 read 0x[0-9a-f]+. 10 errors. expected 11))
+

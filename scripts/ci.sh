@@ -75,10 +75,12 @@ step bfn_carry_bad make bfn-carry-sim-bad
 # Rule deck coverage on fabricated draws
 step drc_coverage_bad make drc-coverage-bad
 
-# LANE_STATUS counter mutants, and the two faults that only the re-plan and the realignment show
+# LANE_STATUS counter mutants, and the faults that only the re-plan and the realignments show
 step counter_mutants make counter-mutants
 step bench_epoch_bad make bench-epoch-bad
 step bench_realign_bad make bench-realign-bad
+step bench_reload_bad make bench-reload-bad
+step bench_cycle0_bad make bench-cycle0-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
