@@ -164,7 +164,12 @@ foreach pin [concat $window_pins [get_pins -of_objects $port_buffers]] {
         dict set window_nets [get_full_name $net] 1
     }
 }
-set register_clock_pins [all_registers -clock_pins]
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+        lappend register_clock_pins $pin
+    }
+}
 
 # Size cells down where setup slack allows
 # Repair gives spare slack to power down to RECOVER_SIZE_MARGIN, with no threshold swap, while the
