@@ -17,6 +17,7 @@ COUNTED = [
     ("logic", "logic from synthesis"),
     ("gate", "clock gates"),
     ("tie", "tie cells"),
+    ("spare", "spare cells"),
     ("port", "port buffers"),
     ("clock", "clock tree buffers and inverters"),
     ("scan", "scan-enable and scan-mode buffers"),
@@ -152,6 +153,8 @@ def kind_of(name, master, stage, layout):
         return "tap"
     if master.startswith("fakeram"):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("TIE"):
         return "tie"
     if stage == "synthesis":

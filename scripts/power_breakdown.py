@@ -26,6 +26,7 @@ UNITS = [
     (r"u_core_clock_mux$", "core clock mux"),
 ]
 CLOCK_TREES = "clock trees"
+SPARES = "spare cells"
 TOP_LEVEL = "top-level logic"
 NOT_IN_LAYOUT = "not in the layout"
 
@@ -106,7 +107,9 @@ def attribute(masters, loads, drivers, clocked):
     masters = {cell: master for cell, master in masters.items() if not master.startswith(("FILLER", "TAPCELL"))}
     for cell, master in masters.items():
         named = re.match(r"(u_[A-Za-z_]+\d*)/", cell)
-        if BUFFER.match(master) and cell in clocked:
+        if cell.startswith("spare_"):
+            unit[cell] = SPARES
+        elif BUFFER.match(master) and cell in clocked:
             unit[cell] = CLOCK_TREES
         elif named:
             unit[cell] = named.group(1)
@@ -229,7 +232,7 @@ def main():
 
     # Tabulate by unit
     order = ["lane %d" % lane for lane in range(6)] + [label for _, label in UNITS[1:]]
-    last = [CLOCK_TREES, TOP_LEVEL, NOT_IN_LAYOUT]
+    last = [SPARES, CLOCK_TREES, TOP_LEVEL, NOT_IN_LAYOUT]
     names = ([name for name in order if name in power] + sorted(set(power) - set(order) - set(last))
              + [name for name in last if name in power])
     rows = []
