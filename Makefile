@@ -321,6 +321,7 @@ signoff:
 	$(MAKE) freeze-outline || status=1; \
 	$(MAKE) cell-breakdown || status=1; \
 	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) timing-room || status=1; \
 	exit $$status
 
 # Worst setup and hold path of each mode at the slow and fast corners, from the sign-off's timing
@@ -367,6 +368,20 @@ power-breakdown-bad:
 	$(call expect_failure,the power breakdown,tests/cases/power_lost_row,\
 		python3 scripts/power_breakdown.py --signoff $(CHECKS_DIR)/power_breakdown_bad --def $(FLOW_DIR)/final.def \
 		--out $(CHECKS_DIR)/power_breakdown_bad/power_breakdown.rst)
+
+# Register endpoints with setup room for a spare-cell fix, by region; the report must refuse a table
+# that lost a region
+.PHONY: timing-room timing-room-bad
+timing-room:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/timing_room.py --signoff $(SIGNOFF_OUT) --out $(CHECKS_DIR)/timing_room.txt
+
+timing-room-bad:
+	@mkdir -p $(CHECKS_DIR)/timing_room_bad/timing/func/SS $(CHECKS_DIR)/timing_room_bad/timing/shift/SS
+	@for mode in func shift; do sed -f tests/cases/timing_room_no_framer/edit.sed $(SIGNOFF_OUT)/timing/$$mode/SS/sta.tsv \
+		> $(CHECKS_DIR)/timing_room_bad/timing/$$mode/SS/sta.tsv; done
+	$(call expect_failure,the timing room report,tests/cases/timing_room_no_framer,\
+		python3 scripts/timing_room.py --signoff $(CHECKS_DIR)/timing_room_bad)
 
 # Rule deck coverage
 # Each sign-off run judges the deck's rules in a draw of its 529 windows. drc-seed draws again on the same

@@ -1,0 +1,2 @@
+# Framer endpoints dropped from the table
+/\tu_framer\//d
