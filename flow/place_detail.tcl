@@ -8,6 +8,21 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GRT_LAYER_ADJUSTMENT
 estimate_parasitics -placement
 
+# Take out the buffers of timing-driven global placement
+# They were placed on the first wire estimates and lengthen the routes. Repair below puts back
+# those that slew or timing still needs.
+set placement_buffers {}
+foreach inst [find_insts rebuffer*] {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend placement_buffers [plain_name $inst]
+    }
+}
+if {[llength $placement_buffers] > 0} {
+    remove_buffers [get_cells $placement_buffers]
+}
+puts "[llength $placement_buffers] buffers of global placement removed"
+estimate_parasitics -placement
+
 # Repair slew, load and fanout
 # Ports under case analysis are buffered too, which gives scan_en and scan_mode their trees.
 hold_spare_flops
