@@ -103,9 +103,11 @@ foreach name $order {
     set x [expr {$x + $REG_PIN_PITCH}]
 }
 
-# Place alarms on the notch's west edge, next to the control unit
+# Place alarms on the notch's south edge, west of the register port and over the control unit
+# On the notch's west edge their wires turned through the inner corner of the L, where every net
+# between the control unit and the upper leg turns too.
 for {set lane 0} {$lane < $LANE_COUNT} {incr lane} {
-    place_edge_pin "lane_alarm\[$lane\]" notch_west [expr {$ALARM_PIN_Y + $lane * $ALARM_PIN_PITCH}]
+    place_edge_pin "lane_alarm\[$lane\]" notch_south [expr {$ALARM_PIN_X + $lane * $ALARM_PIN_PITCH}]
 }
 
 # Place clock, reset and scan pins on the south edge

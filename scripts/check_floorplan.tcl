@@ -274,7 +274,7 @@ foreach bterm [$block getBTerms] {
     } elseif {[string match reg_* $name]} {
         set want notch_south
     } elseif {[string match lane_alarm* $name]} {
-        set want notch_west
+        set want notch_south
     } else {
         set want south
     }
