@@ -27,6 +27,14 @@ foreach mode {shift func} {
 # Leave the lane capture paths out of repair
 exclude_lane_capture_paths
 
+# Leave the register port's shift-mode hold to the timing ECO on the routed layout
+# Its inputs count from the mean clock arrival, and the register block's leaves stand about 26 ps
+# after it at the fast corner. Global-route estimates read the gap wider than extraction, and repair
+# here gave each bit of reg_wdata and reg_addr a buffer more than sign-off needs (67 buffers in r27).
+set_mode shift
+set_false_path -hold -from [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_mode func
+
 # Set the pins on the notch's edges back from it, and keep wires off its edges
 # The checker takes the notch as wide metal and wants 72 nm between it and any wire, which the
 # router does not keep there. The pins on the notch's edges move into the L, and a narrow band of
