@@ -246,13 +246,15 @@ def main():
                                                   plain(flops[0])))
         rows.append((1, len(flops), delay, parity))
 
-    # Count the scan flops that no chain reaches
+    # Count the scan flops that no chain reaches, the spare flops aside, which must stay off every chain
     scan_flops = [name for name, (master, _) in instances.items()
                   if cell_kind(master) in ("rising", "falling")]
-    strays = sorted(set(scan_flops) - on_chain)
-    print("scan chains: %d of %d scan flops on the chains" % (len(on_chain), len(scan_flops)))
+    spares = {name for name in scan_flops if plain(name).startswith("spare_")}
+    strays = sorted(set(scan_flops) - on_chain - spares) + sorted(spares & on_chain)
+    print("scan chains: %d of %d scan flops on the chains, %d spare flops left out"
+          % (len(on_chain), len(scan_flops), len(spares - on_chain)))
     for name in strays[:10]:
-        print("  on no chain: " + plain(name))
+        print("  %s: %s" % ("spare on a chain" if name in spares else "on no chain", plain(name)))
 
     # Write the table that the testbench reads
     shift_cycles = max(row[2] for row in rows) + PATTERN_CYCLES
