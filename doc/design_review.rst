@@ -513,3 +513,87 @@ The sign-off mutant check and later probes found these, which no review had rais
        and repair put 10,171 hold buffers on scan-in pins (r21). The chains are now stitched gate by
        gate.
      - fixed in 5e0bf5e; the scan shift simulation passes every chain on the routed netlist
+
+Review of release 2.1
+=====================
+
+Release 2.1 adds spare cells for metal-only fixes to the base of release 2.0 and rebuilds it, with the
+open base items of release 2.0 fixed at their causes. Its plan was reviewed by working cases through it
+before the flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+     - Status
+   * - SP-1
+     - A spare NAND2 20 um away drives about 4.1 fF (about 42 ps at SS) and loads the tapped net by the
+       same (13 to 27 ps more), so a one-gate fix costs 55 to 70 ps. On the worst path of release 2.0
+       (+38.6 ps) that fails sign-off, and the fast-corner hold headroom is only 2.7 ps over the +10 ps
+       target.
+     - High
+     - The reach of 20 um is derived from that cost in the specification (section Spare cells), and each
+       record gives, for the register block, the framer and the remapper's control, how many endpoints
+       keep at least 70 ps of setup at SS. No margin is raised in release 2.1, and a metal-only fix checks
+       its own paths.
+     - ``make timing-room`` in ``make signoff``; ``make timing-room-bad``
+     - reported (r28 trial D): 677 of 681 register block endpoints, 1,698 of 1,700 framer endpoints and
+       709 of 711 remapper control endpoints keep 70 ps at SS
+   * - SP-2
+     - Dont-touch on the spare flops stops the tree builder (ODB-0370), so the rebuild would stop at the
+       clock tree.
+     - High
+     - Only spare gates, tie cells and tie nets are dont-touch. The spare flops are fixed and left out of
+       stitching, repair, recovery and the hold margin ECO by name. The floorplan and scan check proves
+       that no spare moved, changed master or joined a chain or clock net.
+     - the flow reaching GDS; the floorplan and scan check on the placed layout in CI and on the routed
+       one in ``make signoff``; ``make check-spares-bad`` (a moved spare flop, a spare output on a net)
+     - passes (r28): the flow reaches GDS and sign-off passes; the check passes on the placed and the
+       routed layout and fails on both bad cases
+   * - SP-3
+     - Release 2.0 already has 1,411 hold buffers against the 1,400 that the plan keeps, and a new
+       placement alone moved scan-hop buffers by +52 and +62 in release 2.0.
+     - Medium
+     - The register port's buffers were traced first: shift mode at the fast corner asks for them, as
+       its inputs count from the mean clock arrival and the register block's leaves stand about 26 ps
+       after it. The global-route stage gave each bit a buffer more than extraction needs, so that
+       stage now leaves the port's shift-mode hold to the timing ECO on the routed layout. The record
+       sets what remains against the bound.
+     - the release record: hold buffers by end against r23 and r27
+     - missed (r28 trial D): 1,437 against at most 1,400, with the port at 91 (148 in r27, 84 in r23);
+       the record says where the rest grew
+   * - SP-4
+     - Enlarging the register block's region does not cure the overflow: the region is about 21% dense,
+       and the 13 overflowing edges lie at the inner corner of the L beside the alarm pins.
+     - Medium
+     - The nets on the overflowing edges were read: about 100 of them join the register block to the map
+       pages in the upper leg, and the six alarm nets turned there to reach their pins on the notch's
+       west edge. The alarm pins move to the notch's south edge over the control unit. Placement repair's
+       rebuffering pass, which release 1.1 kept and release 2.0 took back, is replaced by taking out the
+       buffers of timing-driven global placement before repair.
+     - the release record: overflow edges, wire length and the repair's first path against r23 and r27
+     - overflow met by the report, missed by one by the router's summary (r28 trial D): 21 edges in
+       the report and 24 in the summary against 23, 9 at the corner; wire 757,400 um, 6.9% over r23's,
+       missed
+   * - SP-5
+     - spare_<group>_<kind> gives two cells of one group the same name, and "a spare drives a net" fails
+       every group's tie cell.
+     - Low
+     - Names carry an index (spare_g17_nand2_1), and the tie nets are the only spare nets allowed. Sign-off
+       needs no entry for spares.
+     - the floorplan and scan check on the routed layout
+     - passes (r28)
+   * - SP-6
+     - 60 to 80 groups do not follow from a 20 um reach: a 20 um square grid over the L's rows needs about
+       105 groups and still leaves spots 26 um away by Manhattan distance, with the 86 um bank channels
+       needing their own.
+     - Low
+     - The reach is Manhattan, to the farthest corner of the nearest group, and the groups are counted
+       from the rows by a cover that lists them by area (channels, lane bands, regions).
+     - the floorplan and scan check's largest distance, at most 20 um
+     - 116 groups, largest distance 19.49 um (r28)

@@ -5,21 +5,25 @@ Vetluga-CMUX is delivered as a hard block for the radio hub, one instance for ea
 This page tells you what the block needs from the chip around it. The behaviour at the ports and the
 registers is specified in the interface description, and the design itself in the specification.
 
-Release 2.0
+Release 2.1
 ===========
 
-Release 2.0 replaces release 1.2 in the hub. Its ports, outline, pin places and supply pins come from the
-same floorplan settings as those of release 1.1, so the hub's floorplan, grid and routes to the block
-stay as they are. For the hub these things change:
+Release 2.1 replaces release 2.0 in the hub. Its function, registers, ports, outline and supply pins are
+those of release 2.0, and these things change:
 
-* The LANE_STATUS errors field (bits 31:24) is part of the block, built from the RTL instead of added to
-  release 1.1's layout. It reads as in release 1.2 (see Bringing the block up), and the hub's software
-  needs no change from release 1.2.
-* The layout is new, so every view is new. Take the GDS, abstract, netlist, SPEF and timing models of
-  release 2.0 together, and drop those of release 1.2.
+* The block carries 116 groups of spare cells for a later fix in the metal layers alone (see Spare
+  cells). Nothing at the ports changes for them.
+* The six lane_alarm pins move from the notch's west edge to its south edge, west of the register port
+  (see Pins). Route the alarms to their new places, and take the abstract of release 2.1.
+* The layout is rebuilt from synthesis, so every view is new. Its ports and timing models replace those
+  of release 2.0: take the GDS, abstract, netlist, SPEF and timing models of release 2.1 together, and
+  drop those of release 2.0.
 * The timing models come for two modes, func and shift, each at the slow, typical and fast corners, with
   the 5% derate in their arcs (see Views). Time functional paths with the func models and scan shift with
   the shift models.
+
+Release 2.0 put the LANE_STATUS errors field (bits 31:24) into the RTL. It reads as in release 1.2 (see
+Bringing the block up).
 
 The measured figures on this page name the run that gave them, all of release 1.1 or earlier.
 
@@ -112,13 +116,12 @@ that of release 1.1 (r23), with fewer buffers, fills 49.5%.
 Pins
 ====
 
-The signal pins on the west and east edges and on the notch's west edge are on M4, and those on the south
-edge and the notch's south edge are on M5. Each pin is 0.024 um wide along its edge and 0.084 um deep.
-The positions below are pin centres in um, from the routed DEF of r15. Pins that are listed as a range
+The signal pins on the west and east edges are on M4, and those on the south edge and the notch's south
+edge are on M5. Each pin is 0.024 um wide along its edge and 0.084 um deep.
+The positions below are pin centres in um, from the routed DEF of r15, the alarms from that of r28. Pins that are listed as a range
 stand at an even pitch in the order given.
 
-The 85 pins on the notch's edges are set back 0.1 um into the L (their shapes end at x 135.98 um and at
-y 124.91 um). The router's checker takes the notch as wide metal and wants 72 nm between it and any
+The 85 pins on the notch's south edge are set back 0.1 um into the L (their shapes end at y 124.91 um). The router's checker takes the notch as wide metal and wants 72 nm between it and any
 wire, so the block also keeps a 26 nm band along both notch edges free of its own wires.
 
 In the abstract, the obstruction of each pin's layer leaves a channel from the pin to its edge: the pin
@@ -198,6 +201,8 @@ Each lane's 19 pins are centred in its own band of the west edge, 37.85 um tall,
 
    * - Pins, west to east
      - x (um)
+   * - lane_alarm[0] to lane_alarm[5]
+     - 138.060 to 142.860
    * - reg_req
      - 144.156
    * - reg_write
@@ -209,13 +214,6 @@ Each lane's 19 pins are centred in its own band of the west edge, 37.85 um tall,
    * - reg_ack
      - 219.036
 
-.. list-table:: West edge of the notch, M4, x 135.938 um
-   :header-rows: 1
-
-   * - Pin
-     - y (um)
-   * - lane_alarm[0] to lane_alarm[5]
-     - 127.020, 128.988, 131.004, 133.020, 134.988, 137.004
 
 .. list-table:: South edge, M5, y 0.042 um
    :header-rows: 1
@@ -347,6 +345,18 @@ M9, V9 and Pad. The block's own GDS is not merged into that die.
    * - VSS
      - 144.48, 176.88, 220.08
      - 20, 60, 100
+
+Spare cells
+===========
+
+Release 2.1 carries 116 groups of 13 spare cells (1,508 in all, r28), placed and fixed over the rows so
+that every row site outside the macros and their halos lies within 20 um of a group (19.49 um at most).
+Each group holds one scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two inverters and two
+buffers in RVT, and one tie-low cell that holds every input of the group. Their outputs are open and they
+are on no scan chain and no clock net. They are named spare_g<N>_<kind>_<index> (spare_g17_nand2_1), and
+the placed list with masters, places and orientations is build/flow/spares.txt of the release build. They
+add leakage only, which sign-off's power includes. For the hub nothing changes, and a later metal-only fix
+of the block keeps every base layer, the placement and the fill as released.
 
 Power and IR drop
 =================

@@ -763,9 +763,9 @@ Pins
    * - South edge of the notch
      - Register port, 79 at a 0.96 um pitch
      - Centred on the edge, x 144.1 to 219.0
-   * - West edge of the notch
-     - lane_alarm at a 2 um pitch
-     - From 2 um above the notch's corner
+   * - South edge of the notch
+     - lane_alarm at a 0.96 um pitch
+     - From 2 um east of the notch's corner, x 138.1 to 142.9
    * - South
      - core_clk, core_rst_n, scan_clk, scan_mode, scan_en
      - Around the pages' x (96 um), between the banks and the output-frame buffers
@@ -1045,3 +1045,158 @@ means that hold is again repaired away from its causes. Release 2.0 measured 1,4
 record says where they grew. The setup target is the margin that the ECO of
 release 1.2 kept, below the 30 ps at which the recovery stage stops (see Power). The hold target is the
 10 ps that the block keeps for the chip's flat timing (see Clock trees).
+
+Release 2.1
+===========
+
+Release 2.1 carries the spare cells of the next section and is rebuilt from synthesis with release 2.0's
+RTL on the frozen outline. Every target of release 2.0 holds with the spares in, and these are added:
+
+.. list-table:: Targets added in release 2.1
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Reach of the spare groups from every row site
+     - at most 20 um, Manhattan
+   * - Global route overflow
+     - no more gcell edges over capacity than release 1.1's 23 (r23)
+   * - Routed wire
+     - within 2% of release 1.1's 708,476 um (r23)
+   * - Register endpoints with at least 70 ps of setup at SS
+     - reported for the register block, the framer and the remapper's control
+
+Release 2.0 left three base items open, and 2.1 changes the flow at their causes:
+
+* Global route overflowed at the inner corner of the L, where about 100 nets between the register block
+  and the map pages turn, and the six alarm nets turned there too to reach their pins on the notch's
+  west edge. The alarm pins move to the notch's south edge, over the control unit (see Pins).
+* Placement repair's rebuffering pass, which in release 1.1 took out 1,446 buffers of timing-driven
+  global placement, was taken back in release 2.0, and wire grew. The placement stage now takes those
+  buffers out before repair, and repair buffers again where slew or timing asks.
+* The register port's capture registers took 137 hold buffers. Shift mode at the fast corner asks for
+  them: the port's inputs count from the mean clock arrival (at_mean_arrival), and the register block's
+  leaves stand about 26 ps after it. The global-route stage gave each bit a buffer more than extraction
+  needs, so the port's shift-mode hold is now left to the timing ECO on the routed layout.
+
+Spare cells
+===========
+
+Release 2.1 carries spare cells, so that a late fix can be made in the metal layers alone while the base
+layers, the placement and the fill stay as released. The RTL, units, clocks, modes, ports, outline and
+macro places are those of release 2.0.
+
+Groups
+------
+
+Every group holds the cells of a small fix, in the logic's own threshold (RVT), tied low by a tie cell of
+its own:
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - flop
+     - SDFHx1_ASAP7_75t_R
+     - 1
+   * - nand2
+     - NAND2x2_ASAP7_75t_R
+     - 2
+   * - nor2
+     - NOR2x2_ASAP7_75t_R
+     - 2
+   * - aoi22
+     - AOI22x1_ASAP7_75t_R
+     - 1
+   * - oai22
+     - OAI22x1_ASAP7_75t_R
+     - 1
+   * - xor2
+     - XOR2x2_ASAP7_75t_R
+     - 1
+   * - inv
+     - INVx2_ASAP7_75t_R
+     - 2
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 2
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - 1
+
+The two-input gates and the inverters and buffers have x2 drives, which carry 20 um of wire with their
+usual slew. The tie cell drives every input of the group (26 pins), the flop's CLK, D, SE and SI among
+them, so no clock tree sees the flop and it is on no chain. Every output is left open, and the tie net
+(spare_g<N>_tie) is the only net of a group. The 13 cells of a group stand in two rows, 3.19 um wide.
+
+A cell is named spare_g<N>_<kind>_<index>, for example spare_g17_nand2_1, so that scripts, breakdowns and
+the next release's change find each one by name.
+
+Reach
+-----
+
+A fix can only use a spare within reach of the nets that it changes. A spare gate 20 um from the net it
+mends drives about 4 fF of wire, some 40 ps at SS, and loads the net that it taps by the same, 13 to
+27 ps more, so a fix through one spare costs a path 55 to 70 ps at SS. The reach is therefore 20 um,
+counted as Manhattan distance from every row site outside the macros and their halos to the farthest
+corner of the nearest group's box, so that every cell of that group is within it. The capture flops'
+row parts, from the die's west edge to the capture column, are left aside, as a fix cannot enter the
+lanes' capture window.
+
+No margin is raised for fixes in release 2.1. Each release record gives, for the register block, the
+framer and the remapper's control, how many register endpoints keep at least 70 ps of setup at SS
+(``make timing-room``), so that a later change knows where a one-spare fix fits.
+
+Count and places
+----------------
+
+The groups are counted from the rows, not from a square grid. A 20 um square grid over the rows of the
+L needs about 105 groups and still leaves spots 26 um from the nearest by Manhattan distance, and the
+86 um bank channels between the macro columns need groups of their own. flow/spare_cover.py takes the
+rows, the placed cells, the blockages and the regions of the floorplan, lists every legal place for a
+group (two rows, clear of taps, fixed cells and blockages, wholly inside one unit region or outside all
+of them), seeds a diamond lattice of groups at the reach, fills the samples left out of reach with the
+place that reaches most of them, and drops groups that others make redundant. It then measures the
+reach at every row site and adds a group at the farthest site until the reach holds. The planning
+radius is 19.5 um, 0.5 um inside the reach.
+
+.. list-table:: Spare groups by area (run r28)
+   :header-rows: 1
+
+   * - Area
+     - Groups
+   * - Bank channels (five of six, the short one beside the pages is reached from its ends)
+     - 18
+   * - Lane bands
+     - 17
+   * - Unit regions: control 6, framer 10, output frame 24, remapper 5
+     - 45
+   * - Rows outside the regions
+     - 36
+   * - Total
+     - 116 (1,508 cells), largest distance 19.49 um
+
+The 1,508 cells are 3.0% of the placed cells, within the goal of 57,000. A group that lies in a unit
+region joins that region's group.
+
+The groups are placed and fixed at the start of global placement, so the logic places around them.
+Spare gates, tie cells and tie nets are dont-touch. The spare flops are fixed but not dont-touch, because
+the tree builder stops at a dont-touch flop. Scan stitching, repair, recovery and the hold margin ECO
+leave every spare_* cell out by name, and fill only fills the gaps between them.
+
+The floorplan and scan check (``make check-floorplan``) reports the spares by kind and the largest
+distance, and fails above 20 um, on a spare that moved or changed master against the list that the
+placement stage wrote (build/flow/spares.txt), on a spare flop on a chain or a clock net, and on a spare
+output that drives a net. It runs in CI on the placed layout and in ``make signoff`` on the routed one.
+``make check-spares-bad`` shows it failing on a moved spare flop and on a spare output on a net.
+
+A metal-only fix
+----------------
+
+A fix picks the group nearest the nets it changes, disconnects the spare pins it needs from the tie net,
+connects them to the design's nets, and routes the changed nets incrementally on the released database:
+global_route -start_incremental, the connections, odb::dbWire_destroy on each changed net,
+global_route -end_incremental and detailed_route. Placement, fill and every base layer stay as released,
+and sign-off's [frozen] table keeps base_layers.
