@@ -288,3 +288,14 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 36 gcell edges over capacity by 43 tracks in all, at the global route (r23: 23 edges); detailed routing clean
      - 0 (router), 0 (KLayout, judged rules)
      - 10,204 (cell area, sign-off)
+   * - ``r28_trials``
+     - 53c0cc4, 940a9cb, 6d67b86, b6e37f3
+     - release 2.1, five trials: 116 spare groups of 13 cells within 19.49 um of every row site; the
+       placement buffers taken out before repair, the alarm pins moved off the inner corner, the register
+       port's shift-mode hold left to the timing ECO; trial D signed off, 43.21 mW, 1,437 hold buffers
+     - +36.1 (func SS); +42.0 (shift SS), trial D
+     - 0
+     - +12.3 (func and shift FF, trial D)
+     - 21 gcell edges in the congestion report (24 in the router's summary), 9 at the corner (r23: 23)
+     - 0 (router)
+     - 10,396 (cell area, sign-off)
