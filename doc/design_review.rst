@@ -542,7 +542,7 @@ before the flow was written.
        keep at least 70 ps of setup at SS. No margin is raised in release 2.1, and a metal-only fix checks
        its own paths.
      - ``make timing-room`` in ``make signoff``; ``make timing-room-bad``
-     - reported (r28 trial D): 677 of 681 register block endpoints, 1,698 of 1,700 framer endpoints and
+     - reported (r29, as in r28 trial D): 677 of 681 register block endpoints, 1,698 of 1,700 framer endpoints and
        709 of 711 remapper control endpoints keep 70 ps at SS
    * - SP-2
      - Dont-touch on the spare flops stops the tree builder (ODB-0370), so the rebuild would stop at the
@@ -553,8 +553,8 @@ before the flow was written.
        that no spare moved, changed master or joined a chain or clock net.
      - the flow reaching GDS; the floorplan and scan check on the placed layout in CI and on the routed
        one in ``make signoff``; ``make check-spares-bad`` (a moved spare flop, a spare output on a net)
-     - passes (r28): the flow reaches GDS and sign-off passes; the check passes on the placed and the
-       routed layout and fails on both bad cases
+     - passes (r28, r29): the flow reaches GDS and sign-off passes; the check passes on the placed and the
+       routed layout, and fails on both bad cases in CI
    * - SP-3
      - Release 2.0 already has 1,411 hold buffers against the 1,400 that the plan keeps, and a new
        placement alone moved scan-hop buffers by +52 and +62 in release 2.0.
@@ -565,7 +565,7 @@ before the flow was written.
        stage now leaves the port's shift-mode hold to the timing ECO on the routed layout. The record
        sets what remains against the bound.
      - the release record: hold buffers by end against r23 and r27
-     - missed (r28 trial D): 1,437 against at most 1,400, with the port at 91 (148 in r27, 84 in r23);
+     - missed (r29, as in r28 trial D): 1,437 against at most 1,400, with the port at 91 (148 in r27, 84 in r23);
        the record says where the rest grew
    * - SP-4
      - Enlarging the register block's region does not cure the overflow: the region is about 21% dense,
@@ -577,7 +577,7 @@ before the flow was written.
        rebuffering pass, which release 1.1 kept and release 2.0 took back, is replaced by taking out the
        buffers of timing-driven global placement before repair.
      - the release record: overflow edges, wire length and the repair's first path against r23 and r27
-     - overflow met by the report, missed by one by the router's summary (r28 trial D): 21 edges in
+     - overflow met by the report, missed by one by the router's summary (r29, as in r28 trial D): 21 edges in
        the report and 24 in the summary against 23, 9 at the corner; wire 757,400 um, 6.9% over r23's,
        missed
    * - SP-5
@@ -587,7 +587,7 @@ before the flow was written.
      - Names carry an index (spare_g17_nand2_1), and the tie nets are the only spare nets allowed. Sign-off
        needs no entry for spares.
      - the floorplan and scan check on the routed layout
-     - passes (r28)
+     - passes (r28, r29)
    * - SP-6
      - 60 to 80 groups do not follow from a 20 um reach: a 20 um square grid over the L's rows needs about
        105 groups and still leaves spots 26 um away by Manhattan distance, with the 86 um bank channels
@@ -596,4 +596,4 @@ before the flow was written.
      - The reach is Manhattan, to the farthest corner of the nearest group, and the groups are counted
        from the rows by a cover that lists them by area (channels, lane bands, regions).
      - the floorplan and scan check's largest distance, at most 20 um
-     - 116 groups, largest distance 19.49 um (r28)
+     - 116 groups, largest distance 19.49 um (r28, r29)

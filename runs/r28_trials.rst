@@ -193,3 +193,21 @@ the same hold repair on trial S's placement, had 1,346. The bound of 1,400 is mi
 excess follows the placement, not a stage of the flow. The wire target (within 2% of r23's) is missed by
 6.9%, and the overflow target is met by the congestion report (21 edges against 23) but missed by one in
 the router's own summary (24).
+
+Error counter at a realignment
+------------------------------
+
+The interface now states how an error counts in the reload cycle of a realignment (for the cut frame,
+seen by a read in cycle 0) and in cycle 0 of frame X = 0 (for that frame). The errors run gained two
+realignments that place lane 1's lead error in the reload cycle (cycle 104 of frame 17) and lane 5's in
+cycle 0 after a reload (after cycle 201 of frame 8), with LANE_STATUS read before and after each. The RTL
+counts as the interface states: lane 1 read 0, then 1 in cycle 0 and 2 after its frame X = 0 error, and
+lane 5 read 10 in cycle 0 and 11 after it. ``make bench-reload-bad`` and ``make bench-cycle0-bad`` fail on
+counter copies that give the reload cycle's error to frame X = 0 and that lose cycle 0's error, each with
+its own check's message. ``make counter-mutants`` still caught 12 of 12.
+
+Lead errors come only in cycles 6 mod 7 of the write phase, which restarts at the reload, so no single
+realignment can hold a lane's error in both cycles, and that case is not run. The exact cycles were
+checked with the bench's seed 1 only. The errors run lengthened from 73.7 to 80.2 us of simulated time,
+and the bench's eight runs took 40.4 to 46.8 s in three sign-off runs of the bench alone at loads of 1.6
+to 3.3, against the 50 s of its entry.

@@ -299,3 +299,15 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 21 gcell edges in the congestion report (24 in the router's summary), 9 at the corner (r23: 23)
      - 0 (router)
      - 10,396 (cell area, sign-off)
+   * - ``r29_release``
+     - 482e2d8
+     - release 2.1: make signoff from a clean clone (exit 0, SIGNOFF PASS), then --release on the same
+       build: SIGNOFF PASS, 29 checks; 43.21 mW, 50,545 placed cells with 1,508 spares within 19.49 um
+       of every row site, 1,437 hold buffers (88 on macro inputs); the rule deck judged 321 of 529
+       windows over seven draws
+     - +36.1 (func SS); +42.0 (shift SS)
+     - 0
+     - +12.3 (func and shift FF, every register input)
+     - 21 gcell edges in the congestion report, 24 in the router's summary (r23: 23); detailed routing clean
+     - 0 (router), 0 (KLayout, judged rules)
+     - 10,396 (cell area, sign-off)
