@@ -101,15 +101,43 @@ module cmux_lane #(
         fall_start_held_q <= rx_start_fall_q;
     end
 
-    // Bring option and enable over to the lane clock
+    // Hold the lane configuration for the lane clock
+    // A disable stays low until the rx side's enable, synchronised back, shows it, so even a
+    // disable shorter than an rx_clk period reaches the rx side. The option moves only while both
+    // sides show the lane disabled, and a core cycle ahead of the enable, so that the rx side
+    // never sees the enable before the option.
+    reg        enable_to_rx_q;
+    reg  [1:0] option_to_rx_q;
+    wire       enable_rx_core;
+    wire       rx_disabled = ~enable_to_rx_q & ~enable_rx_core;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            enable_to_rx_q <= 1'b0;
+            option_to_rx_q <= 2'd0;
+        end else begin
+            if (rx_disabled) begin
+                option_to_rx_q <= option;
+            end
+            enable_to_rx_q <= enable & (enable_to_rx_q | (rx_disabled & (option_to_rx_q == option)));
+        end
+    end
+
+    // Bring option and enable over to the lane clock, and the enable back
     wire [2:0] config_rx;
 
     cmux_sync #(
         .WIDTH(3)
     ) u_config_sync (
         .clk(rx_clk),
-        .d({enable, option}),
+        .d({enable_to_rx_q, option_to_rx_q}),
         .q(config_rx)
+    );
+
+    cmux_sync u_enable_back_sync (
+        .clk(clk),
+        .d(config_rx[2]),
+        .q(enable_rx_core)
     );
 
     wire       enable_rx = config_rx[2];
@@ -125,10 +153,13 @@ module cmux_lane #(
     reg [7:0] frame_x_q;
     reg       pending_q;
 
+    // Align to the later of two starts one edge apart, and drop a word whose second half
+    // carries a start, so that the frame it would end is never complete.
     wire       rx_active = rx_side_rst_n & enable_rx;
     wire       start_seen = rise_start_held_q | fall_start_held_q;
-    wire       word_valid = rx_active & (synced_q | start_seen);
-    wire       falling = start_seen ? ~rise_start_held_q : falling_q;
+    wire       falling = start_seen ? fall_start_held_q : falling_q;
+    wire       cut = falling & rx_start_rise_q;
+    wire       word_valid = rx_active & (synced_q | start_seen) & ~cut;
     wire [5:0] word_index = start_seen ? 6'd0 : word_count_q;
     wire [7:0] frame_x = start_seen ? 8'd0 : frame_x_q;
 
