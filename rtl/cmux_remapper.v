@@ -54,6 +54,7 @@ module cmux_remapper (
     reg  [5:0]   lane_late_q;
     reg  [5:0]   lane_overrun;
     reg  [12:0]  previous_last_q;
+    reg          written_q;
     wire         entry_last;
     wire [2:0]   entry_lane;
     wire [10:0]  entry_source;
@@ -227,16 +228,20 @@ module cmux_remapper (
         end
     end
 
-    // Check the output offset against the entry issued before it in the frame
+    // Check the output offset against the last bit written in the frame
     // A shadow entry rewritten out of order can overlap the one above it. Such an entry reads no
-    // bank and writes no word, so two lanes are never ORed into the same bits.
-    assign entry_out_of_order = ~entry_first & (entry_output <= previous_last_q);
+    // bank and writes no word, so two lanes are never ORed into the same bits. A caught entry
+    // writes nothing, so it leaves the last bit as it was.
+    assign entry_out_of_order = ~entry_first & written_q & (entry_output <= previous_last_q);
     assign entry_caught = entry_out_of_order | (|(entry_select & lane_overrun));
     assign entry_read = entry_select & ~lane_overrun & {6{~entry_out_of_order}};
 
     always @(posedge clk) begin
         if (issue) begin
-            previous_last_q <= entry_output + {7'd0, entry_length};
+            if (!entry_caught) begin
+                previous_last_q <= entry_output + {7'd0, entry_length};
+            end
+            written_q <= ~entry_caught | (written_q & ~entry_first);
         end
     end
 
