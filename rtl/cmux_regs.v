@@ -47,17 +47,19 @@ module cmux_regs (
 
     localparam [31:0] ID_VALUE = 32'h434D0001;
 
-    localparam [2:0] STATE_IDLE      = 3'd0;
-    localparam [2:0] STATE_DECODE    = 3'd1;
-    localparam [2:0] STATE_REGISTER  = 3'd2;
-    localparam [2:0] STATE_MAP_WAIT  = 3'd3;
-    localparam [2:0] STATE_MAP_READ  = 3'd4;
-    localparam [2:0] STATE_MAP_WRITE = 3'd5;
-    localparam [2:0] STATE_ACK       = 3'd6;
+    localparam [3:0] STATE_IDLE      = 4'd0;
+    localparam [3:0] STATE_DECODE    = 4'd1;
+    localparam [3:0] STATE_REGISTER  = 4'd2;
+    localparam [3:0] STATE_MAP_WAIT  = 4'd3;
+    localparam [3:0] STATE_MAP_READ  = 4'd4;
+    localparam [3:0] STATE_MAP_WRITE = 4'd5;
+    localparam [3:0] STATE_ACK       = 4'd6;
+    localparam [3:0] STATE_CAPTURE   = 4'd7;
+    localparam [3:0] STATE_HOLD      = 4'd8;
 
     integer i;
 
-    reg  [2:0]  state;
+    reg  [3:0]  state;
     reg  [1:0]  read_count;
 
     reg  [11:0] addr_q;
@@ -114,10 +116,10 @@ module cmux_regs (
         .q   (req_sync)
     );
 
-    // Capture address and data once the request is seen
-    // The pins reach only these flops, which load after the synchronised request, so the
-    // requester's hold of address and data covers the two-period bound on the port.
-    assign capture = (state == STATE_IDLE) & req_sync;
+    // Capture address and data a cycle after the request is seen
+    // The pins reach only these flops. They load at least three core periods after reg_req
+    // reaches its synchroniser, one period more than the bound on the bus inside the block.
+    assign capture = (state == STATE_CAPTURE);
 
     always @(posedge clk) begin
         if (capture) begin
@@ -174,8 +176,11 @@ module cmux_regs (
             case (state)
                 STATE_IDLE: begin
                     if (req_sync) begin
-                        state <= STATE_DECODE;
+                        state <= STATE_CAPTURE;
                     end
+                end
+                STATE_CAPTURE: begin
+                    state <= STATE_DECODE;
                 end
                 STATE_DECODE: begin
                     if (map_access & write_q) begin
@@ -189,8 +194,8 @@ module cmux_regs (
                     end
                 end
                 STATE_REGISTER: begin
-                    state <= STATE_ACK;
-                    reg_ack <= 1'b1;
+                    state <= STATE_HOLD;
+                    read_count <= 2'd0;
                     reg_rdata <= write_q ? 32'd0 : read_value;
                 end
                 STATE_MAP_WAIT: begin
@@ -212,17 +217,25 @@ module cmux_regs (
                             state <= STATE_MAP_WRITE;
                             map_wr_en <= entry_accepted;
                         end else begin
-                            state <= STATE_ACK;
-                            reg_ack <= 1'b1;
+                            state <= STATE_HOLD;
+                            read_count <= 2'd0;
                             reg_rdata <= map_rd_data[31:0];
                         end
                     end
                 end
                 STATE_MAP_WRITE: begin
-                    state <= STATE_ACK;
-                    reg_ack <= 1'b1;
+                    state <= STATE_HOLD;
+                    read_count <= 2'd0;
                     reg_rdata <= 32'd0;
                     map_wr_en <= 1'b0;
+                end
+                STATE_HOLD: begin
+                    // Raise reg_ack two periods after reg_rdata, its bound on the port
+                    read_count <= read_count + 2'd1;
+                    if (read_count == 2'd1) begin
+                        state <= STATE_ACK;
+                        reg_ack <= 1'b1;
+                    end
                 end
                 STATE_ACK: begin
                     if (!req_sync) begin

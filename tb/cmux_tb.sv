@@ -338,6 +338,8 @@ module cmux_tb;
   // Register port bounds in core cycles
   localparam int ACK_RISE_CYCLES = 16;
   localparam int ACK_FALL_CYCLES = 4;
+  // Core cycles that one access takes, with the driver's gaps, for planning
+  localparam int ACCESS_CYCLES = 17;
 
   localparam longint OPEN = 64'sh3FFF_FFFF_FFFF_FFFF;
 
@@ -1166,8 +1168,9 @@ module cmux_tb;
       return longint'(align_generation) * 64'sh10_0000 + k;
     endfunction
 
+    // The access takes effect two edges before the one that raises reg_ack
     function longint access_edge();
-      return last_ack_fs - core_fs / 2;
+      return last_ack_fs - core_fs / 2 - 2 * core_fs;
     endfunction
 
     // Error counts
@@ -1600,12 +1603,13 @@ module cmux_tb;
     endtask
 
     // Register access that takes effect at the rising edge at_fs
-    // The request rises 0.3 ns after the falling edge four and a half cycles earlier. The two
-    // synchroniser flops, the capture and the decode then take one edge each before the access.
+    // The request rises 0.3 ns after the falling edge five and a half cycles earlier. The two
+    // synchroniser flops, the wait, the capture and the decode then take one edge each before
+    // the access.
     task reg_access_at(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
                        input longint at_fs);
       longint start;
-      start = at_fs - 9 * core_fs / 2;
+      start = at_fs - 11 * core_fs / 2;
       if (start - core_fs / 4 < now_fs()) begin
         fail($sformatf("bench plan: access to 0x%03h at a set edge planned too late", addr));
       end
@@ -2375,15 +2379,15 @@ module cmux_tb;
       end
       accesses = table_writes(first) + 16;
       strobe_at = now_fs() + longint'(max_lead + 1) * frame_fs + 600 * core_fs;
-      if (strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs) begin
-        strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs;
+      if (strobe_at < now_fs() + longint'(accesses) * ACCESS_CYCLES * core_fs + 600 * core_fs) begin
+        strobe_at = now_fs() + longint'(accesses) * ACCESS_CYCLES * core_fs + 600 * core_fs;
       end
 
       // A lane that waits for its option change must still be enabled before its first rx_start
       for (int i = 0; i < LANES; i++) begin
         if (lane_write_option[i] >= 0
-            && strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + longint'(lane_lead[i] + 2) * frame_fs) begin
-          strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + longint'(lane_lead[i] + 2) * frame_fs;
+            && strobe_at < now_fs() + longint'(accesses) * ACCESS_CYCLES * core_fs + longint'(lane_lead[i] + 2) * frame_fs) begin
+          strobe_at = now_fs() + longint'(accesses) * ACCESS_CYCLES * core_fs + longint'(lane_lead[i] + 2) * frame_fs;
         end
       end
       strobe_at = strobe_time_after(strobe_at);
@@ -2413,8 +2417,8 @@ module cmux_tb;
       end
       accesses = table_writes(t) + 16;
       strobe_at = now_fs() + longint'(max_lead + 1) * frame_fs + 600 * core_fs;
-      if (strobe_at < now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs) begin
-        strobe_at = now_fs() + longint'(accesses) * 14 * core_fs + 600 * core_fs;
+      if (strobe_at < now_fs() + longint'(accesses) * ACCESS_CYCLES * core_fs + 600 * core_fs) begin
+        strobe_at = now_fs() + longint'(accesses) * ACCESS_CYCLES * core_fs + 600 * core_fs;
       end
       strobe_at = strobe_time_after(strobe_at);
       plan_lanes(strobe_at, 1'b0);
@@ -3190,13 +3194,21 @@ module cmux_tb;
       reg_write_word(ADDR_LANE_CONFIG, 32'd3 << 8);
 
       // Traffic with lanes 3 and 4 out of the table
-      strobe_at = strobe_time_after(now_fs() + 6 * frame_fs + 400 * core_fs);
+      strobe_at = now_fs() + 6 * frame_fs + 400 * core_fs;
+      if (strobe_at < now_fs() + longint'(table_writes(t) + 16) * ACCESS_CYCLES * core_fs + 600 * core_fs) begin
+        strobe_at = now_fs() + longint'(table_writes(t) + 16) * ACCESS_CYCLES * core_fs + 600 * core_fs;
+      end
+      strobe_at = strobe_time_after(strobe_at);
       plan_lanes(strobe_at, 1'b0);
       configure_lanes();
       check_lane_starts("regs");
       program_table(t);
       request_swap("regs");
       check_status("regs, swapped");
+      if (now_fs() > strobe_at - 50 * core_fs) begin
+        fail($sformatf("bench plan: register programming ended %0d cycles after the planned strobe",
+                       (now_fs() - strobe_at) / core_fs));
+      end
       send_strobe(strobe_at, "first");
 
       // Realign request reads back until a strobe takes it
