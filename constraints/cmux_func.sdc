@@ -58,16 +58,21 @@ set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # Bound the register port inputs to two core periods without hold. The port is a
-# four-phase handshake with no clock, reg_req passes a two-flop synchroniser, and the
-# requester holds reg_write, reg_addr and reg_wdata while reg_req is high, so the bus is
-# sampled only once it has been stable for at least two core periods.
+# four-phase handshake with no clock. reg_req passes a two-flop synchroniser, and the bus is
+# captured a cycle after the synchronised request is seen, at least three core periods
+# (2.79 ns) after reg_req reaches the synchroniser. A bus that reaches its pins at most
+# 0.8 ns after reg_req then settles at the capture flops 0.13 ns early, which covers their
+# setup and the core_clk skew between them and the synchroniser. The requester holds the
+# bus until it has seen reg_ack, so no hold applies.
 set_max_delay 1860 -ignore_clock_latency -from $register_inputs
 set_false_path -hold -from $register_inputs
 
-# Bound the register port outputs the same way. reg_rdata is loaded before reg_ack
-# rises and holds until the requester drops reg_req, which it does only after its own
-# synchroniser has seen reg_ack.
-set_max_delay 1860 -ignore_clock_latency -to $register_outputs
+# Bound reg_ack like the inputs, and reg_rdata to one core period. reg_rdata is loaded two
+# core periods before reg_ack rises, so it settles at its pins at least 0.86 ns before
+# reg_ack leaves its flop, less the core_clk skew between them. It holds until the
+# requester drops reg_req, which it does only after its own synchroniser has seen reg_ack.
+set_max_delay 1860 -ignore_clock_latency -to [get_ports reg_ack]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {reg_rdata[*]}]
 set_false_path -hold -to $register_outputs
 
 # Alarms and resets

@@ -75,8 +75,13 @@ reason = "single-bit toggles and levels: the lane activity monitor, overflow and
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.lane_enable", "u_regs.lane_option"]
-reason = "lane configuration, which software changes only while the lane is disabled or in reset"
+from = ["u_lane*.enable_to_rx_q", "u_lane*.option_to_rx_q", "u_lane*.u_config_sync.sync_q"]
+reason = "lane enable and option as levels: the core side holds a disable until the rx side's enable, synchronised back, shows it, and moves the option only while both sides show the lane disabled, a core cycle before the enable rises, so the rx side sees every disable and never the enable before the option"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.reset_q", "u_lane*.u_rx_reset_sync.reset_q", "u_tx_fifo.core_up", "u_tx_fifo.u_tx_reset_sync.reset_q"]
+reason = "single-bit levels into two-flop synchronisers: the core reset and the tx side's state into the tx side, and each side's reset state into the other side's read or start logic, which acts on them a cycle or more after they settle"
 
 [[crossing]]
 scheme = "reset"
@@ -90,7 +95,7 @@ reason = "outside reset pins, asserted at once and released through each lane's 
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_core_reset_sync.reset_q", "u_lane*.lane_dead_q", "u_lane*.u_rx_reset_sync.reset_q", "u_tx_fifo.core_up", "u_tx_fifo.u_tx_reset_sync.reset_q"]
+from = ["core_rst_n", "u_lane*.lane_dead_q"]
 reason = "a reset of either side of a crossing FIFO resets both sides: these drive only the asynchronous inputs of the other domain's reset synchronisers"
 
 [[crossing]]
@@ -106,7 +111,7 @@ reason = "lane FIFO words, read only at entries that the synchronised write poin
 [[crossing]]
 scheme = "qualified"
 from = ["reg_write", "reg_wdata", "reg_addr"]
-reason = "register port address, data and direction are held by the requester while reg_req is high, and are captured only after the synchronised request"
+reason = "register port address, data and direction are held by the requester while reg_req is high, and are captured a core cycle after the synchronised request is seen, at least three core periods after reg_req reaches its synchroniser and one more than their 1.86 ns bound inside the block"
 
 # Release 1.1 targets: power with the sustained workload, and placed cells as sign-off counts them
 [[goal]]
