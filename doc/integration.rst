@@ -467,14 +467,16 @@ Register port
 The register port is a four-phase handshake with no clock:
 
 #. You set reg_write, reg_addr and reg_wdata, then raise reg_req. You may set them in the same cycle
-   as reg_req, and you must hold them while reg_req is high.
+   as reg_req, but they must reach the block's pins no later than 0.8 ns after reg_req, and you must hold
+   them while reg_req is high.
 #. The core performs the access once and raises reg_ack. reg_rdata is valid when reg_ack rises and holds
    until the next access. After a write it is zero.
 #. You drop reg_req.
 #. The core drops reg_ack. You raise reg_req again only after reg_ack has fallen.
 
-The core synchronises reg_req through two flops before it reads the bus, and you must synchronise reg_ack
-before you read reg_rdata. reg_ack rises within 16 core cycles of reg_req and falls within 4 core cycles
+The core synchronises reg_req through two flops and captures the bus a core cycle later, and you must
+synchronise reg_ack before you read reg_rdata. reg_rdata is loaded two core periods before reg_ack rises
+and is bounded to 1.0 ns inside the block, so it has settled at the pins before reg_ack leaves its flop. reg_ack rises within 16 core cycles of reg_req and falls within 4 core cycles
 of reg_req falling. It does not rise while core_rst_n is asserted, or while a shadow write is held
 behind a pending swap. Every access is acknowledged, including those to unmapped addresses and
 read-only registers.
@@ -637,8 +639,10 @@ Timing at the pins
    * - tx_frame_strobe
      - Input delay of 1.09 ns maximum and 0 minimum from tx_clk, high and low for at least one tx cycle
        each
-   * - Register port, lane_alarm, core_rst_n, tx_rst_n, rx_rst_n
+   * - Register port but reg_rdata, lane_alarm, core_rst_n, tx_rst_n, rx_rst_n
      - Asynchronous, bounded inside the block by two core periods (1.86 ns), with no hold check
+   * - reg_rdata
+     - Bounded inside the block by one core period (1.0 ns), with no hold check
    * - scan_in, scan_out in functional mode
      - Bounded inside the block by 1.86 ns
    * - Every port in scan shift

@@ -112,7 +112,7 @@ divided or generated clock: each lane brings its own forwarded clock to its own 
      - out
      - 32
      - core_clk flops
-     - Max delay 1.860 ns
+     - Max delay 1.000 ns
      - Read data
    * - lane_alarm[5:0]
      - out
@@ -165,9 +165,12 @@ divided or generated clock: each lane brings its own forwarded clock to its own 
 
 The top has one parameter, LANE_FIFO_DEPTH (a power of two from 4 to 16). The block is built at 4.
 
-The register port, lane_alarm and the reset inputs have no clock. Their two-period bound holds because the
-core synchronises reg_req through two flops before it reads reg_write, reg_addr and reg_wdata, and because a
-requester synchronises reg_ack before it reads reg_rdata.
+The register port, lane_alarm and the reset inputs have no clock. The core synchronises reg_req through two
+flops and captures reg_write, reg_addr and reg_wdata a core cycle after that, at least three core periods
+after reg_req reaches the synchroniser. It loads reg_rdata two core periods before it raises reg_ack, and a
+requester synchronises reg_ack before it reads reg_rdata. With these bounds reg_rdata settles at its pins
+0.86 ns before reg_ack leaves its flop, and a bus that reaches its pins up to 0.8 ns after reg_req is
+captured whole.
 
 Lanes
 -----
@@ -180,7 +183,9 @@ other edge. Either edge may carry it. The lane counts X from that edge and resta
 rx_start.
 
 The lane writes nothing until the first rx_start after its rx side leaves reset, and nothing while it is
-disabled. LANE_CONFIG.option must match the rate of rx_clk.
+disabled. After an enable the lane writes from its next rx_start. An rx_start less than 6 rx_clk cycles after
+the reg_ack of the enabling write may be missed (3 cycles once the lane has been disabled for 4 rx_clk
+cycles). A disable, however short, reaches the rx side. LANE_CONFIG.option must match the rate of rx_clk.
 
 Output
 ------
@@ -206,9 +211,10 @@ Register port
 The port is a four-phase handshake:
 
 #. The requester sets reg_write, reg_addr and reg_wdata, then raises reg_req. It may set them in the same
-   cycle as reg_req, and it holds them while reg_req is high.
-#. The core performs the access once and raises reg_ack. reg_rdata is valid when reg_ack rises and holds
-   until the next access. After a write it is zero.
+   cycle as reg_req, so that they reach the pins up to 0.8 ns after reg_req, and it holds them while reg_req
+   is high.
+#. The core performs the access once and raises reg_ack two core cycles later. reg_rdata is valid when
+   reg_ack rises and holds until the next access. After a write it is zero.
 #. The requester drops reg_req.
 #. The core drops reg_ack. The requester raises reg_req again only after reg_ack has fallen.
 

@@ -567,8 +567,9 @@ its output pin u_and_or/Y carries the generated scan clock of its domain.
 
 Crossings are asynchronous. The Gray pointers of the lane FIFOs and of the output FIFO are bounded by a max
 delay of one core period (0.930 ns). The register port, lane_alarm and the reset inputs are bounded by two
-core periods (1.860 ns), because the port's request is synchronised through two flops while its address and
-data are held. In shift mode the paths between the generated scan clocks keep these bounds and drop their
+core periods (1.860 ns), because the port's request is synchronised through two flops and its address and
+data are captured a cycle later, while they are held. reg_rdata is bounded by one core period (1.000 ns)
+and loaded two periods before reg_ack rises, so it settles before reg_ack leaves its flop. In shift mode the paths between the generated scan clocks keep these bounds and drop their
 hold checks, because no scan chain crosses a domain.
 
 Floorplan
