@@ -230,6 +230,77 @@ global_connect
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $BUILD_DIR/9_recover.spef
 read_spef $BUILD_DIR/9_recover.spef
+# Take the sizing back on paths that routing left under the margin
+# Sizing judges wires by the global route, so a driver sized down can meet a longer routed wire
+# (36 ps under the estimate on one lane's lead path). Such cells get their old masters, and
+# their nets are routed again.
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+    dict set inst_by_name [plain_name $inst] $inst
+}
+foreach round {1 2 3} {
+    set restore [dict create]
+    foreach scene {slow shift_slow} {
+        foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $RECOVER_SETUP_MARGIN \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            foreach point [get_property $path_end points] {
+                set name [instance_of [get_full_name [get_property $point pin]]]
+                if {![dict exists $inst_by_name $name]} {
+                    continue
+                }
+                set inst [dict get $inst_by_name $name]
+                if {![dict exists $sized_before [$inst getName]]} {
+                    continue
+                }
+                set old_master [lindex [dict get $sized_before [$inst getName]] 0]
+                if {[[$inst getMaster] getName] ne $old_master} {
+                    dict set restore $name $old_master
+                }
+            }
+        }
+    }
+    if {[dict size $restore] == 0} {
+        break
+    }
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $restore [plain_name $inst]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set restore_nets [dict create]
+    dict for {name old_master} $restore {
+        set inst [dict get $inst_by_name $name]
+        $inst swapMaster [$db findMaster $old_master]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set restore_nets [$net getName] $net
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name net} $restore_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $BUILD_DIR/reports/9_recover_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+        -top_routing_layer $MAX_ROUTING_LAYER -droute_end_iter $DRT_END_ITERATION -verbose 1
+    global_connect
+    extract_parasitics -ext_model_file $RCX_RULES
+    write_spef $BUILD_DIR/9_recover.spef
+    read_spef $BUILD_DIR/9_recover.spef
+    note [format "sizing taken back on %d cells under %d ps (round %d); worst setup at the slow corner %.2f ps\
+        func, %.2f ps shift" [dict size $restore] $RECOVER_SETUP_MARGIN $round [worst_slack slow max] \
+        [worst_slack shift_slow max]]
+}
 set hold_sized [expr {min([worst_slack fast min], [worst_slack shift_fast min])}]
 note [format "sizing: %d cells changed, %d nets routed again; worst setup at the slow corner %.2f ps func,\
     %.2f ps shift; worst hold at the fast corner %.2f ps, %.2f ps before" $resized [dict size $touched] \
