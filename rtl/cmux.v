@@ -73,6 +73,7 @@ module cmux #(
     wire         write_issue;
     wire         write_phase;
     wire         align_armed;
+    wire         align_strobe;
     wire         realign_pending;
     wire         strobe_moved;
     wire         strobe;
@@ -674,6 +675,7 @@ module cmux #(
         .scan_en         (scan_en),
         .rst_n           (rst_n),
         .strobe          (strobe),
+        .align_strobe    (align_strobe),
         .realign_request (realign_request),
         .timer_running   (timer_running),
         .frame_cycle     (frame_cycle),
@@ -713,6 +715,7 @@ module cmux #(
         .wr_ready        (out_wr_ready),
         .align_armed     (align_armed),
         .strobe          (strobe),
+        .align_strobe    (align_strobe),
         .tx_running      (tx_running),
         .fifo_error      (fifo_error),
         .tx_data         (tx_data),

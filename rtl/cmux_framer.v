@@ -5,6 +5,7 @@ module cmux_framer (
     input  wire         scan_en,
     input  wire         rst_n,
     input  wire         strobe,
+    input  wire         align_strobe,
     input  wire         realign_request,
     output reg          timer_running,
     output reg  [8:0]   frame_cycle,
@@ -29,6 +30,7 @@ module cmux_framer (
 );
 
     reg           strobe_window;
+    reg  [1:0]    arm_hold;
     reg  [2:0]    phase;
     reg           fresh;
     reg           silent;
@@ -47,9 +49,11 @@ module cmux_framer (
     // Classify the strobe
     // A strobe one cycle either side of the expected cycle counts as on time, because the
     // toggle synchroniser can resolve the same tx edge in either of two core cycles.
-    wire strobe_taken = strobe & (~timer_running | realign_pending);
-    wire timer_load = strobe & (~timer_running | (realign_pending & ~strobe_window));
-    wire strobe_off = strobe & timer_running & ~realign_pending & ~strobe_window;
+    // Only a strobe that the tx side claimed is taken for alignment, so the timer and the tx
+    // frame counter align to the same strobe. Any other strobe is checked as usual.
+    wire strobe_taken = align_strobe & (~timer_running | realign_pending);
+    wire timer_load = align_strobe & (~timer_running | (realign_pending & ~strobe_window));
+    wire strobe_off = strobe & timer_running & ~strobe_taken & ~strobe_window;
     wire pending_next = (realign_pending & ~strobe_taken) | realign_request;
 
     // Decode frame boundaries
@@ -102,16 +106,20 @@ module cmux_framer (
     end
 
     // Track alignment requests and strobe alarms
+    // The arm stays down for four cycles after every take, longer than a tx cycle, so the tx
+    // side sees it fall even when a request arms it again at once.
     always @(posedge clk) begin
         if (!rst_n) begin
             strobe_window <= 1'b0;
             realign_pending <= 1'b0;
             align_armed <= 1'b1;
+            arm_hold <= 2'd0;
             strobe_moved <= 1'b0;
         end else begin
             strobe_window <= window_next;
             realign_pending <= pending_next;
-            align_armed <= ~(timer_running | timer_load) | pending_next;
+            align_armed <= (~(timer_running | timer_load) | pending_next) & ~strobe_taken & (arm_hold == 2'd0);
+            arm_hold <= strobe_taken ? 2'd3 : arm_hold - {1'b0, arm_hold != 2'd0};
             strobe_moved <= strobe_off;
         end
     end

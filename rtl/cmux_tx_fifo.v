@@ -15,6 +15,7 @@ module cmux_tx_fifo (
     output reg         wr_ready,
     input  wire        align_armed,
     output reg         strobe,
+    output wire        align_strobe,
     output reg         tx_running,
     output reg         fifo_error,
     output reg  [63:0] tx_data,
@@ -53,15 +54,19 @@ module cmux_tx_fifo (
     reg  [4:0] wr_bin;
     reg  [4:0] wr_gray;
     reg        strobe_seen;
+    reg        claimed_core;
     reg        underflow_seen;
     reg  [6:0] unread;
 
     reg        strobe_pin;
     reg        strobe_pin_last;
     reg        strobe_toggle;
+    reg        strobe_claimed;
     reg        underflow_toggle;
-    reg  [6:0] mark_count;
-    reg  [7:0] mark_x;
+    reg        claimed;
+    reg        claim_stale;
+    reg  [6:0] claim_count;
+    reg  [7:0] claim_x;
     reg  [6:0] tx_count;
     reg  [7:0] tx_x;
     reg        align_last;
@@ -188,6 +193,11 @@ module cmux_tx_fifo (
     wire        never_read = (unread == 7'd96);
     wire        restart = overflow | never_read;
 
+    // Pass on the claim flag with the strobe
+    // strobe_claimed changes only at a strobe edge, with the toggle, so it is stable when the
+    // synchronised toggle shows that edge.
+    assign align_strobe = strobe & claimed_core;
+
     always @(posedge clk) begin
         strobe_seen <= strobe_toggle_core;
         underflow_seen <= underflow_toggle_core;
@@ -201,6 +211,7 @@ module cmux_tx_fifo (
             wr_gray <= 5'd0;
             unread <= 7'd0;
             strobe <= 1'b0;
+            claimed_core <= 1'b0;
             tx_running <= 1'b0;
             fifo_error <= 1'b0;
         end else begin
@@ -213,6 +224,8 @@ module cmux_tx_fifo (
             else if (accept)
                 unread <= unread + 7'd1;
             strobe <= strobe_edge_core;
+            if (strobe_edge_core)
+                claimed_core <= strobe_claimed;
             tx_running <= running_core;
             fifo_error <= overflow | underflow_core;
         end
@@ -316,36 +329,59 @@ module cmux_tx_fifo (
         strobe_pin_last <= strobe_pin;
     end
 
-    // Count tx cycles since the last strobe and in the aligned frame
-    // The aligned counter copies the strobe count when the core drops align_armed, that is
-    // when the core has taken the last strobe, so both sides align to the same strobe.
+    // Claim the aligning strobe
+    // The first strobe edge seen while the core is armed is claimed, and no other until the arm
+    // falls, so the timer and the tx frame counter take the same strobe however closely more
+    // strobes follow. The core aligns only to a claimed strobe.
+    // A tx reset can clear the toggle of a claimed strobe before the core sees it. Such a claim
+    // is dropped in the second tx cycle after the release if the arm is still up, because by
+    // then the synchronised arm shows every strobe that the core took before the reset.
+    wire strobe_live = strobe_edge & tx_side_rst_n;
+    wire claim = strobe_live & align_tx & ~claimed;
+    wire claim_lost = claim_stale & (tx_wait == 2'd2) & align_tx;
+    wire claimed_next = claim | (claimed & align_tx & ~claim_lost);
+
+    // Count tx cycles since the claimed strobe and in the aligned frame
+    // The aligned counter copies the claim count when the core drops align_armed, that is
+    // when the core has taken the claimed strobe.
     // The counters clear only while a core reset holds the tx side too, so the read start
     // keeps its phase across a tx reset alone, and a strobe in the first tx cycle after a
     // core reset is counted from its own edge.
-    wire       mark_frame_end = (mark_count == 7'd95);
-    wire [6:0] mark_count_next = (strobe_edge || mark_frame_end) ? 7'd0 : mark_count + 7'd1;
-    wire [7:0] mark_x_next = strobe_edge ? 8'd0 : mark_x + {7'd0, mark_frame_end};
+    wire       claim_frame_end = (claim_count == 7'd95);
+    wire [6:0] claim_count_next = (claim || claim_frame_end) ? 7'd0 : claim_count + 7'd1;
+    wire [7:0] claim_x_next = claim ? 8'd0 : claim_x + {7'd0, claim_frame_end};
     wire       tx_frame_end = (tx_count == 7'd95);
     wire [6:0] tx_count_step = tx_frame_end ? 7'd0 : tx_count + 7'd1;
     wire [7:0] tx_x_step = tx_x + {7'd0, tx_frame_end};
     wire       align_fall = align_last & ~align_tx;
-    wire       phase_moved = align_fall & ({mark_x_next, mark_count_next} != {tx_x_step, tx_count_step});
+    wire       phase_moved = align_fall & ({claim_x_next, claim_count_next} != {tx_x_step, tx_count_step});
     wire       hyperframe_end = tx_frame_end & (tx_x == 8'd255);
     wire       counter_clear = ~core_live_tx & ~tx_side_rst_n;
 
     always @(posedge tx_clk) begin
         if (counter_clear) begin
-            mark_count <= 7'd0;
-            mark_x <= 8'd0;
+            claim_count <= 7'd0;
+            claim_x <= 8'd0;
             tx_count <= 7'd0;
             tx_x <= 8'd0;
             align_last <= 1'b1;
         end else begin
-            mark_count <= mark_count_next;
-            mark_x <= mark_x_next;
-            tx_count <= align_fall ? mark_count_next : tx_count_step;
-            tx_x <= align_fall ? mark_x_next : tx_x_step;
+            claim_count <= claim_count_next;
+            claim_x <= claim_x_next;
+            tx_count <= align_fall ? claim_count_next : tx_count_step;
+            tx_x <= align_fall ? claim_x_next : tx_x_step;
             align_last <= align_tx;
+        end
+    end
+
+    // Hold the claim until the arm falls
+    always @(posedge tx_clk) begin
+        if (counter_clear) begin
+            claimed <= 1'b0;
+            claim_stale <= 1'b0;
+        end else begin
+            claimed <= claimed_next;
+            claim_stale <= claimed_next & (claim_stale | ~tx_side_rst_n);
         end
     end
 
@@ -375,6 +411,7 @@ module cmux_tx_fifo (
             rd_bin <= 5'd0;
             rd_gray <= 5'd0;
             strobe_toggle <= 1'b0;
+            strobe_claimed <= 1'b0;
             underflow_toggle <= 1'b0;
             tx_data <= 64'd0;
             tx_start <= 1'b0;
@@ -385,8 +422,10 @@ module cmux_tx_fifo (
             skip <= phase_moved | underflow | (skip & ~hyperframe_end);
             rd_bin <= rd_bin_next;
             rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[4:1]};
-            if (strobe_edge)
+            if (strobe_edge) begin
                 strobe_toggle <= ~strobe_toggle;
+                strobe_claimed <= claim;
+            end
             if (underflow)
                 underflow_toggle <= ~underflow_toggle;
             tx_data <= take ? head[63:0] : 64'd0;

@@ -100,6 +100,11 @@ reason = "output FIFO words, read only at entries that the synchronised write po
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_tx_fifo.strobe_claimed"]
+reason = "the strobe's claim flag, which changes only with the strobe toggle and holds until the next strobe edge at least two tx cycles later, and which the core takes only in the cycle in which the synchronised toggle shows that edge"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_lane*.g_entry[*].tag_q", "u_lane*.g_entry[*].high_q", "u_lane*.g_entry[*].low_q"]
 reason = "lane FIFO words, read only at entries that the synchronised write pointer shows as written"
 
