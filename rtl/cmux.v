@@ -73,6 +73,7 @@ module cmux #(
     wire         write_issue;
     wire         write_phase;
     wire         align_armed;
+    wire         align_loaded;
     wire         align_strobe;
     wire         realign_pending;
     wire         strobe_moved;
@@ -685,6 +686,7 @@ module cmux #(
         .write_phase     (write_phase),
         .bfn             (bfn),
         .align_armed     (align_armed),
+        .align_loaded    (align_loaded),
         .realign_pending (realign_pending),
         .strobe_moved    (strobe_moved),
         .cm_wr_en        (cm_wr_en),
@@ -714,6 +716,7 @@ module cmux #(
         .wr_data         (out_wr_data),
         .wr_ready        (out_wr_ready),
         .align_armed     (align_armed),
+        .align_loaded    (align_loaded),
         .strobe          (strobe),
         .align_strobe    (align_strobe),
         .tx_running      (tx_running),

@@ -15,6 +15,7 @@ module cmux_framer (
     output reg          write_phase,
     output reg  [11:0]  bfn,
     output reg          align_armed,
+    output reg          align_loaded,
     output reg          realign_pending,
     output reg          strobe_moved,
     input  wire         cm_wr_en,
@@ -107,18 +108,22 @@ module cmux_framer (
 
     // Track alignment requests and strobe alarms
     // The arm stays down for four cycles after every take, longer than a tx cycle, so the tx
-    // side sees it fall even when a request arms it again at once.
+    // side sees it fall even when a request arms it again at once. align_loaded tells the tx
+    // side whether the take reloaded the timer, and holds until the next take.
     always @(posedge clk) begin
         if (!rst_n) begin
             strobe_window <= 1'b0;
             realign_pending <= 1'b0;
             align_armed <= 1'b1;
+            align_loaded <= 1'b1;
             arm_hold <= 2'd0;
             strobe_moved <= 1'b0;
         end else begin
             strobe_window <= window_next;
             realign_pending <= pending_next;
             align_armed <= (~(timer_running | timer_load) | pending_next) & ~strobe_taken & (arm_hold == 2'd0);
+            if (strobe_taken)
+                align_loaded <= timer_load;
             arm_hold <= strobe_taken ? 2'd3 : arm_hold - {1'b0, arm_hold != 2'd0};
             strobe_moved <= strobe_off;
         end

@@ -14,6 +14,7 @@ module cmux_tx_fifo (
     input  wire [64:0] wr_data,
     output reg         wr_ready,
     input  wire        align_armed,
+    input  wire        align_loaded,
     output reg         strobe,
     output wire        align_strobe,
     output reg         tx_running,
@@ -354,7 +355,6 @@ module cmux_tx_fifo (
     wire [6:0] tx_count_step = tx_frame_end ? 7'd0 : tx_count + 7'd1;
     wire [7:0] tx_x_step = tx_x + {7'd0, tx_frame_end};
     wire       align_fall = align_last & ~align_tx;
-    wire       phase_moved = align_fall & ({claim_x_next, claim_count_next} != {tx_x_step, tx_count_step});
     wire       hyperframe_end = tx_frame_end & (tx_x == 8'd255);
     wire       counter_clear = ~core_live_tx & ~tx_side_rst_n;
 
@@ -385,6 +385,11 @@ module cmux_tx_fifo (
         end
     end
 
+    // Stop reading at a counter load that reloaded the timer
+    // The framer writes nothing after a timer load. align_loaded is set at the take and held
+    // until the next one, so it is stable when the arm fall has crossed.
+    wire reload = align_fall & align_loaded;
+
     // Wait out the synchronisers after a tx reset
     // For three tx cycles after the release the synchronisers may still show the core
     // side as it was before the reset.
@@ -398,7 +403,7 @@ module cmux_tx_fifo (
     wire start_frame = (tx_x == 8'd1);
     wire start_window = start_frame & (tx_count <= START_COUNT) & ~skip;
     wire read_start = ~reading & ~skip & core_ready_tx & start_frame & (tx_count == START_COUNT) & ~empty & head[64];
-    wire take = (reading | read_start) & ~empty & ~phase_moved;
+    wire take = (reading | read_start) & ~empty & ~reload;
     wire discard = ~reading & core_ready_tx & ~empty & ~start_window;
     wire underflow = reading & empty;
     wire [4:0] rd_bin_next = rd_bin + {4'd0, take | discard};
@@ -419,7 +424,7 @@ module cmux_tx_fifo (
             if (tx_wait != 2'd0)
                 tx_wait <= tx_wait - 2'd1;
             reading <= take;
-            skip <= phase_moved | underflow | (skip & ~hyperframe_end);
+            skip <= reload | underflow | (skip & ~hyperframe_end);
             rd_bin <= rd_bin_next;
             rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[4:1]};
             if (strobe_edge) begin

@@ -105,6 +105,11 @@ reason = "the strobe's claim flag, which changes only with the strobe toggle and
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_framer.align_loaded"]
+reason = "whether the latest take reloaded the timer, set in the cycle in which the arm falls and held until the next take, which needs a new claim after the tx side has seen the fall, and used by the tx side only in the cycle in which the synchronised arm shows the fall"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_lane*.g_entry[*].tag_q", "u_lane*.g_entry[*].high_q", "u_lane*.g_entry[*].low_q"]
 reason = "lane FIFO words, read only at entries that the synchronised write pointer shows as written"
 
