@@ -73,6 +73,8 @@ module cmux #(
     wire         write_issue;
     wire         write_phase;
     wire         align_armed;
+    wire         align_loaded;
+    wire         align_strobe;
     wire         realign_pending;
     wire         strobe_moved;
     wire         strobe;
@@ -674,6 +676,7 @@ module cmux #(
         .scan_en         (scan_en),
         .rst_n           (rst_n),
         .strobe          (strobe),
+        .align_strobe    (align_strobe),
         .realign_request (realign_request),
         .timer_running   (timer_running),
         .frame_cycle     (frame_cycle),
@@ -683,6 +686,7 @@ module cmux #(
         .write_phase     (write_phase),
         .bfn             (bfn),
         .align_armed     (align_armed),
+        .align_loaded    (align_loaded),
         .realign_pending (realign_pending),
         .strobe_moved    (strobe_moved),
         .cm_wr_en        (cm_wr_en),
@@ -712,7 +716,9 @@ module cmux #(
         .wr_data         (out_wr_data),
         .wr_ready        (out_wr_ready),
         .align_armed     (align_armed),
+        .align_loaded    (align_loaded),
         .strobe          (strobe),
+        .align_strobe    (align_strobe),
         .tx_running      (tx_running),
         .fifo_error      (fifo_error),
         .tx_data         (tx_data),
