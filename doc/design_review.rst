@@ -297,11 +297,12 @@ had no part in it and read only the requirements and the specification.
    * - R2R-2
      - From the page read to the buffer write is six edges, against the five cycles of the requirements.
      - Medium
-     - No change. The merge register holds the open words of the output frame and is loaded exactly 5
-       cycles after the issuing cycle, which is the latency that the requirements and the plan fix. The
-       buffer write in the sixth cycle only stores finished words for emission.
-     - bench runs (model latency)
-     - no change
+     - Listed as a miss. The merge register is loaded 5 cycles after the issuing cycle's page read and the
+       output-frame buffer word in the sixth, so entry read to output frame is 6 cycles against the
+       requirements' 5. Meeting 5 would take a stage out of the fetch that spans both legs of the L at the
+       930 ps period, which this release does not attempt. The transit delay stays fixed, as the hub needs.
+     - make remapper-latency (bench run test=latency, which fails above 5 cycles)
+     - missed (r30): 6 core cycles
    * - R2R-3
      - After a realignment the output FIFO holds 5 to 7 words of the stopped stream, which the restarted
        reads would take first, moving tx_start by 5 to 7 tx cycles.
