@@ -284,9 +284,10 @@ package cmux_model_pkg;
 
   // A mapping table
   // Entry i issues in slot i of every frame. An entry is caught at issue when its source field runs
-  // past the IQ bits of its lane's present option, or when it is not entry 0 and its output offset is
-  // not above the last bit of entry i - 1. A caught entry still takes its slot, but carries stuffing,
-  // writes nothing over the bits of other entries and raises the table-error alarm.
+  // past the IQ bits of its lane's present option, or when its output offset is not above the last
+  // bit of the latest entry of the frame that was not caught. A caught entry still takes its slot,
+  // but carries stuffing, writes nothing over the bits of other entries and raises the table-error
+  // alarm.
   class cmux_table;
     string name;
     int count;
@@ -296,6 +297,7 @@ package cmux_model_pkg;
     int length [MAX_ENTRIES];
     int offset [MAX_ENTRIES];
     int written_offset [MAX_ENTRIES];
+    int written_length [MAX_ENTRIES];
     int rewritten [$];
     bit past_iq [MAX_ENTRIES];
     bit out_of_order [MAX_ENTRIES];
@@ -324,6 +326,7 @@ package cmux_model_pkg;
       this.length[count] = length;
       this.offset[count] = offset;
       written_offset[count] = offset;
+      written_length[count] = length;
       past_iq[count] = 1'b0;
       out_of_order[count] = 1'b0;
       count++;
@@ -336,13 +339,16 @@ package cmux_model_pkg;
 
     // Entry k as written with the rest of the table, before any rewrite
     function bit [33:0] first_word(int k);
-      return entry_word(!open_end && k == count - 1, lane[k], source[k], length[k], written_offset[k]);
+      return entry_word(!open_end && k == count - 1, lane[k], source[k], written_length[k], written_offset[k]);
     endfunction
 
-    // Move entry k once the table is written in order
+    // Move entry k once the table is written in order, and give it a new length if one is given
     // The port compares the new offset only with entry k - 1, so entry k + 1 can end up below it.
-    function void rewrite(int k, int new_offset);
+    function void rewrite(int k, int new_offset, int new_length = 0);
       offset[k] = new_offset;
+      if (new_length > 0) begin
+        length[k] = new_length;
+      end
       rewritten.push_back(k);
       mark_order();
     endfunction
@@ -431,13 +437,20 @@ package cmux_model_pkg;
       mark_order();
     endfunction
 
-    // Find the entries that do not start above the last bit of the entry issued before them
+    // Find the entries that do not start above the last bit written in the frame before them
+    // A caught entry writes no bits, so the entry after it is compared with the latest entry that
+    // did, and entry 0, or any entry before which every entry was caught, with nothing.
     function void mark_order();
+      int written_last;
       order_count = 0;
+      written_last = -1;
       for (int k = 0; k < count; k++) begin
-        out_of_order[k] = (k > 0) && (offset[k] <= offset[k - 1] + length[k - 1] - 1);
+        out_of_order[k] = (written_last >= 0) && (offset[k] <= written_last);
         if (out_of_order[k]) begin
           order_count++;
+        end
+        if (!caught(k)) begin
+          written_last = offset[k] + length[k] - 1;
         end
       end
     endfunction
