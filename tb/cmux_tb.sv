@@ -339,6 +339,9 @@ module cmux_tb;
   localparam int ACK_RISE_CYCLES = 16;
   localparam int ACK_FALL_CYCLES = 4;
 
+  // The bus may reach the port 2.66 ns after reg_req: 0.8 ns of skew at the pins and the 1.86 ns bound
+  localparam longint BUS_SKEW_FS = 2660000;
+
   localparam longint OPEN = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // A lane frame completes in the core 8 to 14 cycles after the first edge of the next frame, and
@@ -359,6 +362,7 @@ module cmux_tb;
     longint k_switch;
     longint k0;
     int id;
+    int option;
   } epoch_t;
 
   typedef struct {
@@ -520,6 +524,9 @@ module cmux_tb;
   bit lane_enabled [LANES];
   bit lane_stopped [LANES];
   longint lane_edge_now [LANES];
+  longint lane_rate_k [LANES];
+  longint lane_rate_fs [LANES];
+  longint lane_rate_half_fs [LANES];
   cmux_lane_plan lane_plans [LANES];
   int epoch_ids = 0;
   int master_lane = 0;
@@ -579,6 +586,7 @@ module cmux_tb;
   longint monitor_base = 0;
   longint monitor_base_frame = 0;
   longint monitor_restart_frame = 0;
+  bit monitor_late = 1'b0;
   bit transit_known = 1'b0;
   int transit = 0;
   string restart_cause = "";
@@ -627,6 +635,29 @@ module cmux_tb;
   bit port_unknown = 1'b0;
   longint port_delay_fs = 0;
   bit [31:0] port_rdata = 32'd0;
+
+  // Skewed accesses: reg_req rises port_phase_fs after a core rising edge with the bus at its
+  // complement, and the bus comes right port_skew_fs later
+  longint port_skew_fs = 0;
+  longint port_phase_fs = 0;
+
+  // Read data against reg_ack: the last change of reg_rdata before each rise of reg_ack
+  longint rdata_change_fs = 0;
+  longint ack_rise_fs = 0;
+  bit [31:0] rdata_before = 32'd0;
+  bit rdata_changed = 1'b0;
+  int timing_reads = 0;
+  int timing_judged = 0;
+  int timing_late = 0;
+  int bus_errors = 0;
+
+  // Remapper latency in core cycles, which the probes of the cmux_tb_latency top measure while
+  // latency_on is set
+  bit latency_on = 1'b0;
+  int latency_count = 0;
+  int latency_min = 0;
+  int latency_max = 0;
+  int latency_lost = 0;
 
   // Single clock pulses of stopped lanes, and the scan-mode phase handed to the scan driver
   longint lane_pulse_edge [LANES];
@@ -690,12 +721,20 @@ module cmux_tb;
     endfunction
 
     // Lane timing
+    // A lane whose source changed rate runs at its new half period from edge lane_rate_k on.
     function longint lane_edge_fs(int i, longint k);
+      if (k >= lane_rate_k[i]) begin
+        return lane_rate_fs[i] + (k - lane_rate_k[i]) * lane_rate_half_fs[i];
+      end
       return lane_phase_fs[i] + k * lane_half_fs[i];
     endfunction
 
+    function longint lane_half_at(int i, longint k);
+      return (k >= lane_rate_k[i]) ? lane_rate_half_fs[i] : lane_half_fs[i];
+    endfunction
+
     function longint lane_period_fs(int i);
-      return 2 * lane_half_fs[i];
+      return 2 * lane_half_at(i, lane_edge_now[i]);
     endfunction
 
     // Offset of lane edge k from its place, from the lane's warps
@@ -750,7 +789,11 @@ module cmux_tb;
 
     function longint edge_at_or_after(int i, longint t, int parity);
       longint k;
-      k = floor_div(t - lane_phase_fs[i] + lane_half_fs[i] - 1, lane_half_fs[i]);
+      if (lane_rate_k[i] != OPEN && t > lane_rate_fs[i]) begin
+        k = lane_rate_k[i] + floor_div(t - lane_rate_fs[i] + lane_rate_half_fs[i] - 1, lane_rate_half_fs[i]);
+      end else begin
+        k = floor_div(t - lane_phase_fs[i] + lane_half_fs[i] - 1, lane_half_fs[i]);
+      end
       if (parity >= 0 && floor_mod(k, 2) != parity) begin
         k++;
       end
@@ -774,16 +817,27 @@ module cmux_tb;
     endfunction
 
     function longint frame_edge(int i, int e, longint q);
-      return lane_plans[i].epochs[e].k0 + q * lane_hpf[i];
+      return lane_plans[i].epochs[e].k0 + q * frame_halfwords(lane_plans[i].epochs[e].option);
     endfunction
 
     function longint frame_id(int i, int e, longint q);
       return longint'(lane_plans[i].epochs[e].id) * 64'sh1_0000_0000 + q + 64'sh4000_0000;
     endfunction
 
+    // Option of the epoch that a frame identity belongs to
+    function int option_of_frame(int i, longint id);
+      foreach (lane_plans[i].epochs[e]) begin
+        if (longint'(lane_plans[i].epochs[e].id) == floor_div(id, 64'sh1_0000_0000)) begin
+          return lane_plans[i].epochs[e].option;
+        end
+      end
+      return lane_option[i];
+    endfunction
+
     // Half word and start flag of lane edge k
     function bit [16:0] lane_word(int i, longint k);
       int e;
+      int option;
       longint hw;
       longint q;
       int h;
@@ -791,10 +845,11 @@ module cmux_tb;
       if (e < 0) begin
         return 17'd0;
       end
+      option = lane_plans[i].epochs[e].option;
       hw = k - lane_plans[i].epochs[e].k0;
-      q = floor_div(hw, lane_hpf[i]);
-      h = int'(hw - q * lane_hpf[i]);
-      return {(h == 0) && (floor_mod(q, HYPERFRAME) == 0), stream_halfword(i, frame_id(i, e, q), lane_option[i], h)};
+      q = floor_div(hw, frame_halfwords(option));
+      h = int'(hw - q * frame_halfwords(option));
+      return {(h == 0) && (floor_mod(q, HYPERFRAME) == 0), stream_halfword(i, frame_id(i, e, q), option, h)};
     endfunction
 
     // Pin changes
@@ -969,6 +1024,7 @@ module cmux_tb;
     // since core reset, or zero. The output shows it unless the master at the read is lane 6 or 7 or
     // not up. Near a change of master or a disruption every possible word is accepted.
     function void master_candidates(longint t_out, int x, ref bit [127:0] found [$]);
+      int option;
       longint t_read;
       longint margin;
       longint cw_fs;
@@ -1012,8 +1068,9 @@ module cmux_tb;
 
       // Writes into the entry, newest first
       for (int l = 0; l < LANES; l++) begin
-        cw_fs = (cw_bits(lane_option[l]) / 16) * lane_half_fs[l];
         for (int e = lane_plans[l].epochs.size() - 1; e >= 0; e--) begin
+          option = lane_plans[l].epochs[e].option;
+          cw_fs = (cw_bits(option) / 16) * lane_half_at(l, lane_plans[l].epochs[e].k0);
           q = floor_div(t_read - cw_fs - 40 * core_fs - lane_edge_fs(l, lane_plans[l].epochs[e].k0), frame_fs);
           q = q - floor_mod(q - x, HYPERFRAME);
           for (int j = 0; j < 3; j++) begin
@@ -1022,12 +1079,12 @@ module cmux_tb;
               break;
             end
             cw_done = s + cw_fs + 20 * core_fs;
-            if (frame_edge(l, e, q) + cw_bits(lane_option[l]) / 16 <= epoch_end_edge(l, e)) begin
+            if (frame_edge(l, e, q) + cw_bits(option) / 16 <= epoch_end_edge(l, e)) begin
               st = written_state(l, e, q, cw_fs);
               sure = (st == FS_VALID) && !master_change_near(cw_done, margin);
               if (st != FS_NOT_READY && (master_at(cw_done) == l || master_change_near(cw_done, margin))) begin
                 w.t = cw_done;
-                w.value = source_cw(l, frame_id(l, e, q), lane_option[l]);
+                w.value = source_cw(l, frame_id(l, e, q), option);
                 w.sure = sure && master_at(cw_done) == l;
                 writes.push_back(w);
               end
@@ -1394,7 +1451,7 @@ module cmux_tb;
           if (t.entries_of_lane(i) > 0) begin
             state[i] = read_state(i, t_out, x, id);
             if (state[i] != FS_NOT_READY) begin
-              model.load_lane(i, id, lane_option[i]);
+              model.load_lane(i, id, option_of_frame(i, id));
             end
           end
         end
@@ -1478,6 +1535,7 @@ module cmux_tb;
     // The word that carries tx_start is word 0 of the first frame read
     function void start_reading(longint n, longint frame);
       monitor_mode = MON_RUN;
+      monitor_late = 1'b0;
       monitor_base = n;
       monitor_base_frame = frame;
       monitor_words[0] = tx_data;
@@ -1546,14 +1604,23 @@ module cmux_tb;
               fail($sformatf("tx output %0d tx cycles before the expected start (tx_start %0b, tx_data 0x%016h)",
                              monitor_next_start - n, tx_start, tx_data));
             end
-          end else begin
-            if (!tx_start) begin
-              fail($sformatf("tx_start missing at the expected tx cycle (frame %0d)", monitor_restart_frame));
-              monitor_mode = MON_QUIET;
-            end else begin
-              note_transit(restart_cause, n);
-              start_reading(n, monitor_restart_frame);
+          end else if (tx_start) begin
+
+            // A late start is reported once, then its frames are checked as usual
+            if (monitor_late) begin
+              note($sformatf("tx_start after %s came %0d tx cycles late", restart_cause, n - monitor_next_start));
             end
+            note_transit(restart_cause, n);
+            start_reading(n, monitor_restart_frame);
+          end else if (!monitor_late) begin
+            fail($sformatf("tx_start missing at the expected tx cycle (frame %0d)", monitor_restart_frame));
+            monitor_late = 1'b1;
+          end else if (tx_data != 64'd0) begin
+            fail($sformatf("tx_data 0x%016h before a late tx_start", tx_data));
+            monitor_mode = MON_QUIET;
+          end else if (n - monitor_next_start > 2 * hyperframe_tx) begin
+            fail("no tx_start within two hyperframes of the expected one");
+            monitor_mode = MON_QUIET;
           end
         end
         MON_RUN: begin
@@ -1981,6 +2048,7 @@ module cmux_tb;
         e.k_switch = from_start ? 0 : lane_edge_now[i] + 3;
         epoch_ids++;
         e.id = epoch_ids;
+        e.option = lane_option[i];
         if (lane_edge_fs(i, e.k0) < now_fs() + 300 * core_fs) begin
           fail($sformatf("lane %0d: planned start is too close", i));
         end
@@ -2026,6 +2094,7 @@ module cmux_tb;
 
       // Output restarts a fixed delay after the strobe, after the flush of a realignment
       monitor_mode = MON_WAIT;
+      monitor_late = 1'b0;
       tx_reading = 1'b0;
       if (realign) begin
         monitor_grace = n_s + 48;
@@ -2038,7 +2107,9 @@ module cmux_tb;
     endfunction
 
     // Strobe at a tx edge plus 400 ps, high for six tx cycles
-    task send_strobe(longint at, string what);
+    // With a gap of 2 to 4, the strobe is high for one tx cycle and high again gap tx cycles after
+    // it, and that second strobe is not in place.
+    task send_strobe(longint at, string what, int gap = 0);
       longint t;
       longint n_s;
       bit armed;
@@ -2047,8 +2118,15 @@ module cmux_tb;
         t = now_fs() + 3 * core_fs;
       end
       t = strobe_time_after(t);
-      pin_at(PIN_STROBE, 0, 1'b1, t);
-      pin_at(PIN_STROBE, 0, 1'b0, t + 6 * tx_fs);
+      if (gap > 0) begin
+        pin_at(PIN_STROBE, 0, 1'b1, t);
+        pin_at(PIN_STROBE, 0, 1'b0, t + tx_fs);
+        pin_at(PIN_STROBE, 0, 1'b1, t + longint'(gap) * tx_fs);
+        pin_at(PIN_STROBE, 0, 1'b0, t + longint'(gap + 1) * tx_fs);
+      end else begin
+        pin_at(PIN_STROBE, 0, 1'b1, t);
+        pin_at(PIN_STROBE, 0, 1'b0, t + 6 * tx_fs);
+      end
       wait_until(t + 1000);
       n_s = tx_count;
       armed = (!timer_expected && !core_in_reset) || realign_pending;
@@ -2068,6 +2146,10 @@ module cmux_tb;
       end else begin
         require_alarm(ALARM_STROBE_MOVED, t + 40 * core_fs);
         note($sformatf("%s strobe, not in place", what));
+      end
+      if (gap > 0) begin
+        require_alarm(ALARM_STROBE_MOVED, t + longint'(gap) * tx_fs + 40 * core_fs);
+        note($sformatf("second strobe %0d tx cycles after the %s strobe, not in place", gap, what));
       end
       wait_until(t + 6 * tx_fs + 1000);
     endtask
@@ -2348,6 +2430,7 @@ module cmux_tb;
       if (timer_expected && transit_known) begin
         m = floor_div(n_release + 2 * FRAME_WORDS - align_strobe_count - transit, hyperframe_tx) + 1;
         monitor_mode = MON_WAIT;
+        monitor_late = 1'b0;
         monitor_next_start = align_strobe_count + transit + m * hyperframe_tx;
         monitor_restart_frame = (transit / hyperframe_tx + m) * HYPERFRAME;
         restart_cause = "the tx reset";
@@ -2362,7 +2445,7 @@ module cmux_tb;
     endtask
 
     // Bring-up: reset, plan the lanes, configure, program and swap, then align
-    task bring_up(cmux_table first);
+    task bring_up(cmux_table first, int gap = 0);
       longint strobe_at;
       int accesses;
       int max_lead;
@@ -2397,11 +2480,11 @@ module cmux_tb;
       if (now_fs() > strobe_at - 50 * core_fs) begin
         fail("bench plan: register programming took longer than planned");
       end
-      send_strobe(strobe_at, "first");
+      send_strobe(strobe_at, "first", gap);
     endtask
 
     // After a core reset: plan new lane hyperframes, configure, program, swap and align
-    task restart_after_core_reset(cmux_table t, bit do_swap);
+    task restart_after_core_reset(cmux_table t, bit do_swap, int gap = 0);
       longint strobe_at;
       int accesses;
       int max_lead;
@@ -2430,7 +2513,7 @@ module cmux_tb;
       if (now_fs() > strobe_at - 50 * core_fs) begin
         fail("bench plan: register programming took longer than planned");
       end
-      send_strobe(strobe_at, "restart");
+      send_strobe(strobe_at, "restart", gap);
     endtask
 
     task check_lane_starts(string what);
@@ -3932,6 +4015,482 @@ module cmux_tb;
       end
     endtask
 
+    // Lane restarts and rate changes
+    // A restart at edge k carries rx_start there and begins an epoch whose frame X = 0 starts at k.
+    function void restart_lane(int i, longint k);
+      epoch_t e;
+      if (lane_edge_fs(i, k) < now_fs() + 20 * core_fs) begin
+        fail($sformatf("bench plan: restart of lane %0d planned too late", i));
+      end
+      epoch_ids++;
+      e.k_switch = k;
+      e.k0 = k;
+      e.id = epoch_ids;
+      e.option = lane_option[i];
+      lane_plans[i].add_epoch(e);
+    endfunction
+
+    // First frame with X = 255 of lane i's newest epoch that starts after t
+    function longint frame_255_after(int i, longint t);
+      int e;
+      longint q;
+      e = lane_plans[i].newest();
+      q = source_frame_at(i, t) + 1;
+      q = q + floor_mod(HYPERFRAME - 1 - q, HYPERFRAME);
+      if (lane_edge_fs(i, frame_edge(i, e, q)) < t) begin
+        q = q + HYPERFRAME;
+      end
+      return q;
+    endfunction
+
+    // Disable lane i for 16 core cycles and enable it at another option, the disable quarters / 4
+    // core cycles after a rising edge of its clock
+    // The source then moves to the option's rate and sends no rx_start until its next hyperframe,
+    // so the lane must write nothing from the disable on.
+    task short_disable(int i, int option, int quarters);
+      longint k;
+      longint at;
+      longint target;
+      bit [31:0] lane_setting;
+      bit [31:0] unused;
+      epoch_t e;
+      lane_setting = 32'(option) | (32'(lane_delay[i]) << 8);
+      k = edge_at_or_after(i, now_fs() + 20 * core_fs, 0);
+      at = core_edge_fs(lane_edge_fs(i, k) + longint'(quarters) * core_fs / 4);
+
+      // Entries of the frame in progress read the lane as not ready from the disable on
+      allow_alarm(i, at + 2 * frame_fs);
+      reg_access_at(1'b1, ADDR_LANE_CONFIG + 12'(i), lane_setting, unused, at);
+      lane_enabled[i] = 1'b0;
+      open_disruption(i);
+      reg_access_at(1'b1, ADDR_LANE_CONFIG + 12'(i), lane_setting | 32'h10, unused, at + 16 * core_fs);
+      lane_enabled[i] = 1'b1;
+      close_disruption(i, last_ack_fs + 4 * lane_period_fs(i), 1'b0);
+      note($sformatf("lane %0d disabled for 16 core cycles from %0d ps after a rising edge of its clock, %s, enabled at option code %0d",
+                     i, (at - lane_edge_fs(i, k)) / 1000,
+                     (lane_edge_fs(i, k + 2) < at + 16 * core_fs) ? string'("across the next one") : string'("before the next one"),
+                     option));
+
+      // Move the source to the new rate at a rising edge well ahead of the driver
+      k = edge_at_or_after(i, now_fs() + 40 * core_fs, 0);
+      lane_rate_fs[i] = lane_edge_fs(i, k);
+      lane_rate_half_fs[i] = frame_fs / frame_halfwords(option);
+      lane_rate_k[i] = k;
+      lane_option[i] = option;
+      lane_hpf[i] = frame_halfwords(option);
+      target = t0_fs - longint'(lane_lead[i] + 1) * frame_fs + lane_phi_fs[i];
+      target = target + (floor_div(lane_rate_fs[i] + 2 * frame_fs - target, HYPERFRAME * frame_fs) + 1) * HYPERFRAME * frame_fs;
+      epoch_ids++;
+      e.k_switch = k;
+      e.k0 = edge_at_or_after(i, target, lane_fall[i] ? 1 : 0);
+      e.id = epoch_ids;
+      e.option = option;
+      lane_plans[i].add_epoch(e);
+      note($sformatf("lane %0d source at the new rate from %0.3f us, next rx_start at %0.3f us", i,
+                     real'(lane_rate_fs[i]) / 1.0e9, real'(lane_edge_fs(i, e.k0)) / 1.0e9));
+    endtask
+
+    // Register port timing
+    // A skewed access raises reg_req a phase of 1/32, 3/32 and so on of a core period after a core
+    // rising edge, with the bus at its complement, and sets the bus right 2.66 ns later.
+    task timed_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, input int phase);
+      if (phase >= 0) begin
+        port_skew_fs = BUS_SKEW_FS;
+        port_phase_fs = longint'(2 * phase + 1) * core_fs / 32;
+      end
+      reg_access(write, addr, wdata, rdata, 0, addr >= ADDR_MAP && addr < ADDR_MAP + 12'(PAGE_ENTRIES));
+      port_skew_fs = 0;
+      if (!write) begin
+        judge_read_timing(addr);
+      end
+    endtask
+
+    // reg_rdata must have settled two core periods before reg_ack rose
+    // A read that returns the value already on reg_rdata cannot show when it was loaded.
+    function void judge_read_timing(bit [11:0] addr);
+      longint margin;
+      timing_reads++;
+      if (!rdata_changed) begin
+        return;
+      end
+      timing_judged++;
+      margin = ack_rise_fs - rdata_change_fs;
+      if (margin < 2 * core_fs) begin
+        timing_late++;
+        if (timing_late <= 3) begin
+          fail($sformatf("reg_timing: read of 0x%03h: reg_rdata last changed %0d ps before reg_ack rose, expected at least %0d ps (two core periods)",
+                         addr, margin / 1000, 2 * core_fs / 1000));
+        end
+      end
+    endfunction
+
+    task timed_check(bit [11:0] addr, bit [31:0] expected, int phase, string what);
+      bit [31:0] v;
+      timed_access(1'b0, addr, 32'd0, v, phase);
+      if (v !== expected || port_unknown) begin
+        bus_errors++;
+        if (bus_errors <= 8) begin
+          fail($sformatf("reg_timing: %s: register 0x%03h read %s, expected 0x%08h%s", what, addr,
+                         port_unknown ? string'("an unknown value") : $sformatf("0x%08h", v), expected,
+                         (phase >= 0) ? $sformatf(" (reg_req %0d ps after a core edge, the bus 2660 ps after reg_req)",
+                                                  port_phase_fs / 1000) : string'("")));
+        end
+      end
+    endtask
+
+    // rx_start on the second half word of a gearbox pair, and on both halves of one pair
+    // Lanes 0 to 3 take their frames from falling edges, at options 7, 7A, 5 and 3. Lanes 1 to 3 restart
+    // on the rising edge that carries the last half word of a frame with X = 255, and lane 0, the master,
+    // on half word 7, the last of its second control-word entry. Lanes 4 and 5 take their frames from
+    // rising edges and get rx_start on the rising edge of a hyperframe start and on the falling edge
+    // after it. Output frame 511 reads the cut frames, and frames 512 on read the new streams.
+    task test_cut_start();
+      int option [LANES] = '{2, 3, 1, 0, 2, 0};
+      bit fall [LANES] = '{1, 1, 1, 1, 0, 0};
+      int lead [LANES] = '{3, 5, 2, 4, 6, 3};
+      int source [12] = '{1888, 1904, 944, 464, 1813, 0, 64, 1000, 500, 200, 16, 300};
+      int length [12] = '{32, 16, 16, 16, 24, 24, 32, 40, 30, 24, 40, 48};
+      int lanes [$];
+      int sources [$];
+      int lengths [$];
+      longint k_cut [LANES];
+      longint cut_halfword [LANES];
+      longint at [LANES];
+      bit done [LANES];
+      longint id;
+      longint q;
+      bit [31:0] v;
+      int e;
+      int next;
+      cmux_table t;
+      set_lanes(option, fall, lead, 0);
+      t = new("cut_start");
+      for (int n = 0; n < 12; n++) begin
+        lanes.push_back(n % LANES);
+        sources.push_back(source[n]);
+        lengths.push_back(length[n]);
+      end
+      add_spaced(t, lanes, sources, lengths, rng);
+      t.check(option);
+      report_table(t);
+      if (!t.well_formed || t.count != 12) begin
+        fail({"cut_start table is not 12 well-formed entries: ", t.problem});
+      end
+      bring_up(t);
+      wait_frame(4);
+      clear_alarms(ALARM_BITS);
+      wait_frame(FIRST_VISIBLE + 200);
+      read_alarms("cut_start, before the restarts");
+
+      // Plan the restarts in the frames with X = 255 that output frame 511 reads
+      for (int i = 0; i < LANES; i++) begin
+        e = lane_plans[i].newest();
+        q = frame_255_after(i, now_fs() + 100 * core_fs);
+        if (i == 0) begin
+          k_cut[i] = frame_edge(i, e, q) + cw_bits(option[i]) / 16 - 1;
+        end else if (i < 4) begin
+          k_cut[i] = frame_edge(i, e, q + 1) - 1;
+        end else begin
+          k_cut[i] = frame_edge(i, e, q + 1);
+        end
+        if (floor_mod(k_cut[i], 2) != 0) begin
+          fail($sformatf("bench plan: the restart of lane %0d is not on a rising edge", i));
+        end
+        cut_halfword[i] = k_cut[i] - frame_edge(i, e, q);
+        restart_lane(i, k_cut[i]);
+        if (i >= 4) begin
+          restart_lane(i, k_cut[i] + 1);
+          note($sformatf("lane %0d: rx_start on the rising edge at %0.3f us and on the falling edge after it", i,
+                         real'(lane_edge_fs(i, k_cut[i])) / 1.0e9));
+        end else begin
+          note($sformatf("lane %0d: rx_start on half word %0d of frame 255, the second half of its pair, at %0.3f us", i,
+                         cut_halfword[i], real'(lane_edge_fs(i, k_cut[i])) / 1.0e9));
+        end
+        at[i] = lane_edge_fs(i, k_cut[i]) + frame_fs / 2;
+        done[i] = 1'b0;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (i < 4 && read_state(i, t0_fs + (2 * HYPERFRAME - 1) * frame_fs, HYPERFRAME - 1, id) != FS_NOT_READY) begin
+          fail($sformatf("bench plan: output frame 511 does not read the cut frame of lane %0d", i));
+        end
+        if (i >= 4 && read_state(i, t0_fs + 2 * HYPERFRAME * frame_fs, 0, id) != FS_VALID) begin
+          fail($sformatf("bench plan: output frame 512 does not read the new stream of lane %0d", i));
+        end
+      end
+
+      // Half a frame after each cut, the last complete frame is still frame 254
+      for (int n = 0; n < 4; n++) begin
+        next = -1;
+        for (int i = 0; i < 4; i++) begin
+          if (!done[i] && (next < 0 || at[i] < at[next])) begin
+            next = i;
+          end
+        end
+        done[next] = 1'b1;
+        wait_until(at[next] - 10 * core_fs);
+        read_lane_status(next, v, "cut_start, half a frame after the restart");
+        if (v[23:16] != 8'd254) begin
+          fail($sformatf("cut_start: LANE_STATUS %0d read 0x%08h, last_x %0d, expected 254: frame 255 was cut by rx_start on its half word %0d",
+                         next, v, v[23:16], cut_halfword[next]));
+        end
+      end
+
+      // The cut frames give stuffing and alarms, and the new streams are counted from their last rx_start
+      wait_frame(2 * HYPERFRAME + 3);
+      read_alarms("cut_start, after the cut frames");
+      clear_alarms(ALARM_BITS);
+      wait_frame(2 * HYPERFRAME + 6);
+      read_alarms("cut_start, new streams");
+    endtask
+
+    // A disable of 16 core cycles with an option change, and the source at its new rate
+    // Every lane runs at option 3. Lanes 0 to 2 are disabled between two rising edges of their
+    // clocks, lane 3 across one. Each is enabled at option 5 or 7 and its source moves to that rate,
+    // with its next rx_start a hyperframe away. Until then the lane must write nothing, so its entries
+    // are stuffing and set its alarm, LANE_STATUS last_x holds, and the master's control words are zero.
+    task test_short_disable();
+      int option [LANES] = '{0, 0, 0, 0, 0, 0};
+      bit fall [LANES] = '{0, 1, 0, 1, 0, 1};
+      int lead [LANES] = '{2, 3, 4, 2, 3, 4};
+      int new_option [4] = '{1, 2, 1, 3};
+      int quarters [4] = '{1, 1, 2, 32};
+      bit [7:0] last_x [4];
+      bit [31:0] v;
+      cmux_table t;
+      set_lanes(option, fall, lead, 0);
+      t = random_table("short_disable", 120, option, 6'b111111, rng);
+      report_table(t);
+      bring_up(t);
+      wait_frame(4);
+      clear_alarms(ALARM_BITS);
+      wait_frame(FIRST_VISIBLE + 3);
+      read_alarms("short_disable, before the disables");
+      for (int i = 0; i < 4; i++) begin
+        short_disable(i, new_option[i], quarters[i]);
+      end
+
+      // No frame completes while the lanes wait for rx_start
+      wait_until(now_fs() + frame_fs + frame_fs / 2);
+      for (int i = 0; i < 4; i++) begin
+        reg_read_word(ADDR_LANE_STATUS + 12'(i), v);
+        if (v[2:0] != 3'b001) begin
+          fail($sformatf("short_disable: LANE_STATUS %0d read 0x%08h, expected the lane up", i, v));
+        end
+        last_x[i] = v[23:16];
+      end
+      wait_until(now_fs() + 2 * frame_fs);
+      for (int i = 0; i < 4; i++) begin
+        reg_read_word(ADDR_LANE_STATUS + 12'(i), v);
+        if (v[23:16] != last_x[i]) begin
+          fail($sformatf("short_disable: LANE_STATUS %0d last_x moved from %0d to %0d, with no rx_start since the lane was enabled again",
+                         i, last_x[i], v[23:16]));
+        end
+        check_errors(i, v, access_edge(), "short_disable, two frames later");
+      end
+
+      // Every frame reads the lanes as not ready
+      clear_alarms(32'h0F);
+      wait_until(now_fs() + 2 * frame_fs);
+      read_alarms("short_disable, lanes waiting for rx_start");
+      wait_frame(FIRST_VISIBLE + 16);
+      read_alarms("short_disable, end");
+    endtask
+
+    // Entry 1 rewritten over entries 2 and 3, which must both be caught
+    // The table 1000/30, 1040/10, 1060/10, 1075/10 and 1300/16 (output offset and length) is written in
+    // order, then entry 1 becomes 1040/50, which the port accepts because only entry 0 lies below it.
+    // Entries 2 and 3 start inside entry 1's bits 1040 to 1089, so both are caught, and only entry 1's
+    // bits reach tx there.
+    task test_caught_chain();
+      int option [LANES] = '{2, 2, 1, 3, 0, 2};
+      bit fall [LANES] = '{0, 1, 1, 0, 0, 1};
+      int lead [LANES] = '{2, 4, 3, 5, 2, 6};
+      cmux_table t;
+      set_lanes(option, fall, lead, 1);
+      t = new("caught_chain");
+      t.add(0, rng.range(0, iq_bits(option[0]) - 30), 30, 1000);
+      t.add(1, rng.range(0, iq_bits(option[1]) - 50), 10, 1040);
+      t.add(2, rng.range(0, iq_bits(option[2]) - 10), 10, 1060);
+      t.add(3, rng.range(0, iq_bits(option[3]) - 10), 10, 1075);
+      t.add(4, rng.range(0, iq_bits(option[4]) - 16), 16, 1300);
+      t.check(option);
+      t.rewrite(1, 1040, 50);
+      report_table(t);
+      if (!t.well_formed || t.order_count != 2 || !t.out_of_order[2] || !t.out_of_order[3]) begin
+        fail("caught_chain table: the rewrite does not leave entries 2 and 3 caught");
+      end
+      bring_up(t);
+      wait_frame(4);
+      clear_alarms(ALARM_BITS);
+      wait_frame(6);
+      expect_read(ADDR_ALARM, 32'h1 << ALARM_TABLE_ERROR, 32'h1 << ALARM_TABLE_ERROR,
+                  "caught_chain: table_error from the caught entries");
+      wait_frame(FIRST_VISIBLE + 6);
+      read_alarms("caught_chain");
+    endtask
+
+    // Strobes two to four tx cycles apart
+    // The first strobe after core reset, at power-on and after two later core resets, and three
+    // realignments each take a strobe that is high for one tx cycle and again gap tx cycles later,
+    // for gaps of 2, 3 and 4. The second strobe is not in place. The timer and the tx frame counter
+    // must both align to the first, so tx_start comes 104 tx cycles plus one hyperframe after the edge
+    // that first samples it. Each realignment comes 259 frames after the strobe before it, which adds
+    // 3 to every lead.
+    task test_strobe_gap();
+      int option [LANES] = '{2, 1, 2, 0, 1, 3};
+      bit fall [LANES] = '{0, 1, 1, 0, 0, 1};
+      int lead [LANES] = '{1, 2, 1, 2, 1, 2};
+      cmux_table t;
+      set_lanes(option, fall, lead, 0);
+      t = random_table("strobe_gap", 120, option, 6'b111111, rng);
+      report_table(t);
+
+      // Judge the first start against the interface's delay instead of measuring it
+      transit = TRANSIT_TX + FIRST_START_HYPERFRAMES * int'(hyperframe_tx);
+      transit_known = 1'b1;
+      bring_up(t, 2);
+      wait_frame(4);
+      read_alarms("strobe_gap, first strobes 2 tx cycles apart");
+      clear_alarms(ALARM_BITS);
+      wait_frame(FIRST_VISIBLE + 2);
+      for (int gap = 2; gap <= 4; gap++) begin
+        reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+        realign_pending = 1'b1;
+        send_strobe(align_strobe_fs + longint'(HYPERFRAME + 3) * frame_fs, $sformatf("realigning (gap %0d)", gap), gap);
+        wait_frame(4);
+        read_alarms($sformatf("strobe_gap, realigning strobes %0d tx cycles apart", gap));
+        clear_alarms(ALARM_BITS);
+        wait_frame(FIRST_VISIBLE + 2);
+      end
+      for (int gap = 3; gap <= 4; gap++) begin
+        core_reset(20, $sformatf("before first strobes %0d tx cycles apart", gap));
+        wait_cycles(100);
+        restart_after_core_reset(t, 1'b1, gap);
+        wait_frame(4);
+        read_alarms($sformatf("strobe_gap, first strobes %0d tx cycles apart after the core reset", gap));
+        clear_alarms(ALARM_BITS);
+        wait_frame(FIRST_VISIBLE + 2);
+      end
+    endtask
+
+    // Realignment whose reload falls in cycle 279 of a frame with X = 255
+    // The realigning strobe comes two hyperframes after the first, at the same phase against both
+    // clocks, so the timer is reloaded at the end of the frame with X = 255 and Z = 1, where it would
+    // have wrapped anyway. The strobe is not in place, the stream stops and comes back a hyperframe
+    // later, and ALARM.tx_fifo_error must stay clear.
+    task test_reload_wrap();
+      int option [LANES] = '{2, 1, 0, 3, 2, 1};
+      bit fall [LANES] = '{1, 0, 0, 1, 0, 1};
+      int lead [LANES] = '{2, 3, 4, 5, 3, 2};
+      cmux_table t;
+      set_lanes(option, fall, lead, 2);
+      t = random_table("reload_wrap", 120, option, 6'b111111, rng);
+      report_table(t);
+      bring_up(t);
+      wait_frame(2);
+      clear_alarms(ALARM_BITS);
+      wait_frame(2 * HYPERFRAME - 20);
+      read_alarms("reload_wrap, stream running");
+      check_status("reload_wrap, stream running");
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+      send_strobe(align_strobe_fs + 2 * HYPERFRAME * frame_fs, "realigning");
+      wait_frame(4);
+      check_frame_register("reload_wrap, timer reloaded");
+      expect_read(ADDR_ALARM, 32'h0, 32'h1 << ALARM_FIFO_ERROR,
+                  "reload_wrap: tx_fifo_error after a reload in cycle 279 of X = 255");
+      read_alarms("reload_wrap, after the realignment");
+      check_status("reload_wrap, stream stopped");
+      wait_frame(FIRST_VISIBLE + 4);
+      read_alarms("reload_wrap, stream back");
+      check_status("reload_wrap, stream back");
+    endtask
+
+    // Register port timing with the documented handshake
+    // Every read must have reg_rdata settled two core periods before reg_ack rises. Each write and
+    // read of ENTRY_HIGH, a MAP_ENTRY, a LANE_CONFIG and CONTROL then comes at 16 phases of reg_req
+    // against core_clk, with the bus 2.66 ns behind reg_req. Every value is nonzero and differs from
+    // the read before it, so that each read changes reg_rdata.
+    task test_reg_timing();
+      bit [31:0] v;
+      bit [31:0] lane_setting;
+      bit [31:0] stored [16];
+      bit [1:0] high;
+      bit [33:0] e;
+      power_on();
+      timed_check(ADDR_ID, ID_VALUE, -1, "ID");
+      timed_check(ADDR_LANE_CONFIG, 32'h200, -1, "LANE_CONFIG 0 after reset");
+      timed_check(ADDR_ID, ID_VALUE, -1, "ID again");
+
+      for (int p = 0; p < 16; p++) begin
+        high = 2'(p % 3 + 1);
+        e = entry_word(high[1], 4 * int'(high[0]) + p % 4, 8 * p, 8, 20 * p);
+        stored[p] = e[31:0];
+        lane_setting = 32'(p % 4) | (32'(p % 14 + 1) << 8);
+        timed_access(1'b1, ADDR_ENTRY_HIGH, 32'(high), v, p);
+        timed_access(1'b1, ADDR_MAP + 12'(p), e[31:0], v, p);
+        if (!last_entry_accepted) begin
+          fail($sformatf("bench plan: the write of MAP_ENTRY %0d is rejected", p));
+        end
+        timed_access(1'b1, ADDR_LANE_CONFIG + 12'(p % LANES), lane_setting, v, p);
+        timed_access(1'b1, ADDR_CONTROL, 32'(p % 7 + 1), v, p);
+        master_lane = p % 7 + 1;
+        note_master(master_lane, last_ack_fs);
+        timed_check(ADDR_ENTRY_HIGH, 32'(high), p, $sformatf("ENTRY_HIGH written at phase %0d", p));
+        timed_check(ADDR_MAP + 12'(p), stored[p], p, $sformatf("MAP_ENTRY %0d written at phase %0d", p, p));
+        timed_check(ADDR_LANE_CONFIG + 12'(p % LANES), lane_setting, p, $sformatf("LANE_CONFIG %0d written at phase %0d", p % LANES, p));
+        timed_check(ADDR_CONTROL, 32'(p % 7 + 1), p, $sformatf("CONTROL written at phase %0d", p));
+      end
+
+      // The entries again without skew, which tells a lost write from a lost read
+      for (int p = 0; p < 16; p++) begin
+        timed_check(ADDR_MAP + 12'(p), stored[p], -1, $sformatf("MAP_ENTRY %0d written at phase %0d, read without skew", p, p));
+      end
+      note($sformatf("%0d reads, %0d of them judged for their timing, %0d with reg_rdata late and %0d with a wrong value",
+                     timing_reads, timing_judged, timing_late, bus_errors));
+      if (timing_late > 3) begin
+        fail($sformatf("reg_timing: reg_rdata changed less than two core periods before reg_ack on %0d of %0d judged reads",
+                       timing_late, timing_judged));
+      end
+      if (bus_errors > 8) begin
+        fail($sformatf("reg_timing: %0d reads returned a wrong value", bus_errors));
+      end
+      if (timing_judged < timing_reads - bus_errors) begin
+        fail($sformatf("bench plan: only %0d of %0d reads changed reg_rdata", timing_judged, timing_reads));
+      end
+    endtask
+
+    // Remapper latency from the page read of each entry's issuing cycle to the write of its first
+    // buffer word, measured in the design over four frames by the cmux_tb_latency top
+    task test_latency();
+      int option [LANES] = '{2, 1, 0, 3, 2, 1};
+      bit fall [LANES] = '{0, 1, 0, 1, 0, 1};
+      int lead [LANES] = '{2, 3, 2, 3, 2, 3};
+      cmux_table t;
+      set_lanes(option, fall, lead, 0);
+      t = new("latency");
+      t.add(0, 100, 16, 0);
+      t.add(1, 200, 20, 700);
+      t.add(2, 300, 40, 2000);
+      t.add(3, 400, 64, 5000);
+      t.check(option);
+      report_table(t);
+      bring_up(t);
+      wait_frame(2);
+      latency_on = 1'b1;
+      wait_frame(6);
+      latency_on = 1'b0;
+      note($sformatf("%0d entries measured, %0d to %0d core cycles, %0d issued without a page read in the cycle before",
+                     latency_count, latency_min, latency_max, latency_lost));
+      if (latency_count < 3 * t.count || latency_lost > 0) begin
+        fail("bench plan: the entries' page reads and buffer writes were not all found (the probes are in the cmux_tb_latency top)");
+      end
+      $display("remapper latency: %0d core cycles from the page read to the output-frame buffer write (limit 5)", latency_max);
+      if (latency_max > 5) begin
+        fail($sformatf("remapper latency of %0d core cycles is above the limit of 5", latency_max));
+      end
+    endtask
+
     // Watchdog
     task watchdog(longint limit_fs);
       wait_until(limit_fs);
@@ -4024,6 +4583,9 @@ module cmux_tb;
         lane_pulse_edge[i] = -1;
         lane_hold[i] = 1'b0;
         lane_edge_now[i] = 0;
+        lane_rate_k[i] = OPEN;
+        lane_rate_fs[i] = 0;
+        lane_rate_half_fs[i] = 0;
         lane_option[i] = 2;
         lane_half_fs[i] = 105 * u_fs / 2;
         lane_hpf[i] = 128;
@@ -4053,6 +4615,9 @@ module cmux_tb;
         "strobe": limit = 600;
         "regs": limit = 200;
         "errors": limit = 340;
+        "cut_start": limit = 560;
+        "strobe_gap": limit = 1800;
+        "reload_wrap": limit = 860;
         default: limit = 330;
       endcase
       fork
@@ -4067,6 +4632,13 @@ module cmux_tb;
         "strobe": test_strobe();
         "regs": test_regs();
         "errors": test_errors();
+        "cut_start": test_cut_start();
+        "short_disable": test_short_disable();
+        "caught_chain": test_caught_chain();
+        "strobe_gap": test_strobe_gap();
+        "reload_wrap": test_reload_wrap();
+        "reg_timing": test_reg_timing();
+        "latency": test_latency();
         default: begin
           fail({"unknown test ", test_name});
           $display("BENCH FAIL");
@@ -4078,7 +4650,7 @@ module cmux_tb;
       wait_until(now_fs() + 2 * frame_fs);
       model_report();
       note($sformatf("%0d output frames checked, %0d register accesses", frames_checked, access_count));
-      if (frames_checked == 0 && test_name != "regs") begin
+      if (frames_checked == 0 && test_name != "regs" && test_name != "reg_timing" && test_name != "latency") begin
         fail("no output frame was checked");
       end
       if (error_count == 0) begin
@@ -4115,6 +4687,15 @@ module cmux_tb;
       #((t - time_fs()) * 1fs);
     end
   endtask
+
+  // Times of the read data's last change and of reg_ack's rise
+  always @(reg_rdata) begin
+    rdata_change_fs = time_fs();
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_fs = time_fs();
+  end
 
   // Apply the bench's pin changes at their times, looking one core cycle ahead
   task automatic apply_pins();
@@ -4201,13 +4782,27 @@ module cmux_tb;
         continue;
       end
       port_go = 1'b0;
-      wait_fs(time_fs() + port_delay_fs);
-      reg_write = port_write;
-      reg_addr = port_addr;
-      reg_wdata = port_wdata;
-      wait_fs(time_fs() + 300000);
-      reg_req = 1'b1;
-      last_request_fs = time_fs();
+      rdata_before = reg_rdata;
+      if (port_skew_fs > 0) begin
+        wait_fs(time_fs() + core_fs / 2 + port_phase_fs);
+        reg_write = ~port_write;
+        reg_addr = ~port_addr;
+        reg_wdata = ~port_wdata;
+        reg_req = 1'b1;
+        last_request_fs = time_fs();
+        wait_fs(time_fs() + port_skew_fs);
+        reg_write = port_write;
+        reg_addr = port_addr;
+        reg_wdata = port_wdata;
+      end else begin
+        wait_fs(time_fs() + port_delay_fs);
+        reg_write = port_write;
+        reg_addr = port_addr;
+        reg_wdata = port_wdata;
+        wait_fs(time_fs() + 300000);
+        reg_req = 1'b1;
+        last_request_fs = time_fs();
+      end
       reset_before = last_core_reset_fs;
       limit = (port_bound > 0) ? port_bound : ACK_RISE_CYCLES + 1;
       n = 0;
@@ -4229,6 +4824,7 @@ module cmux_tb;
       end
       last_ack_fs = time_fs();
       port_rdata = reg_rdata;
+      rdata_changed = (reg_rdata !== rdata_before);
       port_unknown = $isunknown(reg_rdata);
       if (port_unknown && !port_any) begin
         bench.fail($sformatf("reg_rdata unknown on access to 0x%03h", port_addr));
