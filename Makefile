@@ -587,3 +587,23 @@ bench-cycle0-bad:
 		$(call bench_case,tests/cases/realign_cycle0_dropped,rtl/cmux_regs.v,errors,\
 		an error in cycle 0 counts for frame X = 0: LANE_STATUS 5 read 0x[0-9a-f]+. 10 errors. expected 11))
 
+# $(call bench_runs,NAME,FOLDER,RUNS,TOP,EXTRA,SHOW): bench runs on the RTL of design.json, each in a
+# simulation of its own, under bench top TOP with the bench files EXTRA added. TEST@DEPTH runs a test
+# on a copy of the top whose LANE_FIFO_DEPTH default is DEPTH, and SHOW picks lines of the logs to print.
+define bench_runs
+	RUNS_NAME="$(1)" RUNS_DIR=$(2) RUNS="$(3)" RUNS_TOP=$(4) RUNS_EXTRA="$(5)" RUNS_SHOW='$(6)' \
+		RUNS_SIM="$(call SIM_RUN,@FILES@,@TOP@,+test=@TEST@)" scripts/bench_runs.sh
+endef
+
+# Directed tests of the faults found in the release 2.1 RTL, cut_start also at lane FIFO depth 16
+# They stay out of sign-off's bench, whose eight runs nearly fill its time limit.
+FAULT_RUNS := cut_start cut_start@16 short_disable caught_chain strobe_gap reload_wrap reg_timing
+
+.PHONY: bench-faults remapper-latency
+bench-faults:
+	@$(call bench_runs,bench faults,$(CHECKS_DIR)/faults,$(FAULT_RUNS),cmux_tb,,)
+
+# Core cycles from the page read of an entry's issuing cycle to its first output-frame buffer write,
+# measured by probes inside the design
+remapper-latency:
+	@$(call bench_runs,latency run,$(CHECKS_DIR)/latency,latency,cmux_tb_latency,tb/cmux_tb_latency.sv,^remapper latency:)
