@@ -318,6 +318,7 @@ signoff:
 	$(MAKE) scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) bfn-carry-sim || status=1; \
+	$(MAKE) bench-faults || status=1; \
 	$(MAKE) freeze-outline || status=1; \
 	$(MAKE) cell-breakdown || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -607,3 +608,59 @@ bench-faults:
 # measured by probes inside the design
 remapper-latency:
 	@$(call bench_runs,latency run,$(CHECKS_DIR)/latency,latency,cmux_tb_latency,tb/cmux_tb_latency.sv,^remapper latency:)
+
+# Each fault of the release 2.1 RTL put back into a copy of the mended file, which its directed test
+# must catch
+FAULT_CASES := bench-cut-word-bad bench-earlier-start-bad bench-disable-bad bench-caught-bad \
+	bench-strobe-gap-bad bench-reload-wrap-bad bench-bus-bad bench-rdata-bad
+
+.PHONY: bench-faults-bad $(FAULT_CASES)
+bench-faults-bad: $(FAULT_CASES)
+
+bench-cut-word-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the cut_start run,tests/cases/lane_cut_word_written,\
+		$(call bench_case,tests/cases/lane_cut_word_written,rtl/cmux_lane.v,cut_start,\
+		cut_start: LANE_STATUS 1 read 0x[0-9a-f]+. last_x 255. expected 254))
+
+bench-earlier-start-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the cut_start run,tests/cases/lane_earlier_start,\
+		$(call bench_case,tests/cases/lane_earlier_start,rtl/cmux_lane.v,cut_start,\
+		frame 512 .X 0.: IQ word [0-9]+ lane 4 data))
+
+bench-disable-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the short_disable run,tests/cases/lane_disable_unheld,\
+		$(call bench_case,tests/cases/lane_disable_unheld,rtl/cmux_lane.v,short_disable,\
+		short_disable: LANE_STATUS [0-9] last_x moved from [0-9]+ to [0-9]+. with no rx_start))
+
+bench-caught-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the caught_chain run,tests/cases/remapper_caught_compared,\
+		$(call bench_case,tests/cases/remapper_caught_compared,rtl/cmux_remapper.v,caught_chain,\
+		frame 256 .X 0.: IQ word 16 lane 1 data))
+
+bench-strobe-gap-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the strobe_gap run,tests/cases/tx_strobe_gap_fault,\
+		$(call bench_case,tests/cases/tx_strobe_gap_fault,rtl/cmux_tx_fifo.v,strobe_gap,\
+		tx_start missing at the expected tx cycle))
+
+bench-reload-wrap-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the reload_wrap run,tests/cases/tx_reload_wrap_fault,\
+		$(call bench_case,tests/cases/tx_reload_wrap_fault,rtl/cmux_tx_fifo.v,reload_wrap,\
+		reload_wrap: tx_fifo_error after a reload in cycle 279 of X = 255))
+
+bench-bus-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the reg_timing run,tests/cases/regs_bus_early,\
+		$(call bench_case,tests/cases/regs_bus_early,rtl/cmux_regs.v,reg_timing,\
+		reg_timing: .* written at phase [0-9]+: register 0x[0-9a-f]+ read))
+
+bench-rdata-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the reg_timing run,tests/cases/regs_rdata_with_ack,\
+		$(call bench_case,tests/cases/regs_rdata_with_ack,rtl/cmux_regs.v,reg_timing,\
+		reg_timing: read of 0x[0-9a-f]+: reg_rdata last changed [0-9]+ ps before reg_ack rose))

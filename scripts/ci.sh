@@ -83,6 +83,10 @@ step bench_realign_bad make bench-realign-bad
 step bench_reload_bad make bench-reload-bad
 step bench_cycle0_bad make bench-cycle0-bad
 
+# Directed tests of the faults found in release 2.1, and each fault put back, which they must catch
+step bench_faults make bench-faults
+step bench_faults_bad make bench-faults-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
