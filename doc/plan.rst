@@ -99,7 +99,10 @@ last word is half full and its upper 32 bits are zero. Every entry carries a tag
 word index, a control-word flag and a last-word flag.
 
 Each rx_start restarts the lane's count at X = 0. A frame cut short by it is never complete, so it is never
-read. The lane FIFO has LANE_FIFO_DEPTH entries of 79 bits (64 data bits and a 15-bit tag) with Gray
+read. On the master lane its control word still goes to the C&M buffer if it arrived whole (at options 3
+and 5, once the frame's first IQ word has followed it).
+
+The lane FIFO has LANE_FIFO_DEPTH entries of 79 bits (64 data bits and a 15-bit tag) with Gray
 pointers. The depth is a design parameter in the top Makefile, a power of two from 4 to 16, set to come
 nearest the planned 48,000 placed cells. With the output-frame buffers every depth places more than that
 (56,405 cells at depth 4 on the routed trial r13, as sign-off counts them, and synthesis gives 39,743 cells
@@ -158,6 +161,11 @@ Entry i of the table issues in slot i of every output frame, whatever its offset
 entries, so every entry of frame N issues within frame N's own 280 cycles, and no entry is ever late or
 dropped for want of a slot.
 
+After a realignment reloads the timer, the remapper issues nothing until frame X = 1, and the entries of
+frame X = 0 set no lane or table-error alarm. No entry is lost, because that frame is never sent. A reload
+in cycle 279 of a frame is the exception. The timer then goes to cycle 0 as it would anyway, the remapper
+sees no jump, and frame X = 0 issues its entries as any frame does.
+
 Mapping table
 =============
 
@@ -214,12 +222,12 @@ page whose entries 0 to 239 all have last clear is read as a table of 240 entrie
 A lane's option can change while a table is active (after you disable the lane, change the option and
 enable it again), and an entry rewritten out of order can overlap the entry above it. The remapper
 therefore checks two rules again at issue. An entry is caught when its source field runs past the IQ bits
-of its lane's present option, or when it is not the first entry of the frame and its output offset is not
-above the last bit of the entry issued before it. A caught entry still uses its slot, but its banks are not
-read and it writes nothing into the buffer, so its bits are stuffing, and the table-error alarm is set
-(masked while the page is not valid). The banks are therefore never read past a lane's IQ field, where the
-next slot's word or a word that the lane never writes would leave without an alarm, and no two entries are
-ORed into the same bits.
+of its lane's present option, or when its output offset is not above the last bit written by an earlier
+entry of the frame (a caught entry writes none, so an entry that follows only caught entries is not
+compared). A caught entry still uses its slot, but its banks are not read and it writes nothing into the
+buffer, so its bits are stuffing, and the table-error alarm is set (masked while the page is not valid).
+The banks are therefore never read past a lane's IQ field, where the next slot's word or a word that the
+lane never writes would leave without an alarm, and no two entries are ORed into the same bits.
 
 Remapper pipeline
 =================
@@ -344,10 +352,10 @@ buffer entry for X in cycle 2 of frame N and holds it until cycle 3 of frame N +
 
 The positions of the sync byte and of the numbers follow the CPRI overview article, section Control and
 Management, and Synchronization. The master bits (127:0, apart from the byte above) are zero while the
-master lane is not up, when CONTROL.master_lane is 6 or 7, and where the C&M buffer entry for this X has
-not been written since core reset or since the master lane last came up. After CONTROL.master_lane changes
-from one lane that is up to another, entries that the new lane has not yet rewritten still hold the previous
-lane's words, for at most one hyperframe.
+lane that CONTROL.master_lane names is not up, when master_lane is 6 or 7, and for an X whose C&M buffer
+entry has not been written since core reset or since the last time that the lane then named was not up. A
+change of master_lane clears nothing, so an entry that the new lane has not yet rewritten carries the word
+last written there.
 
 Output FIFO and transit delay
 =============================
@@ -404,6 +412,10 @@ complete hyperframe and after 280 cycles without a FIFO write, so the tx side al
 After the first strobe the first tx_start therefore comes one hyperframe later. While the core or the tx
 side is in reset, or before reads have started, tx_data is all zeros and tx_start is 0. After a reset of
 either side the stream restarts in the same way at a later hyperframe start, with the same transit delay.
+Keep tx_clk running while tx_rst_n alone is asserted. The tx frame counter, which that reset does not
+clear, loses every cycle in which tx_clk stops, and the stream can then stay stopped, with
+STATUS.tx_running 0 and no alarm, until a realignment. Set CONTROL.realign, and the next strobe aligns the
+tx frame counter again.
 An overflow or an underflow sets the tx FIFO error alarm, and the stream then restarts at a later
 hyperframe. A reset alone never sets it.
 
@@ -451,9 +463,17 @@ frame counter, before the output FIFO runs empty, so a realignment sets no alarm
 afterwards is the same as before.
 
 A reset of one side never makes a strobe. The core's edge detector is loaded from the synchronised toggle
-while core reset is asserted and while the tx side is in reset as seen in the core. A strobe in the first
-tx cycle after either reset ends is taken. A strobe that is already high when the tx side leaves reset is not a rising
-edge. A strobe that arrives while the tx side is in reset is ignored.
+while core reset is asserted and while the tx side is in reset as seen in the core. A strobe first sampled
+high by the second tx_clk rising edge after tx_rst_n or core_rst_n is released, or later, is taken. One
+sampled by the first edge is ignored, because the tx side is still in reset at the edge that would toggle
+for it. A strobe that is already high when the tx side leaves reset is not a rising edge.
+
+A strobe that arrives while the tx side is in reset is ignored, and so is one whose toggle has not passed
+the core's edge detector when tx_rst_n is asserted. The tx side toggles at the edge after the one that
+first samples the strobe high, and the detector registers the toggle 2 to 3 core cycles later, or 4 when
+the synchroniser resolves late. A strobe first sampled high less than 1.7 tx cycles before tx_rst_n is
+asserted is therefore ignored, one sampled 1.7 to 2.4 tx cycles before can be taken or ignored, and one
+sampled earlier is taken. A realignment request whose strobe is ignored stays pending.
 
 Page swap and page-valid flag
 =============================
@@ -504,17 +524,21 @@ rx side is in reset, and the strobe is ignored while the tx side is.
        synchroniser on core_clk, its core side, so the framer stops writing. The timer, the lanes and the
        register port run on. The tx frame counter is not cleared.
      - The core resumes with control word 0 of the next frame with X = 0, and the tx side reads from the
-       next hyperframe start of its counter. The transit delay is unchanged.
+       next hyperframe start of its counter. The transit delay is unchanged. Keep tx_clk running while
+       tx_rst_n alone is asserted. If it stops, the stream can stay stopped (STATUS.tx_running 0) until a
+       realignment (see Output FIFO and transit delay).
    * - rx_rst_n[i]
      - Resets both sides of lane i's FIFO, its gearbox and frame count. The ingest pops nothing and marks
        all the lane's slots empty. Entries that read the lane give stuffing and set its alarm, and the
        lane's alarm is held set while it is enabled.
      - The rx side is released after two rx_clk edges, then the read side. Nothing is written before the
-       first rx_start, and frames are read again once they are completely written.
+       first rx_start, and frames are read again once they are completely written. An rx_start in the
+       first two rx_clk cycles after the release may be taken or ignored. From the third it is taken.
    * - rx_clk[i] stops
      - After 48 core cycles without a toggle from the lane, the activity monitor declares the lane dead.
        That asserts the lane's rx-side reset and holds both FIFO sides in reset, as above.
-     - The lane is up again after four toggles in a row, then as for rx_rst_n[i].
+     - The lane is up again after four toggles, with no gap of 48 core cycles between them, then as for
+       rx_rst_n[i].
 
 The activity monitor sees a toggle flop that the lane clock inverts every cycle. The slowest lane (option 3)
 changes it every 17.5 core cycles, so a running lane never goes 48 cycles without a change, even with the
