@@ -198,7 +198,11 @@ the same after every restart and every realignment.
 
 tx_frame_strobe is sampled by tx_clk. Only its rising edge counts, and it must stay high and low for at least
 one tx_clk cycle each. A strobe is ignored while the core or the tx side is in reset, and one that is already
-high when the tx side leaves reset is not a rising edge.
+high when the tx side leaves reset is not a rising edge. A strobe first sampled high by the second tx_clk
+rising edge after tx_rst_n or core_rst_n is released, or later, is taken. One sampled by the first edge is
+ignored. A strobe first sampled high less than 1.7 tx cycles before tx_rst_n is asserted is ignored as well,
+one sampled 1.7 to 2.4 tx cycles before can be taken or ignored, and one sampled earlier is taken. A
+realignment request whose strobe is ignored stays pending.
 
 Register port
 -------------
@@ -414,8 +418,8 @@ ALARM (0x004)
      - RW1C
      - 0
      - A MAP_ENTRY write was rejected, or an issued entry was caught because its source field ran past the
-       IQ bits of its lane's option or its output offset was not above the last bit of the entry issued
-       before it (its bits were sent as stuffing)
+       IQ bits of its lane's option or its output offset was not above the last bit written by an earlier
+       entry of the frame (its bits were sent as stuffing)
    * - 9
      - strobe_moved
      - RW1C
@@ -528,7 +532,8 @@ LANE_STATUS i (0x018 + i)
      - dead
      - RO
      - 1
-     - No rx_clk activity. A lane counts as dead after core reset until four toggles of its clock are seen.
+     - No rx_clk activity. A lane counts as dead after core reset until four toggles of its clock are seen,
+       with no gap of 48 core cycles between them.
    * - 2
      - in_reset
      - RO
@@ -644,6 +649,12 @@ Where requests meet
        of these cycles in which STATUS.swap_pending is 1, so entry 0 of frame X = 0 comes from the new page.
        The last chance is therefore swap_pending = 1 in cycle 279 of the frame with X = 255. A request that
        sets swap_pending later takes effect at the next boundary, 256 frames later.
+   * - Realignment that reloads the timer in the frame with X = 255 while a swap is pending
+     - The swap takes effect at the reload, at the end of cycle 0 of frame X = 0 (at the end of the reload
+       cycle when that is cycle 279). A reload in cycle 278 of the frame with X = 254 has the same effect
+       at the end of cycle 1. An earlier reload leaves the swap pending for the new alignment's boundary,
+       the end of its frame with X = 255. After a reload in cycle 279 of the frame with X = 254, a table of
+       one or two entries swaps at its last entry in frame X = 0, and a longer one waits for that boundary.
    * - SWAP written while a swap is pending
      - No further effect. One swap takes place.
    * - SWAP written while the timer is not running
@@ -679,12 +690,13 @@ Where requests meet
    * - Active entry whose source field runs past the IQ bits of its lane's present option (after the
        option was changed under an active table)
      - The banks are not read. The entry's bits are stuffing and ALARM.table_error is set, in every frame in
-       which it issues.
-   * - Active entry whose output offset is not above the last bit of the entry issued before it in the
-       frame (an entry rewritten out of order)
+       which it issues. If the lane's frame is not ready, its alarm bit is set as well.
+   * - Active entry whose output offset is not above the last bit written by an earlier entry of the frame
+       (an entry rewritten out of order). A caught entry writes none, so an entry that follows only caught
+       entries is not compared.
      - The banks are not read and the entry writes nothing into the output frame. Its bits are stuffing
        (the bits of the entry before it are kept) and ALARM.table_error is set, in every frame in which it
-       issues.
+       issues. If the lane's frame is not ready, its alarm bit is set as well.
    * - MAP_ENTRY write held behind a pending swap and then rejected
      - Checked when it is performed, against the new shadow page, and rejected as any other write
    * - Two alarms in one cycle
@@ -704,6 +716,10 @@ Where requests meet
        that frame
    * - Error of lane i in cycle 0 of frame X = 0 after a realignment
      - Counts for frame X = 0, also when the reload cycle held an error of the lane
+   * - Entries of frame X = 0 after a realignment reloads the timer
+     - No entry issues in frame X = 0, which is not sent, so that frame's entries set no lane or
+       table-error alarm. After a reload in cycle 279 of a frame the entries of frame X = 0 issue as in
+       any frame and can set those alarms, and the frame is still not sent.
    * - Error of lane i while errors is 255
      - errors stays at 255 until bit i of ALARM is cleared
    * - Access in the first cycle after core reset ends, with a count made before the reset
@@ -714,8 +730,11 @@ Where requests meet
    * - Write to ID, STATUS, FRAME or LANE_STATUS
      - Ignored and acknowledged, reg_rdata zero
    * - CONTROL.master_lane written while frames run
-     - The C&M buffer takes the new lane's control words from its next write. Output frames whose entry is
-       not yet rewritten still carry the previous lane's word.
+     - The C&M buffer takes the new lane's control words from its next write. The master bits are zero
+       while the lane that master_lane names is not up, and for an X whose C&M entry has not been written
+       since core reset or since the last time that the lane then named was not up. A change of
+       master_lane clears nothing, so an entry that the new lane has not yet rewritten carries the word
+       last written there.
    * - Bank write and bank read, page write and lookahead, two FIFO writes
      - Never meet. The schedule keeps bank reads off write edges, the register port and the lookahead use
        different pages, and the framer writes at most one word per cycle.
