@@ -423,9 +423,9 @@ Clocks
 The functional clocks have no fixed phase to each other, but they must be locked in frequency through the
 hub reference, as CPRI requires. The ratios are then exact (core to tx 35:12, core to a 245.76 MHz lane
 35:8), and the levels of the block's FIFOs do not drift. A lane whose rx_clk stops for 48 core cycles is
-declared dead, held in reset and alarmed. It comes up again after four toggles of its clock and writes
-again from its next rx_start. The insertion of each tree from its pin is given in the Per-lane skew
-report.
+declared dead, held in reset and alarmed. It comes up again after four toggles of its clock, with no gap
+of 48 core cycles between them, and writes again from its next rx_start. The insertion of each tree from
+its pin is given in the Per-lane skew report.
 
 Resets
 ======
@@ -449,17 +449,22 @@ clock after the pin is asserted, so an output whose clock is stopped keeps its v
        that is still high is served once.
    * - tx_rst_n
      - tx_data is zero and tx_start is 0, and the strobe is ignored. The core, the lanes and the register
-       port run on.
-     - The stream restarts at a later hyperframe start with the same transit delay.
+       port run on. A strobe first sampled high less than 2.4 tx cycles before the assertion can be
+       ignored too, and a realignment request then stays pending.
+     - The stream restarts at a later hyperframe start with the same transit delay. Keep tx_clk running
+       while tx_rst_n alone is asserted. If it stops, the stream can stay stopped (STATUS.tx_running 0)
+       until a realignment. Set CONTROL.realign, and the next strobe aligns the tx frame counter again.
    * - rx_rst_n[i]
      - Lane i ignores its inputs, and its alarm is held set while it is enabled.
-     - The lane writes from its first rx_start.
+     - The lane writes from its first rx_start. An rx_start in the first two rx_clk cycles after the
+       release may be taken or ignored. From the third it is taken.
 
 The block needs no order between the resets, because each clock-crossing FIFO is reset with either of its
 sides and transfers nothing until both are out of reset. Release core_rst_n and tx_rst_n before the
 strobe that the block is to align to, because a strobe is ignored while either side is in reset, and a
-strobe that is already high when the tx side leaves reset is not a rising edge. Tie scan_mode low in
-functional mode, because scan_mode holds every reset inactive.
+strobe that is already high when the tx side leaves reset is not a rising edge. A strobe first sampled
+high by the second tx_clk rising edge after the release, or later, is taken. One sampled by the first edge
+is ignored. Tie scan_mode low in functional mode, because scan_mode holds every reset inactive.
 
 Register port
 =============
