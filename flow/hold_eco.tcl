@@ -2,19 +2,30 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Time the functional mode alone at the fast corner on the routed parasitics
+# Time both modes at the fast corner on the routed parasitics
 # The timing ECO pads hold to 12 ps in the flow's two-mode view, and the recovery stage's smaller cells
 # take some of it back. A chip that times the block flat reads hold a few ps worse, so this last stage
-# restores the margin as sign-off times it.
+# restores the margin as sign-off times it. Shift mode counts too: recovery left the register port's
+# inputs at 9.1 ps there (r30 trial), under sign-off's 10.
 foreach lib $FAST_LIB_FILES {
     read_liberty $lib
 }
 read_db $BUILD_DIR/9_recover.odb
 set ::clock_tree_built 1
-read_sdc $FLOW_SDC
+set_mode func
+define_scene fast -mode func -liberty $FAST_LIB_FILES
+read_sdc -mode func $FLOW_SDC
 source $SET_RC_TCL
+set_mode shift
+define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+set_mode func
+read_sdc -mode shift $SHIFT_SDC
+exclude_lane_capture_paths
 set_dont_use $DONT_USE_CELLS
-set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 read_spef $BUILD_DIR/9_recover.spef
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -24,33 +35,48 @@ proc worst_slack {side} {
     regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
     return $slack
 }
-puts "fast corner, functional mode, before: setup [worst_slack max] ps, hold [worst_slack min] ps"
+
+proc report_modes {when} {
+    foreach mode {func shift} {
+        set_mode $mode
+        puts "fast corner, $mode mode, $when: setup [worst_slack max] ps, hold [worst_slack min] ps"
+    }
+    set_mode func
+}
+report_modes before
 
 # Choose the endpoints below HOLD_ECO_TARGET
 # Macro pins are left to their own hold buffer budget, and endpoints short of HOLD_ECO_MIN_SETUP are
 # left alone, as one buffer would cost them setup.
 set chosen {}
+set chosen_names [dict create]
 set skipped_macro 0
 set skipped_setup 0
-set ends [find_timing_paths -path_delay min -slack_max $HOLD_ECO_TARGET -group_path_count 100000 \
-    -endpoint_path_count 1]
-foreach path_end $ends {
-    set pin [get_property $path_end endpoint]
-    set cell [get_cells -of_objects $pin]
-    if {[string match spare_* [get_full_name $cell]]} {
-        continue
+set ends {}
+foreach mode {func shift} {
+    set_mode $mode
+    foreach path_end [find_timing_paths -path_delay min -slack_max $HOLD_ECO_TARGET -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        lappend ends $path_end
+        set pin [get_property $path_end endpoint]
+        set cell [get_cells -of_objects $pin]
+        if {[string match spare_* [get_full_name $cell]] || [dict exists $chosen_names [get_full_name $pin]]} {
+            continue
+        }
+        if {[get_property $cell ref_name] in $MACRO_MASTERS} {
+            incr skipped_macro
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < $HOLD_ECO_MIN_SETUP} {
+            incr skipped_setup
+            continue
+        }
+        dict set chosen_names [get_full_name $pin] 1
+        lappend chosen $pin
     }
-    if {[get_property $cell ref_name] in $MACRO_MASTERS} {
-        incr skipped_macro
-        continue
-    }
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < $HOLD_ECO_MIN_SETUP} {
-        incr skipped_setup
-        continue
-    }
-    lappend chosen $pin
 }
+set_mode func
 puts [format "%d endpoints below %s ps of hold: %d chosen, %d on macros and %d short of setup left alone" \
     [llength $ends] $HOLD_ECO_TARGET [llength $chosen] $skipped_macro $skipped_setup]
 if {[llength $chosen] > $HOLD_ECO_MAX_BUFFERS} {
@@ -106,4 +132,4 @@ save_stage 9_hold
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $BUILD_DIR/9_hold.spef
 read_spef $BUILD_DIR/9_hold.spef
-puts "fast corner, functional mode, after: setup [worst_slack max] ps, hold [worst_slack min] ps"
+report_modes after
