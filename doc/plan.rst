@@ -363,10 +363,11 @@ Output FIFO and transit delay
 The output FIFO has 16 words of 65 bits (a hyperframe-start flag and 64 data bits) with Gray pointers. The
 flag is set on control-word word 0 of every frame with X = 0, and becomes tx_start.
 
-The tx side counts tx cycles (0 to 95) and basic frames from the latest strobe edge. Its tx frame counter
-takes that count when the core takes a strobe for alignment (the first strobe after core reset, or a
-realignment), so the timer and the counter always align to the same strobe. Otherwise the counter runs
-freely. A tx reset alone does not clear it, and a core reset clears it with the tx side. The tx side reads
+The tx side claims the first strobe edge that it samples while the core is armed for alignment (after core
+reset, or while a realignment is pending), and counts tx cycles (0 to 95) and basic frames from that edge.
+The core aligns the timer only to a claimed strobe, and the tx frame counter takes the claim count when the
+core takes that strobe, so the timer and the counter always align to the same strobe. Otherwise the counter
+runs freely. A tx reset alone does not clear it, and a core reset clears it with the tx side. The tx side reads
 one word per tx cycle. Word k of frame N is read in the tx cycle in which the counter shows READ_START + k
 of frame N, where counts of 96 and above fall in the following frames. The delay from the strobe to
 tx_start is therefore a fixed number of tx cycles, the same after every restart and every realignment.
@@ -455,8 +456,10 @@ which it would load the same values, that is at the end of a radio frame (Z = 14
 tolerance covers the synchroniser, which can catch the same tx edge in either of two core cycles. A strobe
 that is not in place sets the strobe-moved alarm and leaves the timer alone.
 
-To realign, you set CONTROL.realign. The next strobe then clears the request and raises no alarm. If it is
-in place the timer runs on. If not, the timer is reloaded as by the first strobe (BFN included), and the tx
+To realign, you set CONTROL.realign. The first strobe that the tx side samples from the second tx_clk edge
+after realign_pending rises (the third when the synchroniser resolves late) is claimed, and it clears the
+request and raises no alarm. An earlier strobe is checked as usual. If the claimed strobe is in place the
+timer runs on. If not, the timer is reloaded as by the first strobe (BFN included), and the tx
 frame counter takes the same strobe. The framer then stops the stream and starts it again after one complete
 hyperframe of the new alignment, as after the first strobe. The tx side stops reading at the load of its
 frame counter, before the output FIFO runs empty, so a realignment sets no alarm. The transit delay
@@ -473,7 +476,10 @@ the core's edge detector when tx_rst_n is asserted. The tx side toggles at the e
 first samples the strobe high, and the detector registers the toggle 2 to 3 core cycles later, or 4 when
 the synchroniser resolves late. A strobe first sampled high less than 1.7 tx cycles before tx_rst_n is
 asserted is therefore ignored, one sampled 1.7 to 2.4 tx cycles before can be taken or ignored, and one
-sampled earlier is taken. A realignment request whose strobe is ignored stays pending.
+sampled earlier is taken. A realignment request whose strobe is ignored stays pending. If the tx side had
+claimed that strobe (sampled 1 tx cycle or more before the assertion), strobes first sampled by the second
+and third tx_clk edges after the release are checked as usual, and the first one sampled from the fourth
+edge realigns.
 
 Page swap and page-valid flag
 =============================
