@@ -207,7 +207,9 @@ high when the tx side leaves reset is not a rising edge. A strobe first sampled 
 rising edge after tx_rst_n or core_rst_n is released, or later, is taken. One sampled by the first edge is
 ignored. A strobe first sampled high less than 1.7 tx cycles before tx_rst_n is asserted is ignored as well,
 one sampled 1.7 to 2.4 tx cycles before can be taken or ignored, and one sampled earlier is taken. A
-realignment request whose strobe is ignored stays pending.
+realignment request whose strobe is ignored stays pending. If that strobe was sampled 1 tx cycle or more
+before the assertion, strobes first sampled by the second and third tx_clk edges after the release are
+checked as usual, and the first one sampled from the fourth edge realigns.
 
 Register port
 -------------
@@ -671,8 +673,13 @@ Where requests meet
    * - Strobe in the cycle of a realignment request
      - The request is registered first. This strobe is checked as usual (it can set strobe_moved), and the
        next strobe realigns. The timer and the tx frame counter always align to the same strobe.
+   * - Strobe first sampled by the first tx_clk edge after realign_pending rises (by the first or second
+       when the synchroniser resolves late)
+     - Checked as usual (it can set strobe_moved). The request stays pending, and the next strobe realigns.
    * - Strobe while a realignment is pending
-     - Clears the request without an alarm. The timer is reloaded only if the strobe is not in place.
+     - Clears the request without an alarm if the tx side claimed it, that is if it is the first strobe
+       sampled from the second tx_clk edge after realign_pending rises (see Output for a tx reset). The
+       timer is reloaded only if the strobe is not in place. Any other strobe is checked as usual.
    * - Register access while core_rst_n is asserted
      - No reg_ack. If reg_req is still high when the reset ends, the access is performed once after the
        reset, on the reset state. If reg_req fell before, nothing happens.
