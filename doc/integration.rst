@@ -450,7 +450,9 @@ clock after the pin is asserted, so an output whose clock is stopped keeps its v
    * - tx_rst_n
      - tx_data is zero and tx_start is 0, and the strobe is ignored. The core, the lanes and the register
        port run on. A strobe first sampled high less than 2.4 tx cycles before the assertion can be
-       ignored too, and a realignment request then stays pending.
+       ignored too, and a realignment request then stays pending. If that strobe was sampled 1 tx cycle
+       or more before the assertion, strobes first sampled by the second and third tx_clk edges after the
+       release are checked as usual, and the first one sampled from the fourth edge realigns.
      - The stream restarts at a later hyperframe start with the same transit delay. Keep tx_clk running
        while tx_rst_n alone is asserted. If it stops, the stream can stay stopped (STATUS.tx_running 0)
        until a realignment. Set CONTROL.realign, and the next strobe aligns the tx frame counter again.
@@ -593,7 +595,9 @@ clear ALARM after a lane has been brought back. Releases 1.2 and 2.0 have the fi
 these bits read 0.
 
 A strobe that later arrives away from the end of a radio frame sets ALARM.strobe_moved and leaves the
-timer alone. The block realigns only when you set CONTROL.realign. Every write to CONTROL sets
+timer alone. The block realigns only when you set CONTROL.realign, and then to the first strobe sampled from
+the second tx_clk edge after realign_pending rises (the third when the synchroniser resolves late). An
+earlier strobe is checked as usual. Every write to CONTROL sets
 master_lane as well, so write it with the current master_lane.
 
 Transit delay
