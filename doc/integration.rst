@@ -5,23 +5,27 @@ Vetluga-CMUX is delivered as a hard block for the radio hub, one instance for ea
 This page tells you what the block needs from the chip around it. The behaviour at the ports and the
 registers is specified in the interface description, and the design itself in the specification.
 
-Release 2.1
+Release 2.2
 ===========
 
-Release 2.1 replaces release 2.0 in the hub. Its function, registers, ports, outline and supply pins are
-those of release 2.0, and these things change:
+Release 2.2 replaces release 2.1 in the hub. Its registers, ports, pins, outline, supply and spare cells
+are those of release 2.1. It mends faults at the lanes, the mapping table's order check, the strobe
+alignment and the register port, and these things change for you:
 
-* The block carries 116 groups of spare cells for a later fix in the metal layers alone (see Spare
-  cells). Nothing at the ports changes for them.
-* The six lane_alarm pins move from the notch's west edge to its south edge, west of the register port
-  (see Pins). Route the alarms to their new places, and take the abstract of release 2.1.
-* The layout is rebuilt from synthesis, so every view is new. Its ports and timing models replace those
-  of release 2.0: take the GDS, abstract, netlist, SPEF and timing models of release 2.1 together, and
-  drop those of release 2.0.
-* The timing models come for two modes, func and shift, each at the slow, typical and fast corners, with
-  the 5% derate in their arcs (see Views). Time functional paths with the func models and scan shift with
-  the shift models.
+* The register port captures the bus a core cycle later and raises reg_ack two core cycles after
+  reg_rdata is loaded, so an access takes at most 13 core cycles from reg_req to reg_ack. reg_rdata is
+  bounded to 1.0 ns inside the block, and the bus may reach the pins up to 0.8 ns after reg_req (see
+  Register port).
+* A lane disabled however briefly writes nothing until its next rx_start after the enable.
+* A realignment takes the first strobe sampled from the second tx_clk edge after realign_pending rises
+  (see Bringing the block up). The timer and the tx frame counter align to that same strobe.
+* The layout is rebuilt from synthesis, so every view is new. Take the GDS, abstract, netlist, SPEF and
+  the func and shift timing models of release 2.2 together, and drop those of release 2.1. The timing
+  models come for two modes, each at the slow, typical and fast corners, with the 5% derate in their arcs
+  (see Views).
 
+Release 2.1 moved the six lane_alarm pins from the notch's west edge to its south edge (see Pins) and
+added the spare cells (see Spare cells).
 Release 2.0 put the LANE_STATUS errors field (bits 31:24) into the RTL. It reads as in release 1.2 (see
 Bringing the block up).
 
