@@ -597,7 +597,7 @@ define bench_runs
 endef
 
 # Directed tests of the faults found in the release 2.1 RTL, cut_start also at lane FIFO depth 16
-# They stay out of sign-off's bench, whose eight runs nearly fill its time limit.
+# Sign-off's bench takes four of them, which brings it to its most of twelve runs.
 FAULT_RUNS := cut_start cut_start@16 short_disable caught_chain strobe_gap reload_wrap reg_timing
 
 .PHONY: bench-faults remapper-latency
@@ -612,7 +612,7 @@ remapper-latency:
 # Each fault of the release 2.1 RTL put back into a copy of the mended file, which its directed test
 # must catch
 FAULT_CASES := bench-cut-word-bad bench-earlier-start-bad bench-disable-bad bench-caught-bad \
-	bench-strobe-gap-bad bench-reload-wrap-bad bench-bus-bad bench-rdata-bad
+	bench-written-bad bench-strobe-gap-bad bench-reload-wrap-bad bench-bus-bad bench-rdata-bad
 
 .PHONY: bench-faults-bad $(FAULT_CASES)
 bench-faults-bad: $(FAULT_CASES)
@@ -640,6 +640,13 @@ bench-caught-bad:
 	$(call expect_failure,the caught_chain run,tests/cases/remapper_caught_compared,\
 		$(call bench_case,tests/cases/remapper_caught_compared,rtl/cmux_remapper.v,caught_chain,\
 		frame 256 .X 0.: IQ word 16 lane 1 data))
+
+# Sign-off's mutant of the same check, whose survivor a caught entry 0 shows
+bench-written-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the caught_chain run,tests/cases/remapper_written_kept,\
+		$(call bench_case,tests/cases/remapper_written_kept,rtl/cmux_remapper.v,caught_chain,\
+		frame 256 .X 0.: IQ word 16 lane 1 data: got 0x0000000000000000))
 
 bench-strobe-gap-bad:
 	@mkdir -p $(CHECKS_DIR)

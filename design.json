@@ -50,7 +50,11 @@
       "+test=page_valid",
       "+test=strobe",
       "+test=regs",
-      "+test=errors"
+      "+test=errors",
+      "+test=caught_chain",
+      "+test=short_disable",
+      "+test=reg_timing",
+      "+test=cut_start"
     ],
     "timescale": "1ns/1fs"
   },

@@ -4313,22 +4313,33 @@ module cmux_tb;
     // order, then entry 1 becomes 1040/50, which the port accepts because only entry 0 lies below it.
     // Entries 2 and 3 start inside entry 1's bits 1040 to 1089, so both are caught, and only entry 1's
     // bits reach tx there.
+    // Entry 0 names lane 0, which is written at option 7 and moved to option 3 under the active table,
+    // so entry 0 runs past its IQ bits and is caught in every frame. Entry 1 then has nothing to be
+    // compared with, although entry 4 of the frame before wrote above it.
     task test_caught_chain();
-      int option [LANES] = '{2, 2, 1, 3, 0, 2};
+      int option [LANES] = '{0, 2, 1, 3, 0, 2};
       bit fall [LANES] = '{0, 1, 1, 0, 0, 1};
       int lead [LANES] = '{2, 4, 3, 5, 2, 6};
+      int write_option [LANES];
       cmux_table t;
       set_lanes(option, fall, lead, 1);
+      write_option = option;
+      write_option[0] = 2;
+      lane_write_option[0] = 2;
       t = new("caught_chain");
-      t.add(0, rng.range(0, iq_bits(option[0]) - 30), 30, 1000);
+      t.add(0, rng.range(480, iq_bits(2) - 30), 30, 1000);
       t.add(1, rng.range(0, iq_bits(option[1]) - 50), 10, 1040);
       t.add(2, rng.range(0, iq_bits(option[2]) - 10), 10, 1060);
       t.add(3, rng.range(0, iq_bits(option[3]) - 10), 10, 1075);
       t.add(4, rng.range(0, iq_bits(option[4]) - 16), 16, 1300);
-      t.check(option);
+      t.check(write_option);
       t.rewrite(1, 1040, 50);
+      t.mark(option);
       report_table(t);
-      if (!t.well_formed || t.order_count != 2 || !t.out_of_order[2] || !t.out_of_order[3]) begin
+      if (!t.well_formed || t.past_count != 1 || !t.past_iq[0]) begin
+        fail("caught_chain table: entry 0 does not run past lane 0's IQ bits at option 3");
+      end
+      if (t.order_count != 2 || !t.out_of_order[2] || !t.out_of_order[3]) begin
         fail("caught_chain table: the rewrite does not leave entries 2 and 3 caught");
       end
       bring_up(t);
