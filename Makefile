@@ -612,7 +612,7 @@ remapper-latency:
 # Each fault of the release 2.1 RTL put back into a copy of the mended file, which its directed test
 # must catch
 FAULT_CASES := bench-cut-word-bad bench-earlier-start-bad bench-disable-bad bench-caught-bad \
-	bench-written-bad bench-strobe-gap-bad bench-reload-wrap-bad bench-bus-bad bench-rdata-bad
+	bench-written-bad bench-strobe-gap-bad bench-reload-wrap-bad bench-claim-bad bench-bus-bad bench-rdata-bad
 
 .PHONY: bench-faults-bad $(FAULT_CASES)
 bench-faults-bad: $(FAULT_CASES)
@@ -659,6 +659,13 @@ bench-reload-wrap-bad:
 	$(call expect_failure,the reload_wrap run,tests/cases/tx_reload_wrap_fault,\
 		$(call bench_case,tests/cases/tx_reload_wrap_fault,rtl/cmux_tx_fifo.v,reload_wrap,\
 		reload_wrap: tx_fifo_error after a reload in cycle 279 of X = 255))
+
+# Sign-off's mutant of the tx claim, never dropped, which the strobe run's cut-off strobe shows
+bench-claim-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,the strobe run,tests/cases/tx_claim_kept,\
+		$(call bench_case,tests/cases/tx_claim_kept,rtl/cmux_tx_fifo.v,strobe,\
+		strobe: realign done after the cut-off strobe: register 0x001 read 0x00000100. expected 0x00000000))
 
 bench-bus-bad:
 	@mkdir -p $(CHECKS_DIR)

@@ -3037,7 +3037,8 @@ module cmux_tb;
       check_status("page_valid, swap pending");
     endtask
 
-    // Strobe checks, realignment, and no false strobe after a reset of either side
+    // Strobe checks, realignments, no false strobe after a reset of either side, and a claimed strobe lost
+    // to a tx reset
     // DR-1: the first table has 240 containers of 24 bits, many across word boundaries, with last clear in
     // every entry. After the realignment 240 entries of 16 bits at offsets 16k are swapped in, in time for
     // the first frames that tx sends.
@@ -3047,6 +3048,8 @@ module cmux_tb;
       int lead [LANES] = '{1, 2, 1, 2, 2, 1};
       cmux_table t;
       cmux_table u;
+      longint cut_strobe;
+      longint realign_at;
       set_lanes(option, fall, lead, 0);
       t = dense_table(option, rng);
       u = pitch_table("ones_16", ISSUE_SLOTS, 16, 16, 0, option, rng);
@@ -3118,6 +3121,52 @@ module cmux_tb;
       wait_cycles(60);
       expect_read(ADDR_ALARM, 32'h200, 32'hFFFF_FFFF, "strobe: strobe seen after the tx reset");
       check_frame_register("strobe, timer left alone");
+
+      // Realignment whose claimed strobe is cut off by a tx reset
+      // tx_rst_n is asserted 1.3 tx cycles after the edge that first samples the strobe, so the tx
+      // side has claimed it but the core never sees its toggle. The request must stay pending, and
+      // the tx side must drop the claim after the release so that a later strobe can realign.
+      wait_frame(FIRST_VISIBLE + 4);
+      read_alarms("strobe, stream back after the tx reset");
+      clear_alarms(ALARM_BITS);
+      check_status("strobe, stream back after the tx reset");
+      reg_write_word(ADDR_CONTROL, 32'(master_lane) | 32'h100);
+      realign_pending = 1'b1;
+
+      // Send the strobe and cut it off
+      // tx_reset is called two core cycles early, because set_pin drives the pin that much later.
+      cut_strobe = strobe_time_after(align_strobe_fs + longint'(FIRST_VISIBLE + 6) * frame_fs + frame_fs / 2);
+      if (now_fs() > cut_strobe - 50 * core_fs) begin
+        fail("bench plan: the realignment request came too late for the cut-off strobe");
+      end
+      pin_at(PIN_STROBE, 0, 1'b1, cut_strobe);
+      pin_at(PIN_STROBE, 0, 1'b0, cut_strobe + 6 * tx_fs);
+      note("strobe claimed by the tx side, cut off by a tx reset 1.3 tx cycles after its first sampling edge");
+      wait_until(cut_strobe - 400000 + tx_fs + 13 * tx_fs / 10 - 2 * core_fs - 1000);
+      tx_reset(24, 1'b0);
+      expect_read(ADDR_CONTROL, 32'(master_lane) | 32'h100, 32'hFFFF_FFFF,
+                  "strobe: realign still pending after the cut-off strobe");
+      read_alarms("strobe, cut-off strobe");
+
+      // Realign 265 frames after the restart strobe (leads grow by 9)
+      realign_at = align_strobe_fs + longint'(FIRST_VISIBLE + 9) * frame_fs;
+      if (now_fs() > realign_at - 50 * core_fs) begin
+        fail("bench plan: the tx reset ended too late for the realigning strobe");
+      end
+      lead_shift = 9;
+      send_strobe(realign_at, "realign after the cut-off");
+      wait_frame(2);
+      expect_read(ADDR_CONTROL, 32'(master_lane), 32'hFFFF_FFFF, "strobe: realign done after the cut-off strobe");
+      check_status("strobe, realigned after the cut-off strobe");
+      read_alarms("strobe, realigned after the cut-off strobe");
+
+      // Check the stream at the new phase
+      wait_frame(FIRST_VISIBLE + 4);
+      check_status("strobe, stream back after the cut-off strobe");
+      read_alarms("strobe, stream back after the cut-off strobe");
+      for (int i = 0; i < LANES; i++) begin
+        check_lane_status(i, "strobe, realigned after the cut-off strobe");
+      end
     endtask
 
     task test_regs();
@@ -4635,7 +4684,7 @@ module cmux_tb;
         "workload": limit = 340;
         "swap": limit = 830;
         "resets": limit = 860;
-        "strobe": limit = 600;
+        "strobe": limit = 1200;
         "regs": limit = 200;
         "errors": limit = 340;
         "cut_start": limit = 560;
