@@ -311,3 +311,16 @@ r13 on a 228 um trial and r14 onwards on the frozen L of 227.1 um (42,282 um2). 
      - 21 gcell edges in the congestion report, 24 in the router's summary (r23: 23); detailed routing clean
      - 0 (router), 0 (KLayout, judged rules)
      - 10,396 (cell area, sign-off)
+   * - ``r30_release``
+     - 8526191
+     - release 2.2: six faults of release 2.1 mended, laid out again from synthesis (three trials); make
+       signoff from a clean clone of b8278dc (exit 0, SIGNOFF PASS), then --release at 8526191 on the same
+       build: SIGNOFF PASS, 29 checks; 42.90 mW, 50,108 placed cells, 1,373 hold buffers; remapper
+       latency 6 cycles against 5, listed as missed
+     - +39.1 (func SS); +56.9 (shift SS)
+     - 0
+     - +11.1 (func FF), +11.0 (shift FF)
+     - 45 gcell edges in the congestion report, 52 in the router's summary (target 23, missed); detailed
+       routing clean
+     - 0 (router), 0 (KLayout, judged rules)
+     - 10,349 (cell area, sign-off)
