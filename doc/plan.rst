@@ -1110,6 +1110,15 @@ Release 2.0 left three base items open, and 2.1 changes the flow at their causes
   leaves stand about 26 ps after it. The global-route stage gave each bit a buffer more than extraction
   needs, so the port's shift-mode hold is now left to the timing ECO on the routed layout.
 
+Release 2.2
+===========
+
+Release 2.2 mends the faults that release 2.1 showed at its ports: a frame cut on the second half word of
+a pair, a disable shorter than an rx_clk period, the order check after a caught entry, a strobe soon after
+the aligning one, a reload at the natural wrap, and the register port's timing. It is rebuilt from
+synthesis on the frozen outline with the targets of release 2.1. The recovery stage takes its sizing back
+where routing leaves a path under 30 ps of setup, and the hold margin ECO times the shift mode too.
+
 Spare cells
 ===========
 
